@@ -1,0 +1,783 @@
+==============================================
+Sidelink synchronization detector: the design
+==============================================
+
+The ``slsd`` block finds the sidelink synchronization blocks (S-SSB) of many
+unsynchronized vehicles in a four-antenna capture, cancels the strongest
+sources one at a time so that weaker ones appear, and tracks the timing and
+frequency of up to 64 sources. One instance serves the modem. It is built flat
+in ASAP7 for a core clock of 1.2288 GHz, which is 160 times the sample rate of
+7.68 Msps, with about 80,000 standard cells and 43 SRAM macros.
+
+The ports, registers and the formats that software sees are specified in
+:doc:`interface`. The internal arithmetic below is shared bit for bit by the
+reference model and the RTL. Faults found in the plan, and their fixes, are
+listed in :doc:`design_review`.
+
+
+Operation
+=========
+
+The block works on windows. A window is 4,096 consecutive samples of each
+antenna, taken from the stream into the residual buffer. While a window is
+processed, the stream is still accepted, and its beats are counted and dropped.
+Processing has three phases.
+
+1. Full search. All 32 hypotheses (two S-PSS roots times 16 frequency offsets)
+   are scored at all 2,048 lags of the window decimated to 3.84 Msps. The best
+   peaks enter the candidate list.
+2. Iterations, at most 24 a window (``ITERATION_LIMIT``). Each iteration takes
+   the best candidate and detects its S-SSS identity. A confirmed source whose
+   sync block lies wholly inside the window has its channel measured, its
+   reconstruction built, and its four sync symbols cancelled from the residual.
+   The lags that the cancel changed are searched again and the track table is
+   updated. A candidate that is not confirmed, or whose block does not fit,
+   is dropped and costs only the detection.
+3. Reports. A source report leaves during the iteration of each confirmed
+   source that fits, and a closing report ends the window.
+
+Neither the detector nor the cancel ever reads or writes past either end of
+the window. The iteration loop ends when the limit is reached or the candidate
+list is empty.
+
+Window schedule
+---------------
+
+Window starts lie on half-slot boundaries (1,920 samples). When
+``CONTROL.ENABLE`` is set, the first window starts at the next slot-start beat.
+Every later window starts ``CAPTURE_STEP`` half-slots after the previous start
+(7 by default). If the residual buffer is still in use at that boundary, the
+capture counts an overrun and tries again ``CAPTURE_STEP`` half-slots later.
+
+The step must be odd and prime to the 640 half-slots of the 160 ms S-SSB
+period, so that the window start visits every half-slot phase of the period,
+once in 640 windows at the default step. A half-slot plus a sync block
+(1,920 + 1,096 = 3,016 samples) is shorter than a window, so every block
+position of the period then lies wholly inside some window. The
+offset of successive windows also alternates between 0 and 1,920 samples, so a
+block cut by one window's end is whole in the next.
+
+Steps below 5 act as 5. Capture takes 4,096 x 160 = 655,360 cycles and
+processing at most one slot (614,400 cycles), together 1,269,760 cycles or 4.13
+half-slots of 307,200 cycles, so at 5 half-slots and more a window never waits
+for the buffer on a steady stream. Note that 5 and its multiples are not prime
+to 640, so such a step visits only some of the phases.
+
+
+Units and their pipeline
+========================
+
+Beats from the stream are written by the capture into the residual buffer, two
+samples to a word. The window loader reads words of all four antennas, forms
+the 1-bit decimated samples and shifts them into the window register, which
+drives every search engine. The peak finder reduces the engines' scores and
+inserts segment maxima into the candidate list. The sequencer pops candidates
+and starts the detector, which reads the residual, writes the reconstruction
+buffers and hands its estimates to the track table. The cancel reads the
+reconstruction and the residual and writes the residual back, while the
+re-search trails it. Reports go through a small queue to the report port.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Unit
+     - Module
+     - Function
+   * - Clock and reset
+     - ``slsd_crg``
+     - reset synchronizers, clock-gate test enable
+   * - Capture
+     - ``slsd_cap``
+     - stream slave, slot count, window placement, residual writes
+   * - Residual buffer
+     - ``slsd_rbuf``
+     - 32 macros (4 antennas times 8 banks) and the arbitration of their users
+   * - Search
+     - ``slsd_search``, ``slsd_eng``
+     - window loader, window and template registers, N engines, peak finder,
+       candidate list
+   * - Detector
+     - ``slsd_det``
+     - 256-point transform, S-SSS identity search, S-PSS check, channel,
+       timing and frequency estimates, reconstruction
+   * - Cancel
+     - ``slsd_cncl``
+     - eight I/Q lanes, rotation, subtract, rounding, saturation, write-back
+   * - Sequencer
+     - ``slsd_seq``
+     - phases, iteration limit, re-search span, cycle counters
+   * - Track table
+     - ``slsd_trk``
+     - 64 sources, association, timing and frequency loops, ageing
+   * - Report output
+     - ``slsd_rpt``
+     - report queue and the valid/ready port
+   * - Registers
+     - ``slsd_csr``, ``slsd_axil``
+     - register file on ``clk``, AXI4-Lite slave on ``axil_clk``
+
+The number of engines N is the sizing parameter ``NUM_ENGINES`` of the
+package, accepted from 2 to 8 and planned at 6. It is set to the value whose
+synthesized cell count comes nearest 80,000, and software reads it from
+``CAPABILITY``.
+
+
+Memories
+========
+
+All macros are the kit's ``fakeram_256x64`` (single port) and
+``fakeregfile_32x46`` and ``fakeregfile_64x64`` (one read port and one write
+port), each behind a wrapper. Their simulation models are the project's own,
+with a plain overwrite, because the kit's single-port model ORs a write into the
+old word. The macros have a typical timing view only, so every figure that rests
+on their timing is an estimate and carries a 10% derate.
+
+.. list-table:: Memories
+   :header-rows: 1
+   :widths: 22 22 8 48
+
+   * - Memory
+     - Macro
+     - Count
+     - Contents
+   * - Residual buffer
+     - fakeram_256x64
+     - 32
+     - antenna a, bank b = word index mod 8, address = word index div 8
+   * - Templates
+     - fakeram_256x64
+     - 1
+     - 32 hypotheses of 8 words, loaded by software
+   * - S-PSS waveforms
+     - fakeram_256x64
+     - 1
+     - the two roots' time-domain symbols, loaded by software
+   * - Reconstruction
+     - fakeram_256x64
+     - 4
+     - one per antenna, transform spectra and then the reconstructed symbols
+   * - Candidate list
+     - fakeregfile_32x46
+     - 2
+     - one bank of 32 entries per S-PSS root
+   * - Track table
+     - fakeregfile_64x64
+     - 3
+     - identity and state, timing, frequency and power
+
+A residual word holds two consecutive samples of one antenna. Sample 2w is in
+bits 31:0 and sample 2w + 1 in bits 63:32, each with I in the low 16 bits and
+Q in the high 16 bits, two's complement. Word indices run from 0 to 2,047.
+
+A reconstruction buffer holds the S-PSS symbol at addresses 0 to 127 and the
+S-SSS symbol at 128 to 255, in the residual's word format. All eight inverse
+transforms finish before the cancel starts, because each buffer has one port.
+
+
+Search
+======
+
+Decimation
+----------
+
+The decimated sample of word w is one bit each for I and Q. The I bit is the
+sign of I(2w) + I(2w + 1), summed in 17 bits. A negative sum gives the value
+-1 and any other sum, zero included, gives +1. Q is formed the same way. The
+window ring is the 2,048 decimated samples of an antenna.
+
+Score
+-----
+
+For hypothesis h at lag p (0 to 2,047), every antenna a correlates 128 window
+samples with the template of h::
+
+   C_a = sum over k = 0..127 of  w_a[(p + k) mod 2048] * conj(t_h[k])
+   Re_a = sum (wi * ti + wq * tq)
+   Im_a = sum (wq * ti - wi * tq)
+   score = sum over a of (Re_a^2 + Im_a^2)
+
+Window values are +1 or -1 and template values are -3, -1, +1 or +3, so
+\|Re\| and \|Im\| are at most 128 x 6 = 768, which fits 11 signed bits. The
+score is at most 4 x 2 x 768^2 = 4,718,592, below 2^23, and is exact in 23
+unsigned bits. Lags from 1,921 to 2,047 wrap past the window's end and are
+never candidates.
+
+Sweep
+-----
+
+The 65,536 positions (32 hypotheses times 2,048 lags) are swept as one
+sequence, hypothesis by hypothesis and lag ascending. Each cycle, engine e
+scores the position q + e, where q advances by N. An engine whose position has
+crossed into the next hypothesis takes the next template, so a current and a
+next template register are broadcast and the sweep never idles. Scores issue for
+ceil(65,536 / N) cycles and are final a fixed pipeline latency later.
+
+Segments and the candidate list
+-------------------------------
+
+A segment is 16 consecutive lags of one hypothesis (segment = lag div 16). In a
+re-search the span's first and last lag clip the end segments. The maximum score
+of every segment (the lowest lag on a tie) is inserted into the list of its root
+if it is strictly greater than ``SEARCH_THRESHOLD``. Segments are inserted in
+sweep order.
+
+An insertion into a root's bank follows the first rule that applies:
+
+1. If an entry of that bank lies within 2 lags (plain difference, no wrap), the
+   entry with the lowest index among them is compared. The new peak replaces it
+   if its score is strictly greater and is dropped otherwise.
+2. If the bank has a free entry, the peak takes the lowest free index.
+3. The peak replaces the entry with the lowest score (the lowest index on a
+   tie) if its score is strictly greater, and is dropped otherwise.
+
+A full search first empties both banks. A pop removes and returns the entry
+with the highest score over both banks, root 0 first on a tie and then the
+lower lag. A removed entry leaves its index free.
+
+
+Detection
+=========
+
+Both S-PSS symbols of a source carry one sequence, so a source gives two peaks
+137 lags apart, and a candidate at lag L can belong to either symbol. Lag L
+points at sample 2L, the first sample after the prefix of an S-PSS symbol. A
+sync block is four symbols of 274 samples (18 of prefix and 256 of body),
+S-PSS, S-PSS, S-SSS and S-SSS, 1,096 samples in all.
+
+The detector transforms the symbols at samples 2L and 2L + 548 of every
+antenna, with the prefix removed and the candidate's frequency offset taken
+out. The second of them is an S-SSS in both cases. The S-SSS search combines
+the antennas coherently, with the S-PSS as channel reference, and scores the
+336 identities of the candidate's root in three passes of 112 cyclic shifts.
+The identity is confirmed when its metric exceeds ``DETECT_THRESHOLD`` and the
+S-PSS check agrees.
+
+The S-PSS check correlates one symbol of every antenna against the stored S-PSS
+waveform to decide which S-PSS the peak was.
+
+* If 2L - 274 is 0 or more, the check reads the symbol at 2L - 274. A match
+  means that L was the second S-PSS and the block starts at 2L - 292. No match
+  means that L was the first S-PSS and the block starts at 2L - 18.
+* If 2L - 274 is negative, that symbol lies before the window, so the check
+  reads the symbol at 2L + 274 instead. A match means that L was the first
+  S-PSS and the block starts at 2L - 18. No match means that L was the second
+  S-PSS of a block that starts before the window, and the candidate is dropped.
+
+A block fits when its start lies from 0 to 3,000, so that all 1,096 samples lie
+inside the window. A candidate that does not fit is dropped without a
+reconstruction. A confirmed source that fits gets a channel estimate per antenna
+and subcarrier, restricted to delays within the cyclic prefix by smoothing
+across subcarriers. Without that restriction the estimate of a strong source
+also takes in a weak source that overlaps it, and the cancel removes half of the
+weak one. Fine timing comes from the phase slope of the channel, in 1/256
+sample, and fine frequency from the phase between the S-PSS and S-SSS, which
+are 548 samples apart. The reported frequency is the candidate's offset plus the
+fine estimate. The inverse transforms of the channel times the S-PSS and times
+the S-SSS go to the reconstruction buffers.
+
+
+Cancel and re-search
+====================
+
+The cancel subtracts the reconstructed symbols, rotated by the source's
+frequency and placed at its block start, from the four sync symbols with their
+prefixes. It processes one sample of every antenna each cycle in eight lanes
+(I and Q of four antennas). For s = 0 to 1,095, counted from the block start::
+
+   j = s div 274,   m = s mod 274
+   r = symbol sample (m - 18) mod 256 of the S-PSS (j = 0, 1) or the S-SSS (j = 2, 3)
+   phase = (frequency * s) mod 2^20,   index = phase[19:10]
+   c = cos_table[index],   d = sin_table[index]
+   rotated_I = (rI * c - rQ * d + bias) >>> 15
+   rotated_Q = (rI * d + rQ * c + bias) >>> 15
+   new = saturate16(residual - rotated)
+
+``cos_table[i]`` is round(32767 cos(2 pi i / 1024)) and ``sin_table[i]`` is
+round(32767 sin(2 pi i / 1024)), with halves rounded away from zero. The
+products are exact and the shift is arithmetic. The base revision has
+``bias`` = 0, so it rounds towards minus infinity. The respin has ``bias`` =
+2^14 and rounds to nearest. The rotated value keeps its full width, and only the
+difference is saturated to -32,768 to 32,767. A lane's saturation flag is set
+for each write-back whose value the saturation changed.
+
+The rotated reconstruction does not depend on the residual, so it is computed
+ahead, and only the subtract, the saturation and the write are between a
+residual read and its write-back. A write-back lands at most 6 cycles after its
+read. The nominal latency is at most 5 cycles, so that a write-back delayed
+by one cycle still lands within 6. The cancel wins every bank conflict.
+
+The re-search covers every lag whose 128 words overlap a cancelled sample.
+With w0 = block_start div 2 and w1 = (block_start + 1,095) div 2, the span runs
+from max(0, w0 - 127) to min(1,920, w1), which is 675 lags for an even block
+start. The re-search first deletes every candidate of both roots whose lag lies
+in the span, then sweeps the span for all 32 hypotheses, with the same segment
+and insertion rules. Its first hypothesis trails the cancel pointer at a fixed
+distance, so it reads only words that have been written back. At N = 8 the
+loader reads half-blocks of four words while the cancel runs, because the
+cancel always holds one of the eight banks.
+
+
+Track table
+===========
+
+A confirmed source that fits is placed in the 160 ms period in units of 1/256
+sample::
+
+   sample = (slot * 3840 + half * 1920 + block_start) mod 1,228,800
+   timing = (sample * 256 + timing_fine) mod 314,572,800
+
+It is associated with the first valid entry (lowest index) that has the same
+SL-SSID and a timing error of at most 32 samples (8,192 units), the error being
+taken into the range of half a period either side. An associated entry is
+updated with a gain of 1/4 (each estimate moves by the arithmetic shift right by
+2 of its error) for timing, frequency and power, and its age is cleared. A
+source without an entry takes the lowest free index and is reported as a new
+track. When the table is full the source is reported as untracked.
+
+At the end of every window, each valid entry that was not updated in that window
+ages by one (at most 255), and an entry whose age reaches ``TRACK_AGE_LIMIT``
+is freed. A limit of 0 acts as 1.
+
+
+Iteration schedule and cycle budget
+===================================
+
+A window's processing time is counted from the cycle after its last sample is
+written to the acceptance of its closing report. With 24 confirmed iterations it
+must end within one slot (614,400 cycles) at every accepted N. At N = 6 the full
+search must issue in 10,923 cycles, and one detect-cancel-track iteration must
+take at most 8,000 cycles, as the requirements set.
+
+A transform step takes its input cycles, 128 cycles of drain and a pipeline
+depth taken as 40. Eight transforms of 256 samples at two samples a cycle take
+8 x 128 + 128 + 40 = 1,192 cycles. The cancel takes 1,096 cycles and about 10
+of latency. After the cancel, the first re-search hypothesis still has 127 lags
+to score, because its last 127 lags wait for the last cancelled word. Each other
+hypothesis takes ceil(675 / N) cycles.
+
+.. list-table:: Iteration budget in cycles
+   :header-rows: 1
+   :widths: 46 13 13 14 14
+
+   * - Step
+     - N = 2
+     - N = 4
+     - N = 6
+     - N = 8
+   * - Candidate pop and set-up
+     - 50
+     - 50
+     - 50
+     - 50
+   * - Forward transforms (8)
+     - 1,192
+     - 1,192
+     - 1,192
+     - 1,192
+   * - S-SSS search, S-PSS check in parallel
+     - 450
+     - 450
+     - 450
+     - 450
+   * - Inverse transforms (8), track association in parallel
+     - 1,192
+     - 1,192
+     - 1,192
+     - 1,192
+   * - Cancel, first re-search hypothesis trailing
+     - 1,106
+     - 1,106
+     - 1,106
+     - 1,106
+   * - End of the first hypothesis, ceil(127 / N)
+     - 64
+     - 32
+     - 22
+     - 16
+   * - Other 31 hypotheses, 31 x ceil(675 / N)
+     - 10,478
+     - 5,239
+     - 3,503
+     - 2,635
+   * - Report
+     - 20
+     - 20
+     - 20
+     - 20
+   * - Iteration
+     - 14,552
+     - 9,281
+     - 7,535
+     - 6,661
+
+At N = 6 the iteration has 465 cycles (5.8%) in hand against 8,000. If the
+re-search had to refill its window register between hypotheses it would lose
+about 31 x 21 = 650 cycles and miss, so the register is preloaded from the banks
+that the loader leaves idle, or the sweep alternates direction.
+
+.. list-table:: Window budget in cycles
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - 
+     - N = 2
+     - N = 4
+     - N = 6
+     - N = 8
+   * - Full search, ceil(65,536 / N)
+     - 32,768
+     - 16,384
+     - 10,923
+     - 8,192
+   * - Issue cycles times N
+     - 65,536
+     - 65,536
+     - 65,538
+     - 65,536
+   * - 24 iterations
+     - 349,248
+     - 222,744
+     - 180,840
+     - 159,864
+   * - Window
+     - 382,016
+     - 239,128
+     - 191,763
+     - 168,056
+   * - Margin against 614,400
+     - 232,384
+     - 375,272
+     - 422,637
+     - 446,344
+   * - Largest iteration that still fits
+     - 24,234
+     - 24,917
+     - 25,144
+     - 25,258
+
+The window figures leave out the search's pipeline latency and the closing
+report, a few tens of cycles. A dropped candidate costs the pop and the
+detection, 1,692 cycles, and counts as an iteration. Issue cycles times N stay
+at most 65,543 for every N from 2 to 8, because the last cycle leaves at most
+N - 1 engines idle.
+
+The testbench prints these figures as ``FIGURE NAME VALUE`` lines in its
+workload run, and a throughput script runs that workload on the RTL elaborated
+at N = 2, 6 and 8 as well as at the built value.
+
+.. list-table:: Throughput figures
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Figure
+     - Meaning
+     - Limit
+   * - ``window_cycles``
+     - ``WINDOW_CYCLES`` of a window with 24 confirmed iterations
+     - at most 614,400
+   * - ``search_issue_cycles``
+     - ``SEARCH_CYCLES``, first to last score issue of the full search
+     - times ``engines``, at most 65,543
+   * - ``engines``
+     - N, from ``CAPABILITY``
+     -
+   * - ``iteration_cycles``
+     - ``ITERATION_CYCLES``, the longest iteration of the window
+     - at most 8,000 at N = 6
+
+
+Clocks, resets and modes
+========================
+
+The core clock ``clk`` has a period of 813.802 ps. The bus clock ``axil_clk``
+is ``clk`` divided by 2 outside the block (1,627.604 ps), from the same source
+and with rising edges aligned. Only the AXI4-Lite slave runs on ``axil_clk``. It
+passes each transaction to the register file on ``clk`` by a four-phase request
+and acknowledge that is timed as a synchronous path, so no synchronizer sits
+between the two clocks, and a one-cycle core event is never sampled by the
+slower clock.
+
+Each domain has its own reset pin. Both assertion and release pass a
+three-flop synchronizer in the domain, because the kit's scan flops have no
+reset pin and registers are reset through D. An unsynchronized assertion could
+reach the two ends of a transfer between the clocks in different cycles and
+tear it. While a synchronized reset is held, every clock gate of its domain is
+forced open so that gated groups are reset. What each reset does at the ports,
+and its minimum length, are given in :doc:`interface`.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Mode
+     - Clocks
+     - Held
+   * - ``func``
+     - ``clk`` 813.802 ps, ``axil_clk`` 1,627.604 ps
+     - ``test_mode`` = 0, ``scan_enable`` = 0
+   * - ``shift``
+     - ``clk`` and ``axil_clk`` both 10 ns, in phase
+     - ``test_mode`` = 1, ``scan_enable`` = 1
+
+Clock gates are the kit's ICG, with the test enable driven by ``test_mode`` or
+``scan_enable``. The gated groups are each engine, the loader, the transform,
+the identity search and the cancel lanes.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is an L. The sidelink channel estimator takes the northeast quarter
+of the bounding box, so nothing of this block is placed, routed or pinned there.
+
+The macros cover 27,591.6 um2::
+
+   fakeram_256x64     38 x 16.72 x 42.0 = 26,685.1
+   fakeregfile_32x46   2 x  6.08 x 16.8 =    204.3
+   fakeregfile_64x64   3 x  8.36 x 28.0 =    702.2
+
+The width of the west arm follows from the residual buffer. Four columns of
+macros with two lane channels of 34 um take 4 x 16.72 + 2 x 34 = 134.9 um, so
+the arm is 135 um wide. Eight macros stack to 8 x 42 = 336 um, so the height is
+350 um. The bounding box is 270 x 350 um, and the notch is 135 x 175 um.
+
+.. list-table:: Areas
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Region
+     - Size (um)
+     - Area (um2)
+     - Macros (um2)
+   * - Bounding box
+     - 270 x 350
+     - 94,500
+     -
+   * - Notch (keep-out)
+     - 135 x 175
+     - 23,625
+     -
+   * - West arm
+     - 135 x 350
+     - 47,250
+     - 22,471.7
+   * - South arm
+     - 135 x 175
+     - 23,625
+     - 5,120.0
+   * - L
+     -
+     - 70,875
+     - 27,591.6
+
+The starting utilization is 58% with spares, counting cells and macros over the
+L. That places 0.58 x 70,875 = 41,108 um2, which leaves 13,516 um2 for cells
+once the macros are subtracted. The first estimate is 13,000 um2 of cells, and
+150 spare groups add 171 um2. The outline is recomputed from the first
+synthesis with the height held by the residual columns.
+
+The L's centroid is at (112.5, 145.8) um, found from the centroids of the
+bounding box (135, 175) and of the notch (202.5, 262.5) weighted by their
+areas.
+
+West arm
+--------
+
+The residual buffer stands in four columns of 8 macros. The first and third
+columns are mirrored so that each pair faces across a lane channel with its
+pins towards it. In each channel, the northern 4 + 4 macros hold one antenna
+and the southern 4 + 4 another. Each antenna's capture writes, decimators and
+cancel lanes sit in its own stretch of channel, so that the cancel's
+write-back loop stays inside it and the loader reaches every bank in the arm.
+
+South arm
+---------
+
+The search array is an east-west spine of window and template registers with
+engines on both sides. The template memory is at its western end, nearest the
+loaders. The detector, the S-PSS waveform memory and the four reconstruction
+buffers are at the arm's western end, next to the southern antennas' lanes. The
+candidate list lies between the peak finder and the sequencer. The track table,
+sequencer, report output, register file and AXI4-Lite slave are along the south
+edge under their pins.
+
+Macros are placed flush with the core's edge or with a gap that still takes
+taps (rows under 14 um beside a macro get none), and keep halos for the hold
+buffers that their inputs need.
+
+Pins
+----
+
+.. list-table:: Pins per edge
+   :header-rows: 1
+   :widths: 20 50 15
+
+   * - Edge
+     - Ports
+     - Pins
+   * - West
+     - stream (128 data, valid, ready, user)
+     - 131
+   * - South
+     - reports (66), AXI4-Lite (114), clocks and resets (4), test (34)
+     - 218
+   * - North, east, notch
+     - none
+     - 0
+
+The stream pins are grouped by antenna at the height of that antenna's stretch
+of lane channel. The west edge gives 350 / 131 = 2.7 um a pin. The report and
+AXI4-Lite pins lie under the south arm, 135 um for 180 pins or 0.75 um a pin,
+which is 15 tracks of M5 at its 48 nm pitch.
+
+Port budgets
+------------
+
+.. list-table:: Port budgets in ps
+   :header-rows: 1
+   :widths: 30 16 16 16 22
+
+   * - Interface
+     - Period
+     - External
+     - Uncertainty
+     - Left inside
+   * - Stream input
+     - 813.8
+     - 366
+     - 25
+     - 422.8
+   * - Report output
+     - 813.8
+     - 326
+     - 25
+     - 462.8
+   * - AXI4-Lite, ``axil_clk``
+     - 1,627.6
+     - 814
+     - 25
+     - 788.6
+
+The budgets leave room for a register near the pins and little logic before
+it. Hold is checked with an external delay of 0 and an uncertainty of 8 ps.
+
+
+Power grid
+==========
+
+Rails run on M1 and M2 along the rows. Straps on M5 and M6 cross the core and
+the macros, and M5 meets the macros' M4 supply pins. A mesh on M8 and M9 is fed
+from a bump pattern on M9 and carries power alone. M7 carries signals, with via
+stacks only where it crosses the mesh connections.
+
+The static drop must stay within 3% of 0.63 V, which is 18.9 mV on each rail.
+The macros draw 38 x 2.0 + 5 x 1.2 = 82 mW, or 130 mA at 0.63 V. The cells'
+share comes from the workload's activity.
+
+
+Clock tree
+==========
+
+``clk`` enters on the south edge at about x = 110 um, below the L's centroid,
+and a trunk takes it north along the eastern lane channel to the root near the
+centroid, which lies in that channel. ``axil_clk`` enters beside it and its tree is balanced to the ``clk``
+tree, because the two clocks are timed together. The macros' clock pins hang on
+the register tree.
+
+
+Scan
+====
+
+Every flip-flop is scanned except the reset synchronizers and the spare flops.
+There are 16 chains, stitched by location after a first global placement. No
+chain mixes the two clocks without a lockup latch. Until the chains are
+stitched, ``scan_out`` is tied low in the RTL.
+
+
+Spares and the metal-only respin
+================================
+
+A spare group holds a NAND2, a NOR2, an inverter, an AOI21, an AO22, a second
+inverter that serves as the mux (the kit has no two-input mux cell) and two scan
+flops. Inputs are tied and the flops' clocks are tied low. A group takes
+1.14 um2 of cell area.
+
+Spare cells must be at least 1.5% of the instances, that is 1,200 cells or 150
+groups at 80,000 instances. Every point of cell area must lie within 30 um of a
+group. On a square grid that needs a pitch of at most 30 x 1.41 = 42 um, or
+about 25 groups over the 43,300 um2 left by the macros, so the count governs and
+the groups are about 17 um apart. They are densest around the cancel lanes and
+the register file, placed after global placement and kept from optimization.
+
+The respin changes only M1 to M7 and vias. Its two changes are prepared in the
+base.
+
+* Rounding. Each lane's rounding term is in the base RTL, enabled by a kit tie
+  cell behind a wrapper that is low in the base. The respin connects it to logic
+  1 from a spare inverter whose input is tied low.
+* Sticky saturation bit. The base takes the eight lanes' saturation flags ahead
+  of the lanes' clock gate, qualified by the write-back, and keeps their OR in
+  one register beside the register file. ``STATUS`` bit 8 reads a tie. The
+  respin builds the bit from a spare flop on an ungated ``clk`` leaf, inserted
+  in a ``clk`` chain. It is set by the kept register, cleared by any write of
+  ``STATUS`` and by the synchronized core reset, and then drives bit 8.
+
+The base and the respin are XOR-clean below M1.
+
+
+Sizes and margins
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - Quantity
+     - Value
+     - From
+   * - Core clock period
+     - 813.802 ps
+     - 1 / (160 x 7.68 MHz)
+   * - Slot
+     - 614,400 cycles
+     - 0.5 ms, 3,840 samples x 160
+   * - Full search at N = 6
+     - 10,923 cycles
+     - ceil(65,536 / 6)
+   * - Iteration at N = 6
+     - 7,535 cycles
+     - 5.8% under 8,000
+   * - Window at N = 2
+     - 382,016 cycles
+     - 37.8% under one slot
+   * - Macro area
+     - 27,591.6 um2
+     - 43 macros
+   * - L area
+     - 70,875 um2
+     - 94,500 - 23,625
+   * - Utilization
+     - 58%
+     - 41,108 um2 placed
+   * - Pins
+     - 131 west, 218 south
+     - 349 ports
+   * - Stream input inside the block
+     - 422.8 ps
+     - 813.8 - 366 - 25
+   * - Report output inside the block
+     - 462.8 ps
+     - 813.8 - 326 - 25
+   * - AXI4-Lite inside the block
+     - 788.6 ps
+     - 1,627.6 - 814 - 25
+   * - Static IR drop
+     - 18.9 mV a rail
+     - 3% of 0.63 V
+   * - Spare groups
+     - 150 or more
+     - 1.5% of 80,000 cells
