@@ -57,11 +57,10 @@ position of the period then lies wholly inside some window. The
 offset of successive windows also alternates between 0 and 1,920 samples, so a
 block cut by one window's end is whole in the next.
 
-Steps below 5 act as 5. Capture takes 4,096 x 160 = 655,360 cycles and
-processing at most one slot (614,400 cycles), together 1,269,760 cycles or 4.13
-half-slots of 307,200 cycles, so at 5 half-slots and more a window never waits
-for the buffer on a steady stream. Note that 5 and its multiples are not prime
-to 640, so such a step visits only some of the phases.
+The step register has a floor of 5 half-slots. Capture takes 4,096 x 160 =
+655,360 cycles and processing at most one slot (614,400 cycles), together
+1,269,760 cycles or 4.13 half-slots of 307,200 cycles, so at 5 half-slots and
+more a window never waits for the buffer on a steady stream.
 
 
 Units and their pipeline
