@@ -1,0 +1,34 @@
+// Clock and reset generation
+
+module slsd_crg (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic axil_clk,
+  input  logic axil_rst_n,
+  input  logic test_mode,
+  input  logic scan_enable,
+  output logic core_rst_n,
+  output logic bus_rst_n,
+  output logic clock_test_enable
+);
+
+  // core domain reset
+  slsd_reset_sync u_core_reset (
+    .clk        (clk),
+    .reset_in_n (rst_n),
+    .test_mode  (test_mode),
+    .reset_out_n(core_rst_n)
+  );
+
+  // bus domain reset
+  slsd_reset_sync u_bus_reset (
+    .clk        (axil_clk),
+    .reset_in_n (axil_rst_n),
+    .test_mode  (test_mode),
+    .reset_out_n(bus_rst_n)
+  );
+
+  // open every clock gate in test
+  assign clock_test_enable = test_mode | scan_enable;
+
+endmodule
