@@ -1,0 +1,206 @@
+=================
+Integration notes
+=================
+
+The ``slsd`` block is delivered as a hard block with an L-shaped outline. It
+takes the sample stream from the front end on its west edge and has its
+reports, AXI4-Lite slave, clocks, resets and test ports on its south edge. The
+northeast quarter of its bounding box is left to the sidelink channel
+estimator. The ports and registers are specified in :doc:`interface`, and the
+derivation of the sizes below is in :doc:`plan`. Measured results are kept in
+the run table under ``runs/``.
+
+
+Outline
+=======
+
+The bounding box is 270 um wide and 350 um high, and the notch at its
+northeast corner is 135 x 175 um (x from 135 to 270, y from 175 to 350). The
+outline is the plan's first estimate and is recomputed from the first
+synthesis, with the height held by the residual buffer's columns.
+
+Nothing of this block lies in the notch. It holds no cell, wire, pin or power
+strap of ``slsd``, on any layer, so you can place the channel estimator there
+without a blockage. The block has no pins on its north edge, its east edge or
+the two edges of the notch.
+
+The block routes its signals on M1 to M7 and its power mesh on M8 and M9 over
+its whole area, so chip-level signals cannot cross it. Route them around the
+L.
+
+
+Ports and timing budgets
+========================
+
+The block's constraints give each interface the external delay below, measured
+from the rising edge of its clock at the block's pins. Your logic outside the
+block must fit in that external delay, and the block fits its own path in what
+is left of the period after the clock uncertainty of 25 ps for setup. Hold is
+checked with an external delay of 0 and an uncertainty of 8 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 27 9 12 12 12 12
+
+   * - Interface
+     - Ports
+     - Edge
+     - Clock
+     - Period (ps)
+     - External (ps)
+     - Inside (ps)
+   * - Stream
+     - ``s_axis_*``
+     - west
+     - ``clk``
+     - 813.8
+     - 366
+     - 422.8
+   * - Reports
+     - ``rpt_*``
+     - south
+     - ``clk``
+     - 813.8
+     - 326
+     - 462.8
+   * - AXI4-Lite
+     - ``s_axil_*``
+     - south
+     - ``axil_clk``
+     - 1,627.6
+     - 814
+     - 788.6
+   * - Scan
+     - ``scan_in``, ``scan_out``
+     - south
+     - both, ``shift`` mode
+     - 10,000
+     - 4,000
+     - 5,975
+
+The stream's external delay covers the front end's register and the wire across
+the die. The constraints assume that each input is driven by a BUFx2 cell and
+that each output drives 5 fF.
+
+The stream pins are grouped by antenna along the west edge. The clock pins
+enter the south edge at about x = 110 um, below the L's centroid.
+
+
+Clocks
+======
+
+``clk`` runs at 1.2288 GHz (813.802 ps), 160 times the sample rate. ``axil_clk``
+must be ``clk`` divided by 2 (1,627.604 ps), from the same source and with its
+rising edges aligned with those of ``clk`` at the block's pins. The block times
+the two clocks together as one synchronous design and has no synchronizer
+between them, so any skew between them at the pins comes out of the clock
+uncertainty. Inside the block the ``axil_clk`` tree is balanced to the ``clk``
+tree.
+
+In the ``shift`` mode both clocks run at 100 MHz in phase.
+
+
+Resets
+======
+
+``rst_n`` resets the core and ``axil_rst_n`` the AXI4-Lite slave. Both are
+active low and asynchronous at the pins. Inside the block, assertion and
+release are both synchronized to the domain's own clock by three flops, so you
+need no reset synchronizer of your own. Registers are reset through their D
+inputs, so both clocks must run while a reset is held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Pin
+     - Minimum low
+     - In ``clk`` cycles
+     - Ports follow the pin after
+   * - ``rst_n``
+     - 3 ``axil_clk`` cycles
+     - 6
+     - 3 to 4 ``clk`` edges
+   * - ``axil_rst_n``
+     - 5 ``axil_clk`` cycles
+     - 10
+     - 3 to 4 ``axil_clk`` edges
+
+Reset the AXI4-Lite master together with the slave, because the bus reset
+drops a transaction in flight without a response. The core reset keeps the
+contents of the memories, so software reloads the templates and S-PSS waveforms
+only after power-up. In test mode the synchronizers are bypassed and the pins
+reset the block directly.
+
+
+Scan
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 40 45
+
+   * - Mode
+     - Clocks
+     - Held
+   * - ``func``
+     - ``clk`` 813.802 ps, ``axil_clk`` 1,627.604 ps
+     - ``test_mode`` = 0, ``scan_enable`` = 0
+   * - ``shift``
+     - both 10 ns, in phase
+     - ``test_mode`` = 1, ``scan_enable`` = 1
+
+The block has 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Every flip-flop
+is on a chain except the reset synchronizers and the spare flops, and a chain
+that crosses between the two clocks does so through a lockup latch. Hold
+``test_mode`` at 1 for the whole test, since it opens every clock gate and
+bypasses the reset synchronizers. The chains are stitched by location after the
+first global placement, and the flow reports each chain's length and order.
+
+
+Power
+=====
+
+The block has one supply, ``VDD`` and ``VSS``, at 0.63 V at the slow corner.
+Rails run on M1 and M2, straps on M5 and M6, and a mesh on M8 and M9 that
+carries power alone. The chip feeds the mesh through a bump pattern on M9 over
+the block, so place your bumps, or your M9 connections, on that pattern.
+
+The block's static drop is held within 3% of 0.63 V, which is 18.9 mV on each
+rail, measured from its own M9. That is the block's share of the drop alone,
+because the drops of the levels add, so the chip's own grid needs a budget of
+its own above it. The drop analysis takes 2.0 mW for each of the 38 single-port
+macros and 1.2 mW for each of the 5 register files, 82 mW in all, and the
+cells' power from the workload's activity.
+
+
+Hand-off views
+==============
+
+The Makefile builds every view from a clean checkout. Two revisions ship, the
+base and the metal-only respin, each with the full set. They share the outline,
+the pins and every layer below M1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - View
+     - Content
+   * - GDS
+     - the merged layout, standard cells and macros included
+   * - LEF
+     - the abstract, with the L outline, the pins on the west and south edges
+       and obstructions over the block's area on M1 to M9
+   * - Liberty
+     - one timing view per corner, SS at 0.63 V and 100 C, and FF at 0.77 V
+       and 0 C, in the ``func`` mode
+   * - Netlist
+     - the routed Verilog netlist with the scan chains stitched
+   * - SPEF
+     - parasitics of the routed block, one file per extraction corner
+   * - SDC
+     - the block's constraints for the ``func`` and ``shift`` modes
+
+The macros have a typical timing view only, so the block's timing figures that
+rest on them are estimates with a 10% derate.
