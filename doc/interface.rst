@@ -233,7 +233,7 @@ wholly inside the window.
    * - 4:0
      - power code
      - 0 for a channel power of 0, otherwise 2m + b, where m is the position
-       of the power's highest set bit and b the bit below it
+       of the power's highest set bit and b the bit below it (0 when m is 0)
 
 Frequencies are signed 20-bit phase increments per sample at 7.68 Msps, where
 2^20 is one cycle per sample. One unit is 7.32 Hz, and 7.5 kHz is 1,024 units.
@@ -695,8 +695,8 @@ The track window holds three memories of 64 words. Entry i of memory m is at
      - power
      - channel power
 
-The other bits read 0. An entry that has never been written since power-up
-reads an undefined value.
+The other bits read 0. After a core reset every valid bit reads 0, and the
+other fields keep their old contents until the entry is written again.
 
 
 Requests that meet
@@ -783,12 +783,11 @@ candidate list, the track table and the report queue, and abandons a window in
 capture or processing. Reports that were not yet taken are lost. Memory
 contents are kept, so the templates and waveforms need not be reloaded.
 
-A transaction that the slave had already accepted is still answered. It gets
-its normal response if the register file completed it before the reset reached
-it, and SLVERR with read data 0 otherwise. Which of the two a transaction gets,
-when the reset falls during its transfer between the clocks, is not specified.
-A write answered with SLVERR in this way may still have reached a memory
-window. No new transaction is accepted until the core reset ends.
+A transaction that the slave had already accepted is still answered, either
+with its normal response or with SLVERR and read data 0. Which of the two it
+gets, when the core reset falls during its transfer between the clocks, is not
+specified. A write answered with SLVERR in this way may still have reached a
+memory window. No new transaction is accepted until the core reset ends.
 
 Bus reset alone
 ---------------
