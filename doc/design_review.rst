@@ -25,8 +25,9 @@ First review
        of 133. That costs 31 x 134 = 4,154 cycles instead of 3,503, and the
        iteration at N = 6 reaches about 8,150, over 8,000.
      - high
-     - The window register is preloaded from idle banks, or the sweep
-       alternates direction. The budget shows the refill as the margin at risk.
+     - The loader saves the window register at the span's start and restores
+       it for each later hypothesis. The budget shows the refill as the margin
+       at risk.
      - workload case, throughput script at N = 6 (``iteration_cycles`` at most
        8,000)
    * - R2
@@ -123,7 +124,7 @@ First review
        7 cycles.
      - medium
      - The cancel wins every conflict with a nominal write-back of at most 5
-       cycles. At N = 8 the loader reads half-blocks while the cancel runs.
+       cycles. Above N = 4 the loader reads half-blocks while the cancel runs.
      - throughput script at N = 8, and an assertion that every write-back lands
        within 6 cycles of its read
    * - R13

@@ -199,8 +199,10 @@ samples with the template of h::
 Window values are +1 or -1 and template values are -3, -1, +1 or +3, so
 \|Re\| and \|Im\| are at most 128 x 6 = 768, which fits 11 signed bits. The
 score is at most 4 x 2 x 768^2 = 4,718,592, below 2^23, and is exact in 23
-unsigned bits. Lags from 1,921 to 2,047 wrap past the window's end and are
-never candidates.
+unsigned bits. Every term of Re and Im is a sum of two odd products, so both are
+even and the score is a multiple of 4. The peak finder therefore carries
+score / 4 in 21 bits. Lags from 1,921 to 2,047 wrap past the window's end and
+are never candidates.
 
 Sweep
 -----
@@ -312,9 +314,14 @@ from max(0, w0 - 127) to min(1,920, w1), which is 675 lags for an even block
 start. The re-search first deletes every candidate of both roots whose lag lies
 in the span, then sweeps the span for all 32 hypotheses, with the same segment
 and insertion rules. Its first hypothesis trails the cancel pointer at a fixed
-distance, so it reads only words that have been written back. At N = 8 the
-loader reads half-blocks of four words while the cancel runs, because the
-cancel always holds one of the eight banks.
+distance, so it reads only words that have been written back. Above N = 4 the
+loader reads half-blocks of four words while the cancel runs, because a block
+of N words would too often need the bank that the cancel holds.
+
+The span does not wrap, so every hypothesis starts again at the span's first
+lag. The loader saves the window register when the first hypothesis starts and
+restores it for each later one, so that no hypothesis waits for the register to
+refill.
 
 
 Track table
@@ -412,8 +419,7 @@ hypothesis takes ceil(675 / N) cycles.
 
 At N = 6 the iteration has 465 cycles (5.8%) in hand against 8,000. If the
 re-search had to refill its window register between hypotheses it would lose
-about 31 x 21 = 650 cycles and miss, so the register is preloaded from the banks
-that the loader leaves idle, or the sweep alternates direction.
+about 31 x 21 = 650 cycles and miss, which the saved window register avoids.
 
 .. list-table:: Window budget in cycles
    :header-rows: 1
