@@ -1,0 +1,1359 @@
+// S-SSS detector and reconstruction
+
+module slsd_det
+  import slsd_pkg::*;
+  import slsd_det_tables::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     clock_test_enable,
+
+  // candidate
+  input  logic                     start,
+  input  logic [LAG_W-1:0]         lag,
+  input  logic                     root,
+  input  logic [3:0]               offset,
+  input  logic [31:0]              threshold,
+
+  // residual read port
+  output logic                     rd_read,
+  output logic [1:0]               rd_antenna,
+  output logic [WORD_W-1:0]        rd_word,
+  input  logic                     rd_grant,
+  input  logic [63:0]              rd_data,
+
+  // result
+  output logic                     result_valid,
+  output logic                     confirmed,
+  output logic                     fits,
+  output logic                     second_peak,
+  output logic [ID1_W-1:0]         id1,
+  output logic [11:0]              block_start,
+  output logic signed [7:0]        timing_fine,
+  output logic signed [19:0]       frequency,
+  output logic [15:0]              power,
+  output logic                     recon_done,
+
+  // reconstruction read port
+  input  logic                     rc_read,
+  input  logic [7:0]               rc_address,
+  output logic [NUM_ANT-1:0][63:0] rc_data,
+
+  // waveform memory access
+  input  logic                     waveform_request,
+  input  logic                     mem_write,
+  input  logic [8:0]               mem_address,
+  input  logic [63:0]              mem_write_data,
+  output logic                     waveform_done,
+  output logic [63:0]              waveform_data
+);
+
+  // sizes of the run
+  localparam int SYMBOL_WORDS = 128;
+  localparam int FORWARD_WORDS = 8 * SYMBOL_WORDS;
+  localparam int READ_WORDS = 12 * SYMBOL_WORDS;
+  localparam int FFT_LATENCY = 158;
+  localparam int FFT_STEPS = FORWARD_WORDS + FFT_LATENCY - 1;
+  localparam int ELEMENTS = 127;
+  localparam int RECON_READS = 139;
+  localparam int LAG_LAST = 1646;
+  localparam int LAG_CHECK_BEFORE = 137;
+  localparam int BLOCK_LAST = 3000;
+
+  // derotation and identity pipeline depths
+  localparam int READ_DEPTH = 7;
+  localparam int PRODUCT_DEPTH = 6;
+  localparam int RECON_DEPTH = 8;
+  localparam int TIMING_SHIFT_MIN = -16;
+  localparam int TIMING_SHIFT_MAX = 15;
+
+  typedef enum logic [3:0] {
+    IDLE,
+    SETUP,
+    FORWARD,
+    SETTLE,
+    IDENTIFY,
+    ESTIMATE,
+    DECIDE,
+    RECON,
+    FINISH
+  } state_t;
+
+  state_t state;
+
+  function automatic logic signed [15:0] clamp16(input logic signed [18:0] value);
+    if (value > 19'sd32767) begin
+      return 16'sd32767;
+    end else if (value < -19'sd32768) begin
+      return -16'sd32768;
+    end
+    return value[15:0];
+  endfunction
+
+  function automatic logic signed [16:0] clamp17(input logic signed [18:0] value);
+    if (value > 19'sd65535) begin
+      return 17'sd65535;
+    end else if (value < -19'sd65536) begin
+      return -17'sd65536;
+    end
+    return value[16:0];
+  endfunction
+
+  function automatic logic signed [16:0] limit_z(input logic signed [18:0] value);
+    if (value > 19'sd65535) begin
+      return 17'sd65535;
+    end else if (value < -19'sd65535) begin
+      return -17'sd65535;
+    end
+    return value[16:0];
+  endfunction
+
+  function automatic logic spss_negative(input logic which_root, input logic [6:0] element);
+    return which_root ? SPSS_NEGATIVE_ROOT1[element] : SPSS_NEGATIVE_ROOT0[element];
+  endfunction
+
+  function automatic logic [6:0] add_mod127(input logic [6:0] a, input logic [6:0] b);
+    logic [7:0] sum;
+    sum = {1'b0, a} + {1'b0, b};
+    return sum >= 8'd127 ? 7'(sum - 8'd127) : sum[6:0];
+  endfunction
+
+  // latched candidate
+  logic [LAG_W-1:0]   lag_q;
+  logic               root_q;
+  logic [31:0]        threshold_q;
+  logic signed [4:0]  coarse_step;
+  logic signed [19:0] coarse;
+  logic               check_before;
+  logic               skip;
+  logic [19:0]        phase_sss;
+  logic [19:0]        phase_check;
+
+  assign coarse = 20'(coarse_step) <<< 9;
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE && start) begin
+      lag_q <= lag;
+      root_q <= root;
+      threshold_q <= threshold;
+      coarse_step <= $signed({offset, 1'b0}) - 5'sd15;
+      check_before <= lag >= LAG_W'(LAG_CHECK_BEFORE);
+      skip <= lag > LAG_W'(LAG_LAST);
+    end
+    if (state == SETUP) begin
+      phase_sss <= 20'(15'(coarse_step) * 15'sd548) <<< 9;
+      phase_check <= 20'(15'(coarse_step) * (check_before ? -15'sd274 : 15'sd274)) <<< 9;
+    end
+  end
+
+  // residual reads: S-PSS and S-SSS symbols of each antenna, then the check
+
+  logic [10:0]        read_count;
+  logic [3:0]         read_symbol;
+  logic [6:0]         read_element;
+  logic               reading;
+  logic [19:0]        read_phase;
+  logic [WORD_W-1:0]  read_base;
+  logic               read_fire;
+
+  assign read_symbol = read_count[10:7];
+  assign read_element = read_count[6:0];
+  logic read_active;
+
+  assign reading = read_active;
+
+  always_comb begin
+    if (read_symbol < 4'd4) begin
+      read_base = lag_q;
+    end else if (read_symbol < 4'd8) begin
+      read_base = lag_q + WORD_W'(274);
+    end else if (check_before) begin
+      read_base = lag_q - WORD_W'(LAG_CHECK_BEFORE);
+    end else begin
+      read_base = lag_q + WORD_W'(LAG_CHECK_BEFORE);
+    end
+  end
+
+  assign rd_read = reading;
+  assign rd_antenna = read_symbol[1:0];
+  assign rd_word = read_base + WORD_W'(read_element);
+  assign read_fire = reading && rd_grant;
+
+  // phase of the even sample of the next read
+  logic [19:0] next_symbol_phase;
+
+  always_comb begin
+    if (read_count + 11'd1 < 11'(4 * SYMBOL_WORDS)) begin
+      next_symbol_phase = '0;
+    end else if (read_count + 11'd1 < 11'(FORWARD_WORDS)) begin
+      next_symbol_phase = phase_sss;
+    end else begin
+      next_symbol_phase = phase_check;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_active <= 1'b0;
+    end else if (state == SETUP) begin
+      read_active <= !skip;
+    end else if (read_fire && read_count == 11'(READ_WORDS - 1)) begin
+      read_active <= 1'b0;
+    end
+    if (state == SETUP) begin
+      read_count <= '0;
+      read_phase <= '0;
+    end else if (read_fire) begin
+      read_count <= read_count + 11'd1;
+      read_phase <= read_element == 7'd127 ? next_symbol_phase : read_phase + 20'(coarse <<< 1);
+    end
+  end
+
+  // tags of the reads in flight
+  logic        tag_valid [READ_DEPTH + 1];
+  logic [3:0]  tag_symbol [READ_DEPTH + 1];
+  logic [6:0]  tag_element [READ_DEPTH + 1];
+  logic [19:0] tag_phase [3];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s <= READ_DEPTH; s++) begin
+        tag_valid[s] <= 1'b0;
+      end
+    end else begin
+      tag_valid[0] <= read_fire;
+      for (int s = 1; s <= READ_DEPTH; s++) begin
+        tag_valid[s] <= tag_valid[s-1];
+      end
+    end
+    tag_symbol[0] <= read_symbol;
+    tag_element[0] <= read_element;
+    tag_phase[0] <= read_phase;
+    for (int s = 1; s <= READ_DEPTH; s++) begin
+      tag_symbol[s] <= tag_symbol[s-1];
+      tag_element[s] <= tag_element[s-1];
+    end
+    for (int s = 1; s < 3; s++) begin
+      tag_phase[s] <= tag_phase[s-1];
+    end
+  end
+
+  // waveform memory: read in step with the residual, or a register access when idle
+  logic        waveform_enable;
+  logic        waveform_write;
+  logic [7:0]  waveform_address;
+  logic [63:0] waveform_macro_data;
+  logic [63:0] waveform_q;
+  logic        access_pending [2];
+  logic        request_q;
+  logic        access_start;
+
+  assign access_start = state == IDLE && waveform_request && !request_q;
+
+  always_comb begin
+    if (read_active) begin
+      waveform_enable = 1'b1;
+      waveform_write = 1'b0;
+      waveform_address = {root_q, read_element};
+    end else begin
+      waveform_enable = access_start;
+      waveform_write = access_start && mem_write;
+      waveform_address = mem_address[7:0];
+    end
+  end
+
+  slsd_sram_256x64 u_waveform (
+    .clk       (clk),
+    .enable    (waveform_enable),
+    .write     (waveform_write),
+    .address   (waveform_address),
+    .write_data(mem_write_data),
+    .read_data (waveform_macro_data)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_q <= 1'b0;
+      access_pending[0] <= 1'b0;
+      access_pending[1] <= 1'b0;
+    end else begin
+      request_q <= waveform_request;
+      access_pending[0] <= access_start;
+      access_pending[1] <= access_pending[0];
+    end
+    waveform_q <= waveform_macro_data;
+  end
+
+  assign waveform_done = access_pending[1];
+  assign waveform_data = waveform_q;
+
+  // residual and waveform words, then the table lookups
+  logic [63:0]  sample_word [2];
+  logic [31:0]  wave_word [READ_DEPTH - 1];
+  logic [9:0]   even_index;
+  logic [9:0]   odd_index;
+  logic [19:0]  odd_phase;
+
+  always_ff @(posedge clk) begin
+    sample_word[0] <= rd_data;
+    sample_word[1] <= sample_word[0];
+    wave_word[0] <= {waveform_q[63:56], waveform_q[47:40], waveform_q[31:24], waveform_q[15:8]};
+    for (int s = 1; s < READ_DEPTH - 1; s++) begin
+      wave_word[s] <= wave_word[s-1];
+    end
+  end
+
+  // derotation indices of -phase; the shared even path also rotates the channel later
+  logic [9:0]  channel_index;
+  logic        channel_phase_select;
+
+  assign odd_phase = tag_phase[2] + coarse;
+  assign even_index = channel_phase_select ? channel_index : 10'((20'd0 - tag_phase[2]) >> 10);
+  assign odd_index = 10'((20'd0 - odd_phase) >> 10);
+
+  logic signed [15:0] even_cos;
+  logic signed [15:0] even_sin;
+  logic signed [15:0] odd_cos;
+  logic signed [15:0] odd_sin;
+
+  slsd_det_sincos u_even_table (
+    .clk   (clk),
+    .index (even_index),
+    .cosine(even_cos),
+    .sine  (even_sin)
+  );
+
+  slsd_det_sincos u_odd_table (
+    .clk   (clk),
+    .index (odd_index),
+    .cosine(odd_cos),
+    .sine  (odd_sin)
+  );
+
+  // derotate both samples of the word
+  logic signed [15:0] even_in_re;
+  logic signed [15:0] even_in_im;
+  logic signed [16:0] even_re;
+  logic signed [16:0] even_im;
+  logic signed [16:0] odd_re;
+  logic signed [16:0] odd_im;
+  logic signed [15:0] channel_in_re;
+  logic signed [15:0] channel_in_im;
+
+  assign even_in_re = channel_phase_select ? channel_in_re : sample_word[1][15:0];
+  assign even_in_im = channel_phase_select ? channel_in_im : sample_word[1][31:16];
+
+  slsd_det_cmul #(
+    .A_W  (16),
+    .B_W  (16),
+    .SHIFT(15),
+    .OUT_W(17)
+  ) u_even_rotate (
+    .clk   (clk),
+    .a_re  (even_in_re),
+    .a_im  (even_in_im),
+    .b_re  (even_cos),
+    .b_im  (even_sin),
+    .out_re(even_re),
+    .out_im(even_im)
+  );
+
+  slsd_det_cmul #(
+    .A_W  (16),
+    .B_W  (16),
+    .SHIFT(15),
+    .OUT_W(17)
+  ) u_odd_rotate (
+    .clk   (clk),
+    .a_re  (sample_word[1][47:32]),
+    .a_im  (sample_word[1][63:48]),
+    .b_re  (odd_cos),
+    .b_im  (odd_sin),
+    .out_re(odd_re),
+    .out_im(odd_im)
+  );
+
+  // derotated word at the end of the read pipeline
+  logic       word_valid;
+  logic [3:0] word_symbol;
+  logic [6:0] word_element;
+
+  assign word_valid = tag_valid[READ_DEPTH];
+  assign word_symbol = tag_symbol[READ_DEPTH];
+  assign word_element = tag_element[READ_DEPTH];
+
+  // S-PSS check on the candidate symbol and on the one beside it
+  logic        check_clear;
+  logic [39:0] energy_here;
+  logic [39:0] energy_other;
+  logic        check_idle;
+  logic [31:0] wave_now;
+
+  assign wave_now = wave_word[READ_DEPTH - 2];
+  assign check_clear = state == SETUP;
+
+  slsd_det_check u_check (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .clear       (check_clear),
+    .valid       (word_valid && (word_symbol < 4'd4 || word_symbol >= 4'd8)),
+    .first       (word_element == 7'd0),
+    .last        (word_element == 7'd127),
+    .other       (word_symbol >= 4'd8),
+    .negative_re ({odd_re[16], even_re[16]}),
+    .negative_im ({odd_im[16], even_im[16]}),
+    .wave0_re    (wave_now[7:0]),
+    .wave0_im    (wave_now[15:8]),
+    .wave1_re    (wave_now[23:16]),
+    .wave1_im    (wave_now[31:24]),
+    .energy_here (energy_here),
+    .energy_other(energy_other),
+    .idle        (check_idle)
+  );
+
+  // transform
+
+  logic               fft_step;
+  logic               fft_step_q;
+  logic               fft_inverse;
+  logic [10:0]        fft_count;
+  logic [10:0]        fft_fed;
+  logic               fft_input_valid;
+  logic signed [17:0] fft_in0_re;
+  logic signed [17:0] fft_in0_im;
+  logic signed [17:0] fft_in1_re;
+  logic signed [17:0] fft_in1_im;
+  logic signed [17:0] fft_out0_re;
+  logic signed [17:0] fft_out0_im;
+  logic signed [17:0] fft_out1_re;
+  logic signed [17:0] fft_out1_im;
+  logic               fft_draining;
+  logic               fft_running;
+
+  // inverse inputs from the channel stage
+  logic               recon_in_valid;
+  logic signed [17:0] recon_in0_re;
+  logic signed [17:0] recon_in0_im;
+  logic signed [17:0] recon_in1_re;
+  logic signed [17:0] recon_in1_im;
+
+  assign fft_inverse = state == RECON;
+  assign fft_running = state == FORWARD || state == RECON;
+  assign fft_draining = fft_fed == 11'(FORWARD_WORDS) && fft_count < 11'(FFT_STEPS);
+
+  always_comb begin
+    if (fft_inverse) begin
+      fft_input_valid = recon_in_valid;
+      fft_in0_re = recon_in0_re;
+      fft_in0_im = recon_in0_im;
+      fft_in1_re = recon_in1_re;
+      fft_in1_im = recon_in1_im;
+    end else begin
+      fft_input_valid = state == FORWARD && word_valid && word_symbol < 4'd8;
+      fft_in0_re = 18'(even_re);
+      fft_in0_im = 18'(even_im);
+      fft_in1_re = 18'(odd_re);
+      fft_in1_im = 18'(odd_im);
+    end
+  end
+
+  assign fft_step = fft_running && (fft_input_valid || fft_draining);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fft_step_q <= 1'b0;
+    end else begin
+      fft_step_q <= fft_step;
+    end
+    if (state == SETUP || state == DECIDE) begin
+      fft_count <= '0;
+      fft_fed <= '0;
+    end else if (fft_step) begin
+      fft_count <= fft_count + 11'd1;
+      if (fft_input_valid) begin
+        fft_fed <= fft_fed + 11'd1;
+      end
+    end
+  end
+
+  slsd_det_fft u_fft (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .clock_test_enable(clock_test_enable),
+    .step             (fft_step),
+    .inverse          (fft_inverse),
+    .count            (fft_count[6:0]),
+    .in0_re           (fft_input_valid ? fft_in0_re : 18'sd0),
+    .in0_im           (fft_input_valid ? fft_in0_im : 18'sd0),
+    .in1_re           (fft_input_valid ? fft_in1_re : 18'sd0),
+    .in1_im           (fft_input_valid ? fft_in1_im : 18'sd0),
+    .out0_re          (fft_out0_re),
+    .out0_im          (fft_out0_im),
+    .out1_re          (fft_out1_re),
+    .out1_im          (fft_out1_im)
+  );
+
+  // output number of the word that the last step produced
+  logic [10:0] out_number;
+  logic        out_new;
+  logic [2:0]  out_transform;
+  logic [6:0]  out_position;
+  logic [6:0]  out_bin;
+
+  assign out_number = fft_count - 11'(FFT_LATENCY);
+  assign out_new = fft_step_q && fft_count > 11'(FFT_LATENCY) - 11'd1 && fft_count < 11'(FFT_STEPS) + 11'd1;
+  assign out_transform = out_number[9:7];
+  assign out_position = out_number[6:0];
+  assign out_bin = {<<{out_position}};
+
+  // forward outputs: S-PSS spectra to the buffers, S-SSS products beside them
+
+  logic               spectrum_used;
+  logic [6:0]         spectrum_element;
+  logic signed [15:0] spectrum_re;
+  logic signed [15:0] spectrum_im;
+
+  always_comb begin
+    spectrum_used = out_bin != 7'd64;
+    if (out_bin < 7'd64) begin
+      spectrum_element = out_bin + 7'd63;
+      spectrum_re = clamp16(19'(fft_out0_re));
+      spectrum_im = clamp16(19'(fft_out0_im));
+    end else begin
+      spectrum_element = out_bin - 7'd65;
+      spectrum_re = clamp16(19'(fft_out1_re));
+      spectrum_im = clamp16(19'(fft_out1_im));
+    end
+  end
+
+  logic       forward_out;
+  logic       pss_write;
+  logic       sss_read;
+  logic [1:0] forward_antenna;
+
+  assign forward_out = state == FORWARD && out_new && spectrum_used;
+  assign pss_write = forward_out && !out_transform[2];
+  assign sss_read = forward_out && out_transform[2];
+  assign forward_antenna = out_transform[1:0];
+
+  // products of the S-SSS with the S-PSS channel
+  logic               product_valid [PRODUCT_DEPTH + 1];
+  logic [1:0]         product_antenna [PRODUCT_DEPTH + 1];
+  logic [6:0]         product_element [PRODUCT_DEPTH + 1];
+  logic signed [15:0] product_sss_re [3];
+  logic signed [15:0] product_sss_im [3];
+  logic signed [15:0] channel_re [PRODUCT_DEPTH + 1];
+  logic signed [15:0] channel_im [PRODUCT_DEPTH + 1];
+  logic signed [15:0] reference_re;
+  logic signed [15:0] reference_im;
+  logic signed [15:0] product_re;
+  logic signed [15:0] product_im;
+  logic [NUM_ANT-1:0][63:0] buffer_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s <= PRODUCT_DEPTH; s++) begin
+        product_valid[s] <= 1'b0;
+      end
+    end else begin
+      product_valid[0] <= sss_read;
+      for (int s = 1; s <= PRODUCT_DEPTH; s++) begin
+        product_valid[s] <= product_valid[s-1];
+      end
+    end
+    product_antenna[0] <= forward_antenna;
+    product_element[0] <= spectrum_element;
+    product_sss_re[0] <= spectrum_re;
+    product_sss_im[0] <= spectrum_im;
+    for (int s = 1; s <= PRODUCT_DEPTH; s++) begin
+      product_antenna[s] <= product_antenna[s-1];
+      product_element[s] <= product_element[s-1];
+    end
+    for (int s = 1; s < 3; s++) begin
+      product_sss_re[s] <= product_sss_re[s-1];
+      product_sss_im[s] <= product_sss_im[s-1];
+    end
+  end
+
+  // channel reference H = S-PSS spectrum times the S-PSS sign, available two cycles after the read
+  logic [63:0] reference_word;
+
+  assign reference_word = buffer_q[product_antenna[1]];
+
+  always_comb begin
+    if (spss_negative(root_q, product_element[1])) begin
+      reference_re = clamp16(-19'(signed'(reference_word[15:0])));
+      reference_im = clamp16(-19'(signed'(reference_word[31:16])));
+    end else begin
+      reference_re = reference_word[15:0];
+      reference_im = reference_word[31:16];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    channel_re[2] <= reference_re;
+    channel_im[2] <= reference_im;
+    for (int s = 3; s <= PRODUCT_DEPTH; s++) begin
+      channel_re[s] <= channel_re[s-1];
+      channel_im[s] <= channel_im[s-1];
+    end
+  end
+
+  // S-SSS times the conjugate channel
+  slsd_det_cmul #(
+    .A_W  (16),
+    .B_W  (17),
+    .SHIFT(5),
+    .OUT_W(16)
+  ) u_product (
+    .clk   (clk),
+    .a_re  (product_sss_re[1]),
+    .a_im  (product_sss_im[1]),
+    .b_re  (17'(reference_re)),
+    .b_im  (-17'(reference_im)),
+    .out_re(product_re),
+    .out_im(product_im)
+  );
+
+  logic       product_write;
+  logic [1:0] product_buffer;
+
+  assign product_write = product_valid[PRODUCT_DEPTH - 1];
+  assign product_buffer = product_antenna[PRODUCT_DEPTH - 1] + 2'd2;
+
+  // identity search, slope and power
+
+  logic [1:0]  pass;
+  logic [6:0]  identify_element;
+  logic        identify_reading;
+  logic        identify_wait;
+  logic        pass_done;
+  logic        identify_valid [3];
+  logic [6:0]  identify_tag [3];
+  logic [1:0]  slope_pass [3];
+
+  assign identify_reading = state == IDENTIFY && !identify_wait;
+
+  always_ff @(posedge clk) begin
+    if (state != IDENTIFY) begin
+      pass <= '0;
+      identify_element <= '0;
+      identify_wait <= 1'b0;
+    end else if (identify_reading) begin
+      identify_element <= identify_element + 7'd1;
+      if (identify_element == 7'(ELEMENTS - 1)) begin
+        identify_wait <= 1'b1;
+        identify_element <= '0;
+      end
+    end else if (pass_done) begin
+      identify_wait <= 1'b0;
+      pass <= pass + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 3; s++) begin
+        identify_valid[s] <= 1'b0;
+      end
+    end else begin
+      identify_valid[0] <= identify_reading;
+      identify_valid[1] <= identify_valid[0];
+      identify_valid[2] <= identify_valid[1];
+    end
+    identify_tag[0] <= identify_element;
+    identify_tag[1] <= identify_tag[0];
+    identify_tag[2] <= identify_tag[1];
+    slope_pass[0] <= pass;
+    slope_pass[1] <= slope_pass[0];
+    slope_pass[2] <= slope_pass[1];
+  end
+
+  // sum of the four products, halved
+  logic signed [17:0] product_sum_re;
+  logic signed [17:0] product_sum_im;
+  logic signed [16:0] z_re;
+  logic signed [16:0] z_im;
+  logic               z_valid;
+  logic               z_first;
+
+  always_comb begin
+    product_sum_re = '0;
+    product_sum_im = '0;
+    for (int a = 0; a < NUM_ANT; a++) begin
+      product_sum_re = product_sum_re + 18'(signed'(buffer_q[a][15:0]));
+      product_sum_im = product_sum_im + 18'(signed'(buffer_q[a][31:16]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      z_valid <= 1'b0;
+    end else begin
+      z_valid <= identify_valid[1];
+    end
+    z_first <= identify_tag[1] == 7'd0;
+    z_re <= limit_z(19'((19'(product_sum_re) + 19'sd1) >>> 1));
+    z_im <= limit_z(19'((19'(product_sum_im) + 19'sd1) >>> 1));
+  end
+
+  logic               sss_clear;
+  logic [31:0]        best_metric;
+  logic [8:0]         best_id;
+  logic signed [23:0] best_re;
+  logic signed [23:0] best_im;
+
+  assign sss_clear = state == SETTLE;
+
+  slsd_det_sss u_sss (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .clock_test_enable(clock_test_enable),
+    .active           (state == SETTLE || state == IDENTIFY),
+    .clear            (sss_clear),
+    .root             (root_q),
+    .pass             (pass),
+    .z_valid          (z_valid),
+    .z_first          (z_first),
+    .z_re             (z_re),
+    .z_im             (z_im),
+    .pass_done        (pass_done),
+    .best_metric      (best_metric),
+    .best_id          (best_id),
+    .best_re          (best_re),
+    .best_im          (best_im)
+  );
+
+  // channel slope in pass 0 and power in pass 1, on the reference scaled to 12 bits
+  logic signed [11:0] scaled_re [NUM_ANT];
+  logic signed [11:0] scaled_im [NUM_ANT];
+  logic signed [11:0] previous_re [NUM_ANT];
+  logic signed [11:0] previous_im [NUM_ANT];
+  logic signed [11:0] factor_re [NUM_ANT];
+  logic signed [11:0] factor_im [NUM_ANT];
+  logic signed [11:0] operand_re [NUM_ANT];
+  logic signed [11:0] operand_im [NUM_ANT];
+  logic signed [23:0] term_rr [NUM_ANT];
+  logic signed [23:0] term_ii [NUM_ANT];
+  logic signed [23:0] term_ir [NUM_ANT];
+  logic signed [23:0] term_ri [NUM_ANT];
+  logic               term_valid;
+  logic               term_slope;
+  logic signed [26:0] term_sum_re;
+  logic signed [26:0] term_sum_im;
+  logic               term_sum_valid;
+  logic               term_sum_slope;
+  logic signed [35:0] slope_re;
+  logic signed [35:0] slope_im;
+  logic [31:0]        power_sum;
+  logic               slope_last;
+
+  always_comb begin
+    for (int a = 0; a < NUM_ANT; a++) begin
+      scaled_re[a] = buffer_q[a][47:36];
+      scaled_im[a] = buffer_q[a][63:52];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      term_valid <= 1'b0;
+    end else begin
+      term_valid <= identify_valid[1] && (slope_pass[1] == 2'd1 || (slope_pass[1] == 2'd0 && identify_tag[1] != 7'd0));
+    end
+    term_slope <= slope_pass[1] == 2'd0;
+    for (int a = 0; a < NUM_ANT; a++) begin
+      if (identify_valid[1]) begin
+        previous_re[a] <= scaled_re[a];
+        previous_im[a] <= scaled_im[a];
+      end
+      operand_re[a] <= scaled_re[a];
+      operand_im[a] <= scaled_im[a];
+      factor_re[a] <= slope_pass[1] == 2'd0 ? previous_re[a] : scaled_re[a];
+      factor_im[a] <= slope_pass[1] == 2'd0 ? previous_im[a] : scaled_im[a];
+    end
+  end
+
+  // products of the current value and the conjugate factor
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < NUM_ANT; a++) begin
+      term_rr[a] <= 24'(operand_re[a]) * 24'(factor_re[a]);
+      term_ii[a] <= 24'(operand_im[a]) * 24'(factor_im[a]);
+      term_ir[a] <= 24'(operand_im[a]) * 24'(factor_re[a]);
+      term_ri[a] <= 24'(operand_re[a]) * 24'(factor_im[a]);
+    end
+  end
+
+  logic term_valid_q;
+  logic term_slope_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      term_valid_q <= 1'b0;
+      term_sum_valid <= 1'b0;
+    end else begin
+      term_valid_q <= term_valid;
+      term_sum_valid <= term_valid_q;
+    end
+    term_slope_q <= term_slope;
+  end
+
+  always_ff @(posedge clk) begin
+    logic signed [26:0] sum_re;
+    logic signed [26:0] sum_im;
+    sum_re = '0;
+    sum_im = '0;
+    for (int a = 0; a < NUM_ANT; a++) begin
+      sum_re = sum_re + 27'(term_rr[a]) + 27'(term_ii[a]);
+      sum_im = sum_im + 27'(term_ir[a]) - 27'(term_ri[a]);
+    end
+    term_sum_re <= sum_re;
+    term_sum_im <= sum_im;
+    term_sum_slope <= term_slope_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == SETTLE) begin
+      slope_re <= '0;
+      slope_im <= '0;
+      power_sum <= '0;
+    end else if (term_sum_valid) begin
+      if (term_sum_slope) begin
+        slope_re <= slope_re + 36'(term_sum_re);
+        slope_im <= slope_im + 36'(term_sum_im);
+      end else begin
+        power_sum <= power_sum + 32'(term_sum_re);
+      end
+    end
+  end
+
+  // phase estimates
+
+  logic               cordic_start;
+  logic signed [35:0] cordic_x;
+  logic signed [35:0] cordic_y;
+  logic               cordic_done;
+  logic signed [15:0] cordic_angle;
+  logic               slope_started;
+  logic               slope_ready;
+  logic               frequency_started;
+  logic               frequency_ready;
+  logic signed [15:0] slope_angle;
+  logic signed [15:0] frequency_angle;
+  logic [3:0]         slope_wait;
+
+  // the slope sum is final a few cycles after pass 0 ends
+  assign slope_last = state == IDENTIFY && pass == 2'd1 && slope_wait == 4'd8;
+  assign cordic_start = (slope_last && !slope_started) || (state == ESTIMATE && !frequency_started);
+  assign cordic_x = state == ESTIMATE ? 36'(best_re) : slope_re;
+  assign cordic_y = state == ESTIMATE ? 36'(best_im) : slope_im;
+
+  always_ff @(posedge clk) begin
+    if (state == SETTLE) begin
+      slope_wait <= '0;
+    end else if (state == IDENTIFY && pass == 2'd1 && slope_wait != 4'd15) begin
+      slope_wait <= slope_wait + 4'd1;
+    end
+  end
+
+  slsd_det_cordic #(
+    .IN_W(36)
+  ) u_cordic (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .start (cordic_start),
+    .in_x  (cordic_x),
+    .in_y  (cordic_y),
+    .done  (cordic_done),
+    .angle (cordic_angle)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || state == SETTLE) begin
+      slope_started <= 1'b0;
+      slope_ready <= 1'b0;
+      frequency_started <= 1'b0;
+      frequency_ready <= 1'b0;
+    end else begin
+      if (slope_last) begin
+        slope_started <= 1'b1;
+      end
+      if (state == ESTIMATE) begin
+        frequency_started <= 1'b1;
+      end
+      if (cordic_done && !frequency_started) begin
+        slope_ready <= 1'b1;
+        slope_angle <= cordic_angle;
+      end
+      if (cordic_done && frequency_started) begin
+        frequency_ready <= 1'b1;
+        frequency_angle <= cordic_angle;
+      end
+    end
+  end
+
+  // decisions
+
+  logic [2:0]         decide_step;
+  logic signed [29:0] fine_product;
+  logic signed [19:0] fine;
+  logic signed [19:0] total;
+  logic signed [16:0] delay;
+  logic signed [5:0]  shift;
+  logic signed [16:0] delay_rest;
+  logic               match;
+  logic               second;
+  logic signed [13:0] block;
+  logic [8:0]         lead;
+  logic [19:0]        phase_start;
+  logic [28:0]        phase_product;
+
+  always_comb begin
+    logic signed [16:0] rounded;
+    delay = slope_angle == -16'sd32768 ? 17'sd32767 : -17'(slope_angle);
+    rounded = (delay + 17'sd128) >>> 8;
+    if (rounded < 17'(TIMING_SHIFT_MIN)) begin
+      shift = 6'(TIMING_SHIFT_MIN);
+    end else if (rounded > 17'(TIMING_SHIFT_MAX)) begin
+      shift = 6'(TIMING_SHIFT_MAX);
+    end else begin
+      shift = 6'(rounded);
+    end
+    delay_rest = delay - (17'(shift) <<< 8);
+  end
+
+  always_ff @(posedge clk) begin
+    if (state != DECIDE) begin
+      decide_step <= '0;
+    end else begin
+      decide_step <= decide_step + 3'd1;
+    end
+    fine_product <= 30'(frequency_angle) * 30'sd7654;
+    fine <= 20'((fine_product + 30'sd131072) >>> 18);
+    total <= coarse + fine;
+    match <= {energy_other, 2'b00} > {2'b00, energy_here};
+    second <= check_before && match;
+    block <= 14'({1'b0, lag_q, 1'b0}) - 14'sd18 - (second ? 14'sd274 : 14'sd0) + 14'(shift);
+    lead <= 9'(18 + (second ? 274 : 0)) - 9'(shift);
+    phase_product <= 29'(unsigned'(total)) * 29'(lead);
+    phase_start <= 20'(phase_product) + 20'(unsigned'(fine) << 7);
+  end
+
+  // reconstruction: channel rotation, smoothing, inverse transforms
+
+  logic [2:0]  recon_transform;
+  logic [7:0]  recon_read_count;
+  logic        recon_reading;
+  logic [6:0]  recon_element;
+
+  logic recon_transform_active;
+
+  assign recon_reading = state == RECON && recon_transform_active;
+
+  always_comb begin
+    if (recon_read_count <= 8'd66) begin
+      recon_element = 7'(recon_read_count + 8'd60);
+    end else if (recon_read_count <= 8'd69) begin
+      recon_element = 7'd126;
+    end else if (recon_read_count <= 8'd72) begin
+      recon_element = 7'd0;
+    end else begin
+      recon_element = 7'(recon_read_count - 8'd73);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state != RECON) begin
+      recon_transform <= '0;
+      recon_read_count <= '0;
+      recon_transform_active <= 1'b1;
+    end else if (recon_reading) begin
+      if (recon_read_count == 8'(RECON_READS - 1)) begin
+        recon_read_count <= '0;
+        recon_transform <= recon_transform + 3'd1;
+        if (recon_transform == 3'd7) begin
+          recon_transform_active <= 1'b0;
+        end
+      end else begin
+        recon_read_count <= recon_read_count + 8'd1;
+      end
+    end
+  end
+
+  // tags of the channel pipeline
+  logic       chan_valid [RECON_DEPTH + 1];
+  logic [2:0] chan_transform [RECON_DEPTH + 1];
+  logic [7:0] chan_read [RECON_DEPTH + 1];
+  logic [6:0] chan_element [RECON_DEPTH + 1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s <= RECON_DEPTH; s++) begin
+        chan_valid[s] <= 1'b0;
+      end
+    end else begin
+      chan_valid[0] <= recon_reading;
+      for (int s = 1; s <= RECON_DEPTH; s++) begin
+        chan_valid[s] <= chan_valid[s-1];
+      end
+    end
+    chan_transform[0] <= recon_transform;
+    chan_read[0] <= recon_read_count;
+    chan_element[0] <= recon_element;
+    for (int s = 1; s <= RECON_DEPTH; s++) begin
+      chan_transform[s] <= chan_transform[s-1];
+      chan_read[s] <= chan_read[s-1];
+      chan_element[s] <= chan_element[s-1];
+    end
+  end
+
+  // bin phase: shift * (n - 63) / 256 of a cycle, less the phase at the frame start
+  logic signed [13:0] bin_turns;
+  logic [19:0]        bin_phase;
+
+  always_ff @(posedge clk) begin
+    bin_turns <= 14'($signed({1'b0, chan_element[0]}) - 8'sd63) * 14'(shift);
+  end
+
+  assign bin_phase = (20'(bin_turns) << 12) - phase_start;
+  assign channel_index = bin_phase[19:10];
+  assign channel_phase_select = state == RECON;
+
+  // channel reference from the buffer, signed by the S-PSS
+  logic [63:0] recon_word;
+
+  assign recon_word = buffer_q[chan_transform[1][1:0]];
+
+  always_ff @(posedge clk) begin
+    if (spss_negative(root_q, chan_element[1])) begin
+      channel_in_re <= clamp16(-19'(signed'(recon_word[15:0])));
+      channel_in_im <= clamp16(-19'(signed'(recon_word[31:16])));
+    end else begin
+      channel_in_re <= recon_word[15:0];
+      channel_in_im <= recon_word[31:16];
+    end
+  end
+
+  // seven-tap smoothing across subcarriers
+  logic signed [16:0] tap_re [7];
+  logic signed [16:0] tap_im [7];
+  logic signed [20:0] partial_a_re;
+  logic signed [20:0] partial_a_im;
+  logic signed [20:0] partial_b_re;
+  logic signed [20:0] partial_b_im;
+  logic signed [16:0] smooth_re;
+  logic signed [16:0] smooth_im;
+  logic signed [20:0] smooth_sum_re;
+  logic signed [20:0] smooth_sum_im;
+
+  always_ff @(posedge clk) begin
+    if (chan_valid[6]) begin
+      tap_re[0] <= even_re;
+      tap_im[0] <= even_im;
+      for (int j = 1; j < 7; j++) begin
+        tap_re[j] <= tap_re[j-1];
+        tap_im[j] <= tap_im[j-1];
+      end
+    end
+    partial_a_re <= 21'(tap_re[0]) + 21'(tap_re[6]) + ((21'(tap_re[1]) + 21'(tap_re[5])) <<< 1);
+    partial_a_im <= 21'(tap_im[0]) + 21'(tap_im[6]) + ((21'(tap_im[1]) + 21'(tap_im[5])) <<< 1);
+    partial_b_re <= 21'(tap_re[2]) + 21'(tap_re[4]) + ((21'(tap_re[2]) + 21'(tap_re[4])) <<< 1) + (21'(tap_re[3]) <<< 2);
+    partial_b_im <= 21'(tap_im[2]) + 21'(tap_im[4]) + ((21'(tap_im[2]) + 21'(tap_im[4])) <<< 1) + (21'(tap_im[3]) <<< 2);
+  end
+
+  assign smooth_sum_re = partial_a_re + partial_b_re + 21'sd8;
+  assign smooth_sum_im = partial_a_im + partial_b_im + 21'sd8;
+  assign smooth_re = 17'(smooth_sum_re >>> 4);
+  assign smooth_im = 17'(smooth_sum_im >>> 4);
+
+  // sequence sign of the centre element, then the conjugate for the inverse transform
+  logic [2:0] centre_transform;
+  logic [7:0] centre_read;
+  logic       centre_negative;
+  logic [6:0] sss_m0;
+  logic [6:0] sss_m1;
+  logic       slot_step;
+  logic [6:0] slot;
+
+  assign centre_transform = chan_transform[RECON_DEPTH];
+  assign centre_read = chan_read[RECON_DEPTH];
+
+  always_comb begin
+    logic [1:0] id_pass;
+    logic [6:0] id_shift;
+    if (best_id >= 9'd224) begin
+      id_pass = 2'd2;
+      id_shift = 7'(best_id - 9'd224);
+    end else if (best_id >= 9'd112) begin
+      id_pass = 2'd1;
+      id_shift = 7'(best_id - 9'd112);
+    end else begin
+      id_pass = 2'd0;
+      id_shift = 7'(best_id);
+    end
+    sss_m0 = 7'(15 * id_pass) + (root_q ? 7'd5 : 7'd0);
+    sss_m1 = id_shift;
+  end
+
+  // element at the centre of the seven taps
+  logic [6:0] centre_element;
+
+  always_comb begin
+    if (centre_read <= 8'd69) begin
+      centre_element = 7'(centre_read + 8'd57);
+    end else begin
+      centre_element = 7'(centre_read - 8'd76);
+    end
+    if (centre_transform[2]) begin
+      centre_negative = X0_SEQUENCE[add_mod127(centre_element, sss_m0)] ^ X1_SEQUENCE[add_mod127(centre_element, sss_m1)];
+    end else begin
+      centre_negative = spss_negative(root_q, centre_element);
+    end
+    slot_step = chan_valid[RECON_DEPTH] && ((centre_read >= 8'd6 && centre_read <= 8'd70) || centre_read >= 8'd76);
+    slot = centre_read <= 8'd70 ? 7'(centre_read - 8'd6) : 7'(centre_read - 8'd11);
+  end
+
+  logic signed [16:0] signed_re;
+  logic signed [16:0] signed_im;
+
+  always_comb begin
+    if (centre_negative) begin
+      signed_re = clamp17(-19'(smooth_re));
+      signed_im = clamp17(-19'(smooth_im));
+    end else begin
+      signed_re = smooth_re;
+      signed_im = smooth_im;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recon_in_valid <= 1'b0;
+    end else begin
+      recon_in_valid <= state == RECON && slot_step;
+    end
+    if (slot < 7'd64) begin
+      recon_in0_re <= 18'(signed_re);
+      recon_in0_im <= -18'(signed_im);
+      recon_in1_re <= '0;
+      recon_in1_im <= '0;
+    end else if (slot == 7'd64) begin
+      recon_in0_re <= '0;
+      recon_in0_im <= '0;
+      recon_in1_re <= '0;
+      recon_in1_im <= '0;
+    end else begin
+      recon_in0_re <= '0;
+      recon_in0_im <= '0;
+      recon_in1_re <= 18'(signed_re);
+      recon_in1_im <= -18'(signed_im);
+    end
+  end
+
+  // time-domain outputs to the buffers
+  logic        recon_write;
+  logic [1:0]  recon_write_antenna;
+  logic [7:0]  recon_write_address;
+  logic [63:0] recon_write_data;
+
+  assign recon_write = state == RECON && out_new;
+  assign recon_write_antenna = out_transform[1:0];
+  assign recon_write_address = {out_transform[2], out_bin};
+  assign recon_write_data = {clamp16(-19'(fft_out1_im)), clamp16(19'(fft_out1_re)),
+                             clamp16(-19'(fft_out0_im)), clamp16(19'(fft_out0_re))};
+
+  // reconstruction buffers
+
+  logic [NUM_ANT-1:0]       buffer_enable;
+  logic [NUM_ANT-1:0]       buffer_write;
+  logic [NUM_ANT-1:0][7:0]  buffer_address;
+  logic [NUM_ANT-1:0][63:0] buffer_write_data;
+  logic [NUM_ANT-1:0][63:0] buffer_read_data;
+  logic [NUM_ANT-1:0][2:0]  buffer_users;
+
+  always_comb begin
+    for (int a = 0; a < NUM_ANT; a++) begin
+      logic pss_hit;
+      logic sss_hit;
+      logic product_hit;
+      logic identify_hit;
+      logic chan_hit;
+      logic out_hit;
+      pss_hit = pss_write && forward_antenna == 2'(a);
+      sss_hit = sss_read && forward_antenna == 2'(a);
+      product_hit = product_write && product_buffer == 2'(a);
+      identify_hit = identify_reading;
+      chan_hit = recon_reading && recon_transform[1:0] == 2'(a);
+      out_hit = recon_write && recon_write_antenna == 2'(a);
+      buffer_users[a] = 3'(pss_hit) + 3'(sss_hit) + 3'(product_hit) + 3'(identify_hit) + 3'(chan_hit) + 3'(out_hit);
+      buffer_enable[a] = pss_hit || sss_hit || product_hit || identify_hit || chan_hit || out_hit ||
+                         (state == IDLE && rc_read);
+      buffer_write[a] = pss_hit || product_hit || out_hit;
+      if (pss_hit || sss_hit) begin
+        buffer_address[a] = {1'b1, spectrum_element};
+      end else if (product_hit) begin
+        buffer_address[a] = {1'b0, product_element[PRODUCT_DEPTH - 1]};
+      end else if (identify_hit) begin
+        buffer_address[a] = {1'b0, identify_element};
+      end else if (chan_hit) begin
+        buffer_address[a] = {1'b1, recon_element};
+      end else if (out_hit) begin
+        buffer_address[a] = recon_write_address;
+      end else begin
+        buffer_address[a] = rc_address;
+      end
+      if (pss_hit) begin
+        buffer_write_data[a] = {32'd0, spectrum_im, spectrum_re};
+      end else if (product_hit) begin
+        buffer_write_data[a] = {channel_im[PRODUCT_DEPTH - 1], channel_re[PRODUCT_DEPTH - 1], product_im, product_re};
+      end else begin
+        buffer_write_data[a] = recon_write_data;
+      end
+    end
+  end
+
+  for (genvar a = 0; a < NUM_ANT; a++) begin : gen_recon
+    slsd_sram_256x64 u_recon (
+      .clk       (clk),
+      .enable    (buffer_enable[a]),
+      .write     (buffer_write[a]),
+      .address   (buffer_address[a]),
+      .write_data(buffer_write_data[a]),
+      .read_data (buffer_read_data[a])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    buffer_q <= buffer_read_data;
+  end
+
+  assign rc_data = buffer_q;
+
+  // one port per buffer: never two users in a cycle
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int a = 0; a < NUM_ANT; a++) begin
+        assert (buffer_users[a] <= 3'd1)
+          else $error("reconstruction buffer %0d has %0d users in one cycle", a, buffer_users[a]);
+      end
+    end
+  end
+
+  // decision inputs
+  logic confirmed_next;
+  logic fits_next;
+  logic check_finished;
+
+  always_comb begin
+    check_finished = !read_active && check_idle;
+    for (int s = 0; s <= READ_DEPTH; s++) begin
+      check_finished = check_finished && !tag_valid[s];
+    end
+  end
+
+  assign confirmed_next = best_metric > threshold_q && (check_before || match);
+  assign fits_next = block >= 14'sd0 && block <= 14'(BLOCK_LAST);
+
+  // control
+
+  logic [4:0]  settle_count;
+  logic [10:0] finish_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      result_valid <= 1'b0;
+      recon_done <= 1'b0;
+      settle_count <= '0;
+      finish_count <= '0;
+    end else begin
+      result_valid <= 1'b0;
+      recon_done <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state <= SETUP;
+          end
+        end
+        SETUP: begin
+          state <= skip ? DECIDE : FORWARD;
+        end
+        FORWARD: begin
+          settle_count <= '0;
+          if (fft_count == 11'(FFT_STEPS)) begin
+            state <= SETTLE;
+          end
+        end
+        SETTLE: begin
+          // let the last products land
+          settle_count <= settle_count + 5'd1;
+          if (settle_count == 5'd7) begin
+            state <= IDENTIFY;
+          end
+        end
+        IDENTIFY: begin
+          if (pass_done && pass == 2'd2) begin
+            state <= ESTIMATE;
+          end
+        end
+        ESTIMATE: begin
+          if (frequency_ready && slope_ready && check_finished) begin
+            state <= DECIDE;
+          end
+        end
+        DECIDE: begin
+          if (decide_step == 3'd6) begin
+            result_valid <= 1'b1;
+            state <= !skip && confirmed_next && fits_next ? RECON : IDLE;
+          end
+        end
+        RECON: begin
+          if (fft_count == 11'(FFT_STEPS) && !recon_transform_active) begin
+            state <= FINISH;
+          end
+        end
+        FINISH: begin
+          recon_done <= 1'b1;
+          state <= IDLE;
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // results
+
+  always_ff @(posedge clk) begin
+    if (state == DECIDE && decide_step == 3'd6) begin
+      if (skip) begin
+        confirmed <= 1'b0;
+        fits <= 1'b0;
+        second_peak <= 1'b0;
+        id1 <= '0;
+        block_start <= '0;
+        timing_fine <= '0;
+        frequency <= '0;
+        power <= '0;
+      end else begin
+        confirmed <= confirmed_next;
+        fits <= fits_next;
+        second_peak <= second;
+        id1 <= best_id;
+        block_start <= 12'(block);
+        timing_fine <= delay_rest > 17'sd127 ? 8'sd127 : delay_rest < -17'sd128 ? -8'sd128 : 8'(delay_rest);
+        frequency <= total;
+        power <= power_sum[31:6] > 26'd65535 ? 16'hFFFF : 16'(power_sum[31:6]);
+      end
+    end
+  end
+
+  // start only while idle
+  always_ff @(posedge clk) begin
+    if (rst_n && start) begin
+      assert (state == IDLE) else $error("detector started while busy");
+    end
+  end
+
+endmodule
