@@ -57,15 +57,6 @@ def issue_cycles(engines):
     return -(-sequences.NUM_HYPOTHESES * NUM_LAGS // engines)
 
 
-def search_span(block_start):
-    # Lags whose 128 words overlap a cancelled sample, clipped to the window
-    first_word = block_start // 2
-    last_word = (block_start + sequences.BLOCK_LENGTH - 1) // 2
-    first = max(0, first_word - sequences.TEMPLATE_LENGTH + 1)
-    last = min(NUM_LAGS - 1, last_word)
-    return first, last
-
-
 class Candidate:
     def __init__(self, lag, root, offset, score, flags=0):
         self.lag = lag

@@ -155,7 +155,8 @@ def template_complex(h):
 
 
 def quantize_component(values):
-    # Outer threshold at the component's RMS, near the best step of a uniform four-level quantizer for a Gaussian-like signal
+    # Put the outer thresholds at the component's RMS, near the best step of a uniform
+    # four-level quantizer for a Gaussian-like signal
     threshold = np.sqrt(np.mean(values ** 2))
     codes = np.where(values >= 0, 2, 1)
     codes = np.where(values >= threshold, 3, codes)
