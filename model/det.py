@@ -32,10 +32,9 @@ LAG_LAST_DETECTED = (WINDOW_SAMPLES - OFFSET_SSS - N) // 2
 
 # Identity search
 PRODUCT_SHIFT = 5
-Z_SHIFT = 1
-Z_LIMIT = (1 << 16) - 1
-METRIC_SHIFT = 12
-METRIC_MAX = (1 << 32) - 1
+Z_LIMIT = 7
+LEVEL_SHIFT = 9
+METRIC_ONE_SHIFT = 16
 SHIFTS_PER_PASS = 112
 PASSES = 3
 SLOPE_SHIFT = 4
@@ -230,6 +229,7 @@ class Result:
         self.frequency = 0
         self.power = 0
         self.metric = 0
+        self.exponent = 0
         self.check_here = 0
         self.check_other = 0
         self.slope = (0, 0)
@@ -333,8 +333,15 @@ def detect(residual_i, residual_q, lag, root, offset, threshold, waveform_words)
         channel.append((h_re, h_im, prod_re, prod_im))
     z_re = sum(c[2] for c in channel)
     z_im = sum(c[3] for c in channel)
-    zr = np.clip((z_re + (1 << (Z_SHIFT - 1))) >> Z_SHIFT, -Z_LIMIT, Z_LIMIT)
-    zi = np.clip((z_im + (1 << (Z_SHIFT - 1))) >> Z_SHIFT, -Z_LIMIT, Z_LIMIT)
+
+    # Quantize the combined products to 4 bits on a step set by their mean size
+    level = sum(int(np.sum(np.abs(c[2]) + np.abs(c[3]))) for c in channel) >> LEVEL_SHIFT
+    exponent = max(level.bit_length() - 1, 0)
+    half = (1 << exponent) >> 1
+    zr = np.clip((z_re + half) >> exponent, -Z_LIMIT, Z_LIMIT)
+    zi = np.clip((z_im + half) >> exponent, -Z_LIMIT, Z_LIMIT)
+    energy = int(np.sum(zr * zr + zi * zi))
+    result.exponent = exponent
 
     # Slope and power from the coarse channel
     for h_re, h_im, _, _ in channel:
@@ -347,7 +354,7 @@ def detect(residual_i, residual_q, lag, root, offset, threshold, waveform_words)
     result.power = min(65535, power >> POWER_SHIFT)
 
     # Identity search, 3 passes of 112 cyclic shifts
-    best_metric = -1
+    best_square = -1
     best_id = 0
     best_c = (0, 0)
     element = np.arange(SEQ)
@@ -360,11 +367,14 @@ def detect(residual_i, residual_q, lag, root, offset, threshold, waveform_words)
             second = X1_SIGN[(element + m1) % SEQ]
             c_re = int(np.sum(zr0 * second))
             c_im = int(np.sum(zi0 * second))
-            metric = min(METRIC_MAX, (c_re * c_re + c_im * c_im) >> METRIC_SHIFT)
-            if metric > best_metric:
-                best_metric = metric
+            square = c_re * c_re + c_im * c_im
+            if square > best_square:
+                best_square = square
                 best_id = p * SHIFTS_PER_PASS + m1
                 best_c = (c_re, c_im)
+
+    # Normalized metric: |C|^2 / (127 * sum |Z|^2), in 1/65,536
+    best_metric = (best_square << METRIC_ONE_SHIFT) // (SEQ * energy) if energy else 0
     result.metric = best_metric
     result.id1 = best_id
 
@@ -431,7 +441,7 @@ def _bits_literal(bits):
     value = 0
     for index, bit in enumerate(bits):
         value |= int(bit) << index
-    return f"127'h{value:032x}"
+    return f"128'h{value:032x}"
 
 
 def emit_tables(path):
@@ -441,12 +451,12 @@ def emit_tables(path):
         "",
         "package slsd_det_tables;",
         "",
-        "  // sequence bits by element, 1 for the value -1",
+        "  // sequence bits by element, 1 for the value -1, with an unused bit 127",
     ]
     for root in range(2):
-        lines.append(f"  localparam logic [126:0] SPSS_NEGATIVE_ROOT{root} = {_bits_literal(spss_sign(root) < 0)};")
-    lines.append(f"  localparam logic [126:0] X0_SEQUENCE = {_bits_literal(sequences._X0_SSS)};")
-    lines.append(f"  localparam logic [126:0] X1_SEQUENCE = {_bits_literal(sequences._X1_SSS)};")
+        lines.append(f"  localparam logic [127:0] SPSS_NEGATIVE_ROOT{root} = {_bits_literal(spss_sign(root) < 0)};")
+    lines.append(f"  localparam logic [127:0] X0_SEQUENCE = {_bits_literal(sequences._X0_SSS)};")
+    lines.append(f"  localparam logic [127:0] X1_SEQUENCE = {_bits_literal(sequences._X1_SSS)};")
     lines += ["", "  // vectoring steps in 1/65,536 of a cycle"]
     for i, value in enumerate(CORDIC_ATAN):
         lines.append(f"  localparam logic [15:0] CORDIC_STEP_{i} = 16'd{value};")

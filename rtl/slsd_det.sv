@@ -61,9 +61,9 @@ module slsd_det
   localparam int BLOCK_LAST = 3000;
 
   // derotation and identity pipeline depths
-  localparam int READ_DEPTH = 7;
+  localparam int READ_DEPTH = 8;
   localparam int PRODUCT_DEPTH = 6;
-  localparam int RECON_DEPTH = 8;
+  localparam int RECON_DEPTH = 10;
   localparam int TIMING_SHIFT_MIN = -16;
   localparam int TIMING_SHIFT_MAX = 15;
 
@@ -214,6 +214,7 @@ module slsd_det
   logic [3:0]  tag_symbol [READ_DEPTH + 1];
   logic [6:0]  tag_element [READ_DEPTH + 1];
   logic [19:0] tag_phase [3];
+  logic [19:0] tag_odd_phase [3];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -228,7 +229,9 @@ module slsd_det
     end
     tag_symbol[0] <= read_symbol;
     tag_element[0] <= read_element;
-    tag_phase[0] <= read_phase;
+    tag_phase[0] <= 20'd0 - read_phase;
+    tag_odd_phase[1] <= tag_phase[0] - coarse;
+    tag_odd_phase[2] <= tag_odd_phase[1];
     for (int s = 1; s <= READ_DEPTH; s++) begin
       tag_symbol[s] <= tag_symbol[s-1];
       tag_element[s] <= tag_element[s-1];
@@ -288,15 +291,15 @@ module slsd_det
   assign waveform_data = waveform_q;
 
   // residual and waveform words, then the table lookups
-  logic [63:0]  sample_word [2];
+  logic [63:0]  sample_word [3];
   logic [31:0]  wave_word [READ_DEPTH - 1];
   logic [9:0]   even_index;
   logic [9:0]   odd_index;
-  logic [19:0]  odd_phase;
 
   always_ff @(posedge clk) begin
     sample_word[0] <= rd_data;
     sample_word[1] <= sample_word[0];
+    sample_word[2] <= sample_word[1];
     wave_word[0] <= {waveform_q[63:56], waveform_q[47:40], waveform_q[31:24], waveform_q[15:8]};
     for (int s = 1; s < READ_DEPTH - 1; s++) begin
       wave_word[s] <= wave_word[s-1];
@@ -307,9 +310,8 @@ module slsd_det
   logic [9:0]  channel_index;
   logic        channel_phase_select;
 
-  assign odd_phase = tag_phase[2] + coarse;
-  assign even_index = channel_phase_select ? channel_index : 10'((20'd0 - tag_phase[2]) >> 10);
-  assign odd_index = 10'((20'd0 - odd_phase) >> 10);
+  assign even_index = channel_phase_select ? channel_index : tag_phase[2][19:10];
+  assign odd_index = tag_odd_phase[2][19:10];
 
   logic signed [15:0] even_cos;
   logic signed [15:0] even_sin;
@@ -339,9 +341,13 @@ module slsd_det
   logic signed [16:0] odd_im;
   logic signed [15:0] channel_in_re;
   logic signed [15:0] channel_in_im;
+  logic signed [15:0] channel_mid_re;
+  logic signed [15:0] channel_mid_im;
+  logic signed [15:0] channel_late_re;
+  logic signed [15:0] channel_late_im;
 
-  assign even_in_re = channel_phase_select ? channel_in_re : sample_word[1][15:0];
-  assign even_in_im = channel_phase_select ? channel_in_im : sample_word[1][31:16];
+  assign even_in_re = channel_phase_select ? channel_late_re : sample_word[2][15:0];
+  assign even_in_im = channel_phase_select ? channel_late_im : sample_word[2][31:16];
 
   slsd_det_cmul #(
     .A_W  (16),
@@ -365,8 +371,8 @@ module slsd_det
     .OUT_W(17)
   ) u_odd_rotate (
     .clk   (clk),
-    .a_re  (sample_word[1][47:32]),
-    .a_im  (sample_word[1][63:48]),
+    .a_re  (sample_word[2][47:32]),
+    .a_im  (sample_word[2][63:48]),
     .b_re  (odd_cos),
     .b_im  (odd_sin),
     .out_re(odd_re),
@@ -621,6 +627,30 @@ module slsd_det
   assign product_write = product_valid[PRODUCT_DEPTH - 1];
   assign product_buffer = product_antenna[PRODUCT_DEPTH - 1] + 2'd2;
 
+  // mean size of the products sets the identity search's quantizer step
+  logic [25:0] product_level;
+  logic [4:0]  z_exponent;
+
+  always_ff @(posedge clk) begin
+    if (state == SETUP) begin
+      product_level <= '0;
+    end else if (product_write) begin
+      product_level <= product_level + 26'(product_re < 0 ? -17'(product_re) : 17'(product_re)) +
+                       26'(product_im < 0 ? -17'(product_im) : 17'(product_im));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == SETTLE) begin
+      z_exponent <= '0;
+      for (int b = 1; b < 17; b++) begin
+        if (product_level[9 + b]) begin
+          z_exponent <= 5'(b);
+        end
+      end
+    end
+  end
+
   // identity search, slope and power
 
   logic [1:0]  pass;
@@ -669,13 +699,30 @@ module slsd_det
     slope_pass[2] <= slope_pass[1];
   end
 
-  // sum of the four products, halved
+  // sum of the four products, rounded to the step and limited to 4 bits
   logic signed [17:0] product_sum_re;
   logic signed [17:0] product_sum_im;
-  logic signed [16:0] z_re;
-  logic signed [16:0] z_im;
+  logic signed [17:0] z_sum_re;
+  logic signed [17:0] z_sum_im;
+  logic               z_sum_valid;
+  logic               z_sum_first;
+  logic signed [3:0]  z_re;
+  logic signed [3:0]  z_im;
   logic               z_valid;
   logic               z_first;
+
+  function automatic logic signed [3:0] quantize(input logic signed [17:0] value, input logic [4:0] exponent);
+    logic signed [18:0] half;
+    logic signed [18:0] scaled;
+    half = exponent == 5'd0 ? 19'sd0 : 19'sd1 <<< (exponent - 5'd1);
+    scaled = (19'(value) + half) >>> exponent;
+    if (scaled > 19'sd7) begin
+      return 4'sd7;
+    end else if (scaled < -19'sd7) begin
+      return -4'sd7;
+    end
+    return scaled[3:0];
+  endfunction
 
   always_comb begin
     product_sum_re = '0;
@@ -688,20 +735,26 @@ module slsd_det
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      z_sum_valid <= 1'b0;
       z_valid <= 1'b0;
     end else begin
-      z_valid <= identify_valid[1];
+      z_sum_valid <= identify_valid[1];
+      z_valid <= z_sum_valid;
     end
-    z_first <= identify_tag[1] == 7'd0;
-    z_re <= limit_z(19'((19'(product_sum_re) + 19'sd1) >>> 1));
-    z_im <= limit_z(19'((19'(product_sum_im) + 19'sd1) >>> 1));
+    z_sum_first <= identify_tag[1] == 7'd0;
+    z_sum_re <= product_sum_re;
+    z_sum_im <= product_sum_im;
+    z_first <= z_sum_first;
+    z_re <= quantize(z_sum_re, z_exponent);
+    z_im <= quantize(z_sum_im, z_exponent);
   end
 
   logic               sss_clear;
-  logic [31:0]        best_metric;
+  logic               metric_valid;
+  logic [16:0]        metric;
   logic [8:0]         best_id;
-  logic signed [23:0] best_re;
-  logic signed [23:0] best_im;
+  logic signed [10:0] best_re;
+  logic signed [10:0] best_im;
 
   assign sss_clear = state == SETTLE;
 
@@ -709,7 +762,7 @@ module slsd_det
     .clk              (clk),
     .rst_n            (rst_n),
     .clock_test_enable(clock_test_enable),
-    .active           (state == SETTLE || state == IDENTIFY),
+    .active           (state == SETTLE || state == IDENTIFY || state == ESTIMATE),
     .clear            (sss_clear),
     .root             (root_q),
     .pass             (pass),
@@ -718,7 +771,8 @@ module slsd_det
     .z_re             (z_re),
     .z_im             (z_im),
     .pass_done        (pass_done),
-    .best_metric      (best_metric),
+    .metric_valid     (metric_valid),
+    .metric           (metric),
     .best_id          (best_id),
     .best_re          (best_re),
     .best_im          (best_im)
@@ -901,6 +955,8 @@ module slsd_det
   logic signed [16:0] delay;
   logic signed [5:0]  shift;
   logic signed [16:0] delay_rest;
+  logic signed [5:0]  shift_q;
+  logic signed [7:0]  timing_rest;
   logic               match;
   logic               second;
   logic signed [13:0] block;
@@ -923,6 +979,11 @@ module slsd_det
   end
 
   always_ff @(posedge clk) begin
+    shift_q <= shift;
+    timing_rest <= delay_rest > 17'sd127 ? 8'sd127 : delay_rest < -17'sd128 ? -8'sd128 : 8'(delay_rest);
+  end
+
+  always_ff @(posedge clk) begin
     if (state != DECIDE) begin
       decide_step <= '0;
     end else begin
@@ -933,8 +994,8 @@ module slsd_det
     total <= coarse + fine;
     match <= {energy_other, 2'b00} > {2'b00, energy_here};
     second <= check_before && match;
-    block <= 14'({1'b0, lag_q, 1'b0}) - 14'sd18 - (second ? 14'sd274 : 14'sd0) + 14'(shift);
-    lead <= 9'(18 + (second ? 274 : 0)) - 9'(shift);
+    block <= 14'({1'b0, lag_q, 1'b0}) - 14'sd18 - (second ? 14'sd274 : 14'sd0) + 14'(shift_q);
+    lead <= 9'(18 + (second ? 274 : 0)) - 9'(shift_q);
     phase_product <= 29'(unsigned'(total)) * 29'(lead);
     phase_start <= 20'(phase_product) + 20'(unsigned'(fine) << 7);
   end
@@ -1012,10 +1073,10 @@ module slsd_det
   logic [19:0]        bin_phase;
 
   always_ff @(posedge clk) begin
-    bin_turns <= 14'($signed({1'b0, chan_element[0]}) - 8'sd63) * 14'(shift);
+    bin_turns <= 14'($signed({1'b0, chan_element[0]}) - 8'sd63) * 14'(shift_q);
+    bin_phase <= (20'(bin_turns) << 12) - phase_start;
   end
 
-  assign bin_phase = (20'(bin_turns) << 12) - phase_start;
   assign channel_index = bin_phase[19:10];
   assign channel_phase_select = state == RECON;
 
@@ -1032,6 +1093,10 @@ module slsd_det
       channel_in_re <= recon_word[15:0];
       channel_in_im <= recon_word[31:16];
     end
+    channel_mid_re <= channel_in_re;
+    channel_mid_im <= channel_in_im;
+    channel_late_re <= channel_mid_re;
+    channel_late_im <= channel_mid_im;
   end
 
   // seven-tap smoothing across subcarriers
@@ -1047,7 +1112,7 @@ module slsd_det
   logic signed [20:0] smooth_sum_im;
 
   always_ff @(posedge clk) begin
-    if (chan_valid[6]) begin
+    if (chan_valid[8]) begin
       tap_re[0] <= even_re;
       tap_im[0] <= even_im;
       for (int j = 1; j < 7; j++) begin
@@ -1251,7 +1316,7 @@ module slsd_det
     end
   end
 
-  assign confirmed_next = best_metric > threshold_q && (check_before || match);
+  assign confirmed_next = 32'(metric) > threshold_q && (check_before || match);
   assign fits_next = block >= 14'sd0 && block <= 14'(BLOCK_LAST);
 
   // control
@@ -1297,7 +1362,7 @@ module slsd_det
           end
         end
         ESTIMATE: begin
-          if (frequency_ready && slope_ready && check_finished) begin
+          if (frequency_ready && slope_ready && metric_valid && check_finished) begin
             state <= DECIDE;
           end
         end
@@ -1342,7 +1407,7 @@ module slsd_det
         second_peak <= second;
         id1 <= best_id;
         block_start <= 12'(block);
-        timing_fine <= delay_rest > 17'sd127 ? 8'sd127 : delay_rest < -17'sd128 ? -8'sd128 : 8'(delay_rest);
+        timing_fine <= timing_rest;
         frequency <= total;
         power <= power_sum[31:6] > 26'd65535 ? 16'hFFFF : 16'(power_sum[31:6]);
       end

@@ -52,35 +52,51 @@ module slsd_det_check (
   end
 
   // energy of the symbol, added to its total
-  logic signed [35:0] square_re;
-  logic signed [35:0] square_im;
-  logic               square_valid;
-  logic               square_other;
+  logic [36:0] energy;
+  logic        square_valid [4];
+  logic        square_other [4];
+
+  slsd_det_square #(
+    .IN_W (18),
+    .SHIFT(0),
+    .OUT_W(37)
+  ) u_square (
+    .clk   (clk),
+    .in_re (corr_re),
+    .in_im (corr_im),
+    .metric(energy)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      square_valid <= 1'b0;
+      for (int s = 0; s < 4; s++) begin
+        square_valid[s] <= 1'b0;
+      end
     end else begin
-      square_valid <= symbol_done;
+      square_valid[0] <= symbol_done;
+      for (int s = 1; s < 4; s++) begin
+        square_valid[s] <= square_valid[s-1];
+      end
     end
-    square_re <= 36'(corr_re) * 36'(corr_re);
-    square_im <= 36'(corr_im) * 36'(corr_im);
-    square_other <= symbol_other;
+    square_other[0] <= symbol_other;
+    for (int s = 1; s < 4; s++) begin
+      square_other[s] <= square_other[s-1];
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       energy_here <= '0;
       energy_other <= '0;
-    end else if (square_valid) begin
-      if (square_other) begin
-        energy_other <= energy_other + 40'(square_re) + 40'(square_im);
+    end else if (square_valid[2]) begin
+      if (square_other[2]) begin
+        energy_other <= energy_other + 40'(energy);
       end else begin
-        energy_here <= energy_here + 40'(square_re) + 40'(square_im);
+        energy_here <= energy_here + 40'(energy);
       end
     end
   end
 
-  assign idle = !symbol_done && !square_valid;
+  assign idle = !symbol_done && !square_valid[0] && !square_valid[1] && !square_valid[2] && !square_valid[3];
 
 endmodule

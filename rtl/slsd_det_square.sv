@@ -1,50 +1,63 @@
-// Squared magnitude for the identity metric
+// Squared magnitude
 
-module slsd_det_square (
-  input  logic               clk,
-  input  logic signed [23:0] in_re,
-  input  logic signed [23:0] in_im,
-  output logic [31:0]        metric
+module slsd_det_square #(
+  parameter int IN_W = 24,
+  parameter int SHIFT = 12,
+  parameter int OUT_W = 32
+) (
+  input  logic                   clk,
+  input  logic signed [IN_W-1:0] in_re,
+  input  logic signed [IN_W-1:0] in_im,
+  output logic [OUT_W-1:0]       metric
 );
 
-  localparam int SHIFT = 12;
+  localparam int LOW_W = IN_W / 2;
+  localparam int HIGH_W = IN_W - LOW_W;
+  localparam int PART_W = IN_W + LOW_W + 1;
+  localparam int FULL_W = 2 * IN_W + 1;
+  localparam int SCALED_W = FULL_W - SHIFT;
 
   // split each operand into a signed high and an unsigned low half
-  logic signed [11:0] re_high;
-  logic signed [11:0] im_high;
-  logic signed [12:0] re_low;
-  logic signed [12:0] im_low;
+  logic signed [HIGH_W-1:0] re_high;
+  logic signed [HIGH_W-1:0] im_high;
+  logic signed [LOW_W:0]    re_low;
+  logic signed [LOW_W:0]    im_low;
 
-  assign re_high = in_re[23:12];
-  assign im_high = in_im[23:12];
-  assign re_low = $signed({1'b0, in_re[11:0]});
-  assign im_low = $signed({1'b0, in_im[11:0]});
+  assign re_high = in_re[IN_W-1:LOW_W];
+  assign im_high = in_im[IN_W-1:LOW_W];
+  assign re_low = $signed({1'b0, in_re[LOW_W-1:0]});
+  assign im_low = $signed({1'b0, in_im[LOW_W-1:0]});
 
-  logic signed [36:0] re_part_high;
-  logic signed [36:0] re_part_low;
-  logic signed [36:0] im_part_high;
-  logic signed [36:0] im_part_low;
+  logic signed [PART_W-1:0] re_part_high;
+  logic signed [PART_W-1:0] re_part_low;
+  logic signed [PART_W-1:0] im_part_high;
+  logic signed [PART_W-1:0] im_part_low;
 
   always_ff @(posedge clk) begin
-    re_part_high <= 37'(in_re) * 37'(re_high);
-    re_part_low <= 37'(in_re) * 37'(re_low);
-    im_part_high <= 37'(in_im) * 37'(im_high);
-    im_part_low <= 37'(in_im) * 37'(im_low);
+    re_part_high <= PART_W'(in_re) * PART_W'(re_high);
+    re_part_low <= PART_W'(in_re) * PART_W'(re_low);
+    im_part_high <= PART_W'(in_im) * PART_W'(im_high);
+    im_part_low <= PART_W'(in_im) * PART_W'(im_low);
   end
 
   // sum, scale and saturate
-  logic [48:0] total;
+  logic [FULL_W-1:0] total;
 
   always_ff @(posedge clk) begin
-    total <= 49'((49'(re_part_high) + 49'(im_part_high)) <<< 12) + 49'(re_part_low) + 49'(im_part_low);
+    total <= FULL_W'((FULL_W'(re_part_high) + FULL_W'(im_part_high)) <<< LOW_W) +
+             FULL_W'(re_part_low) + FULL_W'(im_part_low);
   end
 
-  logic [36:0] scaled;
+  logic [SCALED_W-1:0] scaled;
 
-  assign scaled = total[48:SHIFT];
+  assign scaled = total[FULL_W-1:SHIFT];
 
   always_ff @(posedge clk) begin
-    metric <= scaled > 37'hFFFF_FFFF ? 32'hFFFF_FFFF : scaled[31:0];
+    if (SCALED_W > OUT_W && scaled > SCALED_W'({OUT_W{1'b1}})) begin
+      metric <= '1;
+    end else begin
+      metric <= OUT_W'(scaled);
+    end
   end
 
 endmodule

@@ -3,11 +3,11 @@
 
 package slsd_det_tables;
 
-  // sequence bits by element, 1 for the value -1
-  localparam logic [126:0] SPSS_NEGATIVE_ROOT0 = 127'h3539ed0abe946e3f8779648113175b06;
-  localparam logic [126:0] SPSS_NEGATIVE_ROOT1 = 127'h48113175b066a73da157d28dc7f0ef2c;
-  localparam logic [126:0] X0_SEQUENCE = 127'h098bad833539ed0abe946e3f87796481;
-  localparam logic [126:0] X1_SEQUENCE = 127'h7ea99dd2c6f6b648e17cae689e286081;
+  // sequence bits by element, 1 for the value -1, with an unused bit 127
+  localparam logic [127:0] SPSS_NEGATIVE_ROOT0 = 128'h3539ed0abe946e3f8779648113175b06;
+  localparam logic [127:0] SPSS_NEGATIVE_ROOT1 = 128'h48113175b066a73da157d28dc7f0ef2c;
+  localparam logic [127:0] X0_SEQUENCE = 128'h098bad833539ed0abe946e3f87796481;
+  localparam logic [127:0] X1_SEQUENCE = 128'h7ea99dd2c6f6b648e17cae689e286081;
 
   // vectoring steps in 1/65,536 of a cycle
   localparam logic [15:0] CORDIC_STEP_0 = 16'd8192;
