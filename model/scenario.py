@@ -432,6 +432,8 @@ def main():
     parser.add_argument("--case", action="append", default=[], choices=sorted(CASES))
     parser.add_argument("--output", default=CASES_DIRECTORY, help="parent directory of the case folders")
     parser.add_argument("--no-model", action="store_true", help="write no expected reports")
+    parser.add_argument("--check", action="store_true",
+                        help="rebuild the cases in a scratch folder and compare them with the stored ones")
     arguments = parser.parse_args()
     names = sorted(CASES) if arguments.all else arguments.case
     if not names:
@@ -442,9 +444,31 @@ def main():
         import slsd_model
         expected = slsd_model.expected_reports
 
-    for name in names:
-        write_case(CASES[name](), os.path.join(arguments.output, name), expected)
+    if not arguments.check:
+        for name in names:
+            write_case(CASES[name](), os.path.join(arguments.output, name), expected)
+        return 0
+
+    # Compare fresh builds with the stored files, byte for byte
+    import filecmp
+    import tempfile
+    stale = []
+    with tempfile.TemporaryDirectory() as scratch:
+        for name in names:
+            fresh = os.path.join(scratch, name)
+            stored = os.path.join(arguments.output, name)
+            write_case(CASES[name](), fresh, expected)
+            fresh_files = sorted(os.listdir(fresh))
+            stored_files = sorted(os.listdir(stored)) if os.path.isdir(stored) else []
+            same = fresh_files == stored_files and all(
+                filecmp.cmp(os.path.join(fresh, file), os.path.join(stored, file), shallow=False)
+                for file in fresh_files)
+            print(f"{name}: {'up to date' if same else 'STALE'}")
+            if not same:
+                stale.append(name)
+    print(f"{len(stale)} of {len(names)} cases stale" if stale else f"all {len(names)} cases up to date")
+    return 1 if stale else 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())
