@@ -20,8 +20,8 @@ PHASE_BITS = 20
 PHASE_MASK = (1 << PHASE_BITS) - 1
 
 # Transform arithmetic
-DATA_W = 18
-TWIDDLE_SHIFT = 12
+DATA_W = 17
+TWIDDLE_SHIFT = 10
 TWIDDLE_ONE = 1 << TWIDDLE_SHIFT
 ROTATE_SHIFT = cancel.SHIFT
 
@@ -462,15 +462,15 @@ def emit_tables(path):
         lines.append(f"  localparam logic [15:0] CORDIC_STEP_{i} = 16'd{value};")
     lines += [
         "",
-        "  // twiddle exp(-2j pi index / 256) at 4,096 for one",
-        "  function automatic logic [27:0] twiddle(input logic [6:0] index);",
-        "    logic [27:0] value;",
+        "  // twiddle exp(-2j pi index / 256) at 1,024 for one",
+        "  function automatic logic [23:0] twiddle(input logic [6:0] index);",
+        "    logic [23:0] value;",
         "    case (index)",
     ]
     for i in range(HALF):
-        re = int(TWIDDLE_RE[i]) & 0x3FFF
-        im = int(TWIDDLE_IM[i]) & 0x3FFF
-        lines.append(f"      7'd{i}: value = {{14'h{re:04x}, 14'h{im:04x}}};")
+        re = int(TWIDDLE_RE[i]) & 0xFFF
+        im = int(TWIDDLE_IM[i]) & 0xFFF
+        lines.append(f"      7'd{i}: value = {{12'h{re:03x}, 12'h{im:03x}}};")
     lines += [
         "      default: value = '0;",
         "    endcase",

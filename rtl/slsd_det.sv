@@ -52,7 +52,7 @@ module slsd_det
   localparam int SYMBOL_WORDS = 128;
   localparam int FORWARD_WORDS = 8 * SYMBOL_WORDS;
   localparam int READ_WORDS = 12 * SYMBOL_WORDS;
-  localparam int FFT_LATENCY = 158;
+  localparam int FFT_LATENCY = 157;
   localparam int FFT_STEPS = FORWARD_WORDS + FFT_LATENCY - 1;
   localparam int ELEMENTS = 127;
   localparam int RECON_READS = 139;
@@ -425,23 +425,23 @@ module slsd_det
   logic [10:0]        fft_count;
   logic [10:0]        fft_fed;
   logic               fft_input_valid;
-  logic signed [17:0] fft_in0_re;
-  logic signed [17:0] fft_in0_im;
-  logic signed [17:0] fft_in1_re;
-  logic signed [17:0] fft_in1_im;
-  logic signed [17:0] fft_out0_re;
-  logic signed [17:0] fft_out0_im;
-  logic signed [17:0] fft_out1_re;
-  logic signed [17:0] fft_out1_im;
+  logic signed [16:0] fft_in0_re;
+  logic signed [16:0] fft_in0_im;
+  logic signed [16:0] fft_in1_re;
+  logic signed [16:0] fft_in1_im;
+  logic signed [16:0] fft_out0_re;
+  logic signed [16:0] fft_out0_im;
+  logic signed [16:0] fft_out1_re;
+  logic signed [16:0] fft_out1_im;
   logic               fft_draining;
   logic               fft_running;
 
   // inverse inputs from the channel stage
   logic               recon_in_valid;
-  logic signed [17:0] recon_in0_re;
-  logic signed [17:0] recon_in0_im;
-  logic signed [17:0] recon_in1_re;
-  logic signed [17:0] recon_in1_im;
+  logic signed [16:0] recon_in0_re;
+  logic signed [16:0] recon_in0_im;
+  logic signed [16:0] recon_in1_re;
+  logic signed [16:0] recon_in1_im;
 
   assign fft_inverse = state == RECON;
   assign fft_running = state == FORWARD || state == RECON;
@@ -456,10 +456,10 @@ module slsd_det
       fft_in1_im = recon_in1_im;
     end else begin
       fft_input_valid = state == FORWARD && word_valid && word_symbol < 4'd8;
-      fft_in0_re = 18'(even_re);
-      fft_in0_im = 18'(even_im);
-      fft_in1_re = 18'(odd_re);
-      fft_in1_im = 18'(odd_im);
+      fft_in0_re = even_re;
+      fft_in0_im = even_im;
+      fft_in1_re = odd_re;
+      fft_in1_im = odd_im;
     end
   end
 
@@ -489,10 +489,10 @@ module slsd_det
     .step             (fft_step),
     .inverse          (fft_inverse),
     .count            (fft_count[6:0]),
-    .in0_re           (fft_input_valid ? fft_in0_re : 18'sd0),
-    .in0_im           (fft_input_valid ? fft_in0_im : 18'sd0),
-    .in1_re           (fft_input_valid ? fft_in1_re : 18'sd0),
-    .in1_im           (fft_input_valid ? fft_in1_im : 18'sd0),
+    .in0_re           (fft_input_valid ? fft_in0_re : 17'sd0),
+    .in0_im           (fft_input_valid ? fft_in0_im : 17'sd0),
+    .in1_re           (fft_input_valid ? fft_in1_re : 17'sd0),
+    .in1_im           (fft_input_valid ? fft_in1_im : 17'sd0),
     .out0_re          (fft_out0_re),
     .out0_im          (fft_out0_im),
     .out1_re          (fft_out1_re),
@@ -1198,8 +1198,8 @@ module slsd_det
       recon_in_valid <= state == RECON && slot_step;
     end
     if (slot < 7'd64) begin
-      recon_in0_re <= 18'(signed_re);
-      recon_in0_im <= -18'(signed_im);
+      recon_in0_re <= signed_re;
+      recon_in0_im <= clamp17(-19'(signed_im));
       recon_in1_re <= '0;
       recon_in1_im <= '0;
     end else if (slot == 7'd64) begin
@@ -1210,8 +1210,8 @@ module slsd_det
     end else begin
       recon_in0_re <= '0;
       recon_in0_im <= '0;
-      recon_in1_re <= 18'(signed_re);
-      recon_in1_im <= -18'(signed_im);
+      recon_in1_re <= signed_re;
+      recon_in1_im <= clamp17(-19'(signed_im));
     end
   end
 

@@ -1,4 +1,4 @@
-// 128-point decimation-in-frequency core
+// 128-point decimation-in-frequency core, two lanes
 
 module slsd_det_core #(
   parameter int OFFSET = 0
@@ -6,20 +6,20 @@ module slsd_det_core #(
   input  logic               clk,
   input  logic               inverse,
   input  logic [6:0]         count,
-  input  logic signed [17:0] in_re,
-  input  logic signed [17:0] in_im,
-  output logic signed [17:0] out_re,
-  output logic signed [17:0] out_im
+  input  logic signed [16:0] in_re [2],
+  input  logic signed [16:0] in_im [2],
+  output logic signed [16:0] out_re [2],
+  output logic signed [16:0] out_im [2]
 );
 
-  // stage spans and the steps each one adds
+  // stage spans, twiddle kinds and the step each one starts at
   localparam int NUM_STAGES = 7;
   localparam int SPANS [NUM_STAGES] = '{64, 32, 16, 8, 4, 2, 1};
-  localparam int MODES [NUM_STAGES] = '{2, 2, 2, 2, 2, 1, 0};
-  localparam int STARTS [NUM_STAGES] = '{0, 68, 104, 124, 136, 144, 147};
+  localparam int MODES [NUM_STAGES] = '{3, 3, 3, 3, 2, 1, 0};
+  localparam int STARTS [NUM_STAGES] = '{0, 68, 104, 124, 136, 143, 146};
 
-  logic signed [17:0] link_re [NUM_STAGES + 1];
-  logic signed [17:0] link_im [NUM_STAGES + 1];
+  logic signed [16:0] link_re [NUM_STAGES + 1][2];
+  logic signed [16:0] link_im [NUM_STAGES + 1][2];
 
   assign link_re[0] = in_re;
   assign link_im[0] = in_im;
