@@ -517,7 +517,8 @@ Settings
      - VALUE
      - RW
      - 0
-     - an identity is confirmed when its metric is greater
+     - an identity is confirmed when its metric is greater, in units of
+       1/65,536 of a perfect match (at most 65,536)
    * - ``ITERATION_LIMIT`` 4:0
      - VALUE
      - RW

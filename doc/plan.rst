@@ -248,34 +248,48 @@ S-PSS, S-PSS, S-SSS and S-SSS, 1,096 samples in all.
 
 The detector transforms the symbols at samples 2L and 2L + 548 of every
 antenna, with the prefix removed and the candidate's frequency offset taken
-out. The second of them is an S-SSS in both cases. The S-SSS search combines
-the antennas coherently, with the S-PSS as channel reference, and scores the
-336 identities of the candidate's root in three passes of 112 cyclic shifts.
-The identity is confirmed when its metric exceeds ``DETECT_THRESHOLD`` and the
+out. The second of them is an S-SSS in both cases. A candidate above lag 1,646
+would need samples past the window's end, so it is dropped without a read. The
+S-SSS search combines the antennas coherently, with the S-PSS as channel
+reference, and scores the 336 identities of the candidate's root in three
+passes of 112 cyclic shifts. Its metric is \|C\|^2 / (127 sum \|Z\|^2) in units of
+1/65,536, where Z are the combined products quantized to 4 bits and C their
+correlation with the identity's sequence. A perfect match scores 65,536. The
+identity is confirmed when its metric exceeds ``DETECT_THRESHOLD`` and the
 S-PSS check agrees.
 
 The S-PSS check correlates one symbol of every antenna against the stored S-PSS
-waveform to decide which S-PSS the peak was.
+waveform and compares the sum with the same correlation on the candidate's own
+symbol. It matches when four times the check symbol's correlation exceeds the
+candidate's. The match decides which S-PSS the peak was.
 
 * If 2L - 274 is 0 or more, the check reads the symbol at 2L - 274. A match
-  means that L was the second S-PSS and the block starts at 2L - 292. No match
-  means that L was the first S-PSS and the block starts at 2L - 18.
+  means that L was the second S-PSS and the block starts near 2L - 292. No match
+  means that L was the first S-PSS and the block starts near 2L - 18.
 * If 2L - 274 is negative, that symbol lies before the window, so the check
   reads the symbol at 2L + 274 instead. A match means that L was the first
-  S-PSS and the block starts at 2L - 18. No match means that L was the second
+  S-PSS and the block starts near 2L - 18. No match means that L was the second
   S-PSS of a block that starts before the window, and the candidate is dropped.
 
-A block fits when its start lies from 0 to 3,000, so that all 1,096 samples lie
-inside the window. A candidate that does not fit is dropped without a
-reconstruction. A confirmed source that fits gets a channel estimate per antenna
-and subcarrier, restricted to delays within the cyclic prefix by smoothing
-across subcarriers. Without that restriction the estimate of a strong source
-also takes in a weak source that overlaps it, and the cancel removes half of the
-weak one. Fine timing comes from the phase slope of the channel, in 1/256
-sample, and fine frequency from the phase between the S-PSS and S-SSS, which
-are 548 samples apart. The reported frequency is the candidate's offset plus the
-fine estimate. The inverse transforms of the channel times the S-PSS and times
-the S-SSS go to the reconstruction buffers.
+The timing estimate comes from the phase slope of the channel across
+subcarriers. Its whole-sample part (-16 to +15) moves the block start, and the
+remainder is the fine timing in 1/256 sample (-128 to +127). A block fits when
+its start then lies from 0 to 3,000, so that all 1,096 samples lie inside the
+window. A candidate that does not fit is dropped without a reconstruction.
+
+A confirmed source that fits gets a channel estimate per antenna and
+subcarrier, restricted to delays within the cyclic prefix by smoothing across
+seven subcarriers with the weights 1, 2, 3, 4, 3, 2, 1 over 16. Without that
+restriction the estimate of a strong source also takes in a weak source that
+overlaps it, and the cancel removes half of the weak one. Fine frequency comes
+from the phase between the S-PSS and S-SSS, which are 548 samples apart, and
+the reported frequency is the candidate's offset plus the fine estimate. The
+reported power is the sum of the squared channel over antennas and subcarriers,
+scaled down and saturated to 16 bits. The inverse transforms of the channel
+times the S-PSS and times the S-SSS go to the reconstruction buffers.
+
+The fixed-point detail of the detector is given by its reference model
+(``model/det.py``).
 
 
 Cancel and re-search
@@ -357,7 +371,8 @@ take at most 8,000 cycles, as the requirements set.
 
 A transform step takes its input cycles, 128 cycles of drain and a pipeline
 depth taken as 40. Eight transforms of 256 samples at two samples a cycle take
-8 x 128 + 128 + 40 = 1,192 cycles. The cancel takes 1,096 cycles and about 10
+8 x 128 + 128 + 40 = 1,192 cycles. As built, the transform's latency is 157
+cycles, drain included, so the step takes 1,024 + 156 = 1,180 cycles. The cancel takes 1,096 cycles and about 10
 of latency. After the cancel, the first re-search hypothesis still has 127 lags
 to score, because its last 127 lags wait for the last cancelled word. Each other
 hypothesis takes ceil(675 / N) cycles.
