@@ -14,10 +14,12 @@ the run table under ``runs/``.
 Outline
 =======
 
-The bounding box is 270 um wide and 350 um high, and the notch at its
-northeast corner is 135 x 175 um (x from 135 to 270, y from 175 to 350). The
-outline is the plan's first estimate and is recomputed from the first
-synthesis, with the height held by the residual buffer's columns.
+In the plan's first estimate the bounding box is 270 um wide and 350 um high,
+and the notch at its northeast corner is 135 x 175 um (x from 135 to 270, y
+from 175 to 350). The floorplan recomputes the outline from each netlist at a
+58% starting utilization, keeping that shape, so take the final size from the
+LEF of the release you integrate. The notch is always the northeast quarter of
+the box, with its inner corner half a row (0.135 um) below the box's middle.
 
 Nothing of this block lies in the notch. It holds no cell, wire, pin or power
 strap of ``slsd``, on any layer, so you can place the channel estimator there
@@ -82,8 +84,29 @@ The stream's external delay covers the front end's register and the wire across
 the die. The constraints assume that each input is driven by a BUFx2 cell and
 that each output drives 5 fF.
 
-The stream pins are grouped by antenna along the west edge. The clock pins
-enter the south edge at about x = 110 um, below the L's centroid.
+Pins are on M6 along the west edge and on M5 along the south edge, at these
+places (W is the box's width).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Ports
+     - Place
+   * - ``s_axis_tdata``
+     - west edge, 84 um for each antenna from the top: antennas 0, 2, 1, 3
+   * - ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tuser``
+     - west edge, beside the middle of the residual stack
+   * - ``test_mode``, ``scan_enable``, ``scan_in``, ``scan_out``, ``rst_n``
+     - south edge, from x = 4 um to 10 um short of ``clk``
+   * - ``clk``
+     - south edge, x = 5W / 12, below the L's centroid
+   * - ``axil_clk``, ``axil_rst_n``
+     - south edge, 6 to 20 um east of ``clk``
+   * - ``s_axil_*``
+     - south edge, from 4 um east of the notch to W - 50 um
+   * - ``rpt_*``
+     - south edge, from W - 48 um to W - 4 um
 
 
 Clocks

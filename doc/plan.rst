@@ -597,8 +597,15 @@ the arm is 135 um wide. Eight macros stack to 8 x 42 = 336 um, so the height is
 The starting utilization is 58% with spares, counting cells and macros over the
 L. That places 0.58 x 70,875 = 41,108 um2, which leaves 13,516 um2 for cells
 once the macros are subtracted. The first estimate is 13,000 um2 of cells, and
-150 spare groups add 171 um2. The outline is recomputed from the first
-synthesis with the height held by the residual columns.
+150 spare groups add 171 um2.
+
+The floorplan recomputes the outline from every netlist in the same way. It
+counts each flop at the area of its scan flop, adds 1.5% for spares, adds the
+macros and divides by 0.58 to get the L's area, which is three quarters of the
+bounding box. The box keeps the height-to-width ratio of 350 / 270 = 1.296 and
+is never lower than 8 x 42 + 14.5 = 350.5 um, the residual stack and a tapped
+strip under it. The two lane channels share what the four columns leave of the
+west arm.
 
 The L's centroid is at (112.5, 145.8) um, found from the centroids of the
 bounding box (135, 175) and of the notch (202.5, 262.5) weighted by their
@@ -702,9 +709,9 @@ share comes from the workload's activity.
 Clock tree
 ==========
 
-``clk`` enters on the south edge at about x = 110 um, below the L's centroid,
-and a trunk takes it north along the eastern lane channel to the root near the
-centroid, which lies in that channel. ``axil_clk`` enters beside it and its tree is balanced to the ``clk``
+The L's centroid lies at 5/12 of the box's width, whatever its size. ``clk``
+enters on the south edge there (112.5 um in the first estimate), and a trunk
+takes it north to the root near the centroid. ``axil_clk`` enters beside it and its tree is balanced to the ``clk``
 tree, because the two clocks are timed together. The macros' clock pins hang on
 the register tree.
 
