@@ -104,7 +104,7 @@ places (W is the box's width).
    * - ``axil_clk``, ``axil_rst_n``
      - south edge, 6 to 20 um east of ``clk``
    * - ``s_axil_*``
-     - south edge, from 4 um east of the notch to W - 50 um
+     - south edge, from W / 2 + 4 um to W - 50 um
    * - ``rpt_*``
      - south edge, from W - 48 um to W - 4 um
 
