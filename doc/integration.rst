@@ -174,8 +174,9 @@ Scan
      - ``test_mode`` = 1, ``scan_enable`` = 1
 
 The block has 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Every flip-flop
-is on a chain except the reset synchronizers and the spare flops, and a chain
-that crosses between the two clocks does so through a lockup latch. Hold
+is on a chain except the reset synchronizers and the spare flops. Chains 0 to 14
+hold the ``clk`` flops and chain 15 the ``axil_clk`` flops, and the tester
+applies and strobes every pin 4 ns after the edge of its chain's clock. Hold
 ``test_mode`` at 1 for the whole test, since it opens every clock gate and
 bypasses the reset synchronizers. The chains are stitched by location after the
 first global placement, and the flow reports each chain's length and order.
