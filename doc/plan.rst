@@ -720,8 +720,9 @@ Scan
 ====
 
 Every flip-flop is scanned except the reset synchronizers and the spare flops.
-There are 16 chains, stitched by location after a first global placement. No
-chain mixes the two clocks without a lockup latch. Until the chains are
+There are 16 chains, stitched by location after a first global placement.
+Chains 0 to 14 hold the ``clk`` flops and chain 15 the ``axil_clk`` flops, so
+no chain needs a lockup latch. Until the chains are
 stitched, ``scan_out`` is tied low in the RTL.
 
 
