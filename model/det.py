@@ -78,8 +78,8 @@ def bit_reverse(value, bits):
 
 BIT_REVERSE_7 = np.array([bit_reverse(t, 7) for t in range(HALF)], dtype=np.int64)
 
-# Twiddles W_256^i = exp(-2j pi i / 256), i = 0..127
-_twiddle_angles = 2 * np.pi * np.arange(HALF) / N
+# Twiddles W_256^i = exp(-2j pi i / 256), i = 0..255
+_twiddle_angles = 2 * np.pi * np.arange(N) / N
 TWIDDLE_RE = sequences.round_half_away(TWIDDLE_ONE * np.cos(_twiddle_angles)).astype(np.int64)
 TWIDDLE_IM = sequences.round_half_away(-TWIDDLE_ONE * np.sin(_twiddle_angles)).astype(np.int64)
 
@@ -125,32 +125,46 @@ def derotate(re, im, phase):
     return rotate(re, im, -np.asarray(phase, dtype=np.int64))
 
 
-# 128-point decimation-in-frequency core, in-place (bit-reversed) output order
+# 128-point decimation-in-frequency core, radix 2^2, in-place (bit-reversed) output order
+
+def butterfly(re, im, span, inverse):
+    index = np.arange(HALF)
+    top = index[(index & span) == 0]
+    bottom = top + span
+    sum_re = re[top] + re[bottom]
+    sum_im = im[top] + im[bottom]
+    diff_re = re[top] - re[bottom]
+    diff_im = im[top] - im[bottom]
+    if not inverse:
+        sum_re, sum_im = (sum_re + 1) >> 1, (sum_im + 1) >> 1
+        diff_re, diff_im = (diff_re + 1) >> 1, (diff_im + 1) >> 1
+    re = re.copy()
+    im = im.copy()
+    re[top], im[top] = saturate(sum_re, DATA_W), saturate(sum_im, DATA_W)
+    re[bottom], im[bottom] = saturate(diff_re, DATA_W), saturate(diff_im, DATA_W)
+    return re, im
+
 
 def core(re, im, inverse):
     re = np.array(re, dtype=np.int64)
     im = np.array(im, dtype=np.int64)
-    for stage in range(7):
-        span = 64 >> stage
-        index = np.arange(HALF)
-        upper = (index & span) == 0
-        top = index[upper]
-        bottom = top + span
-        sum_re = re[top] + re[bottom]
-        sum_im = im[top] + im[bottom]
-        diff_re = re[top] - re[bottom]
-        diff_im = im[top] - im[bottom]
-        if not inverse:
-            sum_re, sum_im = (sum_re + 1) >> 1, (sum_im + 1) >> 1
-            diff_re, diff_im = (diff_re + 1) >> 1, (diff_im + 1) >> 1
-        sum_re, sum_im = saturate(sum_re, DATA_W), saturate(sum_im, DATA_W)
-        diff_re, diff_im = saturate(diff_re, DATA_W), saturate(diff_im, DATA_W)
-        if span > 1:
-            twiddle = (top & (span - 1)) * (HALF // span)
-            diff_re, diff_im = twiddle_multiply(diff_re, diff_im, twiddle)
-        re[top], im[top] = sum_re, sum_im
-        re[bottom], im[bottom] = diff_re, diff_im
-    return re, im
+    position = np.arange(HALF)
+    for span in (64, 16, 4):
+        half = span // 2
+
+        # First butterfly, then -j on the lower half's second quarter
+        re, im = butterfly(re, im, span, inverse)
+        quarter = ((position & span) != 0) & ((position & half) != 0)
+        re, im = np.where(quarter, im, re), np.where(quarter, saturate(-re, DATA_W), im)
+
+        # Second butterfly, then the combined twiddle W_(2 span)^(q (b1 + 2 b2))
+        re, im = butterfly(re, im, half, inverse)
+        b1 = (position & span) != 0
+        b2 = (position & half) != 0
+        q = position & (half - 1)
+        exponent = q * (b1.astype(np.int64) + 2 * b2.astype(np.int64))
+        re, im = twiddle_multiply(re, im, (exponent * (N // (2 * span))) % N)
+    return butterfly(re, im, 1, inverse)
 
 
 def forward_transform(re, im):
@@ -463,14 +477,14 @@ def emit_tables(path):
     lines += [
         "",
         "  // twiddle exp(-2j pi index / 256) at 1,024 for one",
-        "  function automatic logic [23:0] twiddle(input logic [6:0] index);",
+        "  function automatic logic [23:0] twiddle(input logic [7:0] index);",
         "    logic [23:0] value;",
         "    case (index)",
     ]
-    for i in range(HALF):
+    for i in range(N):
         re = int(TWIDDLE_RE[i]) & 0xFFF
         im = int(TWIDDLE_IM[i]) & 0xFFF
-        lines.append(f"      7'd{i}: value = {{12'h{re:03x}, 12'h{im:03x}}};")
+        lines.append(f"      8'd{i}: value = {{12'h{re:03x}, 12'h{im:03x}}};")
     lines += [
         "      default: value = '0;",
         "    endcase",

@@ -52,7 +52,7 @@ module slsd_det
   localparam int SYMBOL_WORDS = 128;
   localparam int FORWARD_WORDS = 8 * SYMBOL_WORDS;
   localparam int READ_WORDS = 12 * SYMBOL_WORDS;
-  localparam int FFT_LATENCY = 157;
+  localparam int FFT_LATENCY = 151;
   localparam int FFT_STEPS = FORWARD_WORDS + FFT_LATENCY - 1;
   localparam int ELEMENTS = 127;
   localparam int RECON_READS = 139;

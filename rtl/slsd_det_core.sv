@@ -1,4 +1,4 @@
-// 128-point decimation-in-frequency core, two lanes
+// 128-point radix-2^2 core, two lanes
 
 module slsd_det_core #(
   parameter int OFFSET = 0
@@ -15,8 +15,8 @@ module slsd_det_core #(
   // stage spans, twiddle kinds and the step each one starts at
   localparam int NUM_STAGES = 7;
   localparam int SPANS [NUM_STAGES] = '{64, 32, 16, 8, 4, 2, 1};
-  localparam int MODES [NUM_STAGES] = '{3, 3, 3, 3, 2, 1, 0};
-  localparam int STARTS [NUM_STAGES] = '{0, 68, 104, 124, 136, 143, 146};
+  localparam int MODES [NUM_STAGES] = '{1, 3, 1, 3, 1, 2, 0};
+  localparam int STARTS [NUM_STAGES] = '{0, 65, 101, 118, 130, 135, 140};
 
   logic signed [16:0] link_re [NUM_STAGES + 1][2];
   logic signed [16:0] link_im [NUM_STAGES + 1][2];

@@ -22,7 +22,7 @@ module slsd_det_fft
   localparam logic signed [16:0] DATA_MAX = 17'sh0FFFF;
   localparam logic signed [16:0] DATA_MIN = -17'sh10000;
   localparam int CORE_OFFSET = 4;
-  localparam int MERGE_OFFSET = 152;
+  localparam int MERGE_OFFSET = 146;
   localparam int EDGE_DELAY = 4;
 
   function automatic logic signed [16:0] clamp(input logic signed [17:0] value);
@@ -54,7 +54,7 @@ module slsd_det_fft
   logic signed [16:0] edge_in_re;
   logic signed [16:0] edge_in_im;
   logic [6:0]         merge_index;
-  logic [6:0]         edge_index;
+  logic [7:0]         edge_index;
   logic [23:0]        edge_twiddle;
   logic signed [16:0] edge_re;
   logic signed [16:0] edge_im;
@@ -74,7 +74,7 @@ module slsd_det_fft
   end
 
   assign merge_index = count - 7'(MERGE_OFFSET);
-  assign edge_index = inverse ? count : {<<{merge_index}};
+  assign edge_index = {1'b0, inverse ? count : {<<{merge_index}}};
   assign edge_twiddle = twiddle(edge_index);
   assign edge_in_re = inverse ? split_b_re : core_out_re[1];
   assign edge_in_im = inverse ? split_b_im : core_out_im[1];

@@ -18,7 +18,9 @@ module slsd_det_stage
 
   localparam logic [6:0] SPAN_BIT = 7'(SPAN);
   localparam logic [6:0] SPAN_MASK = 7'(SPAN - 1);
-  localparam int TWIDDLE_STEP = 128 / SPAN;
+  localparam logic [6:0] PAIR_BIT = 7'((2 * SPAN) % 128);
+  localparam logic [6:0] HALF_BIT = 7'(SPAN / 2);
+  localparam int TWIDDLE_STEP = 64 / SPAN;
   localparam logic signed [16:0] DATA_MAX = 17'sh0FFFF;
   localparam logic signed [16:0] DATA_MIN = -17'sh10000;
 
@@ -36,11 +38,17 @@ module slsd_det_stage
   logic [6:0] out_index;
   logic       upper;
   logic       lower_out;
+  logic [6:0] quarter_turns;
+  logic [1:0] pair_turns;
 
   assign index = count - 7'(OFFSET);
   assign out_index = index - SPAN_BIT;
   assign upper = (index & SPAN_BIT) == 7'd0;
   assign lower_out = (out_index & SPAN_BIT) != 7'd0;
+
+  // exponent q (b1 + 2 b2) of the pair's combined twiddle
+  assign pair_turns = {lower_out, (out_index & PAIR_BIT) != 7'd0};
+  assign quarter_turns = 7'(32'(out_index & SPAN_MASK) * 32'(pair_turns));
 
   // delay lines and butterflies of both lanes
   logic signed [16:0] pass_re [2];
@@ -98,10 +106,10 @@ module slsd_det_stage
   generate
     if (TWIDDLE == 3) begin : gen_multiply
       // one table lookup serves both lanes
-      logic [6:0]  twiddle_index;
+      logic [7:0]  twiddle_index;
       logic [23:0] twiddle_value;
 
-      assign twiddle_index = lower_out ? 7'(32'(out_index & SPAN_MASK) * TWIDDLE_STEP) : 7'd0;
+      assign twiddle_index = 8'(32'(quarter_turns) * TWIDDLE_STEP);
       assign twiddle_value = twiddle(twiddle_index);
 
       for (genvar lane = 0; lane < 2; lane++) begin : gen_lane_multiply
@@ -124,17 +132,17 @@ module slsd_det_stage
       // W8 and W8^3 as constant multiplies, the same rounding as the table
       slsd_det_eighth u_eighth (
         .clk    (clk),
-        .select ({lower_out, out_index[1:0]}),
+        .select ({quarter_turns[1:0] != 2'd0, quarter_turns[1:0]}),
         .in_re  (pass_re),
         .in_im  (pass_im),
         .out_re (out_re),
         .out_im (out_im)
       );
     end else if (TWIDDLE == 1) begin : gen_quarter
-      // multiply by -j where the lower half's odd positions need it
+      // multiply the lower half's second quarter by -j
       logic rotate_quarter;
 
-      assign rotate_quarter = lower_out && out_index[0];
+      assign rotate_quarter = lower_out && (out_index & HALF_BIT) != 7'd0;
 
       always_ff @(posedge clk) begin
         for (int lane = 0; lane < 2; lane++) begin
