@@ -18,7 +18,6 @@ TIMING_TOLERANCE = 32 * FINE_STEPS
 TIMING_SHIFT = 2
 FREQUENCY_SHIFT = 2
 POWER_SHIFT = 2
-AGE_MAX = 255
 
 # report types in bits 63:62
 REPORT_SOURCE = 0b01
@@ -180,7 +179,7 @@ class TrackTable:
                 continue
             entry = self.entries[index]
             if not self.hit[index]:
-                entry.age = min(entry.age + 1, AGE_MAX)
+                entry.age += 1
                 if entry.age >= limit:
                     entry.valid = False
         self.hit = [False] * NUM_SOURCES

@@ -58,6 +58,10 @@ module slsd_axil (
 
   // transaction control
   always_ff @(posedge axil_clk) begin
+    s_axil_awready <= 1'b0;
+    s_axil_wready <= 1'b0;
+    s_axil_arready <= 1'b0;
+
     case (state)
       IDLE: begin
         if (core_rst_n && (write_pending || read_pending)) begin
@@ -72,9 +76,6 @@ module slsd_axil (
 
       // A valid cannot drop before its handshake, so this cycle accepts.
       ACCEPT: begin
-        s_axil_awready <= 1'b0;
-        s_axil_wready <= 1'b0;
-        s_axil_arready <= 1'b0;
         bus_address <= bus_write ? s_axil_awaddr[15:2] : s_axil_araddr[15:2];
         bus_write_data <= s_axil_wdata;
         bus_write_strobe <= s_axil_wstrb;

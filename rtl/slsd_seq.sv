@@ -403,6 +403,6 @@ module slsd_seq
   // window flags
   assign busy = state != IDLE;
   assign buffer_free = state == IDLE;
-  assign capture_enable = enable | state == CAPTURE;
+  assign capture_enable = enable;
 
 endmodule

@@ -181,7 +181,7 @@ module slsd_trk
   // age of the entry in stage 2
   always_comb begin
     aged = identity_q[17:10];
-    if (!entry_hit[stage2_index] && aged != 8'hFF) begin
+    if (!entry_hit[stage2_index]) begin
       aged = aged + 8'd1;
     end
     age_expired = !entry_hit[stage2_index] && aged >= limit;
