@@ -1,0 +1,299 @@
+// Cancel
+
+module slsd_cncl
+  import slsd_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     clock_test_enable,
+
+  input  logic                     start,
+  input  logic [11:0]              block_start,
+  input  logic signed [19:0]       frequency,
+  output logic                     done,
+  output logic                     active,
+  output logic [WORD_W-1:0]        pointer,
+
+  output logic                     rc_read,
+  output logic [7:0]               rc_address,
+  input  logic [NUM_ANT-1:0][63:0] rc_data,
+
+  output logic                     rd_read,
+  output logic [WORD_W-1:0]        rd_word,
+  input  logic [NUM_ANT-1:0][63:0] rd_data,
+
+  output logic                     wr_write,
+  output logic [WORD_W-1:0]        wr_word,
+  output logic [NUM_ANT-1:0][63:0] wr_data,
+
+  output logic [7:0]               saturation
+);
+
+  localparam int TOKEN_W = 11;
+  localparam int SPAN_DEPTH = 4;
+  localparam logic [6:0] RECON_PREFIX_WORD = 7'(128 - CP_LEN / 2);
+
+  // block parameters, taken at start
+  logic              block_odd;
+  logic [TOKEN_W-1:0] token_last;
+  logic [WORD_W-1:0] word_last;
+  logic [19:0]       phase_initial;
+  logic [19:0]       frequency_held;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      block_odd      <= block_start[0];
+      token_last     <= TOKEN_W'(BLOCK_LEN - 1) + TOKEN_W'({block_start[0], 1'b0});
+      word_last      <= block_start[11:1] + WORD_W'(BLOCK_LEN / 2 - 1) + WORD_W'(block_start[0]);
+      frequency_held <= frequency;
+      phase_initial  <= block_start[0] ? -frequency : 20'd0;
+    end
+  end
+
+  // One token a cycle walks the samples of the block. With an odd block start
+  // a dummy token leads and another trails, so that tokens pair up into words.
+  logic              token_valid;
+  logic [TOKEN_W-1:0] token;
+  logic [8:0]        symbol_sample;
+  logic [1:0]        symbol;
+  logic              token_in_block;
+  logic              token_sample_odd;
+  logic              token_end;
+
+  assign token_end        = (token == token_last);
+  assign token_in_block   = ~(block_odd & ((token == '0) | token_end));
+  assign token_sample_odd = token[0] ^ block_odd;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      token_valid <= 1'b0;
+    end else if (start) begin
+      token_valid <= 1'b1;
+    end else if (token_end) begin
+      token_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      token         <= '0;
+      symbol_sample <= '0;
+      symbol        <= '0;
+    end else if (token_valid) begin
+      token <= token + TOKEN_W'(1);
+      if (token_in_block) begin
+        if (symbol_sample == 9'(SYMBOL_SPAN - 1)) begin
+          symbol_sample <= '0;
+          symbol        <= symbol + 2'd1;
+        end else begin
+          symbol_sample <= symbol_sample + 9'd1;
+        end
+      end
+    end
+  end
+
+  // read the reconstruction word of each even sample
+  // Sample m of a symbol is symbol sample (m - 18) mod 256, two to a word.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rc_read <= 1'b0;
+    end else begin
+      rc_read <= token_valid & token_in_block & ~token_sample_odd;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rc_address <= {symbol[1], 7'(symbol_sample[7:1] + RECON_PREFIX_WORD)};
+  end
+
+  // token pipeline after the reconstruction read
+  logic [SPAN_DEPTH:1] stage_valid;
+  logic [SPAN_DEPTH:1] stage_even;
+  logic [SPAN_DEPTH:1] stage_in_block;
+  logic [SPAN_DEPTH:1] stage_sample_odd;
+  logic                stage_first;
+  logic [1:0]          recon_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid   <= '0;
+      recon_pending <= '0;
+    end else begin
+      stage_valid   <= {stage_valid[SPAN_DEPTH-1:1], token_valid};
+      recon_pending <= {recon_pending[0], rc_read};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_even       <= {stage_even[SPAN_DEPTH-1:1], ~token[0]};
+    stage_in_block   <= {stage_in_block[SPAN_DEPTH-1:1], token_in_block};
+    stage_sample_odd <= {stage_sample_odd[SPAN_DEPTH-1:1], token_sample_odd};
+    stage_first      <= token_valid & (token == '0);
+  end
+
+  // residual reads, one word every second cycle
+  logic [3:0] read_pipe;
+  logic       residual_load;
+  logic       write_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_read   <= 1'b0;
+      read_pipe <= '0;
+      wr_write  <= 1'b0;
+    end else begin
+      rd_read   <= stage_valid[SPAN_DEPTH] & stage_even[SPAN_DEPTH];
+      read_pipe <= {read_pipe[2:0], rd_read};
+      wr_write  <= read_pipe[3];
+    end
+  end
+
+  assign residual_load = read_pipe[1];
+  assign write_next    = read_pipe[3];
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      rd_word <= block_start[11:1];
+    end else if (rd_read) begin
+      rd_word <= rd_word + WORD_W'(1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      wr_word <= block_start[11:1];
+    end else if (wr_write) begin
+      wr_word <= wr_word + WORD_W'(1);
+    end
+  end
+
+  assign pointer = wr_word;
+
+  // activity from start to the last write-back
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      done   <= 1'b0;
+    end else begin
+      done <= wr_write & (wr_word == word_last);
+      if (start) begin
+        active <= 1'b1;
+      end else if (wr_write & (wr_word == word_last)) begin
+        active <= 1'b0;
+      end
+    end
+  end
+
+  // lane clock, open while reset is held
+  logic lane_clk;
+  logic lane_enable;
+
+  assign lane_enable = active | start | ~rst_n;
+
+  slsd_clock_gate u_lane_gate (
+    .clk        (clk),
+    .enable     (lane_enable),
+    .test_enable(clock_test_enable),
+    .gated_clk  (lane_clk)
+  );
+
+  // phase and table
+  logic signed [15:0] cosine;
+  logic signed [15:0] sine;
+  logic signed [15:0] sine_negated;
+
+  slsd_cncl_nco u_nco (
+    .clk          (lane_clk),
+    .load         (stage_first),
+    .phase_initial(phase_initial),
+    .frequency    (frequency_held),
+    .cosine       (cosine),
+    .sine         (sine),
+    .sine_negated (sine_negated)
+  );
+
+  // lanes of each antenna, I in the even lane and Q in the odd one
+  logic [NUM_ANT-1:0][1:0] lane_saturated;
+
+  for (genvar a = 0; a < NUM_ANT; a++) begin : gen_antenna
+    logic [63:0]        recon_word;
+    logic signed [15:0] recon_i;
+    logic signed [15:0] recon_q;
+    logic [15:0]        write_low_i;
+    logic [15:0]        write_high_i;
+    logic [15:0]        write_low_q;
+    logic [15:0]        write_high_q;
+
+    // hold the reconstruction word for both of its samples
+    always_ff @(posedge lane_clk) begin
+      if (recon_pending[1]) begin
+        recon_word <= rc_data[a];
+      end
+    end
+
+    // pick the sample, zero outside the block
+    always_ff @(posedge lane_clk) begin
+      if (!stage_in_block[SPAN_DEPTH]) begin
+        recon_i <= '0;
+        recon_q <= '0;
+      end else if (stage_sample_odd[SPAN_DEPTH]) begin
+        recon_i <= recon_word[47:32];
+        recon_q <= recon_word[63:48];
+      end else begin
+        recon_i <= recon_word[15:0];
+        recon_q <= recon_word[31:16];
+      end
+    end
+
+    slsd_cncl_lane u_lane_i (
+      .clk          (lane_clk),
+      .recon_first  (recon_i),
+      .recon_second (recon_q),
+      .factor_first (cosine),
+      .factor_second(sine_negated),
+      .residual_load(residual_load),
+      .residual_low (rd_data[a][15:0]),
+      .residual_high(rd_data[a][47:32]),
+      .write_low    (write_low_i),
+      .write_high   (write_high_i),
+      .saturated    (lane_saturated[a][0])
+    );
+
+    slsd_cncl_lane u_lane_q (
+      .clk          (lane_clk),
+      .recon_first  (recon_i),
+      .recon_second (recon_q),
+      .factor_first (sine),
+      .factor_second(cosine),
+      .residual_load(residual_load),
+      .residual_low (rd_data[a][31:16]),
+      .residual_high(rd_data[a][63:48]),
+      .write_low    (write_low_q),
+      .write_high   (write_high_q),
+      .saturated    (lane_saturated[a][1])
+    );
+
+    assign wr_data[a] = {write_high_q, write_high_i, write_low_q, write_low_i};
+  end
+
+  // Saturation flags are registered on the ungated clock and qualified by the
+  // write-back, so that they hold no stale value when the lanes stop.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      saturation <= '0;
+    end else begin
+      saturation <= write_next ? lane_saturated : '0;
+    end
+  end
+
+  // no restart while a block is in progress
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(start && active))
+        else $error("cncl: start while a cancel is active");
+      assert (!(start && block_start > 12'(WINDOW_SAMPLES - BLOCK_LEN)))
+        else $error("cncl: block start %0d leaves the window", block_start);
+    end
+  end
+
+endmodule

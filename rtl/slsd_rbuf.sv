@@ -1,0 +1,225 @@
+// Residual buffer
+
+module slsd_rbuf
+  import slsd_pkg::*;
+(
+  input  logic                                      clk,
+  input  logic                                      rst_n,
+
+  input  logic                                      cap_write,
+  input  logic [WORD_W-1:0]                         cap_word,
+  input  logic [NUM_ANT-1:0][63:0]                  cap_data,
+
+  input  logic                                      ld_read,
+  input  logic [WORD_W-1:0]                         ld_word,
+  input  logic                                      ld_half,
+  output logic                                      ld_grant,
+  output logic [NUM_ANT-1:0][NUM_ENGINES-1:0][63:0] ld_data,
+
+  input  logic                                      dt_read,
+  input  logic [1:0]                                dt_antenna,
+  input  logic [WORD_W-1:0]                         dt_word,
+  output logic                                      dt_grant,
+  output logic [63:0]                               dt_data,
+
+  input  logic                                      cn_read,
+  input  logic [WORD_W-1:0]                         cn_read_word,
+  output logic [NUM_ANT-1:0][63:0]                  cn_read_data,
+
+  input  logic                                      cn_write,
+  input  logic [WORD_W-1:0]                         cn_write_word,
+  input  logic [NUM_ANT-1:0][63:0]                  cn_write_data
+);
+
+  localparam int BANK_W = $clog2(NUM_BANKS);
+  localparam int ADDR_W = WORD_W - BANK_W;
+  localparam int LD_HALF_WORDS = (NUM_ENGINES < 4) ? NUM_ENGINES : 4;
+
+  // bank decode
+  logic [NUM_BANKS-1:0] cn_read_banks;
+  logic [NUM_BANKS-1:0] cn_write_banks;
+  logic [NUM_BANKS-1:0] cap_banks;
+  logic [NUM_BANKS-1:0] wide_banks;
+  logic [NUM_BANKS-1:0] dt_banks;
+  logic [NUM_BANKS-1:0] ld_banks;
+  logic [NUM_BANKS-1:0] ld_banks_full;
+  logic [NUM_BANKS-1:0] ld_banks_half;
+  logic [NUM_BANKS-1:0] ld_blocked;
+  logic [BANK_W-1:0]    dt_bank;
+  logic [BANK_W-1:0]    ld_bank;
+  logic [ADDR_W-1:0]    ld_address_next;
+
+  assign cn_read_banks  = cn_read ? (NUM_BANKS'(1) << cn_read_word[BANK_W-1:0]) : '0;
+  assign cn_write_banks = cn_write ? (NUM_BANKS'(1) << cn_write_word[BANK_W-1:0]) : '0;
+  assign cap_banks      = cap_write ? (NUM_BANKS'(1) << cap_word[BANK_W-1:0]) : '0;
+  assign wide_banks     = cn_read_banks | cn_write_banks | cap_banks;
+  assign dt_bank        = dt_word[BANK_W-1:0];
+  assign ld_bank        = ld_word[BANK_W-1:0];
+  assign ld_address_next = ld_word[WORD_W-1:BANK_W] + ADDR_W'(1);
+
+  // grant the detector and then the loader
+  // The cancel and the capture take a bank in all four antennas, the detector in one.
+  assign dt_grant = dt_read & ~wide_banks[dt_bank];
+  assign dt_banks = dt_grant ? (NUM_BANKS'(1) << dt_bank) : '0;
+
+  // loader bank set, rotated to the first word
+  always_comb begin
+    ld_banks_full = '0;
+    ld_banks_half = '0;
+    for (int i = 0; i < NUM_ENGINES; i++) begin
+      ld_banks_full[(int'(ld_bank) + i) % NUM_BANKS] = 1'b1;
+    end
+    for (int i = 0; i < LD_HALF_WORDS; i++) begin
+      ld_banks_half[(int'(ld_bank) + i) % NUM_BANKS] = 1'b1;
+    end
+  end
+
+  assign ld_banks   = ld_half ? ld_banks_half : ld_banks_full;
+  assign ld_blocked = ld_banks & (wide_banks | dt_banks);
+  assign ld_grant   = ld_read & ~|ld_blocked;
+
+  // read selects, delayed to the registered macro outputs
+  logic [BANK_W-1:0]    cn_bank_d1;
+  logic [BANK_W-1:0]    cn_bank_d2;
+  logic [1:0]           dt_antenna_d1;
+  logic [1:0]           dt_antenna_d2;
+  logic [BANK_W-1:0]    dt_bank_d1;
+  logic [BANK_W-1:0]    dt_bank_d2;
+  logic [BANK_W-1:0]    ld_bank_d1;
+  logic [BANK_W-1:0]    ld_bank_d2;
+
+  always_ff @(posedge clk) begin
+    cn_bank_d1    <= cn_read_word[BANK_W-1:0];
+    cn_bank_d2    <= cn_bank_d1;
+    dt_antenna_d1 <= dt_antenna;
+    dt_antenna_d2 <= dt_antenna_d1;
+    dt_bank_d1    <= dt_bank;
+    dt_bank_d2    <= dt_bank_d1;
+    ld_bank_d1    <= ld_bank;
+    ld_bank_d2    <= ld_bank_d1;
+  end
+
+  // macros and their output registers
+  logic [NUM_ANT-1:0][NUM_BANKS-1:0][63:0] bank_data;
+
+  for (genvar a = 0; a < NUM_ANT; a++) begin : gen_antenna
+    for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_bank
+      logic              dt_hit;
+      logic              ram_enable;
+      logic              ram_write;
+      logic [ADDR_W-1:0] ram_address;
+      logic [63:0]       ram_write_data;
+      logic [63:0]       ram_read_data;
+
+      assign dt_hit = dt_banks[b] & (dt_antenna == 2'(a));
+
+      // port select by priority
+      always_comb begin
+        ram_enable     = 1'b0;
+        ram_write      = 1'b0;
+        ram_address    = ld_word[WORD_W-1:BANK_W];
+        ram_write_data = cap_data[a];
+        if (cn_write_banks[b]) begin
+          ram_enable     = 1'b1;
+          ram_write      = 1'b1;
+          ram_address    = cn_write_word[WORD_W-1:BANK_W];
+          ram_write_data = cn_write_data[a];
+        end else if (cn_read_banks[b]) begin
+          ram_enable  = 1'b1;
+          ram_address = cn_read_word[WORD_W-1:BANK_W];
+        end else if (cap_banks[b]) begin
+          ram_enable  = 1'b1;
+          ram_write   = 1'b1;
+          ram_address = cap_word[WORD_W-1:BANK_W];
+        end else if (dt_hit) begin
+          ram_enable  = 1'b1;
+          ram_address = dt_word[WORD_W-1:BANK_W];
+        end else if (ld_grant & ld_banks[b]) begin
+          ram_enable = 1'b1;
+          if (b < int'(ld_bank)) begin
+            ram_address = ld_address_next;
+          end
+        end
+      end
+
+      slsd_sram_256x64 u_ram (
+        .clk       (clk),
+        .enable    (ram_enable),
+        .write     (ram_write),
+        .address   (ram_address),
+        .write_data(ram_write_data),
+        .read_data (ram_read_data)
+      );
+
+      // register the macro output before any logic
+      always_ff @(posedge clk) begin
+        bank_data[a][b] <= ram_read_data;
+      end
+    end
+
+    // cancel read data
+    assign cn_read_data[a] = bank_data[a][cn_bank_d2];
+
+    // loader read data in word order
+    for (genvar i = 0; i < NUM_ENGINES; i++) begin : gen_lane
+      logic [BANK_W-1:0] lane_bank;
+
+      assign lane_bank     = ld_bank_d2 + BANK_W'(i);
+      assign ld_data[a][i] = bank_data[a][lane_bank];
+    end
+  end
+
+  // detector read data
+  assign dt_data = bank_data[dt_antenna_d2][dt_bank_d2];
+
+  // request checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(cn_read && cn_write && (cn_read_word[BANK_W-1:0] == cn_write_word[BANK_W-1:0])))
+        else $error("rbuf: the cancel reads and writes bank %0d in one cycle", cn_read_word[BANK_W-1:0]);
+      assert (!(cap_write && |(cap_banks & (cn_read_banks | cn_write_banks))))
+        else $error("rbuf: a capture write to bank %0d meets the cancel and is lost", cap_word[BANK_W-1:0]);
+    end
+  end
+
+  // one access per macro and cycle
+  logic [NUM_BANKS-1:0] ld_taken;
+
+  assign ld_taken = ld_grant ? ld_banks : '0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        assert ($countones({cn_read_banks[b], cn_write_banks[b], cap_banks[b] & ~cn_read_banks[b] & ~cn_write_banks[b], dt_banks[b], ld_taken[b]}) <= 1)
+          else $error("rbuf: bank %0d is accessed twice in one cycle", b);
+      end
+    end
+  end
+
+  // cancel write-back within six cycles of its read
+  // Reads and write-backs are matched by word. Every write needs a read one to
+  // six cycles before it, and every read six cycles ago needs a write since.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      if (cn_write) begin
+        assert (($past(cn_read, 1) && $past(cn_read_word, 1) == cn_write_word)
+             || ($past(cn_read, 2) && $past(cn_read_word, 2) == cn_write_word)
+             || ($past(cn_read, 3) && $past(cn_read_word, 3) == cn_write_word)
+             || ($past(cn_read, 4) && $past(cn_read_word, 4) == cn_write_word)
+             || ($past(cn_read, 5) && $past(cn_read_word, 5) == cn_write_word)
+             || ($past(cn_read, 6) && $past(cn_read_word, 6) == cn_write_word))
+          else $error("rbuf: cancel write to word %0d without its read in the last six cycles", cn_write_word);
+      end
+      if ($past(cn_read, 6)) begin
+        assert ((cn_write && cn_write_word == $past(cn_read_word, 6))
+             || ($past(cn_write, 1) && $past(cn_write_word, 1) == $past(cn_read_word, 6))
+             || ($past(cn_write, 2) && $past(cn_write_word, 2) == $past(cn_read_word, 6))
+             || ($past(cn_write, 3) && $past(cn_write_word, 3) == $past(cn_read_word, 6))
+             || ($past(cn_write, 4) && $past(cn_write_word, 4) == $past(cn_read_word, 6))
+             || ($past(cn_write, 5) && $past(cn_write_word, 5) == $past(cn_read_word, 6)))
+          else $error("rbuf: cancel word %0d not written back within six cycles of its read", $past(cn_read_word, 6));
+      end
+    end
+  end
+
+endmodule
