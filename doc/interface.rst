@@ -678,7 +678,7 @@ The track window holds three memories of 64 words. Entry i of memory m is at
    * - 0
      - 17:10
      - age
-     - windows since the last update, at most 255
+     - windows since the last update
    * - 0
      - 18
      - valid

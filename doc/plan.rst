@@ -44,10 +44,13 @@ Window schedule
 ---------------
 
 Window starts lie on half-slot boundaries (1,920 samples). When
-``CONTROL.ENABLE`` is set, the first window starts at the next slot-start beat.
-Every later window starts ``CAPTURE_STEP`` half-slots after the previous start
-(7 by default). If the residual buffer is still in use at that boundary, the
-capture counts an overrun and tries again ``CAPTURE_STEP`` half-slots later.
+``CONTROL.ENABLE`` is set, the first window starts at the next slot-start beat
+at which the residual buffer is free. Every later window starts
+``CAPTURE_STEP`` half-slots after the previous start (7 by default). Each time
+the buffer is still in use at the boundary due, the capture counts an overrun
+and tries again at the next slot start (for the first window) or
+``CAPTURE_STEP`` half-slots later. Clearing ``CONTROL.ENABLE`` stops further
+starts, and a window already started is captured and processed to its end.
 
 The step must be odd and prime to the 640 half-slots of the 160 ms S-SSB
 period, so that the window start visits every half-slot phase of the period,
@@ -356,8 +359,8 @@ source without an entry takes the lowest free index and is reported as a new
 track. When the table is full the source is reported as untracked.
 
 At the end of every window, each valid entry that was not updated in that window
-ages by one (at most 255), and an entry whose age reaches ``TRACK_AGE_LIMIT``
-is freed. A limit of 0 acts as 1.
+ages by one, and an entry whose age reaches ``TRACK_AGE_LIMIT`` is freed, so
+the age never passes 255. A limit of 0 acts as 1.
 
 
 Iteration schedule and cycle budget
