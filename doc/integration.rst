@@ -201,9 +201,10 @@ cells' power from the workload's activity.
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout. Two revisions ship, the
-base and the metal-only respin, each with the full set. They share the outline,
-the pins and every layer below M1.
+Two revisions ship, the base and the metal-only respin, each with the full set
+of views below. They share the outline, the pins and every layer below M1. The
+views are built by make from a clean checkout. The Makefile does not have the
+hand-off target yet, so none of these views has been produced so far.
 
 .. list-table::
    :header-rows: 1
