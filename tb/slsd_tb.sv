@@ -1,0 +1,1460 @@
+// Detector top-level testbench
+
+module slsd_tb;
+
+  // register map
+  localparam logic [15:0] REG_ID               = 16'h0000;
+  localparam logic [15:0] REG_CAPABILITY       = 16'h0004;
+  localparam logic [15:0] REG_CONTROL          = 16'h0008;
+  localparam logic [15:0] REG_STATUS           = 16'h000C;
+  localparam logic [15:0] REG_SEARCH_THRESHOLD = 16'h0010;
+  localparam logic [15:0] REG_DETECT_THRESHOLD = 16'h0014;
+  localparam logic [15:0] REG_ITERATION_LIMIT  = 16'h0018;
+  localparam logic [15:0] REG_CAPTURE_STEP     = 16'h001C;
+  localparam logic [15:0] REG_TRACK_AGE_LIMIT  = 16'h0020;
+  localparam logic [15:0] REG_WINDOW_COUNT     = 16'h0040;
+  localparam logic [15:0] REG_SOURCE_COUNT     = 16'h0044;
+  localparam logic [15:0] REG_WINDOW_CYCLES    = 16'h0048;
+  localparam logic [15:0] REG_SEARCH_CYCLES    = 16'h004C;
+  localparam logic [15:0] REG_ITERATION_CYCLES = 16'h0050;
+  localparam logic [15:0] REG_BEATS_DROPPED    = 16'h0054;
+  localparam logic [15:0] REG_CAPTURE_OVERRUNS = 16'h0058;
+  localparam logic [15:0] MEM_TEMPLATE         = 16'h1000;
+  localparam logic [15:0] MEM_WAVEFORM         = 16'h1800;
+  localparam logic [15:0] MEM_CANDIDATE        = 16'h2000;
+  localparam logic [15:0] MEM_TRACK            = 16'h2800;
+
+  localparam logic [31:0] ID_VALUE = 32'h534C_5344;
+  localparam logic [1:0]  RESP_OKAY = 2'b00;
+  localparam logic [1:0]  RESP_SLVERR = 2'b10;
+  localparam logic [31:0] STATUS_BUSY = 32'h1;
+
+  // reset lengths and latencies
+  localparam int CORE_RESET_CYCLES = 16;
+  localparam int BUS_RESET_CYCLES = 8;
+  localparam int RESET_SYNC_CYCLES = 3;
+  localparam int PORT_SETTLE_CYCLES = 6;
+
+  // time limits
+  localparam int BUS_TIMEOUT = 200;
+  localparam longint WATCHDOG_CYCLES = 4_000_000;
+
+  // stream and window geometry
+  localparam int SLOT_SAMPLES = 3840;
+  localparam int WINDOW_SAMPLES = 4096;
+  localparam int BLOCK_LENGTH = 1096;
+  localparam int SLOT_CYCLES = 614_400;
+  localparam int HYPOTHESIS_POSITIONS = 65_536;
+  localparam int MAX_BEATS = 65_536;
+  localparam int MAX_ROWS = 256;
+  localparam int BLOCK_START_TOLERANCE = 2;
+  localparam int CAPTURE_LATENCY_ALLOWANCE = 16;
+  localparam int LOOP_OVERHEAD_ALLOWANCE = 4000;
+
+  logic         clk = 1'b0;
+  logic         axil_clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         axil_rst_n = 1'b0;
+
+  logic [127:0] s_axis_tdata = '0;
+  logic         s_axis_tvalid = 1'b0;
+  logic         s_axis_tready;
+  logic         s_axis_tuser = 1'b0;
+
+  logic [63:0]  rpt_data;
+  logic         rpt_valid;
+  logic         rpt_ready = 1'b1;
+
+  logic [15:0]  s_axil_awaddr = '0;
+  logic         s_axil_awvalid = 1'b0;
+  logic         s_axil_awready;
+  logic [31:0]  s_axil_wdata = '0;
+  logic [3:0]   s_axil_wstrb = '0;
+  logic         s_axil_wvalid = 1'b0;
+  logic         s_axil_wready;
+  logic [1:0]   s_axil_bresp;
+  logic         s_axil_bvalid;
+  logic         s_axil_bready = 1'b0;
+  logic [15:0]  s_axil_araddr = '0;
+  logic         s_axil_arvalid = 1'b0;
+  logic         s_axil_arready;
+  logic [31:0]  s_axil_rdata;
+  logic [1:0]   s_axil_rresp;
+  logic         s_axil_rvalid;
+  logic         s_axil_rready = 1'b0;
+
+  logic         scan_enable = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  slsd dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .axil_clk      (axil_clk),
+    .axil_rst_n    (axil_rst_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .s_axis_tuser  (s_axis_tuser),
+    .rpt_data      (rpt_data),
+    .rpt_valid     (rpt_valid),
+    .rpt_ready     (rpt_ready),
+    .s_axil_awaddr (s_axil_awaddr),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_wdata  (s_axil_wdata),
+    .s_axil_wstrb  (s_axil_wstrb),
+    .s_axil_wvalid (s_axil_wvalid),
+    .s_axil_wready (s_axil_wready),
+    .s_axil_bresp  (s_axil_bresp),
+    .s_axil_bvalid (s_axil_bvalid),
+    .s_axil_bready (s_axil_bready),
+    .s_axil_araddr (s_axil_araddr),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_rdata  (s_axil_rdata),
+    .s_axil_rresp  (s_axil_rresp),
+    .s_axil_rvalid (s_axil_rvalid),
+    .s_axil_rready (s_axil_rready),
+    .scan_enable   (scan_enable),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // clocks
+  real period_ns = 0.813802;
+
+  // Toggle axil_clk in the same step as the rising edge of clk, so that both rising edges are one event.
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      axil_clk = ~axil_clk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  longint cycle = 0;
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // errors and the end of a run
+  int errors = 0;
+  string test_name = "registers";
+  int unsigned seed = 1;
+
+  task automatic fail(input string message);
+    errors = errors + 1;
+    $display("ERROR cycle %0d: %s", cycle, message);
+  endtask
+
+  task automatic check_equal(input string what, input logic [63:0] seen, input logic [63:0] expected);
+    if (seen !== expected) begin
+      fail($sformatf("%s is 0x%0h, expected 0x%0h", what, seen, expected));
+    end
+  endtask
+
+  task automatic finish_bench();
+    $display("slsd_tb: %s finished at cycle %0d with %0d errors", test_name, cycle, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // stop a hung run
+  always @(posedge clk) begin
+    if (cycle == WATCHDOG_CYCLES) begin
+      fail($sformatf("watchdog: the run passed %0d cycles", WATCHDOG_CYCLES));
+      finish_bench();
+    end
+  end
+
+  // Drive a quarter period after a rising edge and sample on the falling edge, so that the bench never races the design.
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+    #(period_ns / 4.0);
+  endtask
+
+  realtime bus_drive_time = -1.0;
+
+  task automatic bus_drive();
+    @(posedge axil_clk);
+    #(period_ns / 4.0);
+    bus_drive_time = $realtime;
+  endtask
+
+  // wait for a drive point unless already at one
+  task automatic bus_align();
+    if ($realtime != bus_drive_time) begin
+      bus_drive();
+    end
+  endtask
+
+  // the last falling edge of clk before a rising edge of axil_clk
+  task automatic bus_sample();
+    do begin
+      @(negedge clk);
+    end while (axil_clk);
+  endtask
+
+  // reset state seen at the ports
+  int core_reset_age = 0;
+  int core_run_age = 0;
+  int bus_reset_age = 0;
+
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      core_reset_age <= core_reset_age + 1;
+      core_run_age <= 0;
+    end else begin
+      core_reset_age <= 0;
+      core_run_age <= core_run_age + 1;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (!axil_clk) begin
+      bus_reset_age <= axil_rst_n ? 0 : bus_reset_age + 1;
+    end
+  end
+
+  // Judge the ports only after the synchronizer's latency, because both edges of a reset pass three flops.
+  wire core_held = core_reset_age > RESET_SYNC_CYCLES + 1;
+  wire bus_held = bus_reset_age > RESET_SYNC_CYCLES + 1;
+  wire core_running = rst_n && core_run_age > PORT_SETTLE_CYCLES + RESET_SYNC_CYCLES;
+
+  // stream and report port rules
+  logic [63:0] last_rpt_data = '0;
+  logic        last_rpt_stalled = 1'b0;
+
+  always @(negedge clk) begin
+    if (core_held && s_axis_tready) begin
+      fail("s_axis_tready is high while rst_n is held");
+    end
+    if (core_held && rpt_valid) begin
+      fail("rpt_valid is high while rst_n is held");
+    end
+    if (core_running && !s_axis_tready) begin
+      fail("s_axis_tready is low out of reset");
+    end
+    if (rst_n && last_rpt_stalled) begin
+      if (!rpt_valid) begin
+        fail("rpt_valid fell before the report was taken");
+      end else if (rpt_data !== last_rpt_data) begin
+        fail("rpt_data changed while the report was stalled");
+      end
+    end
+    last_rpt_stalled <= rst_n && rpt_valid && !rpt_ready;
+    last_rpt_data <= rpt_data;
+  end
+
+  // AXI4-Lite slave rules, once a bus cycle
+  logic [1:0]  last_bresp = '0;
+  logic        last_b_stalled = 1'b0;
+  logic [31:0] last_rdata = '0;
+  logic [1:0]  last_rresp = '0;
+  logic        last_r_stalled = 1'b0;
+
+  always @(negedge clk) begin
+    if (!axil_clk) begin
+      if ((bus_held || core_held) && (s_axil_awready || s_axil_wready || s_axil_arready)) begin
+        fail("the AXI4-Lite slave is ready while a reset is held");
+      end
+      if (bus_held && (s_axil_bvalid || s_axil_rvalid)) begin
+        fail("the AXI4-Lite slave has a response while axil_rst_n is held");
+      end
+      if (axil_rst_n && last_b_stalled) begin
+        if (!s_axil_bvalid || s_axil_bresp !== last_bresp) begin
+          fail("the write response changed before it was taken");
+        end
+      end
+      if (axil_rst_n && last_r_stalled) begin
+        if (!s_axil_rvalid || s_axil_rdata !== last_rdata || s_axil_rresp !== last_rresp) begin
+          fail("the read response changed before it was taken");
+        end
+      end
+      last_b_stalled <= axil_rst_n && s_axil_bvalid && !s_axil_bready;
+      last_bresp <= s_axil_bresp;
+      last_r_stalled <= axil_rst_n && s_axil_rvalid && !s_axil_rready;
+      last_rdata <= s_axil_rdata;
+      last_rresp <= s_axil_rresp;
+    end
+  end
+
+  // AXI4-Lite master
+  bit bus_aborted = 1'b0;
+  int bus_stall_percent = 0;
+
+  task automatic bus_idle();
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_rready = 1'b0;
+  endtask
+
+  function automatic logic bus_take();
+    return bus_stall_percent == 0 || $urandom_range(99) >= bus_stall_percent;
+  endfunction
+
+  // Drop the transfer when axil_rst_n falls, as a master must, and flag it as aborted.
+  task automatic bus_write_strobe(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                  output logic [1:0] response);
+    bit address_done = 1'b0;
+    bit data_done = 1'b0;
+    bit address_fire;
+    bit data_fire;
+    bit response_fire;
+    int waited = 0;
+    response = 2'b11;
+    bus_aborted = 1'b0;
+    bus_align();
+    s_axil_awaddr = address;
+    s_axil_awvalid = 1'b1;
+    s_axil_wdata = data;
+    s_axil_wstrb = strobe;
+    s_axil_wvalid = 1'b1;
+    s_axil_bready = bus_take();
+    forever begin
+      bus_sample();
+      address_fire = s_axil_awvalid && s_axil_awready;
+      data_fire = s_axil_wvalid && s_axil_wready;
+      response_fire = s_axil_bvalid && s_axil_bready;
+      response = s_axil_bresp;
+      bus_drive();
+      if (!axil_rst_n) begin
+        bus_idle();
+        bus_aborted = 1'b1;
+        return;
+      end
+      if (address_fire) begin
+        address_done = 1'b1;
+        s_axil_awvalid = 1'b0;
+      end
+      if (data_fire) begin
+        data_done = 1'b1;
+        s_axil_wvalid = 1'b0;
+      end
+      if (response_fire) begin
+        if (!address_done || !data_done) begin
+          fail($sformatf("write 0x%04h got its response before both channels were taken", address));
+        end
+        bus_idle();
+        return;
+      end
+      s_axil_bready = bus_take();
+      waited = waited + 1;
+      if (waited > BUS_TIMEOUT) begin
+        fail($sformatf("write 0x%04h got no response in %0d bus cycles", address, BUS_TIMEOUT));
+        response = 2'b11;
+        bus_idle();
+        return;
+      end
+    end
+  endtask
+
+  task automatic bus_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response);
+    bit address_done = 1'b0;
+    bit address_fire;
+    bit data_fire;
+    int waited = 0;
+    data = '0;
+    response = 2'b11;
+    bus_aborted = 1'b0;
+    bus_align();
+    s_axil_araddr = address;
+    s_axil_arvalid = 1'b1;
+    s_axil_rready = bus_take();
+    forever begin
+      bus_sample();
+      address_fire = s_axil_arvalid && s_axil_arready;
+      data_fire = s_axil_rvalid && s_axil_rready;
+      data = s_axil_rdata;
+      response = s_axil_rresp;
+      bus_drive();
+      if (!axil_rst_n) begin
+        bus_idle();
+        bus_aborted = 1'b1;
+        return;
+      end
+      if (address_fire) begin
+        address_done = 1'b1;
+        s_axil_arvalid = 1'b0;
+      end
+      if (data_fire) begin
+        if (!address_done) begin
+          fail($sformatf("read 0x%04h got data before its address was taken", address));
+        end
+        bus_idle();
+        return;
+      end
+      s_axil_rready = bus_take();
+      waited = waited + 1;
+      if (waited > BUS_TIMEOUT) begin
+        fail($sformatf("read 0x%04h got no response in %0d bus cycles", address, BUS_TIMEOUT));
+        data = '0;
+        response = 2'b11;
+        bus_idle();
+        return;
+      end
+    end
+  endtask
+
+  task automatic bus_write(input logic [15:0] address, input logic [31:0] data, output logic [1:0] response);
+    bus_write_strobe(address, data, 4'hF, response);
+  endtask
+
+  // register access expecting OKAY
+  task automatic write_register(input logic [15:0] address, input logic [31:0] data);
+    logic [1:0] response;
+    bus_write(address, data, response);
+    if (response !== RESP_OKAY) begin
+      fail($sformatf("write 0x%04h answered 0x%0h, expected OKAY", address, response));
+    end
+  endtask
+
+  task automatic read_register(input logic [15:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    bus_read(address, data, response);
+    if (response !== RESP_OKAY) begin
+      fail($sformatf("read 0x%04h answered 0x%0h, expected OKAY", address, response));
+    end
+  endtask
+
+  task automatic expect_register(input string name, input logic [15:0] address, input logic [31:0] expected);
+    logic [31:0] data;
+    read_register(address, data);
+    check_equal(name, data, expected);
+  endtask
+
+  task automatic expect_slverr_read(input logic [15:0] address);
+    logic [31:0] data;
+    logic [1:0] response;
+    bus_read(address, data, response);
+    if (response !== RESP_SLVERR) begin
+      fail($sformatf("read 0x%04h answered 0x%0h, expected SLVERR", address, response));
+    end
+    if (data !== '0) begin
+      fail($sformatf("read 0x%04h with SLVERR returned 0x%08h, expected 0", address, data));
+    end
+  endtask
+
+  task automatic expect_slverr_write(input logic [15:0] address, input logic [31:0] data);
+    logic [1:0] response;
+    bus_write(address, data, response);
+    if (response !== RESP_SLVERR) begin
+      fail($sformatf("write 0x%04h answered 0x%0h, expected SLVERR", address, response));
+    end
+  endtask
+
+  // 64-bit memory words, low half first
+  task automatic write_memory_word(input logic [15:0] base, input int index, input logic [63:0] word);
+    write_register(base + 16'(8 * index), word[31:0]);
+    write_register(base + 16'(8 * index + 4), word[63:32]);
+  endtask
+
+  task automatic read_memory_word(input logic [15:0] base, input int index, output logic [63:0] word);
+    logic [31:0] low;
+    logic [31:0] high;
+    read_register(base + 16'(8 * index), low);
+    read_register(base + 16'(8 * index + 4), high);
+    word = {high, low};
+  endtask
+
+  // resets
+  task automatic apply_resets(input int core_cycles, input int bus_cycles);
+    bus_align();
+    rst_n = 1'b0;
+    axil_rst_n = 1'b0;
+    bus_idle();
+    fork
+      begin
+        wait_cycles(core_cycles);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (bus_cycles) bus_drive();
+        axil_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  task automatic wait_out_of_reset();
+    wait_cycles(RESET_SYNC_CYCLES + PORT_SETTLE_CYCLES + 2);
+  endtask
+
+  // report monitor
+  typedef struct {
+    logic [63:0] data;
+    longint      cycle;
+  } report_t;
+
+  report_t reports[$];
+  int      closing_reports = 0;
+  longint  last_closing_cycle = 0;
+  int      ready_percent = 100;
+  bit      quiet_reports = 1'b0;
+
+  // A report is taken at the rising edge that follows a falling edge with valid and ready both high.
+  always @(negedge clk) begin
+    if (rst_n && rpt_valid && rpt_ready) begin
+      reports.push_back('{data: rpt_data, cycle: cycle + 1});
+      case (rpt_data[63:62])
+        2'b01, 2'b11: begin
+          if (!quiet_reports) begin
+            $display("slsd_tb: %s report ssid %0d track %0d new %0d block_start %0d fine %0d at cycle %0d",
+                     rpt_data[62] ? "untracked" : "source", rpt_data[61:52], rpt_data[51:46], rpt_data[45],
+                     rpt_data[44:33], $signed(rpt_data[32:25]), cycle + 1);
+          end
+        end
+        2'b10: begin
+          closing_reports = closing_reports + 1;
+          last_closing_cycle = cycle + 1;
+          $display("slsd_tb: closing report window %0d slot %0d half %0d sources %0d iterations %0d dropped %0d at cycle %0d",
+                   rpt_data[61:46], rpt_data[45:37], rpt_data[36], rpt_data[35:29], rpt_data[28:24],
+                   rpt_data[23:18], cycle + 1);
+          if (rpt_data[17:0] != 0) begin
+            fail("closing report has nonzero bits 17:0");
+          end
+        end
+        default: begin
+          fail($sformatf("report 0x%016h has type 0", rpt_data));
+        end
+      endcase
+    end
+  end
+
+  // Stall the report port at random when asked.
+  always @(posedge clk) begin
+    #(period_ns / 4.0);
+    rpt_ready = ready_percent >= 100 || $urandom_range(99) < ready_percent;
+  end
+
+  // stream source
+  longint beats_sent = 0;
+  longint last_beat_cycle = 0;
+  int     gap_percent = 0;
+
+  // Give up on a beat that meets a core reset, as the front end would.
+  task automatic send_beat(input logic [127:0] data, input logic user);
+    s_axis_tdata = data;
+    s_axis_tuser = user;
+    s_axis_tvalid = 1'b1;
+    forever begin
+      @(negedge clk);
+      if (s_axis_tready) begin
+        beats_sent = beats_sent + 1;
+        last_beat_cycle = cycle + 1;
+        break;
+      end
+      wait_cycles(1);
+      if (!rst_n) begin
+        break;
+      end
+    end
+    wait_cycles(1);
+    s_axis_tvalid = 1'b0;
+    s_axis_tuser = 1'b0;
+    while (gap_percent > 0 && $urandom_range(99) < gap_percent) begin
+      wait_cycles(1);
+    end
+  endtask
+
+  function automatic logic [127:0] random_beat();
+    return {$urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  // registers run
+
+  typedef struct {
+    string       name;
+    logic [15:0] address;
+    logic [31:0] reset_value;
+    logic [31:0] writable;
+  } register_t;
+
+  register_t settings[$];
+
+  task automatic list_settings();
+    settings.delete();
+    settings.push_back('{"CONTROL",          REG_CONTROL,          32'h0000_0000, 32'h0000_0001});
+    settings.push_back('{"ITERATION_LIMIT",  REG_ITERATION_LIMIT,  32'd24,        32'h0000_001F});
+    settings.push_back('{"CAPTURE_STEP",     REG_CAPTURE_STEP,     32'd7,         32'h0000_000F});
+    settings.push_back('{"TRACK_AGE_LIMIT",  REG_TRACK_AGE_LIMIT,  32'd16,        32'h0000_00FF});
+  endtask
+
+  int engines = 0;
+
+  task automatic check_capability();
+    logic [31:0] capability;
+    read_register(REG_CAPABILITY, capability);
+    engines = int'(capability[3:0]);
+    if (engines < 2 || engines > 8) begin
+      fail($sformatf("CAPABILITY gives %0d engines, outside 2 to 8", engines));
+    end
+    check_equal("CAPABILITY antennas", capability[7:4], 4);
+    check_equal("CAPABILITY sources", capability[14:8], 64);
+    check_equal("CAPABILITY iterations", capability[20:16], 24);
+    check_equal("CAPABILITY reserved bits", {capability[31:21], capability[15]}, 0);
+  endtask
+
+  logic [31:0] search_threshold_reset = '0;
+  logic [31:0] detect_threshold_reset = '0;
+
+  task automatic check_reset_values();
+    expect_register("ID", REG_ID, ID_VALUE);
+    check_capability();
+    foreach (settings[i]) begin
+      expect_register(settings[i].name, settings[i].address, settings[i].reset_value);
+    end
+    expect_register("SEARCH_THRESHOLD", REG_SEARCH_THRESHOLD, search_threshold_reset);
+    expect_register("DETECT_THRESHOLD", REG_DETECT_THRESHOLD, detect_threshold_reset);
+    expect_register("STATUS", REG_STATUS, 0);
+    expect_register("WINDOW_COUNT", REG_WINDOW_COUNT, 0);
+    expect_register("SOURCE_COUNT", REG_SOURCE_COUNT, 0);
+    expect_register("WINDOW_CYCLES", REG_WINDOW_CYCLES, 0);
+    expect_register("SEARCH_CYCLES", REG_SEARCH_CYCLES, 0);
+    expect_register("ITERATION_CYCLES", REG_ITERATION_CYCLES, 0);
+    expect_register("BEATS_DROPPED", REG_BEATS_DROPPED, 0);
+    expect_register("CAPTURE_OVERRUNS", REG_CAPTURE_OVERRUNS, 0);
+  endtask
+
+  task automatic check_settings_read_write();
+    logic [31:0] pattern;
+    foreach (settings[i]) begin
+      if (settings[i].address == REG_CONTROL) begin
+        continue;
+      end
+      write_register(settings[i].address, 32'hFFFF_FFFF);
+      expect_register(settings[i].name, settings[i].address, settings[i].writable);
+      pattern = $urandom;
+      write_register(settings[i].address, pattern);
+      expect_register(settings[i].name, settings[i].address, pattern & settings[i].writable);
+      write_register(settings[i].address, settings[i].reset_value);
+      expect_register(settings[i].name, settings[i].address, settings[i].reset_value);
+    end
+
+    // thresholds
+    check_equal("SEARCH_THRESHOLD unused bits", search_threshold_reset[31:23], 0);
+    write_register(REG_SEARCH_THRESHOLD, 32'hFFFF_FFFF);
+    expect_register("SEARCH_THRESHOLD", REG_SEARCH_THRESHOLD, 32'h007F_FFFF);
+    pattern = $urandom;
+    write_register(REG_SEARCH_THRESHOLD, pattern);
+    expect_register("SEARCH_THRESHOLD", REG_SEARCH_THRESHOLD, pattern & 32'h007F_FFFF);
+    write_register(REG_SEARCH_THRESHOLD, search_threshold_reset);
+    pattern = $urandom;
+    write_register(REG_DETECT_THRESHOLD, pattern);
+    expect_register("DETECT_THRESHOLD", REG_DETECT_THRESHOLD, pattern);
+    write_register(REG_DETECT_THRESHOLD, detect_threshold_reset);
+    expect_register("DETECT_THRESHOLD", REG_DETECT_THRESHOLD, detect_threshold_reset);
+
+    // control
+    write_register(REG_CONTROL, 32'hFFFF_FFFF);
+    expect_register("CONTROL", REG_CONTROL, 32'h1);
+    write_register(REG_CONTROL, 32'h0);
+    expect_register("CONTROL", REG_CONTROL, 32'h0);
+  endtask
+
+  task automatic check_read_only();
+    logic [1:0] response;
+
+    // status takes a write and keeps its value
+    write_register(REG_STATUS, 32'hFFFF_FFFF);
+    expect_register("STATUS after a write", REG_STATUS, 0);
+    write_register(REG_STATUS, 32'h0);
+    expect_register("STATUS after a write of zero", REG_STATUS, 0);
+
+    // identity, capability and counters keep their value
+    bus_write(REG_ID, 32'h0, response);
+    expect_register("ID after a write", REG_ID, ID_VALUE);
+    bus_write(REG_CAPABILITY, 32'h0, response);
+    check_capability();
+    bus_write(REG_WINDOW_COUNT, 32'hFFFF_FFFF, response);
+    expect_register("WINDOW_COUNT after a write", REG_WINDOW_COUNT, 0);
+    bus_write(REG_BEATS_DROPPED, 32'hFFFF_FFFF, response);
+    expect_register("BEATS_DROPPED after a write", REG_BEATS_DROPPED, 0);
+    bus_write(REG_WINDOW_CYCLES, 32'hFFFF_FFFF, response);
+    expect_register("WINDOW_CYCLES after a write", REG_WINDOW_CYCLES, 0);
+  endtask
+
+  task automatic check_unmapped();
+    logic [15:0] holes[$];
+    holes = '{16'h0024, 16'h0038, 16'h003C, 16'h005C, 16'h0060, 16'h0100, 16'h0FFC,
+              16'h2200, 16'h27FC, 16'h2E00, 16'h3000, 16'h8000, 16'hFFFC};
+    foreach (holes[i]) begin
+      expect_slverr_read(holes[i]);
+      expect_slverr_write(holes[i], 32'hA5A5_A5A5);
+    end
+    expect_register("ID after unmapped writes", REG_ID, ID_VALUE);
+  endtask
+
+  // rewrite and read back a whole memory window
+  task automatic check_memory_window(input string name, input logic [15:0] base);
+    logic [63:0] image[256];
+    logic [63:0] word;
+    logic [31:0] low;
+    for (int index = 0; index < 256; index++) begin
+      image[index] = {$urandom, $urandom};
+      write_memory_word(base, index, image[index]);
+    end
+    for (int index = 255; index >= 0; index--) begin
+      read_memory_word(base, index, word);
+      check_equal($sformatf("%s word %0d", name, index), word, image[index]);
+    end
+
+    // overwrite every word once more
+    for (int index = 0; index < 256; index++) begin
+      image[index] = ~image[index];
+      write_memory_word(base, index, image[index]);
+    end
+    for (int index = 0; index < 256; index++) begin
+      read_memory_word(base, index, word);
+      check_equal($sformatf("%s word %0d after overwrite", name, index), word, image[index]);
+    end
+
+    // a high-half write takes the last low half written, whatever its address
+    write_register(base + 16'(8 * 3), 32'h1111_2222);
+    write_register(base + 16'(8 * 9 + 4), 32'h3333_4444);
+    read_memory_word(base, 9, word);
+    check_equal($sformatf("%s word 9 after a split write", name), word, 64'h3333_4444_1111_2222);
+    read_memory_word(base, 3, word);
+    check_equal($sformatf("%s word 3 with a low half alone", name), word, image[3]);
+    write_register(base + 16'(8 * 9 + 4), 32'h5555_6666);
+    read_memory_word(base, 9, word);
+    check_equal($sformatf("%s word 9 after a second high half", name), word, 64'h5555_6666_1111_2222);
+    read_register(base + 16'(8 * 255), low);
+    check_equal($sformatf("%s last low half", name), low, image[255][31:0]);
+  endtask
+
+  task automatic check_memory_reads(input string name, input logic [15:0] base, input int words);
+    logic [63:0] word;
+    for (int index = 0; index < words; index++) begin
+      read_memory_word(base, index, word);
+    end
+    expect_slverr_write(base, 32'h0);
+    expect_slverr_write(base + 16'(8 * words - 4), 32'h0);
+    $display("slsd_tb: read %0d words of %s", words, name);
+  endtask
+
+  // memory windows refuse access while enabled
+  task automatic check_memory_guard();
+    logic [63:0] word;
+    logic [63:0] original;
+    read_memory_word(MEM_TEMPLATE, 17, original);
+    write_register(REG_CONTROL, 32'h1);
+    expect_register("CONTROL enabled", REG_CONTROL, 32'h1);
+    expect_slverr_read(MEM_TEMPLATE + 16'(8 * 17));
+    expect_slverr_read(MEM_WAVEFORM);
+    expect_slverr_read(MEM_CANDIDATE);
+    expect_slverr_read(MEM_TRACK);
+    expect_slverr_write(MEM_TEMPLATE + 16'(8 * 17), 32'hDEAD_BEEF);
+    expect_slverr_write(MEM_TEMPLATE + 16'(8 * 17 + 4), 32'hDEAD_BEEF);
+    expect_slverr_write(MEM_WAVEFORM + 16'h0004, 32'hDEAD_BEEF);
+    write_register(REG_CONTROL, 32'h0);
+    expect_register("CONTROL disabled", REG_CONTROL, 32'h0);
+    read_memory_word(MEM_TEMPLATE, 17, word);
+    check_equal("template word 17 after refused writes", word, original);
+  endtask
+
+  task automatic test_registers();
+    $display("slsd_tb: reset values");
+    check_reset_values();
+    $display("slsd_tb: setting registers");
+    check_settings_read_write();
+    $display("slsd_tb: read-only registers");
+    check_read_only();
+    $display("slsd_tb: unmapped addresses");
+    check_unmapped();
+    $display("slsd_tb: template memory");
+    check_memory_window("template", MEM_TEMPLATE);
+    $display("slsd_tb: waveform memory");
+    check_memory_window("waveform", MEM_WAVEFORM);
+    $display("slsd_tb: candidate and track windows");
+    check_memory_reads("candidate", MEM_CANDIDATE, 64);
+    check_memory_reads("track", MEM_TRACK, 192);
+    $display("slsd_tb: memory access while enabled");
+    check_memory_guard();
+    $display("slsd_tb: register access under response back-pressure");
+    bus_stall_percent = 60;
+    check_reset_values();
+    bus_stall_percent = 0;
+  endtask
+
+  // resets run
+
+  bit traffic_on = 1'b0;
+
+  // random beats while traffic_on, with tuser every slot
+  task automatic run_stream_traffic();
+    int beat = 0;
+    while (traffic_on) begin
+      send_beat(random_beat(), (beat % SLOT_SAMPLES) == 0);
+      beat = beat + 1;
+    end
+  endtask
+
+  // Write a setting and read it back in a loop, so that a reset always finds a transfer in flight.
+  task automatic run_bus_traffic();
+    logic [31:0] data;
+    logic [1:0] response;
+    while (traffic_on) begin
+      if (!axil_rst_n) begin
+        bus_drive();
+        continue;
+      end
+      bus_write(REG_SEARCH_THRESHOLD, {9'h0, 23'($urandom)}, response);
+      if (bus_aborted || !traffic_on) begin
+        continue;
+      end
+      bus_read(REG_DETECT_THRESHOLD, data, response);
+    end
+  endtask
+
+  // The first access starts in the very cycle in which the reset is released.
+  task automatic access_right_after_bus_reset();
+    logic [31:0] data;
+    logic [1:0] response;
+    bus_align();
+    axil_rst_n = 1'b0;
+    bus_idle();
+    repeat (BUS_RESET_CYCLES) bus_drive();
+    axil_rst_n = 1'b1;
+    bus_read(REG_ID, data, response);
+    check_equal("ID read in the first cycle after axil_rst_n", {response, data}, {RESP_OKAY, ID_VALUE});
+    bus_align();
+    axil_rst_n = 1'b0;
+    repeat (BUS_RESET_CYCLES) bus_drive();
+    axil_rst_n = 1'b1;
+    write_register(REG_TRACK_AGE_LIMIT, 32'd5);
+    expect_register("TRACK_AGE_LIMIT written in the first cycle after axil_rst_n", REG_TRACK_AGE_LIMIT, 32'd5);
+  endtask
+
+  task automatic access_right_after_core_reset();
+    logic [31:0] data;
+    logic [1:0] response;
+    bus_align();
+    rst_n = 1'b0;
+    repeat (CORE_RESET_CYCLES / 2) bus_drive();
+    rst_n = 1'b1;
+    bus_read(REG_TRACK_AGE_LIMIT, data, response);
+    check_equal("TRACK_AGE_LIMIT read in the first cycle after rst_n", {response, data}, {RESP_OKAY, 32'd16});
+    bus_align();
+    rst_n = 1'b0;
+    repeat (CORE_RESET_CYCLES / 2) bus_drive();
+    rst_n = 1'b1;
+    write_register(REG_CAPTURE_STEP, 32'd13);
+    expect_register("CAPTURE_STEP written in the first cycle after rst_n", REG_CAPTURE_STEP, 32'd13);
+    write_register(REG_CAPTURE_STEP, 32'd7);
+  endtask
+
+  // A reset lands in each clk cycle of one register write, and the bus must work afterwards.
+  task automatic reset_in_transfer(input string which, input int delay);
+    logic [31:0] original;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit core_hit;
+    bit bus_hit;
+    read_register(REG_SEARCH_THRESHOLD, original);
+    value = original ^ 32'h0055_AA55;
+    core_hit = which != "axil_rst_n";
+    bus_hit = which != "rst_n";
+    fork
+      bus_write(REG_SEARCH_THRESHOLD, value, response);
+      begin
+        wait_cycles(delay);
+        if (core_hit) begin
+          rst_n = 1'b0;
+        end
+        if (bus_hit) begin
+          axil_rst_n = 1'b0;
+        end
+        fork
+          begin
+            wait_cycles(CORE_RESET_CYCLES);
+            rst_n = 1'b1;
+          end
+          begin
+            repeat (BUS_RESET_CYCLES) bus_drive();
+            axil_rst_n = 1'b1;
+          end
+        join
+      end
+    join
+    wait_out_of_reset();
+
+    // a core reset leaves the reset value or the write that followed it
+    read_register(REG_SEARCH_THRESHOLD, data);
+    if (core_hit && data !== search_threshold_reset && data !== value) begin
+      fail($sformatf("%s at cycle %0d of a write left SEARCH_THRESHOLD 0x%0h", which, delay, data));
+    end
+    if (!core_hit && data !== original && data !== value) begin
+      fail($sformatf("%s at cycle %0d of a write left SEARCH_THRESHOLD 0x%0h", which, delay, data));
+    end
+    write_register(REG_SEARCH_THRESHOLD, search_threshold_reset);
+    expect_register($sformatf("ID after %s at cycle %0d", which, delay), REG_ID, ID_VALUE);
+  endtask
+
+  task automatic test_resets();
+    // both resets at their minimum length from the random start
+    $display("slsd_tb: reset values after both resets from the start state");
+    check_reset_values();
+
+    // core reset alone in traffic
+    $display("slsd_tb: rst_n alone during stream and bus traffic");
+    write_register(REG_CAPTURE_STEP, 32'd9);
+    write_register(REG_CONTROL, 32'h1);
+    traffic_on = 1'b1;
+    fork
+      run_stream_traffic();
+      run_bus_traffic();
+      begin
+        wait_cycles(200 + $urandom_range(50));
+        rst_n = 1'b0;
+        wait_cycles(CORE_RESET_CYCLES);
+        rst_n = 1'b1;
+        wait_cycles(200);
+        traffic_on = 1'b0;
+      end
+    join
+    wait_out_of_reset();
+    expect_register("CONTROL after rst_n", REG_CONTROL, 0);
+    expect_register("CAPTURE_STEP after rst_n", REG_CAPTURE_STEP, 7);
+
+    // bus reset alone in traffic keeps the core's settings
+    $display("slsd_tb: axil_rst_n alone during stream and bus traffic");
+    write_register(REG_CAPTURE_STEP, 32'd11);
+    write_register(REG_CONTROL, 32'h1);
+    traffic_on = 1'b1;
+    fork
+      run_stream_traffic();
+      run_bus_traffic();
+      begin
+        wait_cycles(200 + $urandom_range(50));
+        bus_align();
+        axil_rst_n = 1'b0;
+        repeat (BUS_RESET_CYCLES) bus_drive();
+        axil_rst_n = 1'b1;
+        wait_cycles(200);
+        traffic_on = 1'b0;
+      end
+    join
+    wait_out_of_reset();
+    expect_register("CONTROL after axil_rst_n", REG_CONTROL, 1);
+    expect_register("CAPTURE_STEP after axil_rst_n", REG_CAPTURE_STEP, 11);
+    write_register(REG_CONTROL, 32'h0);
+    write_register(REG_CAPTURE_STEP, 32'd7);
+
+    // first access after each reset
+    $display("slsd_tb: access in the first cycle after each reset");
+    access_right_after_bus_reset();
+    access_right_after_core_reset();
+
+    // a reset in each cycle of a transfer between the clocks
+    $display("slsd_tb: reset in each cycle of a register transfer");
+    for (int delay = 0; delay < 24; delay++) begin
+      reset_in_transfer("axil_rst_n", delay);
+      reset_in_transfer("rst_n", delay);
+      reset_in_transfer("both", delay);
+    end
+
+    // both at minimum length once more, from the state that traffic left
+    $display("slsd_tb: both resets together after traffic");
+    write_register(REG_TRACK_AGE_LIMIT, 32'd3);
+    write_register(REG_CONTROL, 32'h1);
+    traffic_on = 1'b1;
+    fork
+      run_stream_traffic();
+      run_bus_traffic();
+      begin
+        wait_cycles(300 + $urandom_range(100));
+        traffic_on = 1'b0;
+        apply_resets(CORE_RESET_CYCLES, BUS_RESET_CYCLES);
+      end
+    join
+    wait_out_of_reset();
+    check_reset_values();
+  endtask
+
+  // test cases from the model
+
+  typedef struct {
+    int start_beat;
+    int slot;
+    int half;
+  } window_t;
+
+  typedef struct {
+    int window;
+    int source;
+    int ssid;
+    int block_start;
+    int fine;
+    int fits;
+    int frequency;
+    bit matched;
+  } truth_t;
+
+  string       case_name = "";
+  string       cases_directory = "tests/cases";
+  int          case_beats = 0;
+  int          case_step = 7;
+  int          case_search_threshold = -1;
+  int          case_detect_threshold = -1;
+  int          case_iteration_limit = 24;
+  int          case_track_age_limit = 16;
+  int          case_report_count = 0;
+  window_t     case_windows[$];
+  truth_t      case_truth[$];
+  logic [127:0] stream_memory[MAX_BEATS];
+  logic         tuser_memory[MAX_BEATS];
+  logic [63:0]  template_memory[256];
+  logic [63:0]  waveform_memory[256];
+  logic [63:0]  expected_reports[MAX_ROWS];
+  bit           have_expected = 1'b0;
+
+  function automatic bit file_exists(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      return 1'b0;
+    end
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  // Read the manifest's key lines, and fail on a line that the bench does not know.
+  task automatic load_case(input string name, output bit loaded);
+    string directory;
+    string path;
+    string line;
+    string key;
+    string kind;
+    string file_name;
+    int handle;
+    int count;
+    int values[8];
+    loaded = 1'b0;
+    case_name = name;
+    directory = {cases_directory, "/", name, "/"};
+    path = {directory, "manifest.txt"};
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("case %s has no manifest at %s", name, path));
+      return;
+    end
+    case_windows.delete();
+    case_truth.delete();
+    while ($fgets(line, handle) > 0) begin
+      key = "";
+      count = $sscanf(line, "%s", key);
+      if (count < 1 || key.substr(0, 0) == "#") begin
+        continue;
+      end
+      case (key)
+        "beats": count = $sscanf(line, "%s %d", key, case_beats);
+        "capture_step": count = $sscanf(line, "%s %d", key, case_step);
+        "search_threshold": count = $sscanf(line, "%s %d", key, case_search_threshold);
+        "detect_threshold": count = $sscanf(line, "%s %d", key, case_detect_threshold);
+        "iteration_limit": count = $sscanf(line, "%s %d", key, case_iteration_limit);
+        "track_age_limit": count = $sscanf(line, "%s %d", key, case_track_age_limit);
+        "window": begin
+          count = $sscanf(line, "%s %d %d %d %d", key, values[0], values[1], values[2], values[3]);
+          if (count == 5) begin
+            case_windows.push_back('{start_beat: values[1], slot: values[2], half: values[3]});
+          end else begin
+            fail($sformatf("case %s: unread window line: %s", name, line));
+          end
+        end
+        "truth": begin
+          count = $sscanf(line, "%s %d %d %d %d %d %d %d", key, values[0], values[1], values[2], values[3],
+                          values[4], values[5], values[6]);
+          if (count == 8) begin
+            case_truth.push_back('{window: values[0], source: values[1], ssid: values[2], block_start: values[3],
+                                   fine: values[4], fits: values[5], frequency: values[6], matched: 1'b0});
+          end else begin
+            fail($sformatf("case %s: unread truth line: %s", name, line));
+          end
+        end
+        "file": begin
+          count = $sscanf(line, "%s %s %s %d", key, kind, file_name, values[0]);
+          if (count != 4) begin
+            fail($sformatf("case %s: unread file line: %s", name, line));
+          end else if (kind == "reports") begin
+            case_report_count = values[0];
+          end
+        end
+        "case", "seed", "lead_in_beats", "noise_db", "clipped_components", "burst": begin
+        end
+        default: fail($sformatf("case %s: unknown manifest key %s", name, key));
+      endcase
+    end
+    $fclose(handle);
+
+    if (case_beats <= 0 || case_beats > MAX_BEATS) begin
+      fail($sformatf("case %s: %0d beats, outside 1 to %0d", name, case_beats, MAX_BEATS));
+      return;
+    end
+    if (case_windows.size() == 0) begin
+      fail($sformatf("case %s: the manifest lists no window", name));
+      return;
+    end
+    if (!file_exists({directory, "stream.hex"}) || !file_exists({directory, "tuser.hex"}) ||
+        !file_exists({directory, "template.hex"}) || !file_exists({directory, "waveform.hex"})) begin
+      fail($sformatf("case %s: a stream, tuser, template or waveform file is missing", name));
+      return;
+    end
+    $readmemh({directory, "stream.hex"}, stream_memory, 0, case_beats - 1);
+    $readmemh({directory, "tuser.hex"}, tuser_memory, 0, case_beats - 1);
+    $readmemh({directory, "template.hex"}, template_memory);
+    $readmemh({directory, "waveform.hex"}, waveform_memory);
+    have_expected = case_report_count > 0 && case_report_count <= MAX_ROWS &&
+                    file_exists({directory, "reports.hex"});
+    if (have_expected) begin
+      $readmemh({directory, "reports.hex"}, expected_reports, 0, case_report_count - 1);
+    end
+    $display("slsd_tb: case %s, %0d beats, %0d windows, %0d truth rows, %0d model reports", name, case_beats,
+             case_windows.size(), case_truth.size(), have_expected ? case_report_count : 0);
+    loaded = 1'b1;
+  endtask
+
+  // load the template and waveform images and check a few words
+  task automatic load_images();
+    logic [63:0] word;
+    for (int index = 0; index < 256; index++) begin
+      write_memory_word(MEM_TEMPLATE, index, template_memory[index]);
+      write_memory_word(MEM_WAVEFORM, index, waveform_memory[index]);
+    end
+    for (int index = 0; index < 256; index += 51) begin
+      read_memory_word(MEM_TEMPLATE, index, word);
+      check_equal($sformatf("template word %0d", index), word, template_memory[index]);
+      read_memory_word(MEM_WAVEFORM, index, word);
+      check_equal($sformatf("waveform word %0d", index), word, waveform_memory[index]);
+    end
+  endtask
+
+  longint window_end_cycle[$];
+
+  // Send the case's beats, and hold the stream after each window until its closing report, as a slow stream would.
+  task automatic stream_case();
+    int window = 0;
+    longint waited;
+    for (int beat = 0; beat < case_beats; beat++) begin
+      send_beat(stream_memory[beat], tuser_memory[beat]);
+      if (window < case_windows.size() && beat == case_windows[window].start_beat + WINDOW_SAMPLES - 1) begin
+        window_end_cycle.push_back(last_beat_cycle);
+        waited = 0;
+        while (closing_reports <= window && waited < SLOT_CYCLES) begin
+          wait_cycles(1);
+          waited = waited + 1;
+        end
+        if (closing_reports <= window) begin
+          fail($sformatf("window %0d has no closing report %0d cycles after its last beat", window, SLOT_CYCLES));
+          return;
+        end
+        $display("slsd_tb: window %0d closed %0d cycles after its last beat", window,
+                 last_closing_cycle - last_beat_cycle);
+        window = window + 1;
+      end
+    end
+    if (window < case_windows.size()) begin
+      fail($sformatf("the stream ended after %0d of %0d windows", window, case_windows.size()));
+    end
+  endtask
+
+  int      track_of_ssid[int];
+  bit      track_used[64];
+  int      untracked_reports = 0;
+  int      source_reports = 0;
+
+  // Match every report of a window against the ground truth, and the closing report against the schedule.
+  task automatic check_window_reports(input int window, input report_t window_reports[$], input report_t closing);
+    bit found;
+    int ssid;
+    int index;
+    int block_start;
+    int confirmed = 0;
+    int expected_count = 0;
+    foreach (window_reports[r]) begin
+      ssid = int'(window_reports[r].data[61:52]);
+      index = int'(window_reports[r].data[51:46]);
+      block_start = int'(window_reports[r].data[44:33]);
+      confirmed = confirmed + 1;
+      found = 1'b0;
+      foreach (case_truth[t]) begin
+        if (case_truth[t].window == window && case_truth[t].fits == 1 && case_truth[t].ssid == ssid &&
+            !case_truth[t].matched && block_start >= case_truth[t].block_start - BLOCK_START_TOLERANCE &&
+            block_start <= case_truth[t].block_start + BLOCK_START_TOLERANCE) begin
+          case_truth[t].matched = 1'b1;
+          found = 1'b1;
+          break;
+        end
+      end
+      if (!found) begin
+        fail($sformatf("window %0d: report of ssid %0d at block_start %0d matches no fitting source", window, ssid,
+                       block_start));
+      end
+
+      // track index and new flag
+      if (window_reports[r].data[63:62] == 2'b11) begin
+        untracked_reports = untracked_reports + 1;
+      end else if (window_reports[r].data[45]) begin
+        if (track_of_ssid.exists(ssid)) begin
+          fail($sformatf("window %0d: ssid %0d is reported as a new track %0d, but has track %0d", window, ssid,
+                         index, track_of_ssid[ssid]));
+        end else if (track_used[index]) begin
+          fail($sformatf("window %0d: new track %0d for ssid %0d is already in use", window, index, ssid));
+        end
+        track_of_ssid[ssid] = index;
+        track_used[index] = 1'b1;
+      end else if (!track_of_ssid.exists(ssid) || track_of_ssid[ssid] != index) begin
+        fail($sformatf("window %0d: ssid %0d is reported on track %0d, which it never got", window, ssid, index));
+      end
+    end
+    foreach (case_truth[t]) begin
+      if (case_truth[t].window == window && case_truth[t].fits == 1) begin
+        expected_count = expected_count + 1;
+        if (!case_truth[t].matched) begin
+          fail($sformatf("window %0d: source %0d (ssid %0d, block_start %0d) was not reported", window,
+                         case_truth[t].source, case_truth[t].ssid, case_truth[t].block_start));
+        end
+      end
+    end
+    check_equal($sformatf("window %0d closing report count", window), closing.data[61:46], window + 1);
+    check_equal($sformatf("window %0d closing report slot", window), closing.data[45:37], case_windows[window].slot);
+    check_equal($sformatf("window %0d closing report half", window), closing.data[36], case_windows[window].half);
+    check_equal($sformatf("window %0d closing report sources", window), closing.data[35:29], confirmed);
+    if (closing.data[28:24] > case_iteration_limit || closing.data[28:24] < confirmed) begin
+      fail($sformatf("window %0d: closing report gives %0d iterations for %0d sources", window, closing.data[28:24],
+                     confirmed));
+    end
+    $display("slsd_tb: window %0d: %0d of %0d fitting sources reported", window, confirmed, expected_count);
+  endtask
+
+  task automatic check_case_reports();
+    report_t window_reports[$];
+    int window = 0;
+    int model_index = 0;
+    foreach (reports[r]) begin
+      if (reports[r].data[63:62] == 2'b10) begin
+        if (window < case_windows.size()) begin
+          check_window_reports(window, window_reports, reports[r]);
+        end else begin
+          fail($sformatf("closing report %0d is more than the case's %0d windows", window, case_windows.size()));
+        end
+        window = window + 1;
+        window_reports.delete();
+      end else begin
+        source_reports = source_reports + 1;
+        window_reports.push_back(reports[r]);
+      end
+    end
+    if (window_reports.size() != 0) begin
+      fail($sformatf("%0d source reports follow the last closing report", window_reports.size()));
+    end
+    if (window != case_windows.size()) begin
+      fail($sformatf("%0d closing reports for %0d windows", window, case_windows.size()));
+    end
+
+    // closing reports against the model's, where it gives them
+    if (have_expected) begin
+      window = 0;
+      foreach (reports[r]) begin
+        if (reports[r].data[63:62] != 2'b10) begin
+          continue;
+        end
+        while (model_index < case_report_count && expected_reports[model_index][63:62] != 2'b10) begin
+          model_index = model_index + 1;
+        end
+        if (model_index >= case_report_count) begin
+          fail($sformatf("the model has no closing report for window %0d", window));
+          break;
+        end
+        check_equal($sformatf("window %0d closing report against the model's", window),
+                    {reports[r].data[63:29], reports[r].data[17:0]},
+                    {expected_reports[model_index][63:29], expected_reports[model_index][17:0]});
+        if (reports[r].data[28:18] != expected_reports[model_index][28:18]) begin
+          $display("slsd_tb: note: window %0d iterations %0d dropped %0d, the model's %0d and %0d", window,
+                   reports[r].data[28:24], reports[r].data[23:18], expected_reports[model_index][28:24],
+                   expected_reports[model_index][23:18]);
+        end
+        model_index = model_index + 1;
+        window = window + 1;
+      end
+    end
+  endtask
+
+  // Turn the block off, wait for it to go idle, and read the candidate and track windows.
+  task automatic read_back_after_run();
+    logic [31:0] status;
+    logic [63:0] word;
+    int polls = 0;
+    write_register(REG_CONTROL, 32'h0);
+    do begin
+      read_register(REG_STATUS, status);
+      polls = polls + 1;
+    end while ((status & STATUS_BUSY) != 0 && polls < 1000);
+    if ((status & STATUS_BUSY) != 0) begin
+      fail("STATUS.BUSY stays high after CONTROL.ENABLE is cleared");
+    end
+    for (int index = 0; index < 64; index++) begin
+      read_memory_word(MEM_CANDIDATE, index, word);
+    end
+    for (int index = 0; index < 192; index++) begin
+      read_memory_word(MEM_TRACK, index, word);
+    end
+  endtask
+
+  longint figure_window_cycles = 0;
+  longint figure_search_cycles = 0;
+  longint figure_iteration_cycles = 0;
+
+  // Read the block's cycle counts and hold them against the bench's own count of the last window.
+  task automatic check_cycle_counts(input bit print_figures);
+    logic [31:0] value;
+    longint bench_window;
+    longint iterations;
+    int minimum_issue;
+    read_register(REG_WINDOW_CYCLES, value);
+    figure_window_cycles = value;
+    read_register(REG_SEARCH_CYCLES, value);
+    figure_search_cycles = value;
+    read_register(REG_ITERATION_CYCLES, value);
+    figure_iteration_cycles = value;
+    iterations = 0;
+    foreach (reports[r]) begin
+      if (reports[r].data[63:62] == 2'b10) begin
+        iterations = reports[r].data[28:24];
+      end
+    end
+    if (closing_reports == 0 || window_end_cycle.size() == 0) begin
+      fail("no window closed, so there are no cycle counts to check");
+      return;
+    end
+    bench_window = last_closing_cycle - window_end_cycle[window_end_cycle.size() - 1];
+    minimum_issue = (HYPOTHESIS_POSITIONS + engines - 1) / engines;
+    $display("slsd_tb: last window: WINDOW_CYCLES %0d, bench count %0d, SEARCH_CYCLES %0d, ITERATION_CYCLES %0d, %0d iterations",
+             figure_window_cycles, bench_window, figure_search_cycles, figure_iteration_cycles, iterations);
+    if (figure_window_cycles > bench_window || figure_window_cycles + CAPTURE_LATENCY_ALLOWANCE < bench_window) begin
+      fail($sformatf("WINDOW_CYCLES %0d is not within %0d cycles below the bench's count %0d", figure_window_cycles,
+                     CAPTURE_LATENCY_ALLOWANCE, bench_window));
+    end
+    if (figure_search_cycles < minimum_issue || figure_search_cycles >= figure_window_cycles) begin
+      fail($sformatf("SEARCH_CYCLES %0d is below ceil(65536 / %0d) = %0d or above the window", figure_search_cycles,
+                     engines, minimum_issue));
+    end
+    if (iterations > 0 && (figure_iteration_cycles == 0 || figure_iteration_cycles > figure_window_cycles)) begin
+      fail($sformatf("ITERATION_CYCLES %0d does not fit the window of %0d cycles", figure_iteration_cycles,
+                     figure_window_cycles));
+    end
+    if (figure_search_cycles + iterations * figure_iteration_cycles + LOOP_OVERHEAD_ALLOWANCE < figure_window_cycles) begin
+      fail($sformatf("the search and %0d iterations of at most %0d cycles do not account for the window of %0d",
+                     iterations, figure_iteration_cycles, figure_window_cycles));
+    end
+    if (figure_window_cycles > SLOT_CYCLES) begin
+      fail($sformatf("the window took %0d cycles, more than a slot", figure_window_cycles));
+    end
+    if (print_figures) begin
+      $display("FIGURE window_cycles %0d", figure_window_cycles);
+      $display("FIGURE search_issue_cycles %0d", figure_search_cycles);
+      $display("FIGURE engines %0d", engines);
+      $display("FIGURE iteration_cycles %0d", figure_iteration_cycles);
+    end
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] value;
+    read_register(REG_WINDOW_COUNT, value);
+    check_equal("WINDOW_COUNT", value, case_windows.size());
+    read_register(REG_SOURCE_COUNT, value);
+    check_equal("SOURCE_COUNT", value, reports.size() > 0 ? reports[reports.size() - 1].data[35:29] : 0);
+    read_register(REG_BEATS_DROPPED, value);
+    check_equal("BEATS_DROPPED", value, beats_sent - WINDOW_SAMPLES * case_windows.size());
+    read_register(REG_CAPTURE_OVERRUNS, value);
+    check_equal("CAPTURE_OVERRUNS", value, 0);
+  endtask
+
+  // one case from reset to read-back
+  task automatic run_case(input string name, input bit print_figures);
+    bit loaded;
+    logic [31:0] status;
+    load_case(name, loaded);
+    if (!loaded) begin
+      return;
+    end
+    check_capability();
+    $display("slsd_tb: loading the template and waveform memories");
+    load_images();
+    if (case_search_threshold >= 0) begin
+      write_register(REG_SEARCH_THRESHOLD, case_search_threshold);
+    end
+    if (case_detect_threshold >= 0) begin
+      write_register(REG_DETECT_THRESHOLD, case_detect_threshold);
+    end
+    write_register(REG_ITERATION_LIMIT, case_iteration_limit);
+    write_register(REG_CAPTURE_STEP, case_step);
+    write_register(REG_TRACK_AGE_LIMIT, case_track_age_limit);
+    write_register(REG_CONTROL, 32'h1);
+    $display("slsd_tb: streaming %0d beats", case_beats);
+    stream_case();
+    wait_cycles(100);
+    $display("slsd_tb: checking %0d reports", reports.size());
+    check_case_reports();
+    check_cycle_counts(print_figures);
+    check_counters();
+    read_register(REG_STATUS, status);
+    check_equal("STATUS bit 8 of the base revision", status[8], 0);
+    read_back_after_run();
+  endtask
+
+  task automatic test_full_track();
+    logic [31:0] status;
+    run_case("full_track", 1'b0);
+    read_register(REG_STATUS, status);
+    check_equal("STATUS.TRACK_FULL", status[2], 1);
+    check_equal("untracked reports", untracked_reports, source_reports > 64 ? source_reports - 64 : 0);
+  endtask
+
+  // main sequence
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", cases_directory));
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    $display("slsd_tb: test %s, clk period %0.6f ns", test_name, period_ns);
+    list_settings();
+    bus_idle();
+    apply_resets(CORE_RESET_CYCLES, BUS_RESET_CYCLES);
+    wait_out_of_reset();
+    read_register(REG_SEARCH_THRESHOLD, search_threshold_reset);
+    read_register(REG_DETECT_THRESHOLD, detect_threshold_reset);
+
+    case (test_name)
+      "registers": test_registers();
+      "resets": test_resets();
+      "workload": run_case("workload", 1'b1);
+      "backpressure": begin
+        ready_percent = 30;
+        gap_percent = 40;
+        bus_stall_percent = 30;
+        run_case("workload", 1'b0);
+      end
+      "full_track": test_full_track();
+      "second_peak", "edges", "saturation", "noise_only", "weak_unmask": run_case(test_name, 1'b0);
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    finish_bench();
+  end
+
+endmodule
