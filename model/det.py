@@ -91,6 +91,20 @@ X0_SIGN = 1 - 2 * sequences._X0_SSS
 X1_SIGN = 1 - 2 * sequences._X1_SSS
 
 
+# Shift m of the second S-SSS sequence as a Walsh-Hadamard index: x1[n + m] is the
+# parity of WHT_MASK[m] & WHT_STATE[n], where WHT_STATE[n] holds x1[n..n+6]
+WHT_STATE = [sum(int(sequences._X1_SSS[(n + b) % SEQ]) << b for b in range(7)) for n in range(SEQ)]
+WHT_MASK = []
+for _m in range(SEQ):
+    WHT_MASK.append((1 << _m) if _m < 7 else WHT_MASK[_m - 6] ^ WHT_MASK[_m - 7])
+WHT_ELEMENT = [0] * 128
+WHT_SHIFT = [None] * 128
+for _n, _state in enumerate(WHT_STATE):
+    WHT_ELEMENT[_state] = _n
+for _m, _mask in enumerate(WHT_MASK):
+    WHT_SHIFT[_mask] = _m
+
+
 def spss_sign(root):
     return sequences.spss_sequence(root).astype(np.int64)
 
@@ -501,6 +515,34 @@ def emit_tables(path):
         lines.append(f"      9'd{i}: value = 16'd{value};")
     lines += [
         "      default: value = '0;",
+        "    endcase",
+        "    return value;",
+        "  endfunction",
+        "",
+        "  // element whose x1 window is the Walsh-Hadamard input index",
+        "  function automatic logic [6:0] wht_element(input logic [6:0] index);",
+        "    logic [6:0] value;",
+        "    case (index)",
+    ]
+    for i in range(128):
+        lines.append(f"      7'd{i}: value = 7'd{WHT_ELEMENT[i]};")
+    lines += [
+        "      default: value = '0;",
+        "    endcase",
+        "    return value;",
+        "  endfunction",
+        "",
+        "  // second-sequence shift held by a Walsh-Hadamard output index, bit 7 set when unused",
+        "  function automatic logic [7:0] wht_shift(input logic [6:0] index);",
+        "    logic [7:0] value;",
+        "    case (index)",
+    ]
+    for i in range(128):
+        shift = WHT_SHIFT[i]
+        code = 128 if shift is None or shift >= SHIFTS_PER_PASS else shift
+        lines.append(f"      7'd{i}: value = 8'd{code};")
+    lines += [
+        "      default: value = 8'd128;",
         "    endcase",
         "    return value;",
         "  endfunction",

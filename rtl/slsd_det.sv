@@ -652,51 +652,63 @@ module slsd_det
   end
 
   // identity search, slope and power
+  // Three passes in the transform's input order, back to back because the
+  // transform never stalls, then one in element order for the channel slope
+  // while the transform drains.
+  localparam int TRANSFORM_READS = 3 * 128;
+  localparam int IDENTIFY_READS = TRANSFORM_READS + ELEMENTS;
 
-  logic [1:0]  pass;
-  logic [6:0]  identify_element;
+  logic [9:0]  identify_count;
   logic        identify_reading;
-  logic        identify_wait;
-  logic        pass_done;
-  logic        identify_valid [3];
-  logic [6:0]  identify_tag [3];
-  logic [1:0]  slope_pass [3];
+  logic [9:0]  transform_count;
+  logic        slope_read;
+  logic [1:0]  read_pass;
+  logic [6:0]  read_position;
+  logic [6:0]  identify_element;
 
-  assign identify_reading = state == IDENTIFY && !identify_wait;
+  assign identify_reading = state == IDENTIFY && identify_count < 10'(IDENTIFY_READS);
+  assign slope_read = identify_count >= 10'(TRANSFORM_READS);
+  assign transform_count = identify_count - 10'(TRANSFORM_READS);
+  assign read_pass = identify_count[8:7];
+  assign read_position = identify_count[6:0];
+  assign identify_element = slope_read ? transform_count[6:0] : wht_element(read_position);
 
   always_ff @(posedge clk) begin
     if (state != IDENTIFY) begin
-      pass <= '0;
-      identify_element <= '0;
-      identify_wait <= 1'b0;
-    end else if (identify_reading) begin
-      identify_element <= identify_element + 7'd1;
-      if (identify_element == 7'(ELEMENTS - 1)) begin
-        identify_wait <= 1'b1;
-        identify_element <= '0;
-      end
-    end else if (pass_done) begin
-      identify_wait <= 1'b0;
-      pass <= pass + 2'd1;
+      identify_count <= '0;
+    end else if (identify_count != 10'(IDENTIFY_READS + 8)) begin
+      identify_count <= identify_count + 10'd1;
     end
   end
 
+  // tags of the identity reads
+  logic        identify_valid [4];
+  logic        identify_slope [4];
+  logic [1:0]  identify_pass [4];
+  logic [6:0]  identify_position [4];
+  logic [6:0]  identify_tag [4];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int s = 0; s < 3; s++) begin
+      for (int s = 0; s < 4; s++) begin
         identify_valid[s] <= 1'b0;
       end
     end else begin
       identify_valid[0] <= identify_reading;
-      identify_valid[1] <= identify_valid[0];
-      identify_valid[2] <= identify_valid[1];
+      for (int s = 1; s < 4; s++) begin
+        identify_valid[s] <= identify_valid[s-1];
+      end
     end
+    identify_slope[0] <= slope_read;
+    identify_pass[0] <= read_pass;
+    identify_position[0] <= read_position;
     identify_tag[0] <= identify_element;
-    identify_tag[1] <= identify_tag[0];
-    identify_tag[2] <= identify_tag[1];
-    slope_pass[0] <= pass;
-    slope_pass[1] <= slope_pass[0];
-    slope_pass[2] <= slope_pass[1];
+    for (int s = 1; s < 4; s++) begin
+      identify_slope[s] <= identify_slope[s-1];
+      identify_pass[s] <= identify_pass[s-1];
+      identify_position[s] <= identify_position[s-1];
+      identify_tag[s] <= identify_tag[s-1];
+    end
   end
 
   // sum of the four products, rounded to the step and limited to 4 bits
@@ -704,12 +716,10 @@ module slsd_det
   logic signed [17:0] product_sum_im;
   logic signed [17:0] z_sum_re;
   logic signed [17:0] z_sum_im;
-  logic               z_sum_valid;
-  logic               z_sum_first;
   logic signed [3:0]  z_re;
   logic signed [3:0]  z_im;
   logic               z_valid;
-  logic               z_first;
+  logic               z_start;
 
   function automatic logic signed [3:0] quantize(input logic signed [17:0] value, input logic [4:0] exponent);
     logic signed [18:0] half;
@@ -733,24 +743,19 @@ module slsd_det
     end
   end
 
+  // the transform's input index 0 carries no element
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      z_sum_valid <= 1'b0;
-      z_valid <= 1'b0;
-    end else begin
-      z_sum_valid <= identify_valid[1];
-      z_valid <= z_sum_valid;
-    end
-    z_sum_first <= identify_tag[1] == 7'd0;
-    z_sum_re <= product_sum_re;
-    z_sum_im <= product_sum_im;
-    z_first <= z_sum_first;
+    z_sum_re <= identify_position[1] == 7'd0 ? 18'sd0 : product_sum_re;
+    z_sum_im <= identify_position[1] == 7'd0 ? 18'sd0 : product_sum_im;
     z_re <= quantize(z_sum_re, z_exponent);
     z_im <= quantize(z_sum_im, z_exponent);
   end
 
+  assign z_valid = identify_valid[3] && !identify_slope[3];
+  assign z_start = z_valid && identify_pass[3] == 2'd0 && identify_position[3] == 7'd0;
+
   logic               sss_clear;
-  logic               metric_valid;
+  logic               sss_done;
   logic [16:0]        metric;
   logic [8:0]         best_id;
   logic signed [10:0] best_re;
@@ -765,20 +770,30 @@ module slsd_det
     .active           (state == SETTLE || state == IDENTIFY || state == ESTIMATE),
     .clear            (sss_clear),
     .root             (root_q),
-    .pass             (pass),
     .z_valid          (z_valid),
-    .z_first          (z_first),
+    .z_start          (z_start),
+    .z_pass           (identify_pass[3]),
+    .z_element        (identify_tag[3]),
     .z_re             (z_re),
     .z_im             (z_im),
-    .pass_done        (pass_done),
-    .metric_valid     (metric_valid),
+    .done             (sss_done),
     .metric           (metric),
     .best_id          (best_id),
     .best_re          (best_re),
     .best_im          (best_im)
   );
 
-  // channel slope in pass 0 and power in pass 1, on the reference scaled to 12 bits
+  logic metric_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || state == SETTLE) begin
+      metric_valid <= 1'b0;
+    end else if (sss_done) begin
+      metric_valid <= 1'b1;
+    end
+  end
+
+  // channel slope in element order, power in the first transform pass, on the reference scaled to 12 bits
   logic signed [11:0] scaled_re [NUM_ANT];
   logic signed [11:0] scaled_im [NUM_ANT];
   logic signed [11:0] previous_re [NUM_ANT];
@@ -813,9 +828,10 @@ module slsd_det
     if (!rst_n) begin
       term_valid <= 1'b0;
     end else begin
-      term_valid <= identify_valid[1] && (slope_pass[1] == 2'd1 || (slope_pass[1] == 2'd0 && identify_tag[1] != 7'd0));
+      term_valid <= identify_valid[1] && (identify_slope[1] ? identify_tag[1] != 7'd0 :
+                                          identify_pass[1] == 2'd0 && identify_position[1] != 7'd0);
     end
-    term_slope <= slope_pass[1] == 2'd0;
+    term_slope <= identify_slope[1];
     for (int a = 0; a < NUM_ANT; a++) begin
       if (identify_valid[1]) begin
         previous_re[a] <= scaled_re[a];
@@ -823,8 +839,8 @@ module slsd_det
       end
       operand_re[a] <= scaled_re[a];
       operand_im[a] <= scaled_im[a];
-      factor_re[a] <= slope_pass[1] == 2'd0 ? previous_re[a] : scaled_re[a];
-      factor_im[a] <= slope_pass[1] == 2'd0 ? previous_im[a] : scaled_im[a];
+      factor_re[a] <= identify_slope[1] ? previous_re[a] : scaled_re[a];
+      factor_im[a] <= identify_slope[1] ? previous_im[a] : scaled_im[a];
     end
   end
 
@@ -894,21 +910,12 @@ module slsd_det
   logic               frequency_ready;
   logic signed [15:0] slope_angle;
   logic signed [15:0] frequency_angle;
-  logic [3:0]         slope_wait;
 
-  // the slope sum is final a few cycles after pass 0 ends
-  assign slope_last = state == IDENTIFY && pass == 2'd1 && slope_wait == 4'd8;
-  assign cordic_start = (slope_last && !slope_started) || (state == ESTIMATE && !frequency_started);
-  assign cordic_x = state == ESTIMATE ? 36'(best_re) : slope_re;
-  assign cordic_y = state == ESTIMATE ? 36'(best_im) : slope_im;
-
-  always_ff @(posedge clk) begin
-    if (state == SETTLE) begin
-      slope_wait <= '0;
-    end else if (state == IDENTIFY && pass == 2'd1 && slope_wait != 4'd15) begin
-      slope_wait <= slope_wait + 4'd1;
-    end
-  end
+  // the slope goes first, the identity's phase once the search is done
+  assign slope_last = state == ESTIMATE && !slope_started;
+  assign cordic_start = slope_last || (state == ESTIMATE && slope_ready && metric_valid && !frequency_started);
+  assign cordic_x = slope_ready ? 36'(best_re) : slope_re;
+  assign cordic_y = slope_ready ? 36'(best_im) : slope_im;
 
   slsd_det_cordic #(
     .IN_W(36)
@@ -932,7 +939,7 @@ module slsd_det
       if (slope_last) begin
         slope_started <= 1'b1;
       end
-      if (state == ESTIMATE) begin
+      if (state == ESTIMATE && slope_ready && metric_valid) begin
         frequency_started <= 1'b1;
       end
       if (cordic_done && !frequency_started) begin
@@ -1357,7 +1364,8 @@ module slsd_det
           end
         end
         IDENTIFY: begin
-          if (pass_done && pass == 2'd2) begin
+          // the slope sum is final a few cycles after its pass ends
+          if (identify_count == 10'(IDENTIFY_READS + 8)) begin
             state <= ESTIMATE;
           end
         end
