@@ -33,20 +33,38 @@ module slsd_cncl
   localparam int SPAN_DEPTH = 4;
   localparam logic [6:0] RECON_PREFIX_WORD = 7'(128 - CP_LEN / 2);
 
-  // block parameters, taken at start
-  logic              block_odd;
+  // block parameters, held from the start request to done
+  // The request is registered once, so that its wide loads see no input path.
+  logic               start_held;
+  logic [11:0]        block_held;
+  logic [19:0]        frequency_held;
+  logic               block_odd;
   logic [TOKEN_W-1:0] token_last;
-  logic [WORD_W-1:0] word_last;
-  logic [19:0]       phase_initial;
-  logic [19:0]       frequency_held;
+  logic [WORD_W-1:0]  word_last;
+  logic [19:0]        phase_initial;
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      block_odd      <= block_start[0];
-      token_last     <= TOKEN_W'(BLOCK_LEN - 1) + TOKEN_W'({block_start[0], 1'b0});
-      word_last      <= block_start[11:1] + WORD_W'(BLOCK_LEN / 2 - 1) + WORD_W'(block_start[0]);
+    if (!rst_n) begin
+      start_held <= 1'b0;
+    end else begin
+      start_held <= start & ~active;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!active) begin
+      block_held     <= block_start;
       frequency_held <= frequency;
-      phase_initial  <= block_start[0] ? -frequency : 20'd0;
+    end
+  end
+
+  assign block_odd = block_held[0];
+
+  always_ff @(posedge clk) begin
+    if (start_held) begin
+      token_last    <= TOKEN_W'(BLOCK_LEN - 1) + TOKEN_W'({block_odd, 1'b0});
+      word_last     <= block_held[11:1] + WORD_W'(BLOCK_LEN / 2 - 1) + WORD_W'(block_odd);
+      phase_initial <= block_odd ? -frequency_held : 20'd0;
     end
   end
 
@@ -67,7 +85,7 @@ module slsd_cncl
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       token_valid <= 1'b0;
-    end else if (start) begin
+    end else if (start_held) begin
       token_valid <= 1'b1;
     end else if (token_end) begin
       token_valid <= 1'b0;
@@ -75,7 +93,7 @@ module slsd_cncl
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (start_held) begin
       token         <= '0;
       symbol_sample <= '0;
       symbol        <= '0;
@@ -111,7 +129,6 @@ module slsd_cncl
   logic [SPAN_DEPTH:1] stage_even;
   logic [SPAN_DEPTH:1] stage_in_block;
   logic [SPAN_DEPTH:1] stage_sample_odd;
-  logic                stage_first;
   logic [1:0]          recon_pending;
 
   always_ff @(posedge clk) begin
@@ -128,7 +145,6 @@ module slsd_cncl
     stage_even       <= {stage_even[SPAN_DEPTH-1:1], ~token[0]};
     stage_in_block   <= {stage_in_block[SPAN_DEPTH-1:1], token_in_block};
     stage_sample_odd <= {stage_sample_odd[SPAN_DEPTH-1:1], token_sample_odd};
-    stage_first      <= token_valid & (token == '0);
   end
 
   // residual reads, one word every second cycle
@@ -152,22 +168,22 @@ module slsd_cncl
   assign write_next    = read_pipe[3];
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      rd_word <= block_start[11:1];
+    if (start_held) begin
+      rd_word <= block_held[11:1];
     end else if (rd_read) begin
       rd_word <= rd_word + WORD_W'(1);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      wr_word <= block_start[11:1];
+    if (start_held) begin
+      wr_word <= block_held[11:1];
     end else if (wr_write) begin
       wr_word <= wr_word + WORD_W'(1);
     end
   end
 
-  assign pointer = wr_word;
+  assign pointer = start_held ? block_held[11:1] : wr_word;
 
   // activity from start to the last write-back
   always_ff @(posedge clk) begin
@@ -197,28 +213,37 @@ module slsd_cncl
     .gated_clk  (lane_clk)
   );
 
-  // phase and table
-  logic signed [15:0] cosine;
-  logic signed [15:0] sine;
-  logic signed [15:0] sine_negated;
+  // phase and table, loaded as the first token leaves
+  logic               phase_load;
+  logic signed [16:0] cosine;
+  logic signed [16:0] sine_minus_cosine;
+  logic signed [16:0] cosine_plus_sine;
+
+  assign phase_load = token_valid & (token == '0);
 
   slsd_cncl_nco u_nco (
-    .clk          (lane_clk),
-    .load         (stage_first),
-    .phase_initial(phase_initial),
-    .frequency    (frequency_held),
-    .cosine       (cosine),
-    .sine         (sine),
-    .sine_negated (sine_negated)
+    .clk              (lane_clk),
+    .load             (phase_load),
+    .phase_initial    (phase_initial),
+    .frequency        (frequency_held),
+    .cosine           (cosine),
+    .sine_minus_cosine(sine_minus_cosine),
+    .cosine_plus_sine (cosine_plus_sine)
   );
 
-  // lanes of each antenna, I in the even lane and Q in the odd one
+  // rotation and lanes of each antenna, I in the even lane and Q in the odd one
   logic [NUM_ANT-1:0][1:0] lane_saturated;
 
   for (genvar a = 0; a < NUM_ANT; a++) begin : gen_antenna
     logic [63:0]        recon_word;
+    logic signed [15:0] select_i;
+    logic signed [15:0] select_q;
     logic signed [15:0] recon_i;
     logic signed [15:0] recon_q;
+    logic signed [16:0] recon_sum;
+    logic [31:0]        product_common;
+    logic [31:0]        product_i;
+    logic [31:0]        product_q;
     logic [15:0]        write_low_i;
     logic [15:0]        write_high_i;
     logic [15:0]        write_low_q;
@@ -232,45 +257,70 @@ module slsd_cncl
     end
 
     // pick the sample, zero outside the block
-    always_ff @(posedge lane_clk) begin
-      if (!stage_in_block[SPAN_DEPTH]) begin
-        recon_i <= '0;
-        recon_q <= '0;
-      end else if (stage_sample_odd[SPAN_DEPTH]) begin
-        recon_i <= recon_word[47:32];
-        recon_q <= recon_word[63:48];
-      end else begin
-        recon_i <= recon_word[15:0];
-        recon_q <= recon_word[31:16];
+    always_comb begin
+      select_i = '0;
+      select_q = '0;
+      if (stage_in_block[SPAN_DEPTH]) begin
+        select_i = stage_sample_odd[SPAN_DEPTH] ? recon_word[47:32] : recon_word[15:0];
+        select_q = stage_sample_odd[SPAN_DEPTH] ? recon_word[63:48] : recon_word[31:16];
       end
     end
 
-    slsd_cncl_lane u_lane_i (
-      .clk          (lane_clk),
-      .recon_first  (recon_i),
-      .recon_second (recon_q),
-      .factor_first (cosine),
-      .factor_second(sine_negated),
-      .residual_load(residual_load),
-      .residual_low (rd_data[a][15:0]),
-      .residual_high(rd_data[a][47:32]),
-      .write_low    (write_low_i),
-      .write_high   (write_high_i),
-      .saturated    (lane_saturated[a][0])
+    always_ff @(posedge lane_clk) begin
+      recon_i   <= select_i;
+      recon_q   <= select_q;
+      recon_sum <= 17'(select_i) + 17'(select_q);
+    end
+
+    // common = cos (I + Q), product I = (sin - cos) I, product Q = (cos + sin) Q
+    slsd_cncl_product u_product_common (
+      .clk    (lane_clk),
+      .sample (recon_sum),
+      .factor (cosine),
+      .product(product_common)
     );
 
-    slsd_cncl_lane u_lane_q (
-      .clk          (lane_clk),
-      .recon_first  (recon_i),
-      .recon_second (recon_q),
-      .factor_first (sine),
-      .factor_second(cosine),
-      .residual_load(residual_load),
-      .residual_low (rd_data[a][31:16]),
-      .residual_high(rd_data[a][63:48]),
-      .write_low    (write_low_q),
-      .write_high   (write_high_q),
-      .saturated    (lane_saturated[a][1])
+    slsd_cncl_product u_product_i (
+      .clk    (lane_clk),
+      .sample (17'(recon_i)),
+      .factor (sine_minus_cosine),
+      .product(product_i)
+    );
+
+    slsd_cncl_product u_product_q (
+      .clk    (lane_clk),
+      .sample (17'(recon_q)),
+      .factor (cosine_plus_sine),
+      .product(product_q)
+    );
+
+    // rotated I = common - product Q, rotated Q = common + product I
+    slsd_cncl_lane #(
+      .SUBTRACT(1'b1)
+    ) u_lane_i (
+      .clk           (lane_clk),
+      .product_common(product_common),
+      .product_other (product_q),
+      .residual_load (residual_load),
+      .residual_low  (rd_data[a][15:0]),
+      .residual_high (rd_data[a][47:32]),
+      .write_low     (write_low_i),
+      .write_high    (write_high_i),
+      .saturated     (lane_saturated[a][0])
+    );
+
+    slsd_cncl_lane #(
+      .SUBTRACT(1'b0)
+    ) u_lane_q (
+      .clk           (lane_clk),
+      .product_common(product_common),
+      .product_other (product_i),
+      .residual_load (residual_load),
+      .residual_low  (rd_data[a][31:16]),
+      .residual_high (rd_data[a][63:48]),
+      .write_low     (write_low_q),
+      .write_high    (write_high_q),
+      .saturated     (lane_saturated[a][1])
     );
 
     assign wr_data[a] = {write_high_q, write_high_i, write_low_q, write_low_i};

@@ -1,11 +1,11 @@
 // Cancel lane
 
-module slsd_cncl_lane (
+module slsd_cncl_lane #(
+  parameter bit SUBTRACT = 1'b0
+) (
   input  logic               clk,
-  input  logic signed [15:0] recon_first,
-  input  logic signed [15:0] recon_second,
-  input  logic signed [15:0] factor_first,
-  input  logic signed [15:0] factor_second,
+  input  logic [31:0]        product_common,
+  input  logic [31:0]        product_other,
   input  logic               residual_load,
   input  logic signed [15:0] residual_low,
   input  logic signed [15:0] residual_high,
@@ -21,40 +21,15 @@ module slsd_cncl_lane (
     .value(round_enable)
   );
 
-  // partial products by 4-bit digit of each factor
-  // The top digit is signed, the lower three are unsigned.
-  logic signed [3:0][19:0] partial_first;
-  logic signed [3:0][19:0] partial_second;
-
-  always_ff @(posedge clk) begin
-    for (int d = 0; d < 3; d++) begin
-      partial_first[d]  <= 20'(recon_first * signed'({1'b0, factor_first[4*d +: 4]}));
-      partial_second[d] <= 20'(recon_second * signed'({1'b0, factor_second[4*d +: 4]}));
-    end
-    partial_first[3]  <= 20'(recon_first * signed'(factor_first[15:12]));
-    partial_second[3] <= 20'(recon_second * signed'(factor_second[15:12]));
-  end
-
-  // assemble both products
-  logic signed [31:0] product_first;
-  logic signed [31:0] product_second;
-
-  always_ff @(posedge clk) begin
-    product_first  <= 32'(signed'(partial_first[0]))
-                    + (32'(signed'(partial_first[1])) <<< 4)
-                    + (32'(signed'(partial_first[2])) <<< 8)
-                    + (32'(signed'(partial_first[3])) <<< 12);
-    product_second <= 32'(signed'(partial_second[0]))
-                    + (32'(signed'(partial_second[1])) <<< 4)
-                    + (32'(signed'(partial_second[2])) <<< 8)
-                    + (32'(signed'(partial_second[3])) <<< 12);
-  end
-
-  // sum, round and scale
+  // combine, round and scale
   logic signed [31:0] rotated_sum;
   logic signed [16:0] rotated;
 
-  assign rotated_sum = product_first + product_second + 32'({round_enable, 14'd0});
+  if (SUBTRACT) begin : gen_subtract
+    assign rotated_sum = product_common - product_other + {17'd0, round_enable, 14'd0};
+  end else begin : gen_add
+    assign rotated_sum = product_common + product_other + {17'd0, round_enable, 14'd0};
+  end
 
   always_ff @(posedge clk) begin
     rotated <= 17'(rotated_sum >>> 15);

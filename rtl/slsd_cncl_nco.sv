@@ -5,9 +5,9 @@ module slsd_cncl_nco (
   input  logic               load,
   input  logic [19:0]        phase_initial,
   input  logic [19:0]        frequency,
-  output logic signed [15:0] cosine,
-  output logic signed [15:0] sine,
-  output logic signed [15:0] sine_negated
+  output logic signed [16:0] cosine,
+  output logic signed [16:0] sine_minus_cosine,
+  output logic signed [16:0] cosine_plus_sine
 );
 
   // advance the phase one sample a cycle
@@ -72,14 +72,22 @@ module slsd_cncl_nco (
   // apply the signs
   logic signed [15:0] cosine_positive;
   logic signed [15:0] sine_positive;
+  logic signed [15:0] cosine_signed;
+  logic signed [15:0] sine_signed;
 
   assign cosine_positive = signed'({1'b0, cosine_magnitude});
   assign sine_positive   = signed'({1'b0, sine_magnitude});
 
   always_ff @(posedge clk) begin
-    cosine       <= cosine_negative_d ? -cosine_positive : cosine_positive;
-    sine         <= sine_negative_d ? -sine_positive : sine_positive;
-    sine_negated <= sine_negative_d ? sine_positive : -sine_positive;
+    cosine_signed <= cosine_negative_d ? -cosine_positive : cosine_positive;
+    sine_signed   <= sine_negative_d ? -sine_positive : sine_positive;
+  end
+
+  // factors of the three-product rotation
+  always_ff @(posedge clk) begin
+    cosine            <= 17'(cosine_signed);
+    sine_minus_cosine <= 17'(sine_signed) - 17'(cosine_signed);
+    cosine_plus_sine  <= 17'(cosine_signed) + 17'(sine_signed);
   end
 
 endmodule

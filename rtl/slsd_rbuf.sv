@@ -105,13 +105,18 @@ module slsd_rbuf
   for (genvar a = 0; a < NUM_ANT; a++) begin : gen_antenna
     for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_bank
       logic              dt_hit;
+      logic              ld_hit;
       logic              ram_enable;
       logic              ram_write;
       logic [ADDR_W-1:0] ram_address;
       logic [63:0]       ram_write_data;
       logic [63:0]       ram_read_data;
 
-      assign dt_hit = dt_banks[b] & (dt_antenna == 2'(a));
+      // The ports select on the requests, not on the grants, so that the
+      // grant logic stays off the macro pins. A refused loader request still
+      // reads its free banks, and its data is dropped.
+      assign dt_hit = dt_read & (dt_bank == BANK_W'(b)) & (dt_antenna == 2'(a));
+      assign ld_hit = ld_read & ld_banks[b];
 
       // port select by priority
       always_comb begin
@@ -134,7 +139,7 @@ module slsd_rbuf
         end else if (dt_hit) begin
           ram_enable  = 1'b1;
           ram_address = dt_word[WORD_W-1:BANK_W];
-        end else if (ld_grant & ld_banks[b]) begin
+        end else if (ld_hit) begin
           ram_enable = 1'b1;
           if (b < int'(ld_bank)) begin
             ram_address = ld_address_next;
