@@ -148,36 +148,43 @@ module slsd_det
 
   // residual reads: S-PSS and S-SSS symbols of each antenna, then the check
 
+  logic               read_active;
   logic [10:0]        read_count;
+  logic [10:0]        next_count;
   logic [3:0]         read_symbol;
   logic [6:0]         read_element;
-  logic               reading;
+  logic [3:0]         next_symbol;
   logic [19:0]        read_phase;
-  logic [WORD_W-1:0]  read_base;
+  logic [WORD_W-1:0]  next_base;
   logic               read_fire;
 
   assign read_symbol = read_count[10:7];
   assign read_element = read_count[6:0];
-  logic read_active;
+  assign next_count = state == SETUP ? 11'd0 : read_count + 11'd1;
+  assign next_symbol = next_count[10:7];
 
-  assign reading = read_active;
-
+  // the request leaves from registers; a refused one stays as it is
   always_comb begin
-    if (read_symbol < 4'd4) begin
-      read_base = lag_q;
-    end else if (read_symbol < 4'd8) begin
-      read_base = lag_q + WORD_W'(274);
+    if (next_symbol < 4'd4) begin
+      next_base = lag_q;
+    end else if (next_symbol < 4'd8) begin
+      next_base = lag_q + WORD_W'(274);
     end else if (check_before) begin
-      read_base = lag_q - WORD_W'(LAG_CHECK_BEFORE);
+      next_base = lag_q - WORD_W'(LAG_CHECK_BEFORE);
     end else begin
-      read_base = lag_q + WORD_W'(LAG_CHECK_BEFORE);
+      next_base = lag_q + WORD_W'(LAG_CHECK_BEFORE);
     end
   end
 
-  assign rd_read = reading;
-  assign rd_antenna = read_symbol[1:0];
-  assign rd_word = read_base + WORD_W'(read_element);
-  assign read_fire = reading && rd_grant;
+  always_ff @(posedge clk) begin
+    if (state == SETUP || read_fire) begin
+      rd_antenna <= next_symbol[1:0];
+      rd_word <= next_base + WORD_W'(next_count[6:0]);
+    end
+  end
+
+  assign rd_read = read_active;
+  assign read_fire = read_active && rd_grant;
 
   // phase of the even sample of the next read
   logic [19:0] next_symbol_phase;
@@ -204,7 +211,7 @@ module slsd_det
       read_count <= '0;
       read_phase <= '0;
     end else if (read_fire) begin
-      read_count <= read_count + 11'd1;
+      read_count <= next_count;
       read_phase <= read_element == 7'd127 ? next_symbol_phase : read_phase + 20'(coarse <<< 1);
     end
   end
@@ -682,20 +689,20 @@ module slsd_det
   end
 
   // tags of the identity reads
-  logic        identify_valid [4];
-  logic        identify_slope [4];
-  logic [1:0]  identify_pass [4];
-  logic [6:0]  identify_position [4];
-  logic [6:0]  identify_tag [4];
+  logic        identify_valid [5];
+  logic        identify_slope [5];
+  logic [1:0]  identify_pass [5];
+  logic [6:0]  identify_position [5];
+  logic [6:0]  identify_tag [5];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int s = 0; s < 4; s++) begin
+      for (int s = 0; s < 5; s++) begin
         identify_valid[s] <= 1'b0;
       end
     end else begin
       identify_valid[0] <= identify_reading;
-      for (int s = 1; s < 4; s++) begin
+      for (int s = 1; s < 5; s++) begin
         identify_valid[s] <= identify_valid[s-1];
       end
     end
@@ -703,7 +710,7 @@ module slsd_det
     identify_pass[0] <= read_pass;
     identify_position[0] <= read_position;
     identify_tag[0] <= identify_element;
-    for (int s = 1; s < 4; s++) begin
+    for (int s = 1; s < 5; s++) begin
       identify_slope[s] <= identify_slope[s-1];
       identify_pass[s] <= identify_pass[s-1];
       identify_position[s] <= identify_position[s-1];
@@ -721,11 +728,9 @@ module slsd_det
   logic               z_valid;
   logic               z_start;
 
-  function automatic logic signed [3:0] quantize(input logic signed [17:0] value, input logic [4:0] exponent);
-    logic signed [18:0] half;
+  function automatic logic signed [3:0] quantize(input logic signed [18:0] rounded, input logic [4:0] exponent);
     logic signed [18:0] scaled;
-    half = exponent == 5'd0 ? 19'sd0 : 19'sd1 <<< (exponent - 5'd1);
-    scaled = (19'(value) + half) >>> exponent;
+    scaled = rounded >>> exponent;
     if (scaled > 19'sd7) begin
       return 4'sd7;
     end else if (scaled < -19'sd7) begin
@@ -733,6 +738,12 @@ module slsd_det
     end
     return scaled[3:0];
   endfunction
+
+  logic signed [18:0] z_half;
+  logic signed [18:0] z_rounded_re;
+  logic signed [18:0] z_rounded_im;
+
+  assign z_half = z_exponent == 5'd0 ? 19'sd0 : 19'sd1 <<< (z_exponent - 5'd1);
 
   always_comb begin
     product_sum_re = '0;
@@ -747,12 +758,14 @@ module slsd_det
   always_ff @(posedge clk) begin
     z_sum_re <= identify_position[1] == 7'd0 ? 18'sd0 : product_sum_re;
     z_sum_im <= identify_position[1] == 7'd0 ? 18'sd0 : product_sum_im;
-    z_re <= quantize(z_sum_re, z_exponent);
-    z_im <= quantize(z_sum_im, z_exponent);
+    z_rounded_re <= 19'(z_sum_re) + z_half;
+    z_rounded_im <= 19'(z_sum_im) + z_half;
+    z_re <= quantize(z_rounded_re, z_exponent);
+    z_im <= quantize(z_rounded_im, z_exponent);
   end
 
-  assign z_valid = identify_valid[3] && !identify_slope[3];
-  assign z_start = z_valid && identify_pass[3] == 2'd0 && identify_position[3] == 7'd0;
+  assign z_valid = identify_valid[4] && !identify_slope[4];
+  assign z_start = z_valid && identify_pass[4] == 2'd0 && identify_position[4] == 7'd0;
 
   logic               sss_clear;
   logic               sss_done;
@@ -772,8 +785,8 @@ module slsd_det
     .root             (root_q),
     .z_valid          (z_valid),
     .z_start          (z_start),
-    .z_pass           (identify_pass[3]),
-    .z_element        (identify_tag[3]),
+    .z_pass           (identify_pass[4]),
+    .z_element        (identify_tag[4]),
     .z_re             (z_re),
     .z_im             (z_im),
     .done             (sss_done),
