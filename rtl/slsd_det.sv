@@ -42,7 +42,10 @@ module slsd_det
   // waveform memory access
   input  logic                     waveform_request,
   input  logic                     mem_write,
+  // The register file's address also serves larger memories, the top bit is never set here.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [8:0]               mem_address,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [63:0]              mem_write_data,
   output logic                     waveform_done,
   output logic [63:0]              waveform_data
@@ -108,6 +111,10 @@ module slsd_det
     return value[16:0];
   endfunction
 
+  function automatic logic [16:0] magnitude(input logic signed [15:0] value);
+    return value < 0 ? 17'(-17'(value)) : 17'(value);
+  endfunction
+
   function automatic logic spss_negative(input logic which_root, input logic [6:0] element);
     return which_root ? SPSS_NEGATIVE_ROOT1[element] : SPSS_NEGATIVE_ROOT0[element];
   endfunction
@@ -129,7 +136,10 @@ module slsd_det
   logic [19:0]        phase_sss;
   logic [19:0]        phase_check;
 
+  logic signed [14:0] check_offset;
+
   assign coarse = 20'(coarse_step) <<< 9;
+  assign check_offset = check_before ? -15'sd274 : 15'sd274;
 
   always_ff @(posedge clk) begin
     if (state == IDLE && start) begin
@@ -142,7 +152,7 @@ module slsd_det
     end
     if (state == SETUP) begin
       phase_sss <= 20'(15'(coarse_step) * 15'sd548) <<< 9;
-      phase_check <= 20'(15'(coarse_step) * (check_before ? -15'sd274 : 15'sd274)) <<< 9;
+      phase_check <= 20'(15'(coarse_step) * check_offset) <<< 9;
     end
   end
 
@@ -177,7 +187,10 @@ module slsd_det
   end
 
   always_ff @(posedge clk) begin
-    if (state == SETUP || read_fire) begin
+    if (!rst_n) begin
+      rd_antenna <= '0;
+      rd_word <= '0;
+    end else if (state == SETUP || read_fire) begin
       rd_antenna <= next_symbol[1:0];
       rd_word <= next_base + WORD_W'(next_count[6:0]);
     end
@@ -507,13 +520,13 @@ module slsd_det
   );
 
   // output number of the word that the last step produced
-  logic [10:0] out_number;
+  logic [9:0]  out_number;
   logic        out_new;
   logic [2:0]  out_transform;
   logic [6:0]  out_position;
   logic [6:0]  out_bin;
 
-  assign out_number = fft_count - 11'(FFT_LATENCY);
+  assign out_number = 10'(fft_count - 11'(FFT_LATENCY));
   assign out_new = fft_step_q && fft_count > 11'(FFT_LATENCY) - 11'd1 && fft_count < 11'(FFT_STEPS) + 11'd1;
   assign out_transform = out_number[9:7];
   assign out_position = out_number[6:0];
@@ -589,9 +602,9 @@ module slsd_det
   end
 
   // channel reference H = S-PSS spectrum times the S-PSS sign, available two cycles after the read
-  logic [63:0] reference_word;
+  logic [31:0] reference_word;
 
-  assign reference_word = buffer_q[product_antenna[1]];
+  assign reference_word = buffer_q[product_antenna[1]][31:0];
 
   always_comb begin
     if (spss_negative(root_q, product_element[1])) begin
@@ -642,8 +655,7 @@ module slsd_det
     if (state == SETUP) begin
       product_level <= '0;
     end else if (product_write) begin
-      product_level <= product_level + 26'(product_re < 0 ? -17'(product_re) : 17'(product_re)) +
-                       26'(product_im < 0 ? -17'(product_im) : 17'(product_im));
+      product_level <= product_level + 26'(magnitude(product_re)) + 26'(magnitude(product_im));
     end
   end
 
@@ -667,7 +679,7 @@ module slsd_det
 
   logic [9:0]  identify_count;
   logic        identify_reading;
-  logic [9:0]  transform_count;
+  logic [6:0]  slope_count;
   logic        slope_read;
   logic [1:0]  read_pass;
   logic [6:0]  read_position;
@@ -675,10 +687,10 @@ module slsd_det
 
   assign identify_reading = state == IDENTIFY && identify_count < 10'(IDENTIFY_READS);
   assign slope_read = identify_count >= 10'(TRANSFORM_READS);
-  assign transform_count = identify_count - 10'(TRANSFORM_READS);
+  assign slope_count = 7'(identify_count - 10'(TRANSFORM_READS));
   assign read_pass = identify_count[8:7];
   assign read_position = identify_count[6:0];
-  assign identify_element = slope_read ? transform_count[6:0] : wht_element(read_position);
+  assign identify_element = slope_read ? slope_count : wht_element(read_position);
 
   always_ff @(posedge clk) begin
     if (state != IDENTIFY) begin
@@ -982,7 +994,7 @@ module slsd_det
   logic signed [13:0] block;
   logic [8:0]         lead;
   logic [19:0]        phase_start;
-  logic [28:0]        phase_product;
+  logic [19:0]        phase_product;
 
   always_comb begin
     logic signed [16:0] rounded;
@@ -1016,7 +1028,7 @@ module slsd_det
     second <= check_before && match;
     block <= 14'({1'b0, lag_q, 1'b0}) - 14'sd18 - (second ? 14'sd274 : 14'sd0) + 14'(shift_q);
     lead <= 9'(18 + (second ? 274 : 0)) - 9'(shift_q);
-    phase_product <= 29'(unsigned'(total)) * 29'(lead);
+    phase_product <= 20'(29'(unsigned'(total)) * 29'(lead));
     phase_start <= 20'(phase_product) + 20'(unsigned'(fine) << 7);
   end
 
@@ -1090,20 +1102,20 @@ module slsd_det
 
   // bin phase: shift * (n - 63) / 256 of a cycle, less the phase at the frame start
   logic signed [13:0] bin_turns;
-  logic [19:0]        bin_phase;
+  logic [9:0]         channel_phase;
 
   always_ff @(posedge clk) begin
     bin_turns <= 14'($signed({1'b0, chan_element[0]}) - 8'sd63) * 14'(shift_q);
-    bin_phase <= (20'(bin_turns) << 12) - phase_start;
+    channel_phase <= 10'(((20'(bin_turns) << 12) - phase_start) >> 10);
   end
 
-  assign channel_index = bin_phase[19:10];
+  assign channel_index = channel_phase;
   assign channel_phase_select = state == RECON;
 
   // channel reference from the buffer, signed by the S-PSS
-  logic [63:0] recon_word;
+  logic [31:0] recon_word;
 
-  assign recon_word = buffer_q[chan_transform[1][1:0]];
+  assign recon_word = buffer_q[chan_transform[1][1:0]][31:0];
 
   always_ff @(posedge clk) begin
     if (spss_negative(root_q, chan_element[1])) begin
@@ -1152,7 +1164,7 @@ module slsd_det
   assign smooth_im = 17'(smooth_sum_im >>> 4);
 
   // sequence sign of the centre element, then the conjugate for the inverse transform
-  logic [2:0] centre_transform;
+  logic       centre_transform;
   logic [7:0] centre_read;
   logic       centre_negative;
   logic [6:0] sss_m0;
@@ -1160,7 +1172,7 @@ module slsd_det
   logic       slot_step;
   logic [6:0] slot;
 
-  assign centre_transform = chan_transform[RECON_DEPTH];
+  assign centre_transform = chan_transform[RECON_DEPTH][2];
   assign centre_read = chan_read[RECON_DEPTH];
 
   always_comb begin
@@ -1189,7 +1201,7 @@ module slsd_det
     end else begin
       centre_element = 7'(centre_read - 8'd76);
     end
-    if (centre_transform[2]) begin
+    if (centre_transform) begin
       centre_negative = X0_SEQUENCE[add_mod127(centre_element, sss_m0)] ^ X1_SEQUENCE[add_mod127(centre_element, sss_m1)];
     end else begin
       centre_negative = spss_negative(root_q, centre_element);
@@ -1342,7 +1354,6 @@ module slsd_det
   // control
 
   logic [4:0]  settle_count;
-  logic [10:0] finish_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1350,7 +1361,6 @@ module slsd_det
       result_valid <= 1'b0;
       recon_done <= 1'b0;
       settle_count <= '0;
-      finish_count <= '0;
     end else begin
       result_valid <= 1'b0;
       recon_done <= 1'b0;

@@ -77,15 +77,11 @@ module slsd_det_cmul #(
   end
 
   // round, scale and saturate
-  logic signed [FULL_W-1:0]    round_re;
-  logic signed [FULL_W-1:0]    round_im;
   logic signed [SHIFTED_W-1:0] scaled_re;
   logic signed [SHIFTED_W-1:0] scaled_im;
 
-  assign round_re = sum_re + FULL_W'(1 <<< (SHIFT - 1));
-  assign round_im = sum_im + FULL_W'(1 <<< (SHIFT - 1));
-  assign scaled_re = round_re[FULL_W-1:SHIFT];
-  assign scaled_im = round_im[FULL_W-1:SHIFT];
+  assign scaled_re = SHIFTED_W'((sum_re + FULL_W'(1 <<< (SHIFT - 1))) >>> SHIFT);
+  assign scaled_im = SHIFTED_W'((sum_im + FULL_W'(1 <<< (SHIFT - 1))) >>> SHIFT);
 
   always_ff @(posedge clk) begin
     if (scaled_re > SHIFTED_W'(OUT_MAX)) begin

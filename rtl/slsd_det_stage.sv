@@ -37,18 +37,15 @@ module slsd_det_stage
   logic [6:0] index;
   logic [6:0] out_index;
   logic       upper;
+  // The last stage has no twiddle and leaves this flag unused.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic       lower_out;
-  logic [6:0] quarter_turns;
-  logic [1:0] pair_turns;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign index = count - 7'(OFFSET);
   assign out_index = index - SPAN_BIT;
   assign upper = (index & SPAN_BIT) == 7'd0;
   assign lower_out = (out_index & SPAN_BIT) != 7'd0;
-
-  // exponent q (b1 + 2 b2) of the pair's combined twiddle
-  assign pair_turns = {lower_out, (out_index & PAIR_BIT) != 7'd0};
-  assign quarter_turns = 7'(32'(out_index & SPAN_MASK) * 32'(pair_turns));
 
   // delay lines and butterflies of both lanes
   logic signed [16:0] pass_re [2];
@@ -106,9 +103,14 @@ module slsd_det_stage
   generate
     if (TWIDDLE == 3) begin : gen_multiply
       // one table lookup serves both lanes
+      logic [1:0]  pair_turns;
+      logic [6:0]  quarter_turns;
       logic [7:0]  twiddle_index;
       logic [23:0] twiddle_value;
 
+      // exponent q (b1 + 2 b2) of the pair's combined twiddle
+      assign pair_turns = {lower_out, (out_index & PAIR_BIT) != 7'd0};
+      assign quarter_turns = 7'(32'(out_index & SPAN_MASK) * 32'(pair_turns));
       assign twiddle_index = 8'(32'(quarter_turns) * TWIDDLE_STEP);
       assign twiddle_value = twiddle(twiddle_index);
 
@@ -130,9 +132,15 @@ module slsd_det_stage
       end
     end else if (TWIDDLE == 2) begin : gen_eighth
       // W8 and W8^3 as constant multiplies, the same rounding as the table
+      logic [1:0] pair_turns;
+      logic [1:0] eighth_turns;
+
+      assign pair_turns = {lower_out, (out_index & PAIR_BIT) != 7'd0};
+      assign eighth_turns = out_index[0] ? pair_turns : 2'd0;
+
       slsd_det_eighth u_eighth (
         .clk    (clk),
-        .select ({quarter_turns[1:0] != 2'd0, quarter_turns[1:0]}),
+        .select ({eighth_turns != 2'd0, eighth_turns}),
         .in_re  (pass_re),
         .in_im  (pass_im),
         .out_re (out_re),
