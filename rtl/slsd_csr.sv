@@ -341,4 +341,13 @@ module slsd_csr
 
   assign control_enable = enable_q;
 
+  // memory answers only to a request
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!((mem_done_template || mem_done_waveform || mem_done_candidate || mem_done_track) &&
+                state != MEMORY))
+        else $error("csr: memory answer without a request");
+    end
+  end
+
 endmodule

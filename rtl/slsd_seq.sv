@@ -400,6 +400,18 @@ module slsd_seq
     end
   end
 
+  // window pulses only where the sequencer waits for them
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(window_start && state != IDLE))
+        else $error("seq: window start while a window is in progress");
+      assert (!(window_done && state != CAPTURE))
+        else $error("seq: window done outside a capture");
+      assert (!(det_result_valid && state != DETECT))
+        else $error("seq: detector result outside a detection");
+    end
+  end
+
   // window flags
   assign busy = state != IDLE;
   assign buffer_free = state == IDLE;

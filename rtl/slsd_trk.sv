@@ -394,4 +394,14 @@ module slsd_trk
     end
   end
 
+  // one operation at a time
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!((update || age) && state != IDLE))
+        else $error("trk: update or ageing while busy");
+      assert (!(update && age))
+        else $error("trk: update and ageing together");
+    end
+  end
+
 endmodule
