@@ -16,7 +16,7 @@ NUM_ANTENNAS = 4
 FULL_SCALE = 32767
 LEAD_IN_BEATS = 100
 TAIL_BEATS = 16
-DETECT_THRESHOLD = 1000
+DETECT_THRESHOLD = 12000
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIRECTORY = os.path.join(REPOSITORY, "tests", "cases")
 
@@ -339,7 +339,7 @@ def case_workload():
     powers = rng.permutation(np.linspace(-14.0, -44.0, count))
     sources = [Source(ssid, start + rng.random(), rng.uniform(-50e3, 50e3), power, taps=int(rng.integers(1, 5)))
                for ssid, start, power in zip(ssids, starts, powers)]
-    return Scenario("workload", 282, sources, noise_db=-52.0, detect_threshold=300,
+    return Scenario("workload", 282, sources, noise_db=-52.0,
                     description="24 sources in one window, powers from -14 to -44 dBFS")
 
 
@@ -366,7 +366,7 @@ def case_edges():
         Source(233, 3000.0, -41.0e3, -20.0, period=period),
         Source(640, 3540.0, 12.0e3, -28.0, period=period),
     ]
-    return Scenario("edges", 303, sources, noise_db=-48.0, windows=2, detect_threshold=400000,
+    return Scenario("edges", 303, sources, noise_db=-48.0, windows=2, detect_threshold=24000,
                     description="blocks at the window's first and last fitting positions and cut by both ends")
 
 
@@ -383,21 +383,24 @@ def case_saturation():
 
 
 def case_full_track():
-    # More distinct sources over four windows than the track table holds
+    # More distinct sources over five windows than the track table holds
     rng = np.random.default_rng(505)
-    windows = 4
-    per_window = 17
+    windows = 5
+    per_window = 15
+    step = capture.STEP_MINIMUM
     ssids = distinct_ssids(rng, windows * per_window)
     sources = []
     for window in range(windows):
-        origin = window * capture.STEP_DEFAULT * capture.HALF_SLOT_SAMPLES
-        starts = spread_starts(rng, per_window, spacing=100)
+        origin = window * step * capture.HALF_SLOT_SAMPLES
+        starts = spread_starts(rng, per_window, spacing=150)
         powers = rng.permutation(np.linspace(-16.0, -22.0, per_window))
         for number, (start, power) in enumerate(zip(starts, powers)):
             ssid = ssids[window * per_window + number]
             sources.append(Source(ssid, origin + start + rng.random(), rng.uniform(-50e3, 50e3), power))
-    return Scenario("full_track", 506, sources, noise_db=-50.0, windows=windows,
-                    description="68 distinct sources over four windows, 17 a window")
+
+    # The shortest capture step keeps five windows under 1 MB of stream
+    return Scenario("full_track", 506, sources, noise_db=-50.0, windows=windows, step=step,
+                    description="75 distinct sources over five windows, 15 a window")
 
 
 def case_noise_only():
@@ -411,7 +414,7 @@ def case_weak_unmask():
         Source(150, 1400.0, -6.0e3, -14.0, taps=3),
         Source(488, 1530.5, 27.0e3, -42.0, taps=2),
     ]
-    return Scenario("weak_unmask", 707, sources, noise_db=-55.0, detect_threshold=2000,
+    return Scenario("weak_unmask", 707, sources, noise_db=-55.0, detect_threshold=24000,
                     description="a source 28 dB weaker than an overlapping strong one")
 
 
