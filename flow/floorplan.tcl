@@ -152,8 +152,9 @@ foreach inst [$block getInsts] {
 
 # hold buffer room
 # Every memory input needs hold buffers at every corner. A strip along each pin
-# edge is kept half empty, so that they can be placed next to the pins.
-set pin_strip 5.0
+# edge is kept from global placement, so that repair can put them next to the
+# pins. The blockage is soft because taps stand in it.
+set pin_strip 4.0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
@@ -166,7 +167,7 @@ foreach inst [$block getInsts] {
   } else {
     set strip [list [expr {max($x0 - $pin_strip, 0)}] $y0 $x0 $y1]
   }
-  create_blockage -region $strip -max_density 50
+  create_blockage -region $strip -soft
 }
 
 # short gap under the reconstruction buffers

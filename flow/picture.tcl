@@ -10,10 +10,5 @@ foreach memory {fakeram_256x64 fakeregfile_32x46 fakeregfile_64x64} {
 }
 read_def $::env(IN_DEF)
 
-# Hide the lower grid and the rails, which would cover the cells at this scale.
-foreach layer {M1 M2 M5 M6 V1 V2 V3 V4 V5 V6 V7 V8} {
-  gui::set_display_controls "Layers/$layer" visible false
-}
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-save_image -width 1600 $::env(OUT_IMAGE)
+# Supply nets are hidden, since the rails would cover the cells at this scale.
+save_image -width 2000 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(OUT_IMAGE)

@@ -1,0 +1,75 @@
+# slsd block build
+
+include flow/config.mk
+include tools/tools.mk
+
+export PLATFORM_DIR DESIGN FLOW_THREADS START_UTILIZATION SPARE_SHARE OUTLINE_ASPECT PLACE_DENSITY
+export FLOW_DIR := flow
+export FLOW_SDC := constraints/func.sdc
+
+BUILD := build/$(DESIGN)
+STAMPS := $(BUILD)/stamps
+RTL := rtl/slsd_pkg.sv $(filter-out rtl/slsd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CONSTRAINTS := constraints/func.sdc constraints/shift.sdc
+SETTINGS := flow/config.mk tools/tools.mk
+LAYOUT_COMMON := flow/setup.tcl $(FLOW_SDC) $(SETTINGS)
+
+.PHONY: all synth floorplan place bench early check-layout clean FORCE
+all: place
+
+# content stamps
+# A stamp is rewritten only when the content of its inputs changes, so a stage
+# reruns after a real change and not after a mere touch or an identical rebuild.
+define content_stamp
+@mkdir -p $(STAMPS)
+@sha256sum $(filter-out FORCE,$^) | sed 's/ .*//' > $@.new
+@echo '$(1)' >> $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+$(STAMPS)/synth: $(RTL) tools/synth.tcl $(FLOW_SDC) $(SETTINGS) FORCE
+	$(call content_stamp,$(RTL))
+
+$(STAMPS)/floorplan: $(BUILD)/synth.v flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(LAYOUT_COMMON) FORCE
+	$(call content_stamp,$(START_UTILIZATION) $(SPARE_SHARE) $(OUTLINE_ASPECT))
+
+$(STAMPS)/place: $(BUILD)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON) FORCE
+	$(call content_stamp,$(PLACE_DENSITY))
+
+# synthesis
+synth: $(BUILD)/synth.v
+$(BUILD)/synth.v: $(STAMPS)/synth
+	@echo "synthesis: $(words $(RTL)) RTL files"
+	$(call run_synthesis,$(BUILD),$(RTL)) > $(BUILD)/synth.log 2>&1 || (tail -20 $(BUILD)/synth.log; exit 1)
+	python3 scripts/cell_counts.py $(BUILD)/synth.v | tee $(BUILD)/synth_counts.txt
+
+# floorplan, power grid and scan flops
+floorplan: $(BUILD)/floorplan.odb
+$(BUILD)/floorplan.odb: $(STAMPS)/floorplan
+	@echo "floorplan at $(START_UTILIZATION)% over the L"
+	NETLIST=$(BUILD)/synth.v OUT_DB=$@ OUT_DEF=$(BUILD)/floorplan.def \
+	  $(call run_layout,$(BUILD)/floorplan.log,flow/floorplan.tcl)
+
+# placement and scan chains
+place: $(BUILD)/placed.odb
+$(BUILD)/placed.odb: $(STAMPS)/place
+	@echo "placement from $(BUILD)/floorplan.odb"
+	IN_DB=$(BUILD)/floorplan.odb OUT_DB=$@ OUT_DEF=$(BUILD)/placed.def REPORTS=$(BUILD)/place_reports \
+	  $(call run_layout,$(BUILD)/place.log,flow/place.tcl)
+	IN_DEF=$(BUILD)/placed.def OUT_IMAGE=$(BUILD)/placed.png $(call run_picture,$(BUILD)/placed_picture.log)
+
+# own layout check
+check-layout: $(BUILD)/placed.odb
+	python3 scripts/check_layout.py --def $(BUILD)/placed.def --floorplan-def $(BUILD)/floorplan.def \
+	  --config flow/config.mk --setup flow/setup.tcl --chains $(BUILD)/place_reports/scan_chains.txt
+
+# sign-off runs
+bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(BUILD)/bench
+early: $(BUILD)/placed.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def --out $(BUILD)/early
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
