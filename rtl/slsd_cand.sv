@@ -16,7 +16,7 @@ module slsd_cand
   input  logic               peak_valid,
   input  logic [LAG_W-1:0]   peak_lag,
   input  logic [4:0]         peak_hypothesis,
-  input  logic [SCORE_W-3:0] peak_score,
+  input  logic [SCORE_W-4:0] peak_score,
   output logic               peak_take,
 
   // best candidate
@@ -58,11 +58,11 @@ module slsd_cand
   logic               take_q;
   logic [LAG_W-1:0]   insert_lag;
   logic [4:0]         insert_hypothesis;
-  logic [SCORE_W-3:0] insert_score;
+  logic [SCORE_W-4:0] insert_score;
   logic [1:0]         insert_valid;
   logic [LAG_W-1:0]   compare_lag;
   logic [4:0]         compare_hypothesis;
-  logic [SCORE_W-3:0] compare_score;
+  logic [SCORE_W-4:0] compare_score;
 
   // banks and macros
   logic [1:0]              bank_write;
@@ -131,7 +131,7 @@ module slsd_cand
     );
   end
 
-  assign write_data = {compare_lag, compare_hypothesis, compare_score, 2'b00, 7'd0};
+  assign write_data = {compare_lag, compare_hypothesis, compare_score, 3'b000, 7'd0};
 
   slsd_rf_32x46 u_list_root0 (
     .clk          (clk),

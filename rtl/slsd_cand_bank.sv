@@ -10,7 +10,7 @@ module slsd_cand_bank
   // insertion, at most one every second cycle
   input  logic                     insert_valid,
   input  logic [LAG_W-1:0]         insert_lag,
-  input  logic [SCORE_W-3:0]       insert_score,
+  input  logic [SCORE_W-4:0]       insert_score,
 
   // removal, one a cycle, never beside an insertion
   input  logic                     remove_valid,
@@ -27,13 +27,13 @@ module slsd_cand_bank
   // Entries carry a rank, their place in ascending order of score and then index, so the
   // entry to evict is the one of rank 0 without a search over all scores.
   logic [ENTRIES-1:0][LAG_W-1:0]   lag;
-  logic [ENTRIES-1:0][SCORE_W-3:0] score;
+  logic [ENTRIES-1:0][SCORE_W-4:0] score;
   logic [ENTRIES-1:0][4:0]         rank;
 
   // compare stage
   logic                     compare_valid;
   logic [LAG_W-1:0]         compare_lag;
-  logic [SCORE_W-3:0]       compare_score;
+  logic [SCORE_W-4:0]       compare_score;
   logic [ENTRIES-1:0]       neighbour;
   logic [ENTRIES-1:0]       lower;
   logic [ENTRIES-1:0]       equal;

@@ -4,66 +4,75 @@ module slsd_eng
   import slsd_pkg::*;
 (
   input  logic                                 clk,
+  input  logic                                 template_load,
+  input  logic [4*TEMPLATE_LEN-1:0]            template_next,
   input  logic [NUM_ANT-1:0][TEMPLATE_LEN-1:0] window_i,
   input  logic [NUM_ANT-1:0][TEMPLATE_LEN-1:0] window_q,
-  input  logic [4*TEMPLATE_LEN-1:0]            template_even,
-  input  logic [4*TEMPLATE_LEN-1:0]            template_odd,
-  input  logic                                 template_select,
-  output logic [SCORE_W-3:0]                   score
+  input  logic [NUM_ANT-1:0][TEMPLATE_LEN-1:0] window_swap,
+  output logic [SCORE_W-4:0]                   score
 );
 
-  // A term code c stands for 2c - 3, so a sum of 256 codes S gives Re or Im = 2(S - 384)
-  // and the score is 4 times the sum of (S - 384)^2. The two zero bits are added outside.
-  localparam int GROUPS = 8;
-  localparam int GROUP_TERMS = 32;
+  // A window sample (1 + j) j^m turns the product with the conjugate template into a
+  // swap and sign change of the template code pair, so each antenna needs 128 real and
+  // 128 imaginary codes. A sum R of 128 codes gives 2(R - 192), and the score is 8 times
+  // the sum of (R - 192)^2; the three zero bits are added outside.
+  localparam int GROUPS = 16;
+  localparam int GROUP_TERMS = 8;
   localparam int SUMS = 2 * NUM_ANT;
 
   logic [4*TEMPLATE_LEN-1:0] template_bits;
-  logic [SUMS-1:0][2*TEMPLATE_LEN-1:0][1:0] codes;
-  logic [SUMS-1:0][GROUPS-1:0][6:0] group_sum;
-  logic [SUMS-1:0][GROUPS-1:0][6:0] group_sum_q;
-  logic [SUMS-1:0][9:0] total;
-  logic [SUMS-1:0][9:0] total_q;
-  logic [SUMS-1:0][8:0] magnitude_q;
-  logic [SUMS-1:0][17:0] square_q;
-  logic [NUM_ANT-1:0][18:0] pair_q;
+  logic [SUMS-1:0][TEMPLATE_LEN-1:0][1:0] codes;
+  logic [SUMS-1:0][GROUPS-1:0][4:0] group_sum;
+  logic [SUMS-1:0][GROUPS-1:0][4:0] group_sum_q;
+  logic [SUMS-1:0][3:0][6:0] quarter;
+  logic [SUMS-1:0][3:0][6:0] quarter_q;
+  logic [SUMS-1:0][8:0] total;
+  logic [SUMS-1:0][8:0] total_q;
+  logic [SUMS-1:0][7:0] magnitude_q;
+  logic [SUMS-1:0][7:0] high_q;
+  logic [SUMS-1:0][7:0] cross_q;
+  logic [SUMS-1:0][7:0] low_q;
+  logic [NUM_ANT-1:0][16:0] pair_q;
 
-  // select the hypothesis template
-  assign template_bits = template_select ? template_odd : template_even;
+  // hold the template of the engine's hypothesis
+  always_ff @(posedge clk) begin
+    if (template_load) begin
+      template_bits <= template_next;
+    end
+  end
 
-  // flip each template code by the window sign
+  // rotate the template code pair by the window sample
   always_comb begin
     for (int a = 0; a < NUM_ANT; a++) begin
       for (int k = 0; k < TEMPLATE_LEN; k++) begin
-        codes[2*a][2*k]       = template_bits[4*k +: 2] ^ {2{window_i[a][k]}};
-        codes[2*a][2*k+1]     = template_bits[4*k+2 +: 2] ^ {2{window_q[a][k]}};
-        codes[2*a+1][2*k]     = template_bits[4*k +: 2] ^ {2{window_q[a][k]}};
-        codes[2*a+1][2*k+1]   = template_bits[4*k+2 +: 2] ^ {2{~window_i[a][k]}};
+        logic [1:0] code_i;
+        logic [1:0] code_q;
+        code_i = template_bits[4*k +: 2];
+        code_q = template_bits[4*k+2 +: 2];
+        if (window_swap[a][k]) begin
+          codes[2*a][k] = code_q ^ {2{window_q[a][k]}};
+          codes[2*a+1][k] = code_i ^ {2{~window_i[a][k]}};
+        end else begin
+          codes[2*a][k] = code_i ^ {2{window_q[a][k]}};
+          codes[2*a+1][k] = code_q ^ {2{~window_i[a][k]}};
+        end
       end
     end
   end
 
-  // sum groups of 32 codes
+  // sum groups of eight codes
   always_comb begin
-    logic [15:0][2:0] level1;
-    logic [7:0][3:0] level2;
-    logic [3:0][4:0] level3;
-    logic [1:0][5:0] level4;
+    logic [3:0][2:0] level1;
+    logic [1:0][3:0] level2;
     for (int s = 0; s < SUMS; s++) begin
       for (int g = 0; g < GROUPS; g++) begin
-        for (int i = 0; i < 16; i++) begin
+        for (int i = 0; i < 4; i++) begin
           level1[i] = {1'b0, codes[s][GROUP_TERMS*g+2*i]} + {1'b0, codes[s][GROUP_TERMS*g+2*i+1]};
         end
-        for (int i = 0; i < 8; i++) begin
+        for (int i = 0; i < 2; i++) begin
           level2[i] = {1'b0, level1[2*i]} + {1'b0, level1[2*i+1]};
         end
-        for (int i = 0; i < 4; i++) begin
-          level3[i] = {1'b0, level2[2*i]} + {1'b0, level2[2*i+1]};
-        end
-        for (int i = 0; i < 2; i++) begin
-          level4[i] = {1'b0, level3[2*i]} + {1'b0, level3[2*i+1]};
-        end
-        group_sum[s][g] = {1'b0, level4[0]} + {1'b0, level4[1]};
+        group_sum[s][g] = {1'b0, level2[0]} + {1'b0, level2[1]};
       end
     end
   end
@@ -72,18 +81,31 @@ module slsd_eng
     group_sum_q <= group_sum;
   end
 
-  // add the eight groups
+  // add groups by fours
   always_comb begin
-    logic [3:0][7:0] level1;
-    logic [1:0][8:0] level2;
+    logic [1:0][5:0] level1;
     for (int s = 0; s < SUMS; s++) begin
-      for (int i = 0; i < 4; i++) begin
-        level1[i] = {1'b0, group_sum_q[s][2*i]} + {1'b0, group_sum_q[s][2*i+1]};
+      for (int q = 0; q < 4; q++) begin
+        for (int i = 0; i < 2; i++) begin
+          level1[i] = {1'b0, group_sum_q[s][4*q+2*i]} + {1'b0, group_sum_q[s][4*q+2*i+1]};
+        end
+        quarter[s][q] = {1'b0, level1[0]} + {1'b0, level1[1]};
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    quarter_q <= quarter;
+  end
+
+  // add the quarters
+  always_comb begin
+    logic [1:0][7:0] level1;
+    for (int s = 0; s < SUMS; s++) begin
       for (int i = 0; i < 2; i++) begin
-        level2[i] = {1'b0, level1[2*i]} + {1'b0, level1[2*i+1]};
+        level1[i] = {1'b0, quarter_q[s][2*i]} + {1'b0, quarter_q[s][2*i+1]};
       end
-      total[s] = {1'b0, level2[0]} + {1'b0, level2[1]};
+      total[s] = {1'b0, level1[0]} + {1'b0, level1[1]};
     end
   end
 
@@ -94,25 +116,28 @@ module slsd_eng
   // take the distance from the mid-scale sum
   always_ff @(posedge clk) begin
     for (int s = 0; s < SUMS; s++) begin
-      if (total_q[s] >= 10'd384) begin
-        magnitude_q[s] <= 9'(total_q[s] - 10'd384);
+      if (total_q[s] >= 9'd192) begin
+        magnitude_q[s] <= 8'(total_q[s] - 9'd192);
       end else begin
-        magnitude_q[s] <= 9'(10'd384 - total_q[s]);
+        magnitude_q[s] <= 8'(9'd192 - total_q[s]);
       end
     end
   end
 
-  // square
+  // square in nibble products
   always_ff @(posedge clk) begin
     for (int s = 0; s < SUMS; s++) begin
-      square_q[s] <= magnitude_q[s] * magnitude_q[s];
+      high_q[s] <= magnitude_q[s][7:4] * magnitude_q[s][7:4];
+      cross_q[s] <= magnitude_q[s][7:4] * magnitude_q[s][3:0];
+      low_q[s] <= magnitude_q[s][3:0] * magnitude_q[s][3:0];
     end
   end
 
-  // add Re and Im of each antenna
+  // add the squares of Re and Im of each antenna
   always_ff @(posedge clk) begin
     for (int a = 0; a < NUM_ANT; a++) begin
-      pair_q[a] <= {1'b0, square_q[2*a]} + {1'b0, square_q[2*a+1]};
+      pair_q[a] <= ({1'b0, high_q[2*a], 8'd0} + {4'd0, cross_q[2*a], 5'd0} + {9'd0, low_q[2*a]})
+                   + ({1'b0, high_q[2*a+1], 8'd0} + {4'd0, cross_q[2*a+1], 5'd0} + {9'd0, low_q[2*a+1]});
     end
   end
 

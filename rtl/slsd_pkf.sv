@@ -12,7 +12,7 @@ module slsd_pkf
   // scores of one issue
   input  logic                            score_valid,
   input  logic [ENGINES-1:0]              score_lanes,
-  input  logic [ENGINES-1:0][SCORE_W-3:0] score,
+  input  logic [ENGINES-1:0][SCORE_W-4:0] score,
   input  logic [LAG_W-1:0]                score_lag,
   input  logic [4:0]                      score_hypothesis,
   input  logic                            score_last,
@@ -23,7 +23,7 @@ module slsd_pkf
   output logic                            peak_valid,
   output logic [LAG_W-1:0]                peak_lag,
   output logic [4:0]                      peak_hypothesis,
-  output logic [SCORE_W-3:0]              peak_score,
+  output logic [SCORE_W-4:0]              peak_score,
   input  logic                            peak_take,
   output logic                            last_done,
   output logic                            busy
@@ -36,13 +36,13 @@ module slsd_pkf
 
   typedef struct packed {
     logic                valid;
-    logic [SCORE_W-3:0]  score;
+    logic [SCORE_W-4:0]  score;
     logic [LANE_W-1:0]   lane;
   } item_t;
 
   typedef struct packed {
     logic                valid;
-    logic [SCORE_W-3:0]  score;
+    logic [SCORE_W-4:0]  score;
     logic [LAG_W-1:0]    lag;
     logic [4:0]          hypothesis;
   } peak_t;
@@ -196,8 +196,8 @@ module slsd_pkf
     logic push_first;
     logic push_second;
     logic [2:0] slot;
-    push_first = emit_first.valid && ({emit_first.score, 2'b00} > threshold);
-    push_second = emit_second.valid && ({emit_second.score, 2'b00} > threshold);
+    push_first = emit_first.valid && ({emit_first.score, 3'b000} > threshold);
+    push_second = emit_second.valid && ({emit_second.score, 3'b000} > threshold);
     slot = write_pointer;
     if (push_first) begin
       queue[slot] <= emit_first;

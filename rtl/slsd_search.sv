@@ -63,18 +63,22 @@ module slsd_search
   // loader to array
   logic [NUM_ANT-1:0][TEMPLATE_LEN+ENGINES-2:0] window_i;
   logic [NUM_ANT-1:0][TEMPLATE_LEN+ENGINES-2:0] window_q;
+  logic [NUM_ANT-1:0][TEMPLATE_LEN+ENGINES-2:0] window_swap;
+  logic                                         next_valid;
+  logic [4:0]                                   next_hypothesis;
+  logic [ENGINES-1:0]                           next_carry;
+  logic [ENGINES-1:0]                           next_range;
   logic                                         issue_valid;
   logic [LAG_W-1:0]                             issue_lag;
   logic [4:0]                                   issue_hypothesis;
   logic                                         issue_last;
   logic [ENGINES-1:0]                           issue_lanes;
-  logic [ENGINES-1:0]                           issue_select;
 
   // template memory
   logic        fetch_read;
   logic [7:0]  fetch_address;
-  logic [1:0]  template_loaded;
-  logic [1:0][4:0] template_hypothesis;
+  logic [5:0]  staging_hypothesis;
+  logic        staging_loaded;
   logic        memory_enable;
   logic        memory_write;
   logic [7:0]  memory_address;
@@ -89,7 +93,7 @@ module slsd_search
   // array to peak finder
   logic                                 score_valid;
   logic [ENGINES-1:0]                   score_lanes;
-  logic [ENGINES-1:0][SCORE_W-3:0]      score;
+  logic [ENGINES-1:0][SCORE_W-4:0]      score;
   logic [LAG_W-1:0]                     score_lag;
   logic [4:0]                           score_hypothesis;
   logic                                 score_last;
@@ -98,7 +102,7 @@ module slsd_search
   logic               peak_valid;
   logic [LAG_W-1:0]   peak_lag;
   logic [4:0]         peak_hypothesis;
-  logic [SCORE_W-3:0] peak_score;
+  logic [SCORE_W-4:0] peak_score;
   logic               peak_take;
   logic               peak_last_done;
   logic               peak_busy;
@@ -183,17 +187,21 @@ module slsd_search
     .span_last          (span_last),
     .cancel_active      (cancel_active),
     .cancel_pointer     (cancel_pointer),
-    .template_loaded    (template_loaded),
-    .template_hypothesis(template_hypothesis),
+    .staging_hypothesis (staging_hypothesis),
+    .staging_loaded     (staging_loaded),
     .issue_hold         (list_deleting),
     .window_i           (window_i),
     .window_q           (window_q),
+    .window_swap        (window_swap),
+    .next_valid         (next_valid),
+    .next_hypothesis    (next_hypothesis),
+    .next_carry         (next_carry),
+    .next_range         (next_range),
     .issue_valid        (issue_valid),
     .issue_lag          (issue_lag),
     .issue_hypothesis   (issue_hypothesis),
     .issue_last         (issue_last),
-    .issue_lanes        (issue_lanes),
-    .issue_select       (issue_select)
+    .issue_lanes        (issue_lanes)
   );
 
   slsd_srch #(
@@ -206,17 +214,21 @@ module slsd_search
     .start              (start),
     .window_i           (window_i),
     .window_q           (window_q),
+    .window_swap        (window_swap),
+    .next_valid         (next_valid),
+    .next_hypothesis    (next_hypothesis),
+    .next_carry         (next_carry),
+    .next_range         (next_range),
     .issue_valid        (issue_valid),
     .issue_lag          (issue_lag),
     .issue_hypothesis   (issue_hypothesis),
     .issue_last         (issue_last),
     .issue_lanes        (issue_lanes),
-    .issue_select       (issue_select),
     .template_read      (fetch_read),
     .template_address   (fetch_address),
     .template_data      (memory_read_q),
-    .template_loaded    (template_loaded),
-    .template_hypothesis(template_hypothesis),
+    .staging_hypothesis (staging_hypothesis),
+    .staging_loaded     (staging_loaded),
     .score_valid        (score_valid),
     .score_lanes        (score_lanes),
     .score              (score),

@@ -14,47 +14,51 @@ module slsd_srch
   // window and issue from the loader
   input  logic [NUM_ANT-1:0][TEMPLATE_LEN+ENGINES-2:0] window_i,
   input  logic [NUM_ANT-1:0][TEMPLATE_LEN+ENGINES-2:0] window_q,
+  input  logic [NUM_ANT-1:0][TEMPLATE_LEN+ENGINES-2:0] window_swap,
+  input  logic                                         next_valid,
+  input  logic [4:0]                                   next_hypothesis,
+  input  logic [ENGINES-1:0]                           next_carry,
+  input  logic [ENGINES-1:0]                           next_range,
   input  logic                                         issue_valid,
   input  logic [LAG_W-1:0]                             issue_lag,
   input  logic [4:0]                                   issue_hypothesis,
   input  logic                                         issue_last,
   input  logic [ENGINES-1:0]                           issue_lanes,
-  input  logic [ENGINES-1:0]                           issue_select,
 
   // template memory reads, data two cycles after the request
   output logic                                         template_read,
   output logic [7:0]                                   template_address,
   input  logic [63:0]                                  template_data,
-  output logic [1:0]                                   template_loaded,
-  output logic [1:0][4:0]                              template_hypothesis,
+  output logic [5:0]                                   staging_hypothesis,
+  output logic                                         staging_loaded,
 
   // scores
   output logic                                         score_valid,
   output logic [ENGINES-1:0]                           score_lanes,
-  output logic [ENGINES-1:0][SCORE_W-3:0]              score,
+  output logic [ENGINES-1:0][SCORE_W-4:0]              score,
   output logic [LAG_W-1:0]                             score_lag,
   output logic [4:0]                                   score_hypothesis,
   output logic                                         score_last
 );
 
-  localparam int LATENCY = 6;
+  localparam int LATENCY = 7;
   localparam int TEMPLATE_WORDS = TEMPLATE_LEN / 16;
 
-  // template registers, even and odd hypotheses
-  logic [1:0][4*TEMPLATE_LEN-1:0] template_bits;
+  // Every engine keeps the template of its own hypothesis and takes the next one from a
+  // staging register when its lane crosses into it, so the engines need no select.
+  logic [4*TEMPLATE_LEN-1:0] staging_bits;
+  logic [ENGINES-1:0]        engine_loaded;
+  logic [ENGINES-1:0][4:0]   engine_hypothesis;
+  logic [ENGINES-1:0][4:0]   lane_hypothesis;
+  logic [ENGINES-1:0]        template_load;
+  logic                      staging_done;
 
   // template fetch
   logic       fetching;
-  logic [5:0] fetch_next;
   logic [2:0] fetch_word;
-  logic       fetch_begin;
-  logic       issued;
-  logic [4:0] issued_hypothesis;
   logic [1:0] return_valid;
   logic [1:0] return_last;
   logic [1:0][2:0] return_word;
-  logic [1:0] return_parity;
-  logic [1:0][4:0] return_hypothesis;
 
   // issue pipeline beside the engines
   logic [LATENCY-1:0]                    valid_pipe;
@@ -63,67 +67,85 @@ module slsd_srch
   logic [LATENCY-1:0][LAG_W-1:0]         lag_pipe;
   logic [LATENCY-1:0][4:0]               hypothesis_pipe;
 
-  // start the next fetch once no issue needs the register it overwrites
-  assign fetch_begin = !fetching && (fetch_next < 6'd32)
-                       && ((fetch_next < 6'd2) || (issued && ({1'b0, issued_hypothesis} + 6'd1 >= fetch_next)));
+  // find the engines that change hypothesis with the next issue
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++) begin
+      lane_hypothesis[e] = next_hypothesis + 5'(next_carry[e]);
+      template_load[e] = next_valid && next_range[e]
+                         && (!engine_loaded[e] || (engine_hypothesis[e] != lane_hypothesis[e]));
+    end
+    staging_done = next_valid && next_range[0] && ({1'b0, next_hypothesis} == staging_hypothesis);
+  end
 
+  // fetch the staging template, then step to the next hypothesis once every engine has it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetching <= 1'b0;
-      fetch_next <= 6'd32;
       fetch_word <= '0;
-      issued <= 1'b0;
-      issued_hypothesis <= '0;
-      template_loaded <= '0;
-      template_hypothesis <= '0;
+      staging_hypothesis <= 6'd32;
+      staging_loaded <= 1'b0;
+      engine_loaded <= '0;
+      engine_hypothesis <= '0;
       return_valid <= '0;
       return_last <= '0;
     end else begin
       return_valid <= {return_valid[0], fetching};
       return_last <= {return_last[0], fetching && (fetch_word == 3'(TEMPLATE_WORDS - 1))};
       return_word <= {return_word[0], fetch_word};
-      return_parity <= {return_parity[0], fetch_next[0]};
-      return_hypothesis <= {return_hypothesis[0], fetch_next[4:0]};
 
       if (start) begin
-        fetching <= 1'b0;
-        fetch_next <= '0;
+        fetching <= 1'b1;
         fetch_word <= '0;
-        issued <= 1'b0;
-        template_loaded <= '0;
+        staging_hypothesis <= '0;
+        staging_loaded <= 1'b0;
+        engine_loaded <= '0;
         return_valid <= '0;
         return_last <= '0;
       end else begin
-        if (issue_valid) begin
-          issued <= 1'b1;
-          issued_hypothesis <= issue_hypothesis;
+        for (int e = 0; e < ENGINES; e++) begin
+          if (template_load[e]) begin
+            engine_loaded[e] <= 1'b1;
+            engine_hypothesis[e] <= lane_hypothesis[e];
+          end
         end
-        if (fetch_begin) begin
-          fetching <= 1'b1;
-          fetch_word <= '0;
-          template_loaded[fetch_next[0]] <= 1'b0;
-        end else if (fetching) begin
+        if (fetching) begin
           fetch_word <= fetch_word + 3'd1;
           if (fetch_word == 3'(TEMPLATE_WORDS - 1)) begin
             fetching <= 1'b0;
-            fetch_next <= fetch_next + 6'd1;
           end
         end
         if (return_last[1]) begin
-          template_loaded[return_parity[1]] <= 1'b1;
-          template_hypothesis[return_parity[1]] <= return_hypothesis[1];
+          staging_loaded <= 1'b1;
+        end
+        if (staging_done) begin
+          staging_hypothesis <= staging_hypothesis + 6'd1;
+          staging_loaded <= 1'b0;
+          fetching <= (staging_hypothesis < 6'd31);
+          fetch_word <= '0;
         end
       end
     end
   end
 
   assign template_read = fetching;
-  assign template_address = {fetch_next[4:0], fetch_word};
+  assign template_address = {staging_hypothesis[4:0], fetch_word};
 
   // write returned template words
   always_ff @(posedge loader_clk) begin
     if (return_valid[1]) begin
-      template_bits[return_parity[1]][64*return_word[1] +: 64] <= template_data;
+      staging_bits[64*return_word[1] +: 64] <= template_data;
+    end
+  end
+
+  // check that every load finds the staging template ready
+  always_ff @(posedge clk) begin
+    if (rst_n && !start) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        if (template_load[e]) begin
+          assert (staging_loaded && ({1'b0, lane_hypothesis[e]} == staging_hypothesis))
+            else $error("engine %0d needs hypothesis %0d before it is staged", e, lane_hypothesis[e]);
+        end
+      end
     end
   end
 
@@ -148,15 +170,17 @@ module slsd_srch
     logic engine_active;
     logic [NUM_ANT-1:0][TEMPLATE_LEN-1:0] slice_i;
     logic [NUM_ANT-1:0][TEMPLATE_LEN-1:0] slice_q;
+    logic [NUM_ANT-1:0][TEMPLATE_LEN-1:0] slice_swap;
 
     always_comb begin
-      engine_active = issue_lanes[e];
+      engine_active = issue_lanes[e] | template_load[e];
       for (int s = 0; s < LATENCY - 1; s++) begin
         engine_active = engine_active | lanes_pipe[s][e];
       end
       for (int a = 0; a < NUM_ANT; a++) begin
         slice_i[a] = window_i[a][e +: TEMPLATE_LEN];
         slice_q[a] = window_q[a][e +: TEMPLATE_LEN];
+        slice_swap[a] = window_swap[a][e +: TEMPLATE_LEN];
       end
     end
 
@@ -168,13 +192,13 @@ module slsd_srch
     );
 
     slsd_eng u_engine (
-      .clk            (engine_clk),
-      .window_i       (slice_i),
-      .window_q       (slice_q),
-      .template_even  (template_bits[0]),
-      .template_odd   (template_bits[1]),
-      .template_select(issue_select[e]),
-      .score          (score[e])
+      .clk          (engine_clk),
+      .template_load(template_load[e]),
+      .template_next(staging_bits),
+      .window_i     (slice_i),
+      .window_q     (slice_q),
+      .window_swap  (slice_swap),
+      .score        (score[e])
     );
   end
 

@@ -24,19 +24,23 @@ module slsd_wld
   input  logic [LAG_W-1:0]                      span_last,
   input  logic                                  cancel_active,
   input  logic [WORD_W-1:0]                     cancel_pointer,
-  input  logic [1:0]                            template_loaded,
-  input  logic [1:0][4:0]                       template_hypothesis,
+  input  logic [5:0]                            staging_hypothesis,
+  input  logic                                  staging_loaded,
   input  logic                                  issue_hold,
 
   // window and issue
   output logic [NUM_ANT-1:0][TEMPLATE_LEN+ENGINES-2:0] window_i,
   output logic [NUM_ANT-1:0][TEMPLATE_LEN+ENGINES-2:0] window_q,
+  output logic [NUM_ANT-1:0][TEMPLATE_LEN+ENGINES-2:0] window_swap,
+  output logic                                  next_valid,
+  output logic [4:0]                            next_hypothesis,
+  output logic [ENGINES-1:0]                    next_carry,
+  output logic [ENGINES-1:0]                    next_range,
   output logic                                  issue_valid,
   output logic [LAG_W-1:0]                      issue_lag,
   output logic [4:0]                            issue_hypothesis,
   output logic                                  issue_last,
-  output logic [ENGINES-1:0]                    issue_lanes,
-  output logic [ENGINES-1:0]                    issue_select
+  output logic [ENGINES-1:0]                    issue_lanes
 );
 
   localparam int WINDOW_LEN = TEMPLATE_LEN + ENGINES - 1;
@@ -92,12 +96,13 @@ module slsd_wld
   logic             full_last;
   logic             span_hyp_last;
   logic             sweep_last;
-  logic [4:0]       next_hypothesis;
+  logic [4:0]       high_hypothesis;
   logic             template_ready;
   logic             half_read;
   logic [WORD_W-1:0] read_word;
   logic [12:0]      read_top;
   logic             read_allowed;
+  logic [ENGINES-1:0] lane_scored;
 
   // decimated group and window registers
   logic [NUM_ANT-1:0][ENGINES-1:0] group_i;
@@ -128,12 +133,9 @@ module slsd_wld
     full_last = position[POS_W];
     span_hyp_last = ({1'b0, lag} + 13'(ENGINES)) > {2'b00, last_lag};
     sweep_last = span_mode ? (span_hyp_last && (hypothesis == 5'd31)) : full_last;
-    next_hypothesis = hypothesis + 5'(crosses);
-    template_ready = template_loaded[hypothesis[0]]
-                     && (template_hypothesis[hypothesis[0]] == hypothesis)
-                     && (!crosses
-                         || (template_loaded[next_hypothesis[0]]
-                             && (template_hypothesis[next_hypothesis[0]] == next_hypothesis)));
+    high_hypothesis = hypothesis + 5'(crosses);
+    template_ready = ({1'b0, high_hypothesis} < staging_hypothesis)
+                     || (({1'b0, high_hypothesis} == staging_hypothesis) && staging_loaded);
   end
 
   // choose the read of this cycle
@@ -328,9 +330,14 @@ module slsd_wld
     end
   end
 
+  // Keep a third copy of the window with the samples whose I and Q signs differ, so that
+  // the engines' code swap starts from a register.
   always_ff @(posedge loader_clk) begin
     window_i <= next_i;
     window_q <= next_q;
+    for (int a = 0; a < NUM_ANT; a++) begin
+      window_swap[a] <= next_i[a] ^ next_q[a];
+    end
     if (token_3.save) begin
       saved_i <= next_i;
       saved_q <= next_q;
@@ -343,6 +350,27 @@ module slsd_wld
     end
   end
 
+  // describe the lanes of the coming issue
+  always_comb begin
+    next_valid = token_3.issue;
+    next_hypothesis = token_3.hypothesis;
+    for (int e = 0; e < ENGINES; e++) begin
+      logic [LAG_W+1:0] lane_lag;
+      logic [POS_W:0]   lane_position;
+      lane_lag = {1'b0, token_3.lag} + (LAG_W+2)'(e);
+      lane_position = {1'b0, token_3.hypothesis, token_3.lag[LAG_W-1:0]} + (POS_W+1)'(e);
+      if (span_mode) begin
+        next_carry[e] = 1'b0;
+        next_range[e] = (lane_lag <= {2'b00, last_lag});
+        lane_scored[e] = next_range[e] && (lane_lag <= (LAG_W+2)'(LAG_LAST_VALID));
+      end else begin
+        next_carry[e] = (lane_position[LAG_W] != token_3.hypothesis[0]);
+        next_range[e] = !lane_position[POS_W];
+        lane_scored[e] = next_range[e] && (lane_position[LAG_W-1:0] <= LAG_W'(LAG_LAST_VALID));
+      end
+    end
+  end
+
   // present the issue with the window it uses
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -350,21 +378,7 @@ module slsd_wld
       issue_lanes <= '0;
     end else begin
       issue_valid <= token_3.issue;
-      for (int e = 0; e < ENGINES; e++) begin
-        logic [LAG_W+1:0] lane_lag;
-        logic [POS_W:0]   lane_position;
-        lane_lag = {1'b0, token_3.lag} + (LAG_W+2)'(e);
-        lane_position = {1'b0, token_3.hypothesis, token_3.lag[LAG_W-1:0]} + (POS_W+1)'(e);
-        if (span_mode) begin
-          issue_lanes[e] <= token_3.issue && (lane_lag <= {2'b00, last_lag})
-                            && (lane_lag <= (LAG_W+2)'(LAG_LAST_VALID));
-          issue_select[e] <= token_3.hypothesis[0];
-        end else begin
-          issue_lanes[e] <= token_3.issue && !lane_position[POS_W]
-                            && (lane_position[LAG_W-1:0] <= LAG_W'(LAG_LAST_VALID));
-          issue_select[e] <= lane_position[LAG_W];
-        end
-      end
+      issue_lanes <= token_3.issue ? lane_scored : '0;
     end
     issue_lag <= token_3.lag[LAG_W-1:0];
     issue_hypothesis <= token_3.hypothesis;
