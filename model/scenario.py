@@ -308,6 +308,12 @@ def write_case(scenario, directory, expected=None):
         if reports is not None:
             sequences.write_hex(os.path.join(directory, "reports.hex"), reports)
             files.append(("reports", "reports.hex", len(reports)))
+            sequences.write_hex(os.path.join(directory, "candidates.hex"), result["candidate_words"])
+            files.append(("candidates", "candidates.hex", len(result["candidate_words"])))
+            with open(os.path.join(directory, "track.hex"), "w") as handle:
+                for word in result["track_words"]:
+                    handle.write("x" * 16 + "\n" if word is None else f"{word:016x}\n")
+            files.append(("track", "track.hex", len(result["track_words"])))
 
     write_manifest(os.path.join(directory, "manifest.txt"), scenario, result, files)
     size = sum(os.path.getsize(os.path.join(directory, name)) for name in os.listdir(directory))

@@ -136,11 +136,18 @@ def expected_reports(scenario, result, log=None):
         return None
     settings = Settings(scenario.search_threshold, scenario.detect_threshold, scenario.iteration_limit,
                         scenario.step, scenario.track_age_limit)
-    records, _ = run_stream(result["stream_i"], result["stream_q"], result["tuser"], settings,
+    records, state = run_stream(result["stream_i"], result["stream_q"], result["tuser"], settings,
                             sequences.template_image(), sequences.waveform_image(),
                             log or (lambda line: None))
     result["records"] = records
+    result["candidate_words"] = records[-1].candidate_words if records else []
+    result["track_words"] = track_words(state["sequencer"].table)
     return report_words(records)
+
+
+def track_words(table):
+    # Three memories of 64 words, None for an entry never written
+    return [table.word(memory, index) for memory in range(3) for index in range(track.NUM_SOURCES)]
 
 
 def load_case(directory):
@@ -152,7 +159,11 @@ def load_case(directory):
         tuser = np.array([int(line) for line in handle if line.strip()], dtype=bool)
     template_words = sequences.read_hex(files["template"])
     waveform_words = sequences.read_hex(files["waveform"])
-    expected = sequences.read_hex(files["reports"]) if "reports" in files else None
+    expected = {}
+    for kind in ("reports", "candidates", "track"):
+        if kind in files:
+            with open(files[kind]) as handle:
+                expected[kind] = [None if "x" in line else int(line, 16) for line in handle if line.strip()]
     return manifest, stream_i, stream_q, tuser, template_words, waveform_words, expected
 
 
@@ -175,16 +186,26 @@ def main():
     print_figures(records, arguments.engines)
 
     if arguments.check:
-        words = report_words(records)
-        if expected is None:
-            print("FAIL: the case has no expected reports")
-            return 1
-        if words != expected:
-            differences = [n for n, (got, wanted) in enumerate(zip(words, expected)) if got != wanted]
-            first = differences[0] if differences else min(len(words), len(expected))
-            print(f"FAIL: {len(words)} reports against {len(expected)} expected, first difference at {first}")
-            return 1
-        print(f"PASS: {len(words)} reports as expected")
+        computed = {
+            "reports": report_words(records),
+            "candidates": records[-1].candidate_words if records else [],
+            "track": track_words(state["sequencer"].table),
+        }
+        failed = 0
+        for kind, words in computed.items():
+            if kind not in expected:
+                print(f"FAIL: the case has no expected {kind}")
+                failed += 1
+                continue
+            wanted = expected[kind]
+            differences = [n for n, (got, want) in enumerate(zip(words, wanted)) if got != want]
+            if len(words) != len(wanted) or differences:
+                first = differences[0] if differences else min(len(words), len(wanted))
+                print(f"FAIL: {kind}, {len(words)} words against {len(wanted)} expected, first difference at {first}")
+                failed += 1
+            else:
+                print(f"PASS: {kind}, {len(words)} words as expected")
+        return 1 if failed else 0
     return 0
 
 
