@@ -212,10 +212,11 @@ Sweep
 
 The 65,536 positions (32 hypotheses times 2,048 lags) are swept as one
 sequence, hypothesis by hypothesis and lag ascending. Each cycle, engine e
-scores the position q + e, where q advances by N. An engine whose position has
-crossed into the next hypothesis takes the next template, so a current and a
-next template register are broadcast and the sweep never idles. Scores issue for
-ceil(65,536 / N) cycles and are final a fixed pipeline latency later.
+scores the position q + e, where q advances by N. Each engine holds the
+template of its own hypothesis and loads the next one from a staging register
+when its position crosses into the next hypothesis, so the sweep never idles.
+Scores issue for ceil(65,536 / N) cycles and are final a fixed pipeline latency
+later.
 
 Segments and the candidate list
 -------------------------------
@@ -255,7 +256,8 @@ out. The second of them is an S-SSS in both cases. A candidate above lag 1,646
 would need samples past the window's end, so it is dropped without a read. The
 S-SSS search combines the antennas coherently, with the S-PSS as channel
 reference, and scores the 336 identities of the candidate's root in three
-passes of 112 cyclic shifts. Its metric is \|C\|^2 / (127 sum \|Z\|^2) in units of
+passes of 112 cyclic shifts. Because the second S-SSS sequence is an
+m-sequence, each pass is one 128-point Walsh-Hadamard transform. The metric is \|C\|^2 / (127 sum \|Z\|^2) in units of
 1/65,536, where Z are the combined products quantized to 4 bits and C their
 correlation with the identity's sequence. A perfect match scores 65,536. The
 identity is confirmed when its metric exceeds ``DETECT_THRESHOLD`` and the
@@ -374,11 +376,14 @@ take at most 8,000 cycles, as the requirements set.
 
 A transform step takes its input cycles, 128 cycles of drain and a pipeline
 depth taken as 40. Eight transforms of 256 samples at two samples a cycle take
-8 x 128 + 128 + 40 = 1,192 cycles. As built, the transform's latency is 157
-cycles, drain included, so the step takes 1,024 + 156 = 1,180 cycles. The cancel takes 1,096 cycles and about 10
+8 x 128 + 128 + 40 = 1,192 cycles. The cancel takes 1,096 cycles and about 10
 of latency. After the cancel, the first re-search hypothesis still has 127 lags
 to score, because its last 127 lags wait for the last cancelled word. Each other
 hypothesis takes ceil(675 / N) cycles.
+
+As built, the transform's latency is 157 cycles, drain included, so a transform
+step takes 1,024 + 156 = 1,180 cycles. The cancel takes 1,107 cycles from start
+to done, and 1,109 with an odd block start.
 
 .. list-table:: Iteration budget in cycles
    :header-rows: 1
