@@ -225,9 +225,10 @@ def write_manifest(path, scenario, result, files):
         lines.append(f"truth {row['window']} {row['source']} {row['ssid']} {row['block_start']} {row['fine']} "
                      f"{row['fits']} {row['frequency']} {row['frequency_hz']:.1f} {row['power_db']:.2f}")
     if "records" in result:
+        # Keep the model's summary in comments, it is for reading and not for the bench
         lines.append("# model window iterations confirmed dropped saturations matched repeated unmatched")
         for record in result["records"]:
-            lines.append("model " + " ".join(str(value) for value in model_summary(record, result["truth"])))
+            lines.append("# model " + " ".join(str(value) for value in model_summary(record, result["truth"])))
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
@@ -277,8 +278,6 @@ def read_manifest(path):
                     "power_db": float(values[8])})
             elif key == "burst":
                 manifest.setdefault("burst", []).append((int(values[0]), int(values[1]), float(values[2])))
-            elif key == "model":
-                manifest.setdefault("model", []).append(tuple(int(value) for value in values))
             elif key == "case":
                 manifest[key] = values[0]
             else:
