@@ -133,10 +133,10 @@ def build(scenario):
             truth.append((number, source, block_start, start - block_start))
 
     # Add interference bursts, independent white noise on each antenna
-    for first, length, power_db in scenario.bursts:
+    for first, burst_length, power_db in scenario.bursts:
         scale = FULL_SCALE * 10 ** (power_db / 20) / np.sqrt(2)
-        burst = rng.normal(size=(2, NUM_ANTENNAS, length)) * scale
-        span = slice(LEAD_IN_BEATS + first, LEAD_IN_BEATS + first + length)
+        burst = rng.normal(size=(2, NUM_ANTENNAS, burst_length)) * scale
+        span = slice(LEAD_IN_BEATS + first, LEAD_IN_BEATS + first + burst_length)
         signal[:, span] += burst[0] + 1j * burst[1]
 
     # Add noise and quantize
