@@ -140,6 +140,8 @@ module slsd_axil (
       s_axil_arready <= 1'b0;
       s_axil_bvalid <= 1'b0;
       s_axil_rvalid <= 1'b0;
+      s_axil_bresp <= RESP_OKAY;
+      s_axil_rresp <= RESP_OKAY;
       bus_request <= 1'b0;
       prefer_read <= 1'b0;
     end

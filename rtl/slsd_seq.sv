@@ -104,13 +104,16 @@ module slsd_seq
   logic [20:0] slot_base;
   logic [20:0] window_base;
   logic [4:0]  limit;
+  logic        limit_reached;
 
   // window statistics
   logic [4:0]  iterations;
   logic [6:0]  confirmed;
   logic [5:0]  dropped;
   logic [19:0] window_counter;
+  logic        window_counter_full;
   logic [15:0] iteration_counter;
+  logic        iteration_counter_full;
   logic [15:0] iteration_longest;
 
   // candidate and detection
@@ -121,6 +124,7 @@ module slsd_seq
   logic [15:0]         result_power;
   logic [4:0]          power_code;
   logic [2:0]          prepare_step;
+  logic [20:0]         sample_sum;
   logic [20:0]         sample_position;
   logic signed [30:0]  fine_position;
 
@@ -149,6 +153,11 @@ module slsd_seq
     end
   end
 
+  // The limit compare is registered, since the count changes at least two cycles before its use.
+  always_ff @(posedge clk) begin
+    limit_reached <= iterations == limit;
+  end
+
   // position of the window in the period
   always_ff @(posedge clk) begin
     slot_base <= {slot, 12'd0} - {4'd0, slot, 8'd0};
@@ -164,12 +173,15 @@ module slsd_seq
     track_update <= 1'b0;
     track_age <= 1'b0;
 
-    // saturating cycle counters
-    if (window_counter != '1) begin
+    // Saturating cycle counters. The full flags are registered a count ahead to
+    // keep the all-ones compare out of the increment path.
+    if (!window_counter_full) begin
       window_counter <= window_counter + 20'd1;
+      window_counter_full <= window_counter == 20'hFFFFE;
     end
-    if (iteration_counter != '1) begin
+    if (!iteration_counter_full) begin
       iteration_counter <= iteration_counter + 16'd1;
+      iteration_counter_full <= iteration_counter == 16'hFFFE;
     end
 
     // collect the ends of parallel steps
@@ -220,6 +232,7 @@ module slsd_seq
           dropped <= '0;
           iteration_longest <= '0;
           window_counter <= '0;
+          window_counter_full <= 1'b0;
           search_finished <= 1'b0;
           search_full_start <= 1'b1;
           state <= SEARCH;
@@ -234,11 +247,12 @@ module slsd_seq
 
       // start an iteration while the limit allows
       NEXT: begin
-        if (iterations == limit) begin
+        if (limit_reached) begin
           state <= FINISH;
         end else begin
           cand_pop <= 1'b1;
           iteration_counter <= 16'd1;
+          iteration_counter_full <= 1'b0;
           state <= POP;
         end
       end
@@ -287,7 +301,7 @@ module slsd_seq
         prepare_step <= prepare_step + 3'd1;
         case (prepare_step)
           3'd0: begin
-            sample_position <= window_base + 21'(result_block_start);
+            sample_sum <= window_base + 21'(result_block_start);
             track_ssid <= det_root ? SSID_W'(result_id1) + SSID_W'(336) : SSID_W'(result_id1);
             search_span_first <= result_block_start > 12'(SPAN_LEAD) ?
                                  LAG_W'((result_block_start - 12'(SPAN_LEAD - 1)) >> 1) : '0;
@@ -295,8 +309,10 @@ module slsd_seq
                                 LAG_W'(LAG_LAST_VALID) : LAG_W'((result_block_start + 12'(BLOCK_LEN - 1)) >> 1);
           end
           3'd1: begin
-            if (sample_position >= 21'(PERIOD_SAMPLES)) begin
-              sample_position <= sample_position - 21'(PERIOD_SAMPLES);
+            if (sample_sum >= 21'(PERIOD_SAMPLES)) begin
+              sample_position <= sample_sum - 21'(PERIOD_SAMPLES);
+            end else begin
+              sample_position <= sample_sum;
             end
           end
           3'd2: begin

@@ -71,6 +71,8 @@ module slsd_trk
   logic [5:0]  stage1_index;
   logic        stage2_valid;
   logic [5:0]  stage2_index;
+  logic        stage2_in_use;
+  logic        stage2_hit;
   logic        stage3_valid;
   logic [5:0]  stage3_index;
   logic [63:0] identity_out;
@@ -181,10 +183,10 @@ module slsd_trk
   // age of the entry in stage 2
   always_comb begin
     aged = identity_q[17:10];
-    if (!entry_hit[stage2_index]) begin
+    if (!stage2_hit) begin
       aged = aged + 8'd1;
     end
-    age_expired = !entry_hit[stage2_index] && aged >= limit;
+    age_expired = !stage2_hit && aged >= limit;
   end
 
   always_ff @(posedge clk) begin
@@ -201,11 +203,13 @@ module slsd_trk
     stage1_index <= read_address;
     stage2_valid <= stage1_valid;
     stage2_index <= stage1_index;
+    stage2_in_use <= entry_valid[stage1_index];
+    stage2_hit <= entry_hit[stage1_index];
     stage3_valid <= stage2_valid & (state == SCAN);
     stage3_index <= stage2_index;
 
     // associate in stages 2 and 3
-    stage3_candidate <= entry_valid[stage2_index] && identity_q[SSID_W-1:0] == new_ssid;
+    stage3_candidate <= stage2_in_use && identity_q[SSID_W-1:0] == new_ssid;
     stage3_difference <= $signed({1'b0, new_timing}) - $signed({1'b0, timing_q[TIMING_W-1:0]});
 
     // hold a host read that arrives while busy
@@ -344,13 +348,17 @@ module slsd_trk
           read_address <= issue_count[5:0];
           issue_count <= issue_count + 7'd1;
         end
-        if (stage2_valid && entry_valid[stage2_index]) begin
+        if (stage2_valid && stage2_in_use) begin
           write_identity <= 1'b1;
           write_address <= stage2_index;
           identity_data <= 64'({~age_expired, aged, identity_q[SSID_W-1:0]});
-          entry_valid[stage2_index] <= ~age_expired;
         end
-        if (issue_count[6] && !read_enable && !stage1_valid && !stage2_valid) begin
+
+        // free an expired entry as its word is written
+        if (write_identity) begin
+          entry_valid[write_address] <= identity_data[VALID_BIT];
+        end
+        if (issue_count[6] && !read_enable && !stage1_valid && !stage2_valid && !write_identity) begin
           entry_hit <= '0;
           age_done <= 1'b1;
           state <= IDLE;
