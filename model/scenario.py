@@ -5,6 +5,10 @@ import argparse
 import os
 import sys
 
+# Pin the linear algebra library to one thread, the matrices are small
+for variable in ("OMP_NUM_THREADS", "OPENBLAS_NUM_THREADS", "MKL_NUM_THREADS"):
+    os.environ.setdefault(variable, "1")
+
 import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -313,6 +317,11 @@ def write_case(scenario, directory, expected=None):
                 for word in result["track_words"]:
                     handle.write("x" * 16 + "\n" if word is None else f"{word:016x}\n")
             files.append(("track", "track.hex", len(result["track_words"])))
+
+            # Reports of the respin, which rounds in the cancel
+            respin = expected(scenario, result, rounding=True)
+            sequences.write_hex(os.path.join(directory, "reports_respin.hex"), respin)
+            files.append(("reports_respin", "reports_respin.hex", len(respin)))
 
     write_manifest(os.path.join(directory, "manifest.txt"), scenario, result, files)
     size = sum(os.path.getsize(os.path.join(directory, name)) for name in os.listdir(directory))

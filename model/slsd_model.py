@@ -5,6 +5,10 @@ import argparse
 import os
 import sys
 
+# Pin the linear algebra library to one thread, the matrices are small
+for variable in ("OMP_NUM_THREADS", "OPENBLAS_NUM_THREADS", "MKL_NUM_THREADS"):
+    os.environ.setdefault(variable, "1")
+
 import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -129,13 +133,18 @@ def print_figures(records, engines, log=print):
     log(f"cancel saturations {sum(int(record.saturation.sum()) for record in records)}")
 
 
-def expected_reports(scenario, result, log=None):
+def expected_reports(scenario, result, log=None, rounding=False):
     # Called by the stimulus generator with a freshly built case
     if det is None:
         print(f"{scenario.name}: no detector model, no expected reports written")
         return None
     settings = Settings(scenario.search_threshold, scenario.detect_threshold, scenario.iteration_limit,
-                        scenario.step, scenario.track_age_limit)
+                        scenario.step, scenario.track_age_limit, rounding)
+    if rounding:
+        records, _ = run_stream(result["stream_i"], result["stream_q"], result["tuser"], settings,
+                                sequences.template_image(), sequences.waveform_image(),
+                                log or (lambda line: None))
+        return report_words(records)
     records, state = run_stream(result["stream_i"], result["stream_q"], result["tuser"], settings,
                             sequences.template_image(), sequences.waveform_image(),
                             log or (lambda line: None))
