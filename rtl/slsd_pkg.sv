@@ -3,7 +3,7 @@
 package slsd_pkg;
 
   // sizing
-  localparam int NUM_ENGINES = 6;
+  localparam int NUM_ENGINES = 2;
 
   // capture and residual buffer
   localparam int NUM_ANT = 4;
