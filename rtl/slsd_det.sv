@@ -63,7 +63,7 @@ module slsd_det
   localparam int LAG_CHECK_BEFORE = 137;
   localparam int BLOCK_LAST = 3000;
 
-  // derotation and identity pipeline depths
+  // pipeline depths
   localparam int READ_DEPTH = 8;
   localparam int PRODUCT_DEPTH = 6;
   localparam int RECON_DEPTH = 10;
@@ -156,7 +156,8 @@ module slsd_det
     end
   end
 
-  // residual reads: S-PSS and S-SSS symbols of each antenna, then the check
+  // residual reads
+  // The S-PSS and S-SSS symbols of every antenna come first, then the symbols of the S-PSS check.
 
   logic               read_active;
   logic [10:0]        read_count;
@@ -173,7 +174,7 @@ module slsd_det
   assign next_count = state == SETUP ? 11'd0 : read_count + 11'd1;
   assign next_symbol = next_count[10:7];
 
-  // the request leaves from registers; a refused one stays as it is
+  // A refused request stays in its registers until it is granted.
   always_comb begin
     if (next_symbol < 4'd4) begin
       next_base = lag_q;
@@ -199,7 +200,7 @@ module slsd_det
   assign rd_read = read_active;
   assign read_fire = read_active && rd_grant;
 
-  // phase of the even sample of the next read
+  // even-sample phase of the next read
   logic [19:0] next_symbol_phase;
 
   always_comb begin
@@ -261,7 +262,8 @@ module slsd_det
     end
   end
 
-  // waveform memory: read in step with the residual, or a register access when idle
+  // waveform memory
+  // It is read in step with the residual, and register accesses reach it only while the detector is idle.
   logic        waveform_enable;
   logic        waveform_write;
   logic [7:0]  waveform_address;
@@ -310,7 +312,7 @@ module slsd_det
   assign waveform_done = access_pending[1];
   assign waveform_data = waveform_q;
 
-  // residual and waveform words, then the table lookups
+  // residual and waveform words
   logic [63:0]  sample_word [3];
   logic [31:0]  wave_word [READ_DEPTH - 1];
   logic [9:0]   even_index;
@@ -326,7 +328,8 @@ module slsd_det
     end
   end
 
-  // derotation indices of -phase; the shared even path also rotates the channel later
+  // table indices
+  // The even path also rotates the channel during the reconstruction.
   logic [9:0]  channel_index;
   logic        channel_phase_select;
 
@@ -352,7 +355,7 @@ module slsd_det
     .sine  (odd_sin)
   );
 
-  // derotate both samples of the word
+  // derotate both samples
   logic signed [15:0] even_in_re;
   logic signed [15:0] even_in_im;
   logic signed [16:0] even_re;
@@ -399,7 +402,7 @@ module slsd_det
     .out_im(odd_im)
   );
 
-  // derotated word at the end of the read pipeline
+  // derotated word
   logic       word_valid;
   logic [3:0] word_symbol;
   logic [6:0] word_element;
@@ -408,7 +411,7 @@ module slsd_det
   assign word_symbol = tag_symbol[READ_DEPTH];
   assign word_element = tag_element[READ_DEPTH];
 
-  // S-PSS check on the candidate symbol and on the one beside it
+  // S-PSS check correlator
   logic        check_clear;
   logic [39:0] energy_here;
   logic [39:0] energy_other;
@@ -438,6 +441,8 @@ module slsd_det
   );
 
   // transform
+  // Forward transforms halve at every stage, so a spectrum is the sum over 256 samples divided by 256.
+  // Inverse transforms do not scale, so the reconstruction comes back in residual units.
 
   logic               fft_step;
   logic               fft_step_q;
@@ -519,7 +524,7 @@ module slsd_det
     .out1_im          (fft_out1_im)
   );
 
-  // output number of the word that the last step produced
+  // output of the last step
   logic [9:0]  out_number;
   logic        out_new;
   logic [2:0]  out_transform;
@@ -532,7 +537,8 @@ module slsd_det
   assign out_position = out_number[6:0];
   assign out_bin = {<<{out_position}};
 
-  // forward outputs: S-PSS spectra to the buffers, S-SSS products beside them
+  // forward outputs
+  // S-PSS spectra go to their own antenna's buffer, S-SSS products to the buffer two antennas on.
 
   logic               spectrum_used;
   logic [6:0]         spectrum_element;
@@ -562,7 +568,7 @@ module slsd_det
   assign sss_read = forward_out && out_transform[2];
   assign forward_antenna = out_transform[1:0];
 
-  // products of the S-SSS with the S-PSS channel
+  // product pipeline tags
   logic               product_valid [PRODUCT_DEPTH + 1];
   logic [1:0]         product_antenna [PRODUCT_DEPTH + 1];
   logic [6:0]         product_element [PRODUCT_DEPTH + 1];
@@ -601,7 +607,7 @@ module slsd_det
     end
   end
 
-  // channel reference H = S-PSS spectrum times the S-PSS sign, available two cycles after the read
+  // channel reference from the S-PSS
   logic [31:0] reference_word;
 
   assign reference_word = buffer_q[product_antenna[1]][31:0];
@@ -626,6 +632,7 @@ module slsd_det
   end
 
   // S-SSS times the conjugate channel
+  // The products keep 2^-5 of their value and saturate at 16 bits only for sources near full scale.
   slsd_det_cmul #(
     .A_W  (16),
     .B_W  (17),
@@ -647,7 +654,7 @@ module slsd_det
   assign product_write = product_valid[PRODUCT_DEPTH - 1];
   assign product_buffer = product_antenna[PRODUCT_DEPTH - 1] + 2'd2;
 
-  // mean size of the products sets the identity search's quantizer step
+  // quantizer step from the mean product size
   logic [25:0] product_level;
   logic [4:0]  z_exponent;
 
@@ -730,7 +737,7 @@ module slsd_det
     end
   end
 
-  // sum of the four products, rounded to the step and limited to 4 bits
+  // products summed and quantized to 4 bits
   logic signed [17:0] product_sum_re;
   logic signed [17:0] product_sum_im;
   logic signed [17:0] z_sum_re;
@@ -818,7 +825,8 @@ module slsd_det
     end
   end
 
-  // channel slope in element order, power in the first transform pass, on the reference scaled to 12 bits
+  // slope and power
+  // Both use the channel reference cut to 12 bits, the slope in the element-order pass and the power in the first transform pass.
   logic signed [11:0] scaled_re [NUM_ANT];
   logic signed [11:0] scaled_im [NUM_ANT];
   logic signed [11:0] previous_re [NUM_ANT];
@@ -869,7 +877,7 @@ module slsd_det
     end
   end
 
-  // products of the current value and the conjugate factor
+  // multiply by the conjugate factor
   always_ff @(posedge clk) begin
     for (int a = 0; a < NUM_ANT; a++) begin
       term_rr[a] <= 24'(operand_re[a]) * 24'(factor_re[a]);
@@ -936,7 +944,7 @@ module slsd_det
   logic signed [15:0] slope_angle;
   logic signed [15:0] frequency_angle;
 
-  // the slope goes first, the identity's phase once the search is done
+  // slope first, then the identity's phase
   assign slope_last = state == ESTIMATE && !slope_started;
   assign cordic_start = slope_last || (state == ESTIMATE && slope_ready && metric_valid && !frequency_started);
   assign cordic_x = slope_ready ? 36'(best_re) : slope_re;
@@ -1032,7 +1040,8 @@ module slsd_det
     phase_start <= 20'(phase_product) + 20'(unsigned'(fine) << 7);
   end
 
-  // reconstruction: channel rotation, smoothing, inverse transforms
+  // reconstruction reads
+  // Each transform reads 139 elements, with three copies of an edge element standing in for the bins beyond the band.
 
   logic [2:0]  recon_transform;
   logic [7:0]  recon_read_count;
@@ -1100,7 +1109,7 @@ module slsd_det
     end
   end
 
-  // bin phase: shift * (n - 63) / 256 of a cycle, less the phase at the frame start
+  // bin phase
   logic signed [13:0] bin_turns;
   logic [9:0]         channel_phase;
 
@@ -1112,7 +1121,7 @@ module slsd_det
   assign channel_index = channel_phase;
   assign channel_phase_select = state == RECON;
 
-  // channel reference from the buffer, signed by the S-PSS
+  // channel reference
   logic [31:0] recon_word;
 
   assign recon_word = buffer_q[chan_transform[1][1:0]][31:0];
@@ -1163,7 +1172,7 @@ module slsd_det
   assign smooth_re = 17'(smooth_sum_re >>> 4);
   assign smooth_im = 17'(smooth_sum_im >>> 4);
 
-  // sequence sign of the centre element, then the conjugate for the inverse transform
+  // S-SSS of the identity
   logic       centre_transform;
   logic [7:0] centre_read;
   logic       centre_negative;
@@ -1192,7 +1201,7 @@ module slsd_det
     sss_m1 = id_shift;
   end
 
-  // element at the centre of the seven taps
+  // centre element and transform slot
   logic [6:0] centre_element;
 
   always_comb begin
@@ -1247,7 +1256,7 @@ module slsd_det
     end
   end
 
-  // time-domain outputs to the buffers
+  // time-domain outputs
   logic        recon_write;
   logic [1:0]  recon_write_antenna;
   logic [7:0]  recon_write_address;
@@ -1326,7 +1335,7 @@ module slsd_det
 
   assign rc_data = buffer_q;
 
-  // one port per buffer: never two users in a cycle
+  // one user per buffer and cycle
   always_ff @(posedge clk) begin
     if (rst_n) begin
       for (int a = 0; a < NUM_ANT; a++) begin
@@ -1445,7 +1454,7 @@ module slsd_det
     end
   end
 
-  // start only while idle
+  // start only when idle
   always_ff @(posedge clk) begin
     if (rst_n && start) begin
       assert (state == IDLE) else $error("detector started while busy");

@@ -1,4 +1,4 @@
-// Eighth-turn twiddles for the span-4 stage
+// Eighth-turn twiddles
 
 module slsd_det_eighth (
   input  logic               clk,

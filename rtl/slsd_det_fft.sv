@@ -146,7 +146,8 @@ module slsd_det_fft
     .out_im (core_out_im)
   );
 
-  // merge butterfly, halved; the inverse direction passes both paths
+  // merge butterfly
+  // It halves like every forward stage, and the inverse direction passes both paths through.
   logic signed [17:0] merge_sum_re;
   logic signed [17:0] merge_sum_im;
   logic signed [17:0] merge_diff_re;
