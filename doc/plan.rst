@@ -122,7 +122,9 @@ re-search trails it. Reports go through a small queue to the report port.
 The number of engines N is the sizing parameter ``NUM_ENGINES`` of the
 package, accepted from 2 to 8 and planned at 6. It is set to the value whose
 synthesized cell count comes nearest 80,000, and software reads it from
-``CAPABILITY``.
+``CAPABILITY``. The block is built at N = 2, because an engine takes about
+13,000 cells and the rest of the block is already far above 80,000 cells. The
+limits stated at N = 6 are then held by the throughput script.
 
 
 Memories
