@@ -50,13 +50,13 @@ module slsd_axil (
   logic   take_write;
   logic   prefer_read;
 
-  // Every port input reaches only flops: the ports take half the bus period
-  // on each side, which leaves no room for a path from an input to an output.
+  // Every port input reaches only flops, because the port budgets take half the
+  // bus period on each side and leave no time for a path from input to output.
   assign write_pending = s_axil_awvalid & s_axil_wvalid;
   assign read_pending = s_axil_arvalid;
   assign take_write = write_pending & (~read_pending | ~prefer_read);
 
-  // transaction control
+  // run one transaction at a time
   always_ff @(posedge axil_clk) begin
     s_axil_awready <= 1'b0;
     s_axil_wready <= 1'b0;

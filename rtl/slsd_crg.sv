@@ -12,7 +12,7 @@ module slsd_crg (
   output logic clock_test_enable
 );
 
-  // core domain reset
+  // synchronize the core reset
   slsd_reset_sync u_core_reset (
     .clk        (clk),
     .reset_in_n (rst_n),
@@ -20,7 +20,7 @@ module slsd_crg (
     .reset_out_n(core_rst_n)
   );
 
-  // bus domain reset
+  // synchronize the bus reset
   slsd_reset_sync u_bus_reset (
     .clk        (axil_clk),
     .reset_in_n (axil_rst_n),

@@ -132,7 +132,7 @@ module slsd_csr
     cancel_saturation_seen <= rst_n & (|cancel_saturation);
   end
 
-  // byte lanes of a write
+  // merge the strobed bytes
   function automatic logic [31:0] merge_bytes(input logic [31:0] old_value, input logic [31:0] new_value,
                                               input logic [3:0] strobe);
     logic [31:0] merged;
@@ -145,7 +145,7 @@ module slsd_csr
   assign strobed_low = merge_bytes(low_half, access_data, access_strobe);
   assign strobed_high = merge_bytes(high_half, access_data, access_strobe);
 
-  // register read mux
+  // select the register to read
   always_comb begin
     read_value = '0;
     case (register_index)
@@ -169,7 +169,7 @@ module slsd_csr
     endcase
   end
 
-  // memory answer of the addressed window
+  // take the addressed window's answer
   always_comb begin
     memory_done = 1'b0;
     memory_word = '0;
@@ -188,7 +188,7 @@ module slsd_csr
     end
   end
 
-  // access sequence
+  // decode and perform one access
   always_ff @(posedge clk) begin
     mem_request_template <= 1'b0;
     mem_request_waveform <= 1'b0;
@@ -248,7 +248,7 @@ module slsd_csr
           end else if (access_write && !window_high) begin
             low_half <= strobed_low;
           end else begin
-            // A high-half write stores the whole word, every read fetches it afresh.
+            // A high-half write stores the whole word, and every read fetches the word afresh.
             mem_write <= access_write;
             mem_address <= {1'b0, access_address[10:3]};
             mem_write_data <= {strobed_high, low_half};
@@ -273,7 +273,7 @@ module slsd_csr
         end
       end
 
-      // no acknowledge for a request that a bus reset has withdrawn
+      // drop a request that a bus reset has withdrawn
       ANSWER: begin
         if (abandoned || !bus_request) begin
           state <= IDLE;
@@ -341,7 +341,7 @@ module slsd_csr
 
   assign control_enable = enable_q;
 
-  // memory answers only to a request
+  // check that memories answer only requests
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!((mem_done_template || mem_done_waveform || mem_done_candidate || mem_done_track) &&

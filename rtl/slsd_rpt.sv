@@ -52,7 +52,7 @@ module slsd_rpt (
     end
   end
 
-  // acceptance, one cycle after the handshake
+  // flag the acceptance a cycle after the handshake
   always_ff @(posedge clk) begin
     accepted <= pop & rst_n;
   end

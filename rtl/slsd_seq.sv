@@ -143,7 +143,7 @@ module slsd_seq
   assign report_taken = report_pending & report_push_ready;
   assign report_push = report_pending;
 
-  // two codes an octave of the channel power
+  // code the channel power, two codes an octave
   always_comb begin
     power_code = '0;
     for (int bit_index = 1; bit_index < 16; bit_index++) begin
@@ -158,7 +158,7 @@ module slsd_seq
     limit_reached <= iterations == limit;
   end
 
-  // position of the window in the period
+  // place the window in the period
   always_ff @(posedge clk) begin
     slot_base <= {slot, 12'd0} - {4'd0, slot, 8'd0};
     window_base <= slot_base + (half ? 21'(HALF_SLOT_SAMPLES) : 21'd0);
@@ -195,7 +195,7 @@ module slsd_seq
       search_finished <= 1'b1;
     end
 
-    // source report once the track table has answered
+    // build the source report once the track table has answered
     if (track_update_done) begin
       track_finished <= 1'b1;
       report_pending <= 1'b1;
@@ -209,7 +209,7 @@ module slsd_seq
                            power_code};
     end
 
-    // reports in flight
+    // count the reports in flight
     if (report_taken) begin
       report_pending <= 1'b0;
     end
@@ -296,7 +296,7 @@ module slsd_seq
         end
       end
 
-      // absolute timing, identity and re-search span
+      // compute the absolute timing, identity and re-search span
       PREPARE: begin
         prepare_step <= prepare_step + 3'd1;
         case (prepare_step)
@@ -334,7 +334,7 @@ module slsd_seq
         endcase
       end
 
-      // track update runs under the inverse transforms
+      // wait for the reconstruction and the track update
       RECONSTRUCT: begin
         if (recon_finished && track_finished) begin
           cancel_block_start <= result_block_start;
@@ -378,7 +378,7 @@ module slsd_seq
         end
       end
 
-      // the window ends when its closing report is accepted
+      // end the window when its closing report is accepted
       DRAIN: begin
         if (report_taken) begin
           closing_pushed <= 1'b1;
@@ -416,7 +416,7 @@ module slsd_seq
     end
   end
 
-  // window pulses only where the sequencer waits for them
+  // check the pulses against the state
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(window_start && state != IDLE))
@@ -428,7 +428,7 @@ module slsd_seq
     end
   end
 
-  // window flags
+  // derive the window flags
   assign busy = state != IDLE;
   assign buffer_free = state == IDLE;
   assign capture_enable = enable;

@@ -163,7 +163,7 @@ module slsd_trk
     full <= rst_n & (&entry_valid);
   end
 
-  // lowest free entry
+  // find the lowest free entry
   always_ff @(posedge clk) begin
     free_found <= ~&entry_valid;
     free_index <= '0;
@@ -180,7 +180,7 @@ module slsd_trk
                            stage3_difference >= PERIOD - TOLERANCE ||
                            stage3_difference <= TOLERANCE - PERIOD;
 
-  // age of the entry in stage 2
+  // age the entry in stage 2
   always_comb begin
     aged = identity_q[17:10];
     if (!stage2_hit) begin
@@ -198,7 +198,7 @@ module slsd_trk
     write_timing <= 1'b0;
     write_frequency <= 1'b0;
 
-    // pipeline tags
+    // advance the pipeline tags
     stage1_valid <= read_enable;
     stage1_index <= read_address;
     stage2_valid <= stage1_valid;
@@ -241,7 +241,7 @@ module slsd_trk
         end
       end
 
-      // read every entry, the first match wins
+      // read every entry and keep the first match
       SCAN: begin
         if (!issue_count[6]) begin
           read_enable <= 1'b1;
@@ -281,7 +281,7 @@ module slsd_trk
         end
       end
 
-      // the matched entry's loop states
+      // fetch the matched entry's loop states
       FETCH: begin
         if (stage2_valid) begin
           old_timing <= timing_q[TIMING_W-1:0];
@@ -292,7 +292,7 @@ module slsd_trk
         end
       end
 
-      // first-order loops with shift gains
+      // update the first-order loops
       LOOP: begin
         loop_step <= loop_step + 3'd1;
         case (loop_step)
@@ -365,7 +365,7 @@ module slsd_trk
         end
       end
 
-      // host read of one word
+      // read one word for the host
       MEMORY: begin
         if (stage2_valid) begin
           mem_done <= 1'b1;
@@ -402,7 +402,7 @@ module slsd_trk
     end
   end
 
-  // one operation at a time
+  // check one operation at a time
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!((update || age) && state != IDLE))
