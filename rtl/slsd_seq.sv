@@ -153,7 +153,7 @@ module slsd_seq
     end
   end
 
-  // The limit compare is registered, since the count changes at least two cycles before its use.
+  // The limit compare is registered, because the count always changes at least a cycle before its use.
   always_ff @(posedge clk) begin
     limit_reached <= iterations == limit;
   end
