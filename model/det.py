@@ -37,8 +37,8 @@ LEVEL_SHIFT = 9
 METRIC_ONE_SHIFT = 16
 SHIFTS_PER_PASS = 112
 PASSES = 3
-SLOPE_SHIFT = 4
-POWER_SHIFT = 6
+SLOPE_LIMIT = 127
+POWER_SHIFT = 14
 
 # Timing and frequency
 TIMING_SHIFT_MIN = -16
@@ -371,15 +371,16 @@ def detect(residual_i, residual_q, lag, root, offset, threshold, waveform_words)
     energy = int(np.sum(zr * zr + zi * zi))
     result.exponent = exponent
 
-    # Slope and power from the coarse channel
+    # Slope and power from the coarse channel cut to 8 bits, the cut following the product size
+    slope_shift = max((exponent >> 1) - 2, 0)
     for h_re, h_im, _, _ in channel:
-        a_re = h_re >> SLOPE_SHIFT
-        a_im = h_im >> SLOPE_SHIFT
+        a_re = np.clip(h_re >> slope_shift, -SLOPE_LIMIT, SLOPE_LIMIT)
+        a_im = np.clip(h_im >> slope_shift, -SLOPE_LIMIT, SLOPE_LIMIT)
         slope_re += int(np.sum(a_re[1:] * a_re[:-1] + a_im[1:] * a_im[:-1]))
         slope_im += int(np.sum(a_im[1:] * a_re[:-1] - a_re[1:] * a_im[:-1]))
         power += int(np.sum(a_re * a_re + a_im * a_im))
     result.slope = (slope_re, slope_im)
-    result.power = min(65535, power >> POWER_SHIFT)
+    result.power = min(65535, (power << (2 * slope_shift)) >> POWER_SHIFT)
 
     # Identity search, 3 passes of 112 cyclic shifts
     best_square = -1

@@ -826,34 +826,51 @@ module slsd_det
   end
 
   // slope and power
-  // Both use the channel reference cut to 12 bits, the slope in the element-order pass and the power in the first transform pass.
-  logic signed [11:0] scaled_re [NUM_ANT];
-  logic signed [11:0] scaled_im [NUM_ANT];
-  logic signed [11:0] previous_re [NUM_ANT];
-  logic signed [11:0] previous_im [NUM_ANT];
-  logic signed [11:0] factor_re [NUM_ANT];
-  logic signed [11:0] factor_im [NUM_ANT];
-  logic signed [11:0] operand_re [NUM_ANT];
-  logic signed [11:0] operand_im [NUM_ANT];
-  logic signed [23:0] term_rr [NUM_ANT];
-  logic signed [23:0] term_ii [NUM_ANT];
-  logic signed [23:0] term_ir [NUM_ANT];
-  logic signed [23:0] term_ri [NUM_ANT];
+  // Both use the channel reference cut to 8 bits on a step that follows the product size,
+  // the slope in the element-order pass and the power in the first transform pass.
+  logic signed [7:0]  scaled_re [NUM_ANT];
+  logic signed [7:0]  scaled_im [NUM_ANT];
+  logic signed [7:0]  previous_re [NUM_ANT];
+  logic signed [7:0]  previous_im [NUM_ANT];
+  logic signed [7:0]  factor_re [NUM_ANT];
+  logic signed [7:0]  factor_im [NUM_ANT];
+  logic signed [7:0]  operand_re [NUM_ANT];
+  logic signed [7:0]  operand_im [NUM_ANT];
+  logic signed [15:0] term_rr [NUM_ANT];
+  logic signed [15:0] term_ii [NUM_ANT];
+  logic signed [15:0] term_ir [NUM_ANT];
+  logic signed [15:0] term_ri [NUM_ANT];
   logic               term_valid;
   logic               term_slope;
-  logic signed [26:0] term_sum_re;
-  logic signed [26:0] term_sum_im;
+  logic signed [19:0] term_sum_re;
+  logic signed [19:0] term_sum_im;
   logic               term_sum_valid;
   logic               term_sum_slope;
   logic signed [35:0] slope_re;
   logic signed [35:0] slope_im;
   logic [31:0]        power_sum;
+  logic [2:0]         slope_shift;
   logic               slope_last;
+
+  function automatic logic signed [7:0] cut(input logic signed [15:0] value, input logic [2:0] shift);
+    logic signed [15:0] shifted;
+    shifted = value >>> shift;
+    if (shifted > 16'sd127) begin
+      return 8'sd127;
+    end else if (shifted < -16'sd127) begin
+      return -8'sd127;
+    end
+    return shifted[7:0];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    slope_shift <= z_exponent > 5'd5 ? 3'((z_exponent >> 1) - 5'd2) : 3'd0;
+  end
 
   always_comb begin
     for (int a = 0; a < NUM_ANT; a++) begin
-      scaled_re[a] = buffer_q[a][47:36];
-      scaled_im[a] = buffer_q[a][63:52];
+      scaled_re[a] = cut(buffer_q[a][47:32], slope_shift);
+      scaled_im[a] = cut(buffer_q[a][63:48], slope_shift);
     end
   end
 
@@ -880,10 +897,10 @@ module slsd_det
   // multiply by the conjugate factor
   always_ff @(posedge clk) begin
     for (int a = 0; a < NUM_ANT; a++) begin
-      term_rr[a] <= 24'(operand_re[a]) * 24'(factor_re[a]);
-      term_ii[a] <= 24'(operand_im[a]) * 24'(factor_im[a]);
-      term_ir[a] <= 24'(operand_im[a]) * 24'(factor_re[a]);
-      term_ri[a] <= 24'(operand_re[a]) * 24'(factor_im[a]);
+      term_rr[a] <= 16'(operand_re[a]) * 16'(factor_re[a]);
+      term_ii[a] <= 16'(operand_im[a]) * 16'(factor_im[a]);
+      term_ir[a] <= 16'(operand_im[a]) * 16'(factor_re[a]);
+      term_ri[a] <= 16'(operand_re[a]) * 16'(factor_im[a]);
     end
   end
 
@@ -902,13 +919,13 @@ module slsd_det
   end
 
   always_ff @(posedge clk) begin
-    logic signed [26:0] sum_re;
-    logic signed [26:0] sum_im;
+    logic signed [19:0] sum_re;
+    logic signed [19:0] sum_im;
     sum_re = '0;
     sum_im = '0;
     for (int a = 0; a < NUM_ANT; a++) begin
-      sum_re = sum_re + 27'(term_rr[a]) + 27'(term_ii[a]);
-      sum_im = sum_im + 27'(term_ir[a]) - 27'(term_ri[a]);
+      sum_re = sum_re + 20'(term_rr[a]) + 20'(term_ii[a]);
+      sum_im = sum_im + 20'(term_ir[a]) - 20'(term_ri[a]);
     end
     term_sum_re <= sum_re;
     term_sum_im <= sum_im;
@@ -1429,6 +1446,10 @@ module slsd_det
   end
 
   // results
+  logic [43:0] power_scaled;
+
+  assign power_scaled = ({12'd0, power_sum} << (2 * slope_shift)) >> 14;
+
 
   always_ff @(posedge clk) begin
     if (state == DECIDE && decide_step == 3'd6) begin
@@ -1449,7 +1470,7 @@ module slsd_det
         block_start <= 12'(block);
         timing_fine <= timing_rest;
         frequency <= total;
-        power <= power_sum[31:6] > 26'd65535 ? 16'hFFFF : 16'(power_sum[31:6]);
+        power <= power_scaled > 44'd65535 ? 16'hFFFF : 16'(power_scaled);
       end
     end
   end
