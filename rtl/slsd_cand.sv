@@ -57,6 +57,8 @@ module slsd_cand
   // insertion pipeline
   logic               take_q;
   logic [LAG_W-1:0]   insert_lag;
+  logic [LAG_W:0]     insert_low;
+  logic [LAG_W:0]     insert_high;
   logic [4:0]         insert_hypothesis;
   logic [SCORE_W-4:0] insert_score;
   logic [1:0]         insert_valid;
@@ -83,6 +85,7 @@ module slsd_cand
   logic [2:0] scan_return;
   logic [2:0][4:0] scan_return_index;
   logic       scan_end;
+  logic       scan_pause;
   logic       pop_pending;
   entry_t     pair_best;
   entry_t     best;
@@ -107,6 +110,8 @@ module slsd_cand
       insert_valid[peak_hypothesis[4]] <= peak_take;
     end
     insert_lag <= peak_lag;
+    insert_low <= (peak_lag < LAG_W'(2)) ? '0 : {1'b0, peak_lag} - (LAG_W+1)'(2);
+    insert_high <= {1'b0, peak_lag} + (LAG_W+1)'(2);
     insert_hypothesis <= peak_hypothesis;
     insert_score <= peak_score;
     compare_lag <= insert_lag;
@@ -121,6 +126,8 @@ module slsd_cand
       .clear        (clear),
       .insert_valid (insert_valid[r]),
       .insert_lag   (insert_lag),
+      .insert_low   (insert_low),
+      .insert_high  (insert_high),
       .insert_score (insert_score),
       .remove_valid (bank_remove[r]),
       .remove_index (bank_remove_index[r]),
@@ -170,6 +177,7 @@ module slsd_cand
     if (!rst_n || clear) begin
       state <= IDLE;
       scan_issue <= 1'b0;
+      scan_pause <= 1'b0;
       scan_return <= '0;
       pop_pending <= 1'b0;
       pop_valid <= 1'b0;
@@ -201,12 +209,19 @@ module slsd_cand
             best <= '0;
           end
         end
+        // A deletion scan reads every second cycle, so that removals are two cycles apart.
         default: begin
           if (scan_issue) begin
             scan_index <= scan_index + 5'd1;
             if (scan_index == 5'(ENTRIES - 1)) begin
               scan_issue <= 1'b0;
+            end else if (state == DELETE_SCAN) begin
+              scan_issue <= 1'b0;
+              scan_pause <= 1'b1;
             end
+          end else if (scan_pause) begin
+            scan_issue <= 1'b1;
+            scan_pause <= 1'b0;
           end
         end
       endcase

@@ -10,9 +10,11 @@ module slsd_cand_bank
   // insertion, at most one every second cycle
   input  logic                     insert_valid,
   input  logic [LAG_W-1:0]         insert_lag,
+  input  logic [LAG_W:0]           insert_low,
+  input  logic [LAG_W:0]           insert_high,
   input  logic [SCORE_W-4:0]       insert_score,
 
-  // removal, one a cycle, never beside an insertion
+  // removal, at most one every second cycle, never beside an insertion
   input  logic                     remove_valid,
   input  logic [4:0]               remove_index,
 
@@ -51,14 +53,18 @@ module slsd_cand_bank
   logic [ENTRIES-1:0]       rank_lower;
   logic [ENTRIES-1:0]       rank_equal;
   logic [ENTRIES-1:0]       rank_below_target;
+  logic [4:0]               rank_old;
+
+  // removal stage
+  logic                     remove_apply;
+  logic [ENTRIES-1:0]       remove_target;
+  logic [4:0]               remove_rank;
 
   // compare the new peak with every entry
   always_ff @(posedge clk) begin
     logic found;
     for (int j = 0; j < ENTRIES; j++) begin
-      logic [LAG_W:0] difference;
-      difference = {1'b0, lag[j]} - {1'b0, insert_lag};
-      neighbour[j] <= valid[j] && (($signed(difference) >= -12'sd2) && ($signed(difference) <= 12'sd2));
+      neighbour[j] <= valid[j] && ({1'b0, lag[j]} >= insert_low) && ({1'b0, lag[j]} <= insert_high);
       lower[j] <= score[j] < insert_score;
       equal[j] <= score[j] == insert_score;
     end
@@ -123,7 +129,7 @@ module slsd_cand_bank
         if (write && target[j]) begin
           valid[j] <= 1'b1;
         end
-        if (remove_valid && (remove_index == 5'(j))) begin
+        if (remove_apply && remove_target[j]) begin
           valid[j] <= 1'b0;
         end
       end
@@ -141,22 +147,38 @@ module slsd_cand_bank
     end
     rank_target <= target;
     rank_replaced <= |(target & valid);
+    rank_old <= '0;
+    for (int j = 0; j < ENTRIES; j++) begin
+      if (target[j]) begin
+        rank_old <= rank[j];
+      end
+    end
     rank_lower <= lower;
     rank_equal <= equal;
   end
 
+  // look up the rank of the entry to remove
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      remove_apply <= 1'b0;
+    end else begin
+      remove_apply <= remove_valid;
+    end
+    for (int j = 0; j < ENTRIES; j++) begin
+      remove_target[j] <= (remove_index == 5'(j));
+      if (remove_index == 5'(j)) begin
+        remove_rank <= rank[j];
+      end
+    end
+  end
+
   // keep the ranks in order after an insertion or a removal
   always_ff @(posedge clk) begin
-    logic [4:0] old_rank;
     logic [5:0] new_rank;
     logic [ENTRIES-1:0] less;
-    old_rank = '0;
     new_rank = '0;
     if (rank_valid) begin
       for (int j = 0; j < ENTRIES; j++) begin
-        if (rank_target[j]) begin
-          old_rank = old_rank | rank[j];
-        end
         less[j] = rank_lower[j] || (rank_equal[j] && rank_below_target[j]);
         new_rank = new_rank + 6'(valid[j] && !rank_target[j] && less[j]);
       end
@@ -164,21 +186,16 @@ module slsd_cand_bank
         if (rank_target[j]) begin
           rank[j] <= new_rank[4:0];
         end else begin
-          rank[j] <= rank[j] - 5'(rank_replaced && (rank[j] > old_rank)) + 5'(!less[j]);
+          rank[j] <= rank[j] - 5'(rank_replaced && (rank[j] > rank_old)) + 5'(!less[j]);
         end
       end
-    end else if (remove_valid) begin
+    end else if (remove_apply) begin
       for (int j = 0; j < ENTRIES; j++) begin
-        if (remove_index == 5'(j)) begin
-          old_rank = rank[j];
-        end
-      end
-      for (int j = 0; j < ENTRIES; j++) begin
-        rank[j] <= rank[j] - 5'(rank[j] > old_rank);
+        rank[j] <= rank[j] - 5'(rank[j] > remove_rank);
       end
     end
   end
 
-  assign busy = compare_valid | rank_valid;
+  assign busy = compare_valid | rank_valid | remove_apply;
 
 endmodule

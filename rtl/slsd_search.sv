@@ -53,6 +53,10 @@ module slsd_search
 
   logic start;
   logic loader_clk;
+  logic full_start_q;
+  logic span_start_q;
+  logic [LAG_W-1:0] span_first_q;
+  logic [LAG_W-1:0] span_last_q;
 
   // search settings held for the whole search
   logic               span_mode;
@@ -113,7 +117,22 @@ module slsd_search
   logic        counting;
   logic [15:0] issue_count;
 
-  assign start = full_start | span_start;
+  // take the requests one cycle late, so that no port feeds the sweep's adders directly
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      full_start_q <= 1'b0;
+      span_start_q <= 1'b0;
+    end else begin
+      full_start_q <= full_start;
+      span_start_q <= span_start;
+    end
+    if (span_start) begin
+      span_first_q <= span_first;
+      span_last_q <= span_last;
+    end
+  end
+
+  assign start = full_start_q | span_start_q;
 
   // hold the settings and track completion
   always_ff @(posedge clk) begin
@@ -129,10 +148,10 @@ module slsd_search
       if (start) begin
         busy <= 1'b1;
         finishing <= 1'b0;
-        span_mode <= span_start;
+        span_mode <= span_start_q;
         threshold_q <= threshold;
-        if (span_start && (span_last < LAG_W'(LAG_LAST_VALID))) begin
-          end_lag <= span_last;
+        if (span_start_q && (span_last_q < LAG_W'(LAG_LAST_VALID))) begin
+          end_lag <= span_last_q;
         end else begin
           end_lag <= LAG_W'(LAG_LAST_VALID);
         end
@@ -155,7 +174,7 @@ module slsd_search
       counting <= 1'b0;
       issue_count <= '0;
       issue_cycles <= '0;
-    end else if (full_start) begin
+    end else if (full_start_q) begin
       counting <= 1'b0;
       issue_count <= '0;
     end else if (!span_mode && busy) begin
@@ -181,10 +200,10 @@ module slsd_search
     .ld_half            (ld_half),
     .ld_grant           (ld_grant),
     .ld_data            (ld_data),
-    .full_start         (full_start),
-    .span_start         (span_start),
-    .span_first         (span_first),
-    .span_last          (span_last),
+    .full_start         (full_start_q),
+    .span_start         (span_start_q),
+    .span_first         (span_first_q),
+    .span_last          (span_last_q),
     .cancel_active      (cancel_active),
     .cancel_pointer     (cancel_pointer),
     .staging_hypothesis (staging_hypothesis),
@@ -263,10 +282,10 @@ module slsd_search
   slsd_cand u_cand (
     .clk              (clk),
     .rst_n            (rst_n),
-    .clear            (full_start),
-    .delete_start     (span_start),
-    .delete_first     (span_first),
-    .delete_last      (span_last),
+    .clear            (full_start_q),
+    .delete_start     (span_start_q),
+    .delete_first     (span_first_q),
+    .delete_last      (span_last_q),
     .deleting         (list_deleting),
     .busy             (list_busy),
     .peak_valid       (peak_valid),

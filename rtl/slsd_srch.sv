@@ -45,12 +45,14 @@ module slsd_srch
   localparam int TEMPLATE_WORDS = TEMPLATE_LEN / 16;
 
   // Every engine keeps the template of its own hypothesis and takes the next one from a
-  // staging register when its lane crosses into it, so the engines need no select.
+  // staging register when its lane crosses into it, so the engines need no select. The
+  // loads are decided a cycle ahead of the issue and taken in the cycle before it.
   logic [4*TEMPLATE_LEN-1:0] staging_bits;
   logic [ENGINES-1:0]        engine_loaded;
   logic [ENGINES-1:0][4:0]   engine_hypothesis;
   logic [ENGINES-1:0][4:0]   lane_hypothesis;
   logic [ENGINES-1:0]        template_load;
+  logic [ENGINES-1:0]        template_load_q;
   logic                      staging_done;
 
   // template fetch
@@ -86,9 +88,11 @@ module slsd_srch
       staging_loaded <= 1'b0;
       engine_loaded <= '0;
       engine_hypothesis <= '0;
+      template_load_q <= '0;
       return_valid <= '0;
       return_last <= '0;
     end else begin
+      template_load_q <= start ? '0 : template_load;
       return_valid <= {return_valid[0], fetching};
       return_last <= {return_last[0], fetching && (fetch_word == 3'(TEMPLATE_WORDS - 1))};
       return_word <= {return_word[0], fetch_word};
@@ -173,7 +177,7 @@ module slsd_srch
     logic [NUM_ANT-1:0][TEMPLATE_LEN-1:0] slice_swap;
 
     always_comb begin
-      engine_active = issue_lanes[e] | template_load[e];
+      engine_active = issue_lanes[e] | template_load_q[e];
       for (int s = 0; s < LATENCY - 1; s++) begin
         engine_active = engine_active | lanes_pipe[s][e];
       end
@@ -193,7 +197,7 @@ module slsd_srch
 
     slsd_eng u_engine (
       .clk          (engine_clk),
-      .template_load(template_load[e]),
+      .template_load(template_load_q[e]),
       .template_next(staging_bits),
       .window_i     (slice_i),
       .window_q     (slice_q),

@@ -51,58 +51,62 @@ module slsd_wld
   localparam int POS_W = 16;
 
   typedef struct packed {
-    logic             valid;
-    logic             read;
-    logic             half_low;
-    logic             half_high;
-    logic             shift;
-    logic             restore;
-    logic             save;
-    logic             issue;
-    logic             last;
-    logic [4:0]       hypothesis;
-    logic [LAG_W:0]   lag;
+    logic              valid;
+    logic              read;
+    logic              half_low;
+    logic              half_high;
+    logic              shift;
+    logic              restore;
+    logic              save;
+    logic              issue;
+    logic              last;
+    logic [4:0]        hypothesis;
+    logic [LAG_W:0]    lag;
+    logic [WORD_W-1:0] word;
   } token_t;
 
-  // sweep state
-  logic             busy;
-  logic             running;
-  logic             span_mode;
-  logic [12:0]      word;
-  logic [12:0]      resume_word;
-  logic [6:0]       prime_left;
-  logic [4:0]       hypothesis;
-  logic [LAG_W:0]   lag;
-  logic [LAG_W-1:0] first_lag;
-  logic [LAG_W-1:0] last_lag;
-  logic             restore_next;
-  logic [1:0]       gap_left;
-  logic             high_next;
-  logic             cancel_active_q;
+  typedef struct packed {
+    logic           running;
+    logic           restore_next;
+    logic           high_next;
+    logic [1:0]     gap_left;
+    logic [6:0]     prime_left;
+    logic [12:0]    word;
+    logic [4:0]     hypothesis;
+    logic [LAG_W:0] lag;
+  } sweep_t;
+
+  // sweep state and its settings
+  sweep_t            sweep;
+  sweep_t            stepped;
+  sweep_t            idle;
+  logic              span_mode;
+  logic [12:0]       resume_word;
+  logic [LAG_W-1:0]  first_lag;
+  logic [LAG_W-1:0]  last_lag;
+  logic              cancel_active_q;
   logic [WORD_W-1:0] cancel_pointer_q;
 
+  // The read request comes from a register, and the sweep steps on as if every read were
+  // granted, because the grant returns late in the same cycle. A refused read is sent again
+  // from a copy of the state before it, at the cost of one idle cycle.
+  token_t pending;
+  token_t token_next;
+  token_t backup_pending;
+  sweep_t backup_sweep;
+  sweep_t base;
+  logic   refused;
+  logic   granted;
+
   // token pipeline
-  token_t token;
   token_t token_1;
   token_t token_2;
   // verilator lint_off UNUSEDSIGNAL
   token_t token_3;
   // verilator lint_on UNUSEDSIGNAL
-  logic   advance;
-
-  // issue geometry of the next token
-  logic [POS_W:0]   position;
-  logic             crosses;
-  logic             full_last;
-  logic             span_hyp_last;
-  logic             sweep_last;
-  logic [4:0]       high_hypothesis;
-  logic             template_ready;
-  logic             half_read;
-  logic [WORD_W-1:0] read_word;
-  logic [12:0]      read_top;
-  logic             read_allowed;
+  logic   busy;
   logic [ENGINES-1:0] lane_scored;
+  logic [ENGINES-1:0] lane_scored_q;
 
   // decimated group and window registers
   logic [NUM_ANT-1:0][ENGINES-1:0] group_i;
@@ -124,28 +128,32 @@ module slsd_wld
     .gated_clk  (loader_clk)
   );
 
-  assign busy = running | token_1.valid | token_2.valid | token_3.valid | issue_valid;
+  assign busy = sweep.running | pending.valid | token_1.valid | token_2.valid | token_3.valid | issue_valid;
 
-  // geometry of the issue the next token makes
-  always_comb begin
-    position = {1'b0, hypothesis, lag[LAG_W-1:0]} + POS_W'(ENGINES);
-    crosses = ({1'b0, lag} + 13'(ENGINES - 1)) >= 13'(NUM_LAGS) && !span_mode && (hypothesis != 5'd31);
-    full_last = position[POS_W];
-    span_hyp_last = ({1'b0, lag} + 13'(ENGINES)) > {2'b00, last_lag};
-    sweep_last = span_mode ? (span_hyp_last && (hypothesis == 5'd31)) : full_last;
-    high_hypothesis = hypothesis + 5'(crosses);
+  // form the token that a sweep state makes next
+  function automatic token_t form(input sweep_t state);
+    token_t         token;
+    logic           crosses;
+    logic [4:0]     high_hypothesis;
+    logic           template_ready;
+    logic           half_read;
+    logic [12:0]    read_top;
+    logic           read_allowed;
+    logic [POS_W:0] position;
+
+    position = {1'b0, state.hypothesis, state.lag[LAG_W-1:0]} + POS_W'(ENGINES);
+    crosses = ({1'b0, state.lag} + 13'(ENGINES - 1)) >= 13'(NUM_LAGS) && !span_mode
+              && (state.hypothesis != 5'd31);
+    high_hypothesis = state.hypothesis + 5'(crosses);
     template_ready = ({1'b0, high_hypothesis} < staging_hypothesis)
                      || (({1'b0, high_hypothesis} == staging_hypothesis) && staging_loaded);
-  end
 
-  // choose the read of this cycle
-  always_comb begin
-    half_read = SPLIT_READS && span_mode && (cancel_active || high_next);
-    read_word = high_next ? WORD_W'(word + 13'(HALF_WORDS)) : word[WORD_W-1:0];
-    if (half_read && !high_next) begin
-      read_top = word + 13'(HALF_WORDS - 1);
+    // split reads while the cancel runs
+    half_read = SPLIT_READS && span_mode && (cancel_active || state.high_next);
+    if (half_read && !state.high_next) begin
+      read_top = state.word + 13'(HALF_WORDS - 1);
     end else begin
-      read_top = word + 13'(ENGINES - 1);
+      read_top = state.word + 13'(ENGINES - 1);
     end
 
     // The re-search must only read words that the cancel has written back. The pointer is
@@ -155,26 +163,28 @@ module slsd_wld
     if (span_mode && cancel_active) begin
       read_allowed = cancel_active_q && ($signed(read_top) < $signed({2'b00, cancel_pointer_q}));
     end
-  end
 
-  // form the token
-  always_comb begin
     token = '0;
-    token.hypothesis = hypothesis;
-    token.lag = lag;
-    token.last = sweep_last;
-    if (running && gap_left == 2'd0) begin
-      if (restore_next) begin
+    token.hypothesis = state.hypothesis;
+    token.lag = state.lag;
+    token.word = state.high_next ? WORD_W'(state.word + 13'(HALF_WORDS)) : state.word[WORD_W-1:0];
+    if (span_mode) begin
+      token.last = (({1'b0, state.lag} + 13'(ENGINES)) > {2'b00, last_lag}) && (state.hypothesis == 5'd31);
+    end else begin
+      token.last = position[POS_W];
+    end
+    if (state.running && state.gap_left == 2'd0) begin
+      if (state.restore_next) begin
         token.valid = template_ready && !issue_hold;
         token.restore = 1'b1;
         token.issue = 1'b1;
-      end else if (high_next) begin
+      end else if (state.high_next) begin
         token.valid = read_allowed;
         token.read = 1'b1;
         token.half_high = 1'b1;
         token.shift = 1'b1;
-        token.issue = (prime_left == 7'd0);
-      end else if (prime_left != 7'd0) begin
+        token.issue = (state.prime_left == 7'd0);
+      end else if (state.prime_left != 7'd0) begin
         token.valid = read_allowed;
         token.read = 1'b1;
         token.half_low = half_read;
@@ -187,86 +197,114 @@ module slsd_wld
         token.issue = !half_read;
       end
     end
-    token.save = span_mode && token.issue && !token.restore && (hypothesis == 5'd0)
-                 && (lag[LAG_W-1:0] == first_lag);
+    token.save = span_mode && token.issue && !token.restore && (state.hypothesis == 5'd0)
+                 && (state.lag[LAG_W-1:0] == first_lag);
+    return token;
+  endfunction
+
+  // step the sweep state past a token
+  function automatic sweep_t step(input sweep_t state, input logic half_low, input logic read,
+                                 input logic last);
+    sweep_t           next;
+    logic [POS_W-1:0] position;
+    logic             hypothesis_last;
+
+    position = {state.hypothesis, state.lag[LAG_W-1:0]} + POS_W'(ENGINES);
+    hypothesis_last = ({1'b0, state.lag} + 13'(ENGINES)) > {2'b00, last_lag};
+    next = state;
+    if (half_low) begin
+      next.high_next = 1'b1;
+    end else begin
+      next.high_next = 1'b0;
+      if (read) begin
+        next.word = span_mode ? (state.word + 13'(ENGINES))
+                              : ((state.word + 13'(ENGINES)) & 13'(WINDOW_WORDS - 1));
+      end
+      if (state.prime_left != 7'd0) begin
+        next.prime_left = state.prime_left - 7'd1;
+      end else begin
+        next.restore_next = 1'b0;
+        if (last) begin
+          next.running = 1'b0;
+        end else if (span_mode && hypothesis_last) begin
+          next.hypothesis = state.hypothesis + 5'd1;
+          next.lag = {1'b0, first_lag};
+          next.word = resume_word;
+          next.restore_next = 1'b1;
+          next.gap_left = 2'(RESTART_GAP);
+        end else if (!span_mode) begin
+          next.hypothesis = position[POS_W-1:LAG_W];
+          next.lag = {1'b0, position[LAG_W-1:0]};
+        end else begin
+          next.lag = state.lag + (LAG_W+1)'(ENGINES);
+        end
+      end
+    end
+    return next;
+  endfunction
+
+  // form the next token
+  always_comb begin
+    stepped = step(sweep, pending.half_low, pending.read, pending.last);
+    idle = sweep;
+    if (sweep.gap_left != 2'd0) begin
+      idle.gap_left = sweep.gap_left - 2'd1;
+    end
+    base = pending.valid ? stepped : idle;
+    token_next = form(base);
   end
 
   // request the read
-  assign ld_read = token.valid && token.read;
-  assign ld_word = read_word;
-  assign ld_half = token.half_low || token.half_high;
-  assign advance = token.valid && (!token.read || ld_grant);
+  assign ld_read = pending.valid && pending.read && !refused;
+  assign ld_word = pending.word;
+  assign ld_half = pending.half_low || pending.half_high;
+  assign granted = pending.valid && !refused && (!pending.read || ld_grant);
 
   // step the sweep
   always_ff @(posedge clk) begin
     cancel_active_q <= cancel_active;
     cancel_pointer_q <= cancel_pointer;
     if (!rst_n) begin
-      running <= 1'b0;
+      sweep <= '0;
+      pending <= '0;
+      refused <= 1'b0;
       span_mode <= 1'b0;
-      word <= '0;
-      hypothesis <= '0;
-      lag <= '0;
-      restore_next <= 1'b0;
-      high_next <= 1'b0;
-      gap_left <= '0;
-      prime_left <= '0;
       cancel_active_q <= 1'b0;
-    end else if (full_start) begin
-      running <= 1'b1;
-      span_mode <= 1'b0;
-      restore_next <= 1'b0;
-      high_next <= 1'b0;
-      gap_left <= '0;
-      prime_left <= 7'(PRIME_GROUPS - 1);
-      word <= 13'(ENGINES + TEMPLATE_LEN - 1 - PRIME_GROUPS * ENGINES) & 13'(WINDOW_WORDS - 1);
-      hypothesis <= '0;
-      lag <= '0;
-      first_lag <= '0;
-      last_lag <= LAG_W'(NUM_LAGS - 1);
-    end else if (span_start) begin
-      running <= 1'b1;
-      span_mode <= 1'b1;
-      restore_next <= 1'b0;
-      high_next <= 1'b0;
-      gap_left <= '0;
-      prime_left <= 7'(PRIME_GROUPS - 1);
-      word <= {2'b00, span_first} + 13'(ENGINES + TEMPLATE_LEN - 1 - PRIME_GROUPS * ENGINES);
-      resume_word <= {2'b00, span_first} + 13'(ENGINES + TEMPLATE_LEN - 1);
-      hypothesis <= '0;
-      lag <= {1'b0, span_first};
-      first_lag <= span_first;
-      last_lag <= span_last;
-    end else if (running && gap_left != 2'd0) begin
-      gap_left <= gap_left - 2'd1;
-    end else if (advance) begin
-      if (token.half_low) begin
-        high_next <= 1'b1;
+    end else if (full_start || span_start) begin
+      sweep <= '0;
+      sweep.running <= 1'b1;
+      sweep.prime_left <= 7'(PRIME_GROUPS - 1);
+      pending <= '0;
+      refused <= 1'b0;
+      span_mode <= span_start;
+      if (span_start) begin
+        sweep.word <= {2'b00, span_first} + 13'(ENGINES + TEMPLATE_LEN - 1 - PRIME_GROUPS * ENGINES);
+        sweep.lag <= {1'b0, span_first};
+        resume_word <= {2'b00, span_first} + 13'(ENGINES + TEMPLATE_LEN - 1);
+        first_lag <= span_first;
+        last_lag <= span_last;
       end else begin
-        high_next <= 1'b0;
-        if (token.read) begin
-          word <= span_mode ? (word + 13'(ENGINES)) : ((word + 13'(ENGINES)) & 13'(WINDOW_WORDS - 1));
-        end
-        if (prime_left != 7'd0) begin
-          prime_left <= prime_left - 7'd1;
-        end else begin
-          restore_next <= 1'b0;
-          if (token.last) begin
-            running <= 1'b0;
-          end else if (span_mode && span_hyp_last) begin
-            hypothesis <= hypothesis + 5'd1;
-            lag <= {1'b0, first_lag};
-            word <= resume_word;
-            restore_next <= 1'b1;
-            gap_left <= 2'(RESTART_GAP);
-          end else if (!span_mode) begin
-            hypothesis <= position[POS_W-1:LAG_W];
-            lag <= {1'b0, position[LAG_W-1:0]};
-          end else begin
-            lag <= lag + (LAG_W+1)'(ENGINES);
-          end
-        end
+        sweep.word <= 13'(ENGINES + TEMPLATE_LEN - 1 - PRIME_GROUPS * ENGINES) & 13'(WINDOW_WORDS - 1);
+        sweep.lag <= '0;
+        first_lag <= '0;
+        last_lag <= LAG_W'(NUM_LAGS - 1);
       end
+    end else if (refused) begin
+      sweep <= backup_sweep;
+      pending <= backup_pending;
+      refused <= 1'b0;
+    end else begin
+      sweep <= base;
+      pending <= token_next;
+      refused <= pending.valid && pending.read && !ld_grant;
+    end
+  end
+
+  // keep the state before the token on offer
+  always_ff @(posedge clk) begin
+    if (!refused) begin
+      backup_sweep <= sweep;
+      backup_pending <= pending;
     end
   end
 
@@ -277,10 +315,13 @@ module slsd_wld
       token_2 <= '0;
       token_3 <= '0;
     end else begin
-      token_1 <= advance ? token : '0;
-      token_2 <= token_1;
+      token_1.valid <= granted;
+      token_2 <= token_1.valid ? token_1 : '0;
       token_3 <= token_2;
     end
+
+    // The payload of a refused read is dropped one stage later, off the grant's path.
+    token_1[$bits(token_t)-2:0] <= pending[$bits(token_t)-2:0];
   end
 
   // decimate each word to the signs of its pair sums
@@ -350,26 +391,28 @@ module slsd_wld
     end
   end
 
-  // describe the lanes of the coming issue
-  always_comb begin
-    next_valid = token_3.issue;
-    next_hypothesis = token_3.hypothesis;
+  // describe the lanes two stages ahead of their issue
+  always_ff @(posedge clk) begin
     for (int e = 0; e < ENGINES; e++) begin
       logic [LAG_W+1:0] lane_lag;
       logic [POS_W:0]   lane_position;
-      lane_lag = {1'b0, token_3.lag} + (LAG_W+2)'(e);
-      lane_position = {1'b0, token_3.hypothesis, token_3.lag[LAG_W-1:0]} + (POS_W+1)'(e);
+      lane_lag = {1'b0, token_1.lag} + (LAG_W+2)'(e);
+      lane_position = {1'b0, token_1.hypothesis, token_1.lag[LAG_W-1:0]} + (POS_W+1)'(e);
       if (span_mode) begin
-        next_carry[e] = 1'b0;
-        next_range[e] = (lane_lag <= {2'b00, last_lag});
-        lane_scored[e] = next_range[e] && (lane_lag <= (LAG_W+2)'(LAG_LAST_VALID));
+        next_carry[e] <= 1'b0;
+        next_range[e] <= (lane_lag <= {2'b00, last_lag});
+        lane_scored[e] <= (lane_lag <= {2'b00, last_lag}) && (lane_lag <= (LAG_W+2)'(LAG_LAST_VALID));
       end else begin
-        next_carry[e] = (lane_position[LAG_W] != token_3.hypothesis[0]);
-        next_range[e] = !lane_position[POS_W];
-        lane_scored[e] = next_range[e] && (lane_position[LAG_W-1:0] <= LAG_W'(LAG_LAST_VALID));
+        next_carry[e] <= (lane_position[LAG_W] != token_1.hypothesis[0]);
+        next_range[e] <= !lane_position[POS_W];
+        lane_scored[e] <= !lane_position[POS_W] && (lane_position[LAG_W-1:0] <= LAG_W'(LAG_LAST_VALID));
       end
     end
+    lane_scored_q <= lane_scored;
   end
+
+  assign next_valid = token_2.issue;
+  assign next_hypothesis = token_2.hypothesis;
 
   // present the issue with the window it uses
   always_ff @(posedge clk) begin
@@ -378,7 +421,7 @@ module slsd_wld
       issue_lanes <= '0;
     end else begin
       issue_valid <= token_3.issue;
-      issue_lanes <= token_3.issue ? lane_scored : '0;
+      issue_lanes <= token_3.issue ? lane_scored_q : '0;
     end
     issue_lag <= token_3.lag[LAG_W-1:0];
     issue_hypothesis <= token_3.hypothesis;
@@ -387,10 +430,12 @@ module slsd_wld
 
   // check that the re-search stays behind the cancel pointer
   always_ff @(posedge clk) begin
+    logic [12:0] pending_top;
+    pending_top = sweep.word + 13'(pending.half_low ? HALF_WORDS - 1 : ENGINES - 1);
     if (rst_n && ld_read && ld_grant && span_mode && cancel_active) begin
-      assert ($signed(read_top) < $signed({2'b00, cancel_pointer}))
+      assert ($signed(pending_top) < $signed({2'b00, cancel_pointer}))
         else $error("re-search read of word %0d at or above the cancel pointer %0d",
-                    $signed(read_top), cancel_pointer);
+                    $signed(pending_top), cancel_pointer);
     end
   end
 
