@@ -711,6 +711,44 @@ the macros, and M5 meets the macros' M4 supply pins. A mesh on M8 and M9 is fed
 from a bump pattern on M9 and carries power alone. M7 carries signals, with via
 stacks only where it crosses the mesh connections.
 
+Each strap and mesh line is a pair of ``VDD`` and ``VSS`` wires repeated at
+the pitch below. The memories get a 1 um halo in the grid.
+
+.. list-table:: Power grid
+   :header-rows: 1
+   :widths: 16 28 20 18 18
+
+   * - Layer
+     - Use
+     - Direction
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - rails
+     - along the rows
+     - 0.018
+     - 0.27
+   * - M5
+     - straps, to memory M4 pins
+     - vertical
+     - 0.12
+     - 5.4
+   * - M6
+     - straps
+     - horizontal
+     - 0.288
+     - 5.4
+   * - M8
+     - mesh
+     - horizontal
+     - 1.6
+     - 20
+   * - M9
+     - mesh and supply pins
+     - vertical
+     - 1.6
+     - 20
+
 The static drop must stay within 3% of 0.63 V, which is 18.9 mV on each rail.
 The macros draw 38 x 2.0 + 5 x 1.2 = 82 mW, or 130 mA at 0.63 V. The cells'
 share comes from the workload's activity.
