@@ -187,8 +187,10 @@ Power
 
 The block has one supply, ``VDD`` and ``VSS``, at 0.63 V at the slow corner.
 Rails run on M1 and M2, straps on M5 and M6, and a mesh on M8 and M9 that
-carries power alone. The chip feeds the mesh through a bump pattern on M9 over
-the block, so place your bumps, or your M9 connections, on that pattern.
+carries power alone. The block's supply pins are its vertical M9 lines, a
+``VDD`` and a ``VSS`` line of 1.6 um every 20 um. The chip feeds the mesh through
+a bump pattern on M9 over the block, so place your bumps, or your M9
+connections, on those lines.
 
 The block's static drop is held within 3% of 0.63 V, which is 18.9 mV on each
 rail, measured from its own M9. That is the block's share of the drop alone,
