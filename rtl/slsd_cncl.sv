@@ -168,7 +168,9 @@ module slsd_cncl
   assign write_next    = read_pipe[3];
 
   always_ff @(posedge clk) begin
-    if (start_held) begin
+    if (!rst_n) begin
+      rd_word <= '0;
+    end else if (start_held) begin
       rd_word <= block_held[11:1];
     end else if (rd_read) begin
       rd_word <= rd_word + WORD_W'(1);
@@ -176,7 +178,9 @@ module slsd_cncl
   end
 
   always_ff @(posedge clk) begin
-    if (start_held) begin
+    if (!rst_n) begin
+      wr_word <= '0;
+    end else if (start_held) begin
       wr_word <= block_held[11:1];
     end else if (wr_write) begin
       wr_word <= wr_word + WORD_W'(1);
