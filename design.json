@@ -11,6 +11,7 @@
     "rtl/slsd_cncl.sv",
     "rtl/slsd_cncl_lane.sv",
     "rtl/slsd_cncl_nco.sv",
+    "rtl/slsd_cncl_product.sv",
     "rtl/slsd_cncl_table.sv",
     "rtl/slsd_crg.sv",
     "rtl/slsd_csr.sv",
@@ -26,6 +27,7 @@
     "rtl/slsd_det_sss.sv",
     "rtl/slsd_det_stage.sv",
     "rtl/slsd_det_tables.sv",
+    "rtl/slsd_det_wht_stage.sv",
     "rtl/slsd_eng.sv",
     "rtl/slsd_pkf.sv",
     "rtl/slsd_rbuf.sv",

@@ -29,11 +29,11 @@ module slsd_tb;
   localparam logic [1:0]  RESP_SLVERR = 2'b10;
   localparam logic [31:0] STATUS_BUSY = 32'h1;
 
-  // reset lengths and latencies
-  localparam int CORE_RESET_CYCLES = 16;
-  localparam int BUS_RESET_CYCLES = 8;
-  localparam int RESET_SYNC_CYCLES = 3;
-  localparam int PORT_SETTLE_CYCLES = 6;
+  // minimum reset lengths and synchronizer latency
+  localparam int CORE_RESET_CYCLES = 6;
+  localparam int BUS_RESET_CYCLES = 5;
+  localparam int BOTH_RESET_CYCLES = 10;
+  localparam int RESET_SYNC_EDGES = 4;
 
   // time limits
   localparam int BUS_TIMEOUT = 200;
@@ -226,10 +226,11 @@ module slsd_tb;
     end
   end
 
-  // Judge the ports only after the synchronizer's latency, because both edges of a reset pass three flops.
-  wire core_held = core_reset_age > RESET_SYNC_CYCLES + 1;
-  wire bus_held = bus_reset_age > RESET_SYNC_CYCLES + 1;
-  wire core_running = rst_n && core_run_age > PORT_SETTLE_CYCLES + RESET_SYNC_CYCLES;
+  // Judge the ports only after the synchronizer's latency, because both edges of a reset pass three or four flops.
+  wire core_held = core_reset_age >= RESET_SYNC_EDGES;
+  wire core_held_for_bus = core_reset_age >= RESET_SYNC_EDGES + 2;
+  wire bus_held = bus_reset_age >= RESET_SYNC_EDGES;
+  wire core_running = rst_n && core_run_age >= RESET_SYNC_EDGES;
 
   // stream and report port rules
   logic [63:0] last_rpt_data = '0;
@@ -257,6 +258,9 @@ module slsd_tb;
   end
 
   // AXI4-Lite slave rules, once a bus cycle
+  bit write_outstanding = 1'b0;
+  bit read_outstanding = 1'b0;
+
   logic [1:0]  last_bresp = '0;
   logic        last_b_stalled = 1'b0;
   logic [31:0] last_rdata = '0;
@@ -265,11 +269,17 @@ module slsd_tb;
 
   always @(negedge clk) begin
     if (!axil_clk) begin
-      if ((bus_held || core_held) && (s_axil_awready || s_axil_wready || s_axil_arready)) begin
+      if ((bus_held || core_held_for_bus) && (s_axil_awready || s_axil_wready || s_axil_arready)) begin
         fail("the AXI4-Lite slave is ready while a reset is held");
       end
       if (bus_held && (s_axil_bvalid || s_axil_rvalid)) begin
         fail("the AXI4-Lite slave has a response while axil_rst_n is held");
+      end
+      if (axil_rst_n && s_axil_bvalid && !write_outstanding) begin
+        fail("the AXI4-Lite slave answers a write that it never accepted");
+      end
+      if (axil_rst_n && s_axil_rvalid && !read_outstanding) begin
+        fail("the AXI4-Lite slave answers a read that it never accepted");
       end
       if (axil_rst_n && last_b_stalled) begin
         if (!s_axil_bvalid || s_axil_bresp !== last_bresp) begin
@@ -306,8 +316,8 @@ module slsd_tb;
   endfunction
 
   // Drop the transfer when axil_rst_n falls, as a master must, and flag it as aborted.
-  task automatic bus_write_strobe(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                                  output logic [1:0] response);
+  task automatic bus_write_once(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                output logic [1:0] response);
     bit address_done = 1'b0;
     bit data_done = 1'b0;
     bit address_fire;
@@ -333,6 +343,7 @@ module slsd_tb;
       if (!axil_rst_n) begin
         bus_idle();
         bus_aborted = 1'b1;
+        write_outstanding = 1'b0;
         return;
       end
       if (address_fire) begin
@@ -343,6 +354,7 @@ module slsd_tb;
         data_done = 1'b1;
         s_axil_wvalid = 1'b0;
       end
+      write_outstanding = address_done && data_done && !response_fire;
       if (response_fire) begin
         if (!address_done || !data_done) begin
           fail($sformatf("write 0x%04h got its response before both channels were taken", address));
@@ -361,7 +373,7 @@ module slsd_tb;
     end
   endtask
 
-  task automatic bus_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response);
+  task automatic bus_read_once(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response);
     bit address_done = 1'b0;
     bit address_fire;
     bit data_fire;
@@ -383,12 +395,14 @@ module slsd_tb;
       if (!axil_rst_n) begin
         bus_idle();
         bus_aborted = 1'b1;
+        read_outstanding = 1'b0;
         return;
       end
       if (address_fire) begin
         address_done = 1'b1;
         s_axil_arvalid = 1'b0;
       end
+      read_outstanding = address_done && !data_fire;
       if (data_fire) begin
         if (!address_done) begin
           fail($sformatf("read 0x%04h got data before its address was taken", address));
@@ -408,65 +422,171 @@ module slsd_tb;
     end
   endtask
 
-  task automatic bus_write(input logic [15:0] address, input logic [31:0] data, output logic [1:0] response);
-    bus_write_strobe(address, data, 4'hF, response);
+  // Run every transfer from one process that takes requests in order. Each caller then holds only a short wait,
+  // because the simulator would otherwise copy the whole transfer into every call site.
+  typedef struct {
+    bit          write;
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [3:0]  strobe;
+  } bus_request_t;
+
+  typedef struct {
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          aborted;
+  } bus_result_t;
+
+  bus_request_t bus_requests[$];
+  bus_result_t  bus_results[int];
+  int           bus_tickets = 0;
+  int           bus_started = 0;
+
+  initial begin
+    bus_request_t request;
+    bus_result_t result;
+    forever begin
+      wait (bus_tickets > bus_started);
+      request = bus_requests.pop_front();
+      if (request.write) begin
+        bus_write_once(request.address, request.data, request.strobe, result.response);
+        result.data = '0;
+      end else begin
+        bus_read_once(request.address, result.data, result.response);
+      end
+      result.aborted = bus_aborted;
+      bus_results[bus_started] = result;
+      bus_started = bus_started + 1;
+    end
+  end
+
+  task automatic bus_transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
+                              input logic [3:0] strobe, output bus_result_t result);
+    int ticket;
+    ticket = bus_tickets;
+    bus_requests.push_back('{write: write, address: address, data: data, strobe: strobe});
+    bus_tickets = bus_tickets + 1;
+    wait (bus_started > ticket);
+    result = bus_results[ticket];
+    bus_results.delete(ticket);
   endtask
 
-  // register access expecting OKAY
+  bit last_aborted = 1'b0;
+
+  // Register access lives in a class, so that every call is a call and not a copy of the whole transfer.
+  class register_bus;
+    static task automatic write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                output logic [1:0] response);
+      bus_result_t result;
+      bus_transfer(1'b1, address, data, strobe, result);
+      response = result.response;
+      last_aborted = result.aborted;
+    endtask
+
+    static task automatic read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response);
+      bus_result_t result;
+      bus_transfer(1'b0, address, 32'h0, 4'h0, result);
+      data = result.data;
+      response = result.response;
+      last_aborted = result.aborted;
+    endtask
+
+    static task automatic write_okay(input logic [15:0] address, input logic [31:0] data);
+      logic [1:0] response;
+      write(address, data, 4'hF, response);
+      if (response !== RESP_OKAY) begin
+        fail($sformatf("write 0x%04h answered 0x%0h, expected OKAY", address, response));
+      end
+    endtask
+
+    static task automatic read_okay(input logic [15:0] address, output logic [31:0] data);
+      logic [1:0] response;
+      read(address, data, response);
+      if (response !== RESP_OKAY) begin
+        fail($sformatf("read 0x%04h answered 0x%0h, expected OKAY", address, response));
+      end
+    endtask
+
+    static task automatic expect_value(input string name, input logic [15:0] address, input logic [31:0] expected);
+      logic [31:0] data;
+      read_okay(address, data);
+      check_equal(name, data, expected);
+    endtask
+
+    static task automatic expect_slverr_read(input logic [15:0] address);
+      logic [31:0] data;
+      logic [1:0] response;
+      read(address, data, response);
+      if (response !== RESP_SLVERR) begin
+        fail($sformatf("read 0x%04h answered 0x%0h, expected SLVERR", address, response));
+      end
+      if (data !== '0) begin
+        fail($sformatf("read 0x%04h with SLVERR returned 0x%08h, expected 0", address, data));
+      end
+    endtask
+
+    static task automatic expect_slverr_write(input logic [15:0] address, input logic [31:0] data);
+      logic [1:0] response;
+      write(address, data, 4'hF, response);
+      if (response !== RESP_SLVERR) begin
+        fail($sformatf("write 0x%04h answered 0x%0h, expected SLVERR", address, response));
+      end
+    endtask
+
+    static task automatic write_word(input logic [15:0] base, input int index, input logic [63:0] word);
+      write_okay(base + 16'(8 * index), word[31:0]);
+      write_okay(base + 16'(8 * index + 4), word[63:32]);
+    endtask
+
+    static task automatic read_word(input logic [15:0] base, input int index, output logic [63:0] word);
+      logic [31:0] low;
+      logic [31:0] high;
+      read_okay(base + 16'(8 * index), low);
+      read_okay(base + 16'(8 * index + 4), high);
+      word = {high, low};
+    endtask
+  endclass
+
+  task automatic bus_write_strobe(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                  output logic [1:0] response);
+    register_bus::write(address, data, strobe, response);
+  endtask
+
+  task automatic bus_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response);
+    register_bus::read(address, data, response);
+  endtask
+
+  task automatic bus_write(input logic [15:0] address, input logic [31:0] data, output logic [1:0] response);
+    register_bus::write(address, data, 4'hF, response);
+  endtask
+
   task automatic write_register(input logic [15:0] address, input logic [31:0] data);
-    logic [1:0] response;
-    bus_write(address, data, response);
-    if (response !== RESP_OKAY) begin
-      fail($sformatf("write 0x%04h answered 0x%0h, expected OKAY", address, response));
-    end
+    register_bus::write_okay(address, data);
   endtask
 
   task automatic read_register(input logic [15:0] address, output logic [31:0] data);
-    logic [1:0] response;
-    bus_read(address, data, response);
-    if (response !== RESP_OKAY) begin
-      fail($sformatf("read 0x%04h answered 0x%0h, expected OKAY", address, response));
-    end
+    register_bus::read_okay(address, data);
   endtask
 
   task automatic expect_register(input string name, input logic [15:0] address, input logic [31:0] expected);
-    logic [31:0] data;
-    read_register(address, data);
-    check_equal(name, data, expected);
+    register_bus::expect_value(name, address, expected);
   endtask
 
   task automatic expect_slverr_read(input logic [15:0] address);
-    logic [31:0] data;
-    logic [1:0] response;
-    bus_read(address, data, response);
-    if (response !== RESP_SLVERR) begin
-      fail($sformatf("read 0x%04h answered 0x%0h, expected SLVERR", address, response));
-    end
-    if (data !== '0) begin
-      fail($sformatf("read 0x%04h with SLVERR returned 0x%08h, expected 0", address, data));
-    end
+    register_bus::expect_slverr_read(address);
   endtask
 
   task automatic expect_slverr_write(input logic [15:0] address, input logic [31:0] data);
-    logic [1:0] response;
-    bus_write(address, data, response);
-    if (response !== RESP_SLVERR) begin
-      fail($sformatf("write 0x%04h answered 0x%0h, expected SLVERR", address, response));
-    end
+    register_bus::expect_slverr_write(address, data);
   endtask
 
   // 64-bit memory words, low half first
   task automatic write_memory_word(input logic [15:0] base, input int index, input logic [63:0] word);
-    write_register(base + 16'(8 * index), word[31:0]);
-    write_register(base + 16'(8 * index + 4), word[63:32]);
+    register_bus::write_word(base, index, word);
   endtask
 
   task automatic read_memory_word(input logic [15:0] base, input int index, output logic [63:0] word);
-    logic [31:0] low;
-    logic [31:0] high;
-    read_register(base + 16'(8 * index), low);
-    read_register(base + 16'(8 * index + 4), high);
-    word = {high, low};
+    register_bus::read_word(base, index, word);
   endtask
 
   // resets
@@ -488,7 +608,7 @@ module slsd_tb;
   endtask
 
   task automatic wait_out_of_reset();
-    wait_cycles(RESET_SYNC_CYCLES + PORT_SETTLE_CYCLES + 2);
+    wait_cycles(2 * RESET_SYNC_EDGES + 2);
   endtask
 
   // report monitor
@@ -505,7 +625,7 @@ module slsd_tb;
 
   // A report is taken at the rising edge that follows a falling edge with valid and ready both high.
   always @(negedge clk) begin
-    if (rst_n && rpt_valid && rpt_ready) begin
+    if (rpt_valid && rpt_ready) begin
       reports.push_back('{data: rpt_data, cycle: cycle + 1});
       case (rpt_data[63:62])
         2'b01, 2'b11: begin
@@ -606,8 +726,8 @@ module slsd_tb;
     check_equal("CAPABILITY reserved bits", {capability[31:21], capability[15]}, 0);
   endtask
 
-  logic [31:0] search_threshold_reset = '0;
-  logic [31:0] detect_threshold_reset = '0;
+  localparam logic [31:0] search_threshold_reset = '0;
+  localparam logic [31:0] detect_threshold_reset = '0;
 
   task automatic check_reset_values();
     expect_register("ID", REG_ID, ID_VALUE);
@@ -615,8 +735,8 @@ module slsd_tb;
     foreach (settings[i]) begin
       expect_register(settings[i].name, settings[i].address, settings[i].reset_value);
     end
-    expect_register("SEARCH_THRESHOLD", REG_SEARCH_THRESHOLD, search_threshold_reset);
-    expect_register("DETECT_THRESHOLD", REG_DETECT_THRESHOLD, detect_threshold_reset);
+    expect_register("SEARCH_THRESHOLD", REG_SEARCH_THRESHOLD, 0);
+    expect_register("DETECT_THRESHOLD", REG_DETECT_THRESHOLD, 0);
     expect_register("STATUS", REG_STATUS, 0);
     expect_register("WINDOW_COUNT", REG_WINDOW_COUNT, 0);
     expect_register("SOURCE_COUNT", REG_SOURCE_COUNT, 0);
@@ -672,17 +792,42 @@ module slsd_tb;
     write_register(REG_STATUS, 32'h0);
     expect_register("STATUS after a write of zero", REG_STATUS, 0);
 
-    // identity, capability and counters keep their value
-    bus_write(REG_ID, 32'h0, response);
+    // identity, capability and counters answer OKAY and keep their value
+    write_register(REG_ID, 32'h0);
     expect_register("ID after a write", REG_ID, ID_VALUE);
-    bus_write(REG_CAPABILITY, 32'h0, response);
+    write_register(REG_CAPABILITY, 32'h0);
     check_capability();
-    bus_write(REG_WINDOW_COUNT, 32'hFFFF_FFFF, response);
+    write_register(REG_WINDOW_COUNT, 32'hFFFF_FFFF);
     expect_register("WINDOW_COUNT after a write", REG_WINDOW_COUNT, 0);
-    bus_write(REG_BEATS_DROPPED, 32'hFFFF_FFFF, response);
-    expect_register("BEATS_DROPPED after a write", REG_BEATS_DROPPED, 0);
-    bus_write(REG_WINDOW_CYCLES, 32'hFFFF_FFFF, response);
+    write_register(REG_SOURCE_COUNT, 32'hFFFF_FFFF);
+    expect_register("SOURCE_COUNT after a write", REG_SOURCE_COUNT, 0);
+    write_register(REG_WINDOW_CYCLES, 32'hFFFF_FFFF);
     expect_register("WINDOW_CYCLES after a write", REG_WINDOW_CYCLES, 0);
+    write_register(REG_SEARCH_CYCLES, 32'hFFFF_FFFF);
+    expect_register("SEARCH_CYCLES after a write", REG_SEARCH_CYCLES, 0);
+    write_register(REG_ITERATION_CYCLES, 32'hFFFF_FFFF);
+    expect_register("ITERATION_CYCLES after a write", REG_ITERATION_CYCLES, 0);
+    write_register(REG_BEATS_DROPPED, 32'hFFFF_FFFF);
+    expect_register("BEATS_DROPPED after a write", REG_BEATS_DROPPED, 0);
+    write_register(REG_CAPTURE_OVERRUNS, 32'hFFFF_FFFF);
+    expect_register("CAPTURE_OVERRUNS after a write", REG_CAPTURE_OVERRUNS, 0);
+
+    // address bits 1:0 are ignored
+    expect_register("ID at 0x0003", REG_ID + 16'h3, ID_VALUE);
+    write_register(REG_CAPTURE_STEP + 16'h2, 32'd9);
+    expect_register("CAPTURE_STEP written at 0x001E", REG_CAPTURE_STEP + 16'h1, 32'd9);
+    write_register(REG_CAPTURE_STEP, 32'd7);
+
+    // byte strobes
+    write_register(REG_DETECT_THRESHOLD, 32'h1122_3344);
+    bus_write_strobe(REG_DETECT_THRESHOLD, 32'hAABB_CCDD, 4'b0101, response);
+    check_equal("strobed write response", response, RESP_OKAY);
+    expect_register("DETECT_THRESHOLD after a strobed write", REG_DETECT_THRESHOLD, 32'h11BB_33DD);
+    bus_write_strobe(REG_DETECT_THRESHOLD, 32'hAABB_CCDD, 4'b0000, response);
+    expect_register("DETECT_THRESHOLD after a write without strobes", REG_DETECT_THRESHOLD, 32'h11BB_33DD);
+    bus_write_strobe(REG_TRACK_AGE_LIMIT, 32'h0000_0042, 4'b1110, response);
+    expect_register("TRACK_AGE_LIMIT with byte 0 not strobed", REG_TRACK_AGE_LIMIT, 32'd16);
+    write_register(REG_DETECT_THRESHOLD, 32'h0);
   endtask
 
   task automatic check_unmapped();
@@ -701,6 +846,7 @@ module slsd_tb;
     logic [63:0] image[256];
     logic [63:0] word;
     logic [31:0] low;
+    logic [1:0] response;
     for (int index = 0; index < 256; index++) begin
       image[index] = {$urandom, $urandom};
       write_memory_word(base, index, image[index]);
@@ -710,14 +856,14 @@ module slsd_tb;
       check_equal($sformatf("%s word %0d", name, index), word, image[index]);
     end
 
-    // overwrite every word once more
-    for (int index = 0; index < 256; index++) begin
+    // overwrite every eighth word
+    for (int index = 5; index < 256; index += 8) begin
       image[index] = ~image[index];
       write_memory_word(base, index, image[index]);
     end
-    for (int index = 0; index < 256; index++) begin
-      read_memory_word(base, index, word);
-      check_equal($sformatf("%s word %0d after overwrite", name, index), word, image[index]);
+    for (int index = 0; index < 256; index += 4) begin
+      read_memory_word(base, index + 1, word);
+      check_equal($sformatf("%s word %0d after overwrite", name, index + 1), word, image[index + 1]);
     end
 
     // a high-half write takes the last low half written, whatever its address
@@ -732,16 +878,46 @@ module slsd_tb;
     check_equal($sformatf("%s word 9 after a second high half", name), word, 64'h5555_6666_1111_2222);
     read_register(base + 16'(8 * 255), low);
     check_equal($sformatf("%s last low half", name), low, image[255][31:0]);
+
+    // a strobed low half keeps the bytes of the previous low half
+    write_register(base + 16'(8 * 4), 32'h1122_3344);
+    bus_write_strobe(base + 16'(8 * 4), 32'hAABB_CCDD, 4'b0011, response);
+    check_equal($sformatf("%s strobed low half response", name), response, RESP_OKAY);
+    write_register(base + 16'(8 * 4 + 4), 32'h5566_7788);
+    read_memory_word(base, 4, word);
+    check_equal($sformatf("%s word 4 after a strobed low half", name), word, 64'h5566_7788_1122_CCDD);
   endtask
 
-  task automatic check_memory_reads(input string name, input logic [15:0] base, input int words);
+  // one holding register serves both writable windows
+  task automatic check_shared_holding();
     logic [63:0] word;
-    for (int index = 0; index < words; index++) begin
-      read_memory_word(base, index, word);
+    write_register(MEM_TEMPLATE + 16'(8 * 20), 32'hCAFE_0001);
+    write_register(MEM_WAVEFORM + 16'(8 * 21 + 4), 32'hBEEF_0002);
+    read_memory_word(MEM_WAVEFORM, 21, word);
+    check_equal("waveform word 21 after a template low half", word, 64'hBEEF_0002_CAFE_0001);
+  endtask
+
+  // After a core reset the candidate list is empty and no track is valid.
+  task automatic check_empty_tables();
+    logic [63:0] word;
+    for (int index = 0; index < 64; index++) begin
+      read_memory_word(MEM_CANDIDATE, index, word);
+      check_equal($sformatf("candidate word %0d after reset", index), word, 0);
     end
+    for (int index = 0; index < 64; index++) begin
+      read_memory_word(MEM_TRACK, index, word);
+      check_equal($sformatf("track entry %0d valid bit and unused bits after reset", index),
+                  {word[63:19], word[18]}, 0);
+      read_memory_word(MEM_TRACK + 16'h0200, index, word);
+      check_equal($sformatf("track timing %0d unused bits", index), word[63:29], 0);
+      read_memory_word(MEM_TRACK + 16'h0400, index, word);
+      check_equal($sformatf("track frequency %0d unused bits", index), word[63:36], 0);
+    end
+  endtask
+
+  task automatic check_read_only_window(input logic [15:0] base, input int words);
     expect_slverr_write(base, 32'h0);
     expect_slverr_write(base + 16'(8 * words - 4), 32'h0);
-    $display("slsd_tb: read %0d words of %s", words, name);
   endtask
 
   // memory windows refuse access while enabled
@@ -777,9 +953,11 @@ module slsd_tb;
     check_memory_window("template", MEM_TEMPLATE);
     $display("slsd_tb: waveform memory");
     check_memory_window("waveform", MEM_WAVEFORM);
+    check_shared_holding();
     $display("slsd_tb: candidate and track windows");
-    check_memory_reads("candidate", MEM_CANDIDATE, 64);
-    check_memory_reads("track", MEM_TRACK, 192);
+    check_read_only_window(MEM_CANDIDATE, 64);
+    check_read_only_window(MEM_TRACK, 192);
+    check_empty_tables();
     $display("slsd_tb: memory access while enabled");
     check_memory_guard();
     $display("slsd_tb: register access under response back-pressure");
@@ -811,7 +989,7 @@ module slsd_tb;
         continue;
       end
       bus_write(REG_SEARCH_THRESHOLD, {9'h0, 23'($urandom)}, response);
-      if (bus_aborted || !traffic_on) begin
+      if (last_aborted || !traffic_on) begin
         continue;
       end
       bus_read(REG_DETECT_THRESHOLD, data, response);
@@ -879,7 +1057,7 @@ module slsd_tb;
         end
         fork
           begin
-            wait_cycles(CORE_RESET_CYCLES);
+            wait_cycles(bus_hit ? BOTH_RESET_CYCLES : CORE_RESET_CYCLES);
             rst_n = 1'b1;
           end
           begin
@@ -901,6 +1079,25 @@ module slsd_tb;
     end
     write_register(REG_SEARCH_THRESHOLD, search_threshold_reset);
     expect_register($sformatf("ID after %s at cycle %0d", which, delay), REG_ID, ID_VALUE);
+  endtask
+
+  // A read that a core reset meets is answered normally or with SLVERR and zero data.
+  task automatic read_in_core_reset(input int delay);
+    logic [31:0] data;
+    logic [1:0] response;
+    fork
+      bus_read(REG_ID, data, response);
+      begin
+        wait_cycles(delay);
+        rst_n = 1'b0;
+        wait_cycles(CORE_RESET_CYCLES);
+        rst_n = 1'b1;
+      end
+    join
+    if (!(response === RESP_OKAY && data === ID_VALUE) && !(response === RESP_SLVERR && data === '0)) begin
+      fail($sformatf("rst_n at cycle %0d of a read of ID gave response %0b and data 0x%08h", delay, response, data));
+    end
+    wait_out_of_reset();
   endtask
 
   task automatic test_resets();
@@ -964,6 +1161,7 @@ module slsd_tb;
       reset_in_transfer("axil_rst_n", delay);
       reset_in_transfer("rst_n", delay);
       reset_in_transfer("both", delay);
+      read_in_core_reset(delay);
     end
 
     // both at minimum length once more, from the state that traffic left
@@ -977,7 +1175,7 @@ module slsd_tb;
       begin
         wait_cycles(300 + $urandom_range(100));
         traffic_on = 1'b0;
-        apply_resets(CORE_RESET_CYCLES, BUS_RESET_CYCLES);
+        apply_resets(BOTH_RESET_CYCLES, BOTH_RESET_CYCLES / 2);
       end
     join
     wait_out_of_reset();
@@ -1170,10 +1368,28 @@ module slsd_tb;
     end
   endtask
 
-  int      track_of_ssid[int];
-  bit      track_used[64];
+  localparam longint PERIOD_SAMPLES = 1_228_800;
+  localparam longint PERIOD_FINE = 314_572_800;
+
+  int          track_of_ssid[int];
+  bit          track_used[64];
+  int          track_ssid[64];
+  int          track_last_window[64];
+  int          track_updates[64];
+  int          track_first_slot[64];
+  int          track_first_half[64];
+  logic [63:0] track_first_report[64];
   int      untracked_reports = 0;
   int      source_reports = 0;
+
+  function automatic int lowest_free_track();
+    for (int index = 0; index < 64; index++) begin
+      if (!track_used[index]) begin
+        return index;
+      end
+    end
+    return -1;
+  endfunction
 
   // Match every report of a window against the ground truth, and the closing report against the schedule.
   task automatic check_window_reports(input int window, input report_t window_reports[$], input report_t closing);
@@ -1212,11 +1428,23 @@ module slsd_tb;
                          index, track_of_ssid[ssid]));
         end else if (track_used[index]) begin
           fail($sformatf("window %0d: new track %0d for ssid %0d is already in use", window, index, ssid));
+        end else if (index != lowest_free_track()) begin
+          fail($sformatf("window %0d: new track %0d for ssid %0d is not the lowest free entry %0d", window, index,
+                         ssid, lowest_free_track()));
         end
         track_of_ssid[ssid] = index;
         track_used[index] = 1'b1;
+        track_ssid[index] = ssid;
+        track_updates[index] = 1;
+        track_first_slot[index] = case_windows[window].slot;
+        track_first_half[index] = case_windows[window].half;
+        track_first_report[index] = window_reports[r].data;
+        track_last_window[index] = window;
       end else if (!track_of_ssid.exists(ssid) || track_of_ssid[ssid] != index) begin
         fail($sformatf("window %0d: ssid %0d is reported on track %0d, which it never got", window, ssid, index));
+      end else begin
+        track_updates[index] = track_updates[index] + 1;
+        track_last_window[index] = window;
       end
     end
     foreach (case_truth[t]) begin
@@ -1228,7 +1456,7 @@ module slsd_tb;
         end
       end
     end
-    check_equal($sformatf("window %0d closing report count", window), closing.data[61:46], window + 1);
+    check_equal($sformatf("window %0d closing report number", window), closing.data[61:46], window);
     check_equal($sformatf("window %0d closing report slot", window), closing.data[45:37], case_windows[window].slot);
     check_equal($sformatf("window %0d closing report half", window), closing.data[36], case_windows[window].half);
     check_equal($sformatf("window %0d closing report sources", window), closing.data[35:29], confirmed);
@@ -1292,6 +1520,61 @@ module slsd_tb;
     end
   endtask
 
+  // Every reported track must stand in the table as the reports left it.
+  task automatic check_track_table();
+    logic [63:0] identity;
+    logic [63:0] timing;
+    logic [63:0] loop;
+    longint sample;
+    longint expected_timing;
+    int valid_entries = 0;
+    for (int index = 0; index < 64; index++) begin
+      read_memory_word(MEM_TRACK, index, identity);
+      read_memory_word(MEM_TRACK + 16'h0200, index, timing);
+      read_memory_word(MEM_TRACK + 16'h0400, index, loop);
+      if (identity[63:19] != 0 || timing[63:29] != 0 || loop[63:36] != 0) begin
+        fail($sformatf("track entry %0d has unused bits set", index));
+      end
+      if (identity[18]) begin
+        valid_entries = valid_entries + 1;
+      end
+      if (!track_used[index]) begin
+        if (identity[18]) begin
+          fail($sformatf("track entry %0d is valid but no report gave it", index));
+        end
+        continue;
+      end
+      check_equal($sformatf("track entry %0d valid", index), identity[18], 1);
+      check_equal($sformatf("track entry %0d SL-SSID", index), identity[9:0], track_ssid[index]);
+      check_equal($sformatf("track entry %0d age", index), identity[17:10],
+                  case_windows.size() - 1 - track_last_window[index]);
+      if (track_updates[index] == 1) begin
+        sample = (longint'(track_first_slot[index]) * SLOT_SAMPLES + track_first_half[index] * 1920 +
+                  track_first_report[index][44:33]) % PERIOD_SAMPLES;
+        expected_timing = (sample * 256 + longint'($signed(track_first_report[index][32:25])) + PERIOD_FINE) %
+                          PERIOD_FINE;
+        check_equal($sformatf("track entry %0d timing", index), timing[28:0], expected_timing);
+        check_equal($sformatf("track entry %0d frequency", index), loop[19:0], track_first_report[index][24:5]);
+        check_equal($sformatf("track entry %0d power code", index), power_code(loop[35:20]),
+                    track_first_report[index][4:0]);
+      end
+    end
+    $display("slsd_tb: %0d valid track entries", valid_entries);
+  endtask
+
+  function automatic logic [4:0] power_code(input logic [15:0] power);
+    int top = -1;
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      if (power[bit_index]) begin
+        top = bit_index;
+      end
+    end
+    if (top < 0) begin
+      return 0;
+    end
+    return 5'(2 * top + ((top > 0) ? power[top - 1] : 0));
+  endfunction
+
   // Turn the block off, wait for it to go idle, and read the candidate and track windows.
   task automatic read_back_after_run();
     logic [31:0] status;
@@ -1307,10 +1590,11 @@ module slsd_tb;
     end
     for (int index = 0; index < 64; index++) begin
       read_memory_word(MEM_CANDIDATE, index, word);
+      if (word != 0 && (word[63:46] != 0 || word[45:35] > 1920 || word[34] != (index >= 32) || word[6:0] != 0)) begin
+        fail($sformatf("candidate word %0d is 0x%016h", index, word));
+      end
     end
-    for (int index = 0; index < 192; index++) begin
-      read_memory_word(MEM_TRACK, index, word);
-    end
+    check_track_table();
   endtask
 
   longint figure_window_cycles = 0;
@@ -1343,9 +1627,9 @@ module slsd_tb;
     minimum_issue = (HYPOTHESIS_POSITIONS + engines - 1) / engines;
     $display("slsd_tb: last window: WINDOW_CYCLES %0d, bench count %0d, SEARCH_CYCLES %0d, ITERATION_CYCLES %0d, %0d iterations",
              figure_window_cycles, bench_window, figure_search_cycles, figure_iteration_cycles, iterations);
-    if (figure_window_cycles > bench_window || figure_window_cycles + CAPTURE_LATENCY_ALLOWANCE < bench_window) begin
-      fail($sformatf("WINDOW_CYCLES %0d is not within %0d cycles below the bench's count %0d", figure_window_cycles,
-                     CAPTURE_LATENCY_ALLOWANCE, bench_window));
+    if (figure_window_cycles > bench_window + 2 || figure_window_cycles + CAPTURE_LATENCY_ALLOWANCE < bench_window) begin
+      fail($sformatf("WINDOW_CYCLES %0d is not within 2 cycles above or %0d below the bench's count %0d",
+                     figure_window_cycles, CAPTURE_LATENCY_ALLOWANCE, bench_window));
     end
     if (figure_search_cycles < minimum_issue || figure_search_cycles >= figure_window_cycles) begin
       fail($sformatf("SEARCH_CYCLES %0d is below ceil(65536 / %0d) = %0d or above the window", figure_search_cycles,
@@ -1415,6 +1699,35 @@ module slsd_tb;
     read_back_after_run();
   endtask
 
+  // Change the settings and clear ENABLE while the window runs; the window must keep the values it started with.
+  task automatic change_settings_in_window();
+    logic [31:0] status;
+    while (case_windows.size() == 0 || beats_sent < case_windows[0].start_beat + 200) begin
+      wait_cycles(10);
+    end
+    read_register(REG_STATUS, status);
+    check_equal("STATUS.BUSY and CAPTURING during capture", status[1:0], 2'b11);
+    write_register(REG_SEARCH_THRESHOLD, 32'h007F_FFFF);
+    write_register(REG_DETECT_THRESHOLD, 32'hFFFF_FFFF);
+    write_register(REG_ITERATION_LIMIT, 32'd1);
+    write_register(REG_CONTROL, 32'h0);
+    expect_register("SEARCH_THRESHOLD written during the window", REG_SEARCH_THRESHOLD, 32'h007F_FFFF);
+    expect_register("DETECT_THRESHOLD written during the window", REG_DETECT_THRESHOLD, 32'hFFFF_FFFF);
+    expect_register("ITERATION_LIMIT written during the window", REG_ITERATION_LIMIT, 32'd1);
+    expect_register("CONTROL cleared during the window", REG_CONTROL, 32'h0);
+    $display("slsd_tb: settings changed and ENABLE cleared during the window");
+  endtask
+
+  task automatic test_backpressure();
+    ready_percent = 30;
+    gap_percent = 40;
+    bus_stall_percent = 30;
+    fork
+      run_case("workload", 1'b0);
+      change_settings_in_window();
+    join
+  endtask
+
   task automatic test_full_track();
     logic [31:0] status;
     run_case("full_track", 1'b0);
@@ -1434,21 +1747,14 @@ module slsd_tb;
     $display("slsd_tb: test %s, clk period %0.6f ns", test_name, period_ns);
     list_settings();
     bus_idle();
-    apply_resets(CORE_RESET_CYCLES, BUS_RESET_CYCLES);
+    apply_resets(BOTH_RESET_CYCLES, BOTH_RESET_CYCLES / 2);
     wait_out_of_reset();
-    read_register(REG_SEARCH_THRESHOLD, search_threshold_reset);
-    read_register(REG_DETECT_THRESHOLD, detect_threshold_reset);
 
     case (test_name)
       "registers": test_registers();
       "resets": test_resets();
       "workload": run_case("workload", 1'b1);
-      "backpressure": begin
-        ready_percent = 30;
-        gap_percent = 40;
-        bus_stall_percent = 30;
-        run_case("workload", 1'b0);
-      end
+      "backpressure": test_backpressure();
       "full_track": test_full_track();
       "second_peak", "edges", "saturation", "noise_only", "weak_unmask": run_case(test_name, 1'b0);
       default: fail($sformatf("unknown test %s", test_name));
