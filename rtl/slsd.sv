@@ -155,6 +155,7 @@ module slsd
   logic                 control_enable;
   logic [4:0]           iteration_limit;
   logic                 core_busy;
+  logic                 core_capturing;
   logic [15:0]          window_count;
   logic [6:0]           last_source_count;
   logic [19:0]          window_cycles;
@@ -351,6 +352,7 @@ module slsd
     .enable            (control_enable),
     .iteration_limit   (iteration_limit),
     .busy              (core_busy),
+    .capturing         (core_capturing),
     .capture_enable    (capture_enable),
     .buffer_free       (buffer_free),
     .window_start      (window_start),
@@ -462,6 +464,8 @@ module slsd
     .detect_threshold     (detect_threshold),
     .track_age_limit      (track_age_limit),
     .core_busy            (core_busy),
+    .core_capturing       (core_capturing),
+    .track_full           (track_full),
     .window_count         (window_count),
     .last_source_count    (last_source_count),
     .window_cycles        (window_cycles),

@@ -23,6 +23,8 @@ module slsd_csr
   output logic [7:0]           track_age_limit,
 
   input  logic                 core_busy,
+  input  logic                 core_capturing,
+  input  logic                 track_full,
   input  logic [15:0]          window_count,
   input  logic [6:0]           last_source_count,
   input  logic [19:0]          window_cycles,
@@ -152,7 +154,7 @@ module slsd_csr
       REG_ID: read_value = ID_VALUE;
       REG_CAPABILITY: read_value = CAPABILITY_VALUE;
       REG_CONTROL: read_value = {31'd0, enable_q};
-      REG_STATUS: read_value = {23'd0, status_reserved, 7'd0, core_busy};
+      REG_STATUS: read_value = {23'd0, status_reserved, 5'd0, track_full, core_capturing, core_busy};
       REG_SEARCH_THRESHOLD: read_value = 32'(search_threshold_q);
       REG_DETECT_THRESHOLD: read_value = detect_threshold_q;
       REG_ITERATION_LIMIT: read_value = {27'd0, iteration_limit_q};

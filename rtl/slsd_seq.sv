@@ -8,6 +8,7 @@ module slsd_seq
   input  logic                 enable,
   input  logic [4:0]           iteration_limit,
   output logic                 busy,
+  output logic                 capturing,
 
   output logic                 capture_enable,
   output logic                 buffer_free,
@@ -431,6 +432,7 @@ module slsd_seq
   // derive the window flags
   assign busy = state != IDLE;
   assign buffer_free = state == IDLE;
+  assign capturing = state == CAPTURE;
   assign capture_enable = enable;
 
 endmodule
