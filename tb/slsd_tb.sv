@@ -631,7 +631,7 @@ module slsd_tb;
         2'b01, 2'b11: begin
           if (!quiet_reports) begin
             $display("slsd_tb: %s report ssid %0d track %0d new %0d block_start %0d fine %0d at cycle %0d",
-                     rpt_data[62] ? "untracked" : "source", rpt_data[61:52], rpt_data[51:46], rpt_data[45],
+                     rpt_data[63] ? "untracked" : "source", rpt_data[61:52], rpt_data[51:46], rpt_data[45],
                      rpt_data[44:33], $signed(rpt_data[32:25]), cycle + 1);
           end
         end
@@ -1218,6 +1218,44 @@ module slsd_tb;
   logic [63:0]  waveform_memory[256];
   logic [63:0]  expected_reports[MAX_ROWS];
   bit           have_expected = 1'b0;
+  bit           have_candidates = 1'b0;
+  bit           have_track = 1'b0;
+  logic [63:0]  expected_candidates[64];
+  logic [63:0]  expected_track[192];
+  bit           track_known[192];
+
+  // Read an image whose unwritten words are given as x, which matches anything.
+  task automatic read_image(input string path, input int words, output logic [63:0] image[], output bit known[],
+                            output bit loaded);
+    int handle;
+    string line;
+    int index = 0;
+    image = new[words];
+    known = new[words];
+    loaded = 1'b0;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("no image file %s", path));
+      return;
+    end
+    while ($fgets(line, handle) > 0 && index < words) begin
+      if (line.len() < 2) begin
+        continue;
+      end
+      known[index] = line.substr(0, 0) != "x";
+      image[index] = '0;
+      if (known[index]) begin
+        void'($sscanf(line, "%h", image[index]));
+      end
+      index = index + 1;
+    end
+    $fclose(handle);
+    if (index != words) begin
+      fail($sformatf("image %s has %0d words, expected %0d", path, index, words));
+      return;
+    end
+    loaded = 1'b1;
+  endtask
 
   function automatic bit file_exists(input string path);
     int handle;
@@ -1288,6 +1326,10 @@ module slsd_tb;
             fail($sformatf("case %s: unread file line: %s", name, line));
           end else if (kind == "reports") begin
             case_report_count = values[0];
+          end else if (kind == "candidates") begin
+            have_candidates = values[0] == 64;
+          end else if (kind == "track") begin
+            have_track = values[0] == 192;
           end
         end
         "case", "seed", "lead_in_beats", "noise_db", "clipped_components", "burst": begin
@@ -1318,6 +1360,23 @@ module slsd_tb;
                     file_exists({directory, "reports.hex"});
     if (have_expected) begin
       $readmemh({directory, "reports.hex"}, expected_reports, 0, case_report_count - 1);
+    end
+    if (have_candidates) begin
+      logic [63:0] image[];
+      bit known[];
+      read_image({directory, "candidates.hex"}, 64, image, known, have_candidates);
+      foreach (image[i]) begin
+        expected_candidates[i] = image[i];
+      end
+    end
+    if (have_track) begin
+      logic [63:0] image[];
+      bit known[];
+      read_image({directory, "track.hex"}, 192, image, known, have_track);
+      foreach (image[i]) begin
+        expected_track[i] = image[i];
+        track_known[i] = known[i];
+      end
     end
     $display("slsd_tb: case %s, %0d beats, %0d windows, %0d truth rows, %0d model reports", name, case_beats,
              case_windows.size(), case_truth.size(), have_expected ? case_report_count : 0);
@@ -1371,25 +1430,124 @@ module slsd_tb;
   localparam longint PERIOD_SAMPLES = 1_228_800;
   localparam longint PERIOD_FINE = 314_572_800;
 
-  int          track_of_ssid[int];
-  bit          track_used[64];
+  // the bench's own track table, from the specification's association, loop and ageing rules
+  localparam longint TIMING_TOLERANCE = 32 * 256;
+
+  bit          track_valid[64];
+  bit          track_hit[64];
   int          track_ssid[64];
-  int          track_last_window[64];
+  int          track_age[64];
+  longint      track_timing[64];
+  int          track_frequency[64];
   int          track_updates[64];
-  int          track_first_slot[64];
-  int          track_first_half[64];
-  logic [63:0] track_first_report[64];
-  int      untracked_reports = 0;
-  int      source_reports = 0;
+  logic [4:0]  track_power_code[64];
+  int          untracked_reports = 0;
 
   function automatic int lowest_free_track();
     for (int index = 0; index < 64; index++) begin
-      if (!track_used[index]) begin
+      if (!track_valid[index]) begin
         return index;
       end
     end
     return -1;
   endfunction
+
+  function automatic longint wrapped_error(input longint measured, input longint estimate);
+    longint error;
+    error = measured - estimate;
+    if (error >= PERIOD_FINE / 2) begin
+      error = error - PERIOD_FINE;
+    end else if (error < -(PERIOD_FINE / 2)) begin
+      error = error + PERIOD_FINE;
+    end
+    return error;
+  endfunction
+
+  function automatic int associated_track(input int ssid, input longint timing);
+    for (int index = 0; index < 64; index++) begin
+      if (track_valid[index] && track_ssid[index] == ssid) begin
+        if (wrapped_error(timing, track_timing[index]) <= TIMING_TOLERANCE &&
+            wrapped_error(timing, track_timing[index]) >= -TIMING_TOLERANCE) begin
+          return index;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  // Check one source report's track fields against the table, then update the table as the block must.
+  task automatic track_source(input int window, input logic [63:0] report);
+    int ssid;
+    int index;
+    int expected_index;
+    longint sample;
+    longint timing;
+    longint error;
+    int frequency;
+    ssid = int'(report[61:52]);
+    index = int'(report[51:46]);
+    sample = (longint'(case_windows[window].slot) * SLOT_SAMPLES + longint'(case_windows[window].half) * 1920 +
+              longint'(report[44:33])) % PERIOD_SAMPLES;
+    timing = (sample * 256 + longint'($signed(report[32:25])) + PERIOD_FINE) % PERIOD_FINE;
+    frequency = int'($signed(report[24:5]));
+    expected_index = associated_track(ssid, timing);
+
+    // an existing track
+    if (expected_index >= 0) begin
+      if (report[63:62] != 2'b01 || report[45] || index != expected_index) begin
+        fail($sformatf("window %0d: ssid %0d should update track %0d, the report gives type %0b track %0d new %0d",
+                       window, ssid, expected_index, report[63:62], index, report[45]));
+      end
+      error = wrapped_error(timing, track_timing[expected_index]);
+      track_timing[expected_index] = (track_timing[expected_index] + (error >>> 2) + PERIOD_FINE) % PERIOD_FINE;
+      track_frequency[expected_index] = track_frequency[expected_index] +
+                                        ((frequency - track_frequency[expected_index]) >>> 2);
+      track_age[expected_index] = 0;
+      track_hit[expected_index] = 1'b1;
+      track_updates[expected_index] = track_updates[expected_index] + 1;
+      return;
+    end
+
+    // a full table
+    expected_index = lowest_free_track();
+    if (expected_index < 0) begin
+      untracked_reports = untracked_reports + 1;
+      if (report[63:62] != 2'b11 || report[45] || index != 0) begin
+        fail($sformatf("window %0d: ssid %0d found the table full, the report gives type %0b track %0d new %0d",
+                       window, ssid, report[63:62], index, report[45]));
+      end
+      return;
+    end
+
+    // a new track in the lowest free entry
+    if (report[63:62] != 2'b01 || !report[45] || index != expected_index) begin
+      fail($sformatf("window %0d: ssid %0d should take new track %0d, the report gives type %0b track %0d new %0d",
+                     window, ssid, expected_index, report[63:62], index, report[45]));
+    end
+    track_valid[expected_index] = 1'b1;
+    track_hit[expected_index] = 1'b1;
+    track_ssid[expected_index] = ssid;
+    track_age[expected_index] = 0;
+    track_timing[expected_index] = timing;
+    track_frequency[expected_index] = frequency;
+    track_updates[expected_index] = 1;
+    track_power_code[expected_index] = report[4:0];
+  endtask
+
+  // Age every entry that the window did not update, and free those at the limit.
+  task automatic age_tracks();
+    int limit;
+    limit = case_track_age_limit == 0 ? 1 : case_track_age_limit;
+    for (int index = 0; index < 64; index++) begin
+      if (track_valid[index] && !track_hit[index]) begin
+        track_age[index] = track_age[index] < 255 ? track_age[index] + 1 : 255;
+        if (track_age[index] >= limit) begin
+          track_valid[index] = 1'b0;
+        end
+      end
+      track_hit[index] = 1'b0;
+    end
+  endtask
 
   // Match every report of a window against the ground truth, and the closing report against the schedule.
   task automatic check_window_reports(input int window, input report_t window_reports[$], input report_t closing);
@@ -1419,33 +1577,7 @@ module slsd_tb;
                        block_start));
       end
 
-      // track index and new flag
-      if (window_reports[r].data[63:62] == 2'b11) begin
-        untracked_reports = untracked_reports + 1;
-      end else if (window_reports[r].data[45]) begin
-        if (track_of_ssid.exists(ssid)) begin
-          fail($sformatf("window %0d: ssid %0d is reported as a new track %0d, but has track %0d", window, ssid,
-                         index, track_of_ssid[ssid]));
-        end else if (track_used[index]) begin
-          fail($sformatf("window %0d: new track %0d for ssid %0d is already in use", window, index, ssid));
-        end else if (index != lowest_free_track()) begin
-          fail($sformatf("window %0d: new track %0d for ssid %0d is not the lowest free entry %0d", window, index,
-                         ssid, lowest_free_track()));
-        end
-        track_of_ssid[ssid] = index;
-        track_used[index] = 1'b1;
-        track_ssid[index] = ssid;
-        track_updates[index] = 1;
-        track_first_slot[index] = case_windows[window].slot;
-        track_first_half[index] = case_windows[window].half;
-        track_first_report[index] = window_reports[r].data;
-        track_last_window[index] = window;
-      end else if (!track_of_ssid.exists(ssid) || track_of_ssid[ssid] != index) begin
-        fail($sformatf("window %0d: ssid %0d is reported on track %0d, which it never got", window, ssid, index));
-      end else begin
-        track_updates[index] = track_updates[index] + 1;
-        track_last_window[index] = window;
-      end
+      track_source(window, window_reports[r].data);
     end
     foreach (case_truth[t]) begin
       if (case_truth[t].window == window && case_truth[t].fits == 1) begin
@@ -1460,11 +1592,33 @@ module slsd_tb;
     check_equal($sformatf("window %0d closing report slot", window), closing.data[45:37], case_windows[window].slot);
     check_equal($sformatf("window %0d closing report half", window), closing.data[36], case_windows[window].half);
     check_equal($sformatf("window %0d closing report sources", window), closing.data[35:29], confirmed);
-    if (closing.data[28:24] > case_iteration_limit || closing.data[28:24] < confirmed) begin
-      fail($sformatf("window %0d: closing report gives %0d iterations for %0d sources", window, closing.data[28:24],
-                     confirmed));
+    if (closing.data[28:24] > case_iteration_limit || closing.data[28:24] != confirmed + closing.data[23:18]) begin
+      fail($sformatf("window %0d: closing report gives %0d iterations for %0d sources and %0d dropped", window,
+                     closing.data[28:24], confirmed, closing.data[23:18]));
     end
+    age_tracks();
     $display("slsd_tb: window %0d: %0d of %0d fitting sources reported", window, confirmed, expected_count);
+  endtask
+
+  // The reference model is bit-exact, so every report must equal its report in the same place.
+  task automatic compare_with_model();
+    int differences = 0;
+    if (reports.size() != case_report_count) begin
+      fail($sformatf("%0d reports, the model gives %0d", reports.size(), case_report_count));
+    end
+    for (int index = 0; index < reports.size() && index < case_report_count; index++) begin
+      if (reports[index].data !== expected_reports[index]) begin
+        differences = differences + 1;
+        if (differences <= 8) begin
+          fail($sformatf("report %0d is 0x%016h, the model gives 0x%016h", index, reports[index].data,
+                         expected_reports[index]));
+        end
+      end
+    end
+    if (differences > 8) begin
+      fail($sformatf("%0d reports differ from the model in all", differences));
+    end
+    $display("slsd_tb: %0d of %0d reports equal the model's", reports.size() - differences, case_report_count);
   endtask
 
   task automatic check_case_reports();
@@ -1481,7 +1635,6 @@ module slsd_tb;
         window = window + 1;
         window_reports.delete();
       end else begin
-        source_reports = source_reports + 1;
         window_reports.push_back(reports[r]);
       end
     end
@@ -1492,71 +1645,50 @@ module slsd_tb;
       fail($sformatf("%0d closing reports for %0d windows", window, case_windows.size()));
     end
 
-    // closing reports against the model's, where it gives them
+    // every report against the model's, in order
     if (have_expected) begin
-      window = 0;
-      foreach (reports[r]) begin
-        if (reports[r].data[63:62] != 2'b10) begin
-          continue;
-        end
-        while (model_index < case_report_count && expected_reports[model_index][63:62] != 2'b10) begin
-          model_index = model_index + 1;
-        end
-        if (model_index >= case_report_count) begin
-          fail($sformatf("the model has no closing report for window %0d", window));
-          break;
-        end
-        check_equal($sformatf("window %0d closing report against the model's", window),
-                    {reports[r].data[63:29], reports[r].data[17:0]},
-                    {expected_reports[model_index][63:29], expected_reports[model_index][17:0]});
-        if (reports[r].data[28:18] != expected_reports[model_index][28:18]) begin
-          $display("slsd_tb: note: window %0d iterations %0d dropped %0d, the model's %0d and %0d", window,
-                   reports[r].data[28:24], reports[r].data[23:18], expected_reports[model_index][28:24],
-                   expected_reports[model_index][23:18]);
-        end
-        model_index = model_index + 1;
-        window = window + 1;
-      end
+      compare_with_model();
     end
   endtask
 
-  // Every reported track must stand in the table as the reports left it.
+  task automatic compare_track_word(input int memory, input int index, input logic [63:0] word);
+    if (track_known[64 * memory + index] && word !== expected_track[64 * memory + index]) begin
+      fail($sformatf("track memory %0d word %0d is 0x%016h, the model gives 0x%016h", memory, index, word,
+                     expected_track[64 * memory + index]));
+    end
+  endtask
+
+  // The block's table must equal the bench's own after the last window.
   task automatic check_track_table();
     logic [63:0] identity;
     logic [63:0] timing;
     logic [63:0] loop;
-    longint sample;
-    longint expected_timing;
+    logic [19:0] frequency;
     int valid_entries = 0;
     for (int index = 0; index < 64; index++) begin
       read_memory_word(MEM_TRACK, index, identity);
       read_memory_word(MEM_TRACK + 16'h0200, index, timing);
       read_memory_word(MEM_TRACK + 16'h0400, index, loop);
+      if (have_track) begin
+        compare_track_word(0, index, identity);
+        compare_track_word(1, index, timing);
+        compare_track_word(2, index, loop);
+      end
       if (identity[63:19] != 0 || timing[63:29] != 0 || loop[63:36] != 0) begin
         fail($sformatf("track entry %0d has unused bits set", index));
       end
-      if (identity[18]) begin
-        valid_entries = valid_entries + 1;
-      end
-      if (!track_used[index]) begin
-        if (identity[18]) begin
-          fail($sformatf("track entry %0d is valid but no report gave it", index));
-        end
+      valid_entries = valid_entries + int'(identity[18]);
+      check_equal($sformatf("track entry %0d valid", index), identity[18], track_valid[index]);
+      if (!track_valid[index]) begin
         continue;
       end
-      check_equal($sformatf("track entry %0d valid", index), identity[18], 1);
       check_equal($sformatf("track entry %0d SL-SSID", index), identity[9:0], track_ssid[index]);
-      check_equal($sformatf("track entry %0d age", index), identity[17:10],
-                  case_windows.size() - 1 - track_last_window[index]);
+      check_equal($sformatf("track entry %0d age", index), identity[17:10], track_age[index]);
+      check_equal($sformatf("track entry %0d timing", index), timing[28:0], track_timing[index]);
+      frequency = 20'(track_frequency[index]);
+      check_equal($sformatf("track entry %0d frequency", index), loop[19:0], frequency);
       if (track_updates[index] == 1) begin
-        sample = (longint'(track_first_slot[index]) * SLOT_SAMPLES + track_first_half[index] * 1920 +
-                  track_first_report[index][44:33]) % PERIOD_SAMPLES;
-        expected_timing = (sample * 256 + longint'($signed(track_first_report[index][32:25])) + PERIOD_FINE) %
-                          PERIOD_FINE;
-        check_equal($sformatf("track entry %0d timing", index), timing[28:0], expected_timing);
-        check_equal($sformatf("track entry %0d frequency", index), loop[19:0], track_first_report[index][24:5]);
-        check_equal($sformatf("track entry %0d power code", index), power_code(loop[35:20]),
-                    track_first_report[index][4:0]);
+        check_equal($sformatf("track entry %0d power code", index), power_code(loop[35:20]), track_power_code[index]);
       end
     end
     $display("slsd_tb: %0d valid track entries", valid_entries);
@@ -1592,6 +1724,10 @@ module slsd_tb;
       read_memory_word(MEM_CANDIDATE, index, word);
       if (word != 0 && (word[63:46] != 0 || word[45:35] > 1920 || word[34] != (index >= 32) || word[6:0] != 0)) begin
         fail($sformatf("candidate word %0d is 0x%016h", index, word));
+      end
+      if (have_candidates && word !== expected_candidates[index]) begin
+        fail($sformatf("candidate word %0d is 0x%016h, the model gives 0x%016h", index, word,
+                       expected_candidates[index]));
       end
     end
     check_track_table();
@@ -1732,8 +1868,10 @@ module slsd_tb;
     logic [31:0] status;
     run_case("full_track", 1'b0);
     read_register(REG_STATUS, status);
-    check_equal("STATUS.TRACK_FULL", status[2], 1);
-    check_equal("untracked reports", untracked_reports, source_reports > 64 ? source_reports - 64 : 0);
+    check_equal("STATUS.TRACK_FULL", status[2], lowest_free_track() < 0);
+    if (untracked_reports == 0) begin
+      fail("no source found the track table full");
+    end
   endtask
 
   // main sequence
