@@ -61,16 +61,16 @@ module slsd_cand
   logic [LAG_W:0]     insert_high;
   logic [4:0]         insert_hypothesis;
   logic [SCORE_W-4:0] insert_score;
-  logic [1:0]         insert_valid;
+  logic               insert_valid;
   logic [LAG_W-1:0]   compare_lag;
   logic [4:0]         compare_hypothesis;
   logic [SCORE_W-4:0] compare_score;
 
   // banks and macros
   logic [1:0]              bank_write;
-  logic [1:0][4:0]         bank_write_index;
+  logic [4:0]              bank_write_index;
   logic [1:0][ENTRIES-1:0] bank_valid;
-  logic [1:0]              bank_busy;
+  logic                    bank_busy;
   logic [1:0]              bank_remove;
   logic [1:0][4:0]         bank_remove_index;
   logic [45:0]             write_data;
@@ -106,8 +106,7 @@ module slsd_cand
       insert_valid <= '0;
     end else begin
       take_q <= peak_take;
-      insert_valid <= '0;
-      insert_valid[peak_hypothesis[4]] <= peak_take;
+      insert_valid <= peak_take;
     end
     insert_lag <= peak_lag;
     insert_low <= (peak_lag < LAG_W'(2)) ? '0 : {1'b0, peak_lag} - (LAG_W+1)'(2);
@@ -119,31 +118,30 @@ module slsd_cand
     compare_score <= insert_score;
   end
 
-  for (genvar r = 0; r < NUM_ROOTS; r++) begin : gen_bank
-    slsd_cand_bank u_bank (
-      .clk          (clk),
-      .rst_n        (rst_n),
-      .clear        (clear),
-      .insert_valid (insert_valid[r]),
-      .insert_lag   (insert_lag),
-      .insert_low   (insert_low),
-      .insert_high  (insert_high),
-      .insert_score (insert_score),
-      .remove_valid (bank_remove[r]),
-      .remove_index (bank_remove_index[r]),
-      .write        (bank_write[r]),
-      .write_index  (bank_write_index[r]),
-      .valid        (bank_valid[r]),
-      .busy         (bank_busy[r])
-    );
-  end
+  slsd_cand_bank u_bank (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .clear        (clear),
+    .insert_valid (insert_valid),
+    .insert_root  (insert_hypothesis[4]),
+    .insert_low   (insert_low),
+    .insert_high  (insert_high),
+    .insert_score (insert_score),
+    .insert_lag   (insert_lag),
+    .remove_valid (bank_remove),
+    .remove_index (bank_remove_index),
+    .write        (bank_write),
+    .write_index  (bank_write_index),
+    .valid        (bank_valid),
+    .busy         (bank_busy)
+  );
 
   assign write_data = {compare_lag, compare_hypothesis, compare_score, 3'b000, 7'd0};
 
   slsd_rf_32x46 u_list_root0 (
     .clk          (clk),
     .write        (bank_write[0]),
-    .write_address(bank_write_index[0]),
+    .write_address(bank_write_index),
     .write_data   (write_data),
     .read         (read),
     .read_address (read_address),
@@ -153,7 +151,7 @@ module slsd_cand
   slsd_rf_32x46 u_list_root1 (
     .clk          (clk),
     .write        (bank_write[1]),
-    .write_address(bank_write_index[1]),
+    .write_address(bank_write_index),
     .write_data   (write_data),
     .read         (read),
     .read_address (read_address),
@@ -199,8 +197,8 @@ module slsd_cand
             scan_index <= '0;
             first_lag <= delete_first;
             last_lag <= delete_last;
-          end else if ((pop || pop_pending) && !peak_valid && !take_q && !(|insert_valid)
-                       && !(|bank_busy)) begin
+          end else if ((pop || pop_pending) && !peak_valid && !take_q && !insert_valid
+                       && !bank_busy) begin
             state <= POP_SCAN;
             pop_pending <= 1'b0;
             scan_issue <= 1'b1;
@@ -287,7 +285,7 @@ module slsd_cand
   end
 
   assign deleting = (state == DELETE_SCAN);
-  assign busy = (state != IDLE) || take_q || (|insert_valid) || (|bank_busy);
+  assign busy = (state != IDLE) || take_q || insert_valid || bank_busy;
 
   // serve register file reads
   always_ff @(posedge clk) begin

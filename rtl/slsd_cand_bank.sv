@@ -1,39 +1,42 @@
-// Candidate bank of one root
+// Candidate banks of both roots
 
 module slsd_cand_bank
   import slsd_pkg::*;
 (
-  input  logic                     clk,
-  input  logic                     rst_n,
-  input  logic                     clear,
+  input  logic                                    clk,
+  input  logic                                    rst_n,
+  input  logic                                    clear,
 
   // insertion, at most one every second cycle
-  input  logic                     insert_valid,
-  input  logic [LAG_W-1:0]         insert_lag,
-  input  logic [LAG_W:0]           insert_low,
-  input  logic [LAG_W:0]           insert_high,
-  input  logic [SCORE_W-4:0]       insert_score,
+  input  logic                                    insert_valid,
+  input  logic                                    insert_root,
+  input  logic [LAG_W:0]                          insert_low,
+  input  logic [LAG_W:0]                          insert_high,
+  input  logic [SCORE_W-4:0]                      insert_score,
+  input  logic [LAG_W-1:0]                        insert_lag,
 
-  // removal, at most one every second cycle, never beside an insertion
-  input  logic                     remove_valid,
-  input  logic [4:0]               remove_index,
+  // removal, at most one every second cycle in a root, never beside an insertion
+  input  logic [NUM_ROOTS-1:0]                    remove_valid,
+  input  logic [NUM_ROOTS-1:0][4:0]               remove_index,
 
-  output logic                     write,
-  output logic [4:0]               write_index,
-  output logic [CAND_PER_ROOT-1:0] valid,
-  output logic                     busy
+  output logic [NUM_ROOTS-1:0]                    write,
+  output logic [4:0]                              write_index,
+  output logic [NUM_ROOTS-1:0][CAND_PER_ROOT-1:0] valid,
+  output logic                                    busy
 );
 
   localparam int ENTRIES = CAND_PER_ROOT;
 
   // Entries carry a rank, their place in ascending order of score and then index, so the
-  // entry to evict is the one of rank 0 without a search over all scores.
-  logic [ENTRIES-1:0][LAG_W-1:0]   lag;
-  logic [ENTRIES-1:0][SCORE_W-4:0] score;
-  logic [ENTRIES-1:0][4:0]         rank;
+  // entry to evict is the one of rank 0 without a search over all scores. Both roots share
+  // the logic of an insertion, because the sweep inserts into one root at a time.
+  logic [NUM_ROOTS-1:0][ENTRIES-1:0][LAG_W-1:0]   lag;
+  logic [NUM_ROOTS-1:0][ENTRIES-1:0][SCORE_W-4:0] score;
+  logic [NUM_ROOTS-1:0][ENTRIES-1:0][4:0]         rank;
 
   // compare stage
   logic                     compare_valid;
+  logic                     compare_root;
   logic [LAG_W-1:0]         compare_lag;
   logic [SCORE_W-4:0]       compare_score;
   logic [ENTRIES-1:0]       neighbour;
@@ -48,6 +51,7 @@ module slsd_cand_bank
 
   // rank stage
   logic                     rank_valid;
+  logic                     rank_root;
   logic [ENTRIES-1:0]       rank_target;
   logic                     rank_replaced;
   logic [ENTRIES-1:0]       rank_lower;
@@ -56,24 +60,29 @@ module slsd_cand_bank
   logic [4:0]               rank_old;
 
   // removal stage
-  logic                     remove_apply;
-  logic [ENTRIES-1:0]       remove_target;
-  logic [4:0]               remove_rank;
+  logic [NUM_ROOTS-1:0]              remove_apply;
+  logic [NUM_ROOTS-1:0][ENTRIES-1:0] remove_target;
+  logic [NUM_ROOTS-1:0][4:0]         remove_rank;
 
-  // compare the new peak with every entry
+  // compare the new peak with every entry of its root
   always_ff @(posedge clk) begin
     logic found;
     for (int j = 0; j < ENTRIES; j++) begin
-      neighbour[j] <= valid[j] && ({1'b0, lag[j]} >= insert_low) && ({1'b0, lag[j]} <= insert_high);
-      lower[j] <= score[j] < insert_score;
-      equal[j] <= score[j] == insert_score;
+      logic             entry_valid;
+      logic [LAG_W-1:0] entry_lag;
+      entry_valid = valid[insert_root][j];
+      entry_lag = lag[insert_root][j];
+      neighbour[j] <= entry_valid && ({1'b0, entry_lag} >= insert_low) && ({1'b0, entry_lag} <= insert_high);
+      lower[j] <= score[insert_root][j] < insert_score;
+      equal[j] <= score[insert_root][j] == insert_score;
     end
     found = 1'b0;
     for (int j = 0; j < ENTRIES; j++) begin
-      free[j] <= !valid[j] && !found;
-      found = found | !valid[j];
+      free[j] <= !valid[insert_root][j] && !found;
+      found = found | !valid[insert_root][j];
     end
-    full <= &valid;
+    full <= &valid[insert_root];
+    compare_root <= insert_root;
     compare_lag <= insert_lag;
     compare_score <= insert_score;
     if (!rst_n || clear) begin
@@ -92,7 +101,7 @@ module slsd_cand_bank
     for (int j = 0; j < ENTRIES; j++) begin
       first_neighbour[j] = neighbour[j] && !found;
       found = found | neighbour[j];
-      weakest[j] = valid[j] && (rank[j] == 5'd0);
+      weakest[j] = valid[compare_root][j] && (rank[compare_root][j] == 5'd0);
     end
     if (found) begin
       target = first_neighbour;
@@ -106,9 +115,9 @@ module slsd_cand_bank
     end
   end
 
-  assign write = compare_valid && accept;
-
   always_comb begin
+    write = '0;
+    write[compare_root] = compare_valid && accept;
     write_index = '0;
     for (int j = 0; j < ENTRIES; j++) begin
       if (target[j]) begin
@@ -124,20 +133,24 @@ module slsd_cand_bank
       valid <= '0;
       rank_valid <= 1'b0;
     end else begin
-      rank_valid <= write;
-      for (int j = 0; j < ENTRIES; j++) begin
-        if (write && target[j]) begin
-          valid[j] <= 1'b1;
-        end
-        if (remove_apply && remove_target[j]) begin
-          valid[j] <= 1'b0;
+      rank_valid <= |write;
+      for (int r = 0; r < NUM_ROOTS; r++) begin
+        for (int j = 0; j < ENTRIES; j++) begin
+          if (write[r] && target[j]) begin
+            valid[r][j] <= 1'b1;
+          end
+          if (remove_apply[r] && remove_target[r][j]) begin
+            valid[r][j] <= 1'b0;
+          end
         end
       end
     end
-    for (int j = 0; j < ENTRIES; j++) begin
-      if (write && target[j]) begin
-        lag[j] <= compare_lag;
-        score[j] <= compare_score;
+    for (int r = 0; r < NUM_ROOTS; r++) begin
+      for (int j = 0; j < ENTRIES; j++) begin
+        if (write[r] && target[j]) begin
+          lag[r][j] <= compare_lag;
+          score[r][j] <= compare_score;
+        end
       end
     end
     above = 1'b0;
@@ -145,12 +158,13 @@ module slsd_cand_bank
       rank_below_target[j] <= above;
       above = above | target[j];
     end
+    rank_root <= compare_root;
     rank_target <= target;
-    rank_replaced <= |(target & valid);
+    rank_replaced <= |(target & valid[compare_root]);
     rank_old <= '0;
     for (int j = 0; j < ENTRIES; j++) begin
       if (target[j]) begin
-        rank_old <= rank[j];
+        rank_old <= rank[compare_root][j];
       end
     end
     rank_lower <= lower;
@@ -160,14 +174,16 @@ module slsd_cand_bank
   // look up the rank of the entry to remove
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
-      remove_apply <= 1'b0;
+      remove_apply <= '0;
     end else begin
       remove_apply <= remove_valid;
     end
-    for (int j = 0; j < ENTRIES; j++) begin
-      remove_target[j] <= (remove_index == 5'(j));
-      if (remove_index == 5'(j)) begin
-        remove_rank <= rank[j];
+    for (int r = 0; r < NUM_ROOTS; r++) begin
+      for (int j = 0; j < ENTRIES; j++) begin
+        remove_target[r][j] <= (remove_index[r] == 5'(j));
+        if (remove_index[r] == 5'(j)) begin
+          remove_rank[r] <= rank[r][j];
+        end
       end
     end
   end
@@ -176,26 +192,31 @@ module slsd_cand_bank
   always_ff @(posedge clk) begin
     logic [5:0] new_rank;
     logic [ENTRIES-1:0] less;
+    logic [ENTRIES-1:0][4:0] inserted;
     new_rank = '0;
-    if (rank_valid) begin
-      for (int j = 0; j < ENTRIES; j++) begin
-        less[j] = rank_lower[j] || (rank_equal[j] && rank_below_target[j]);
-        new_rank = new_rank + 6'(valid[j] && !rank_target[j] && less[j]);
+    for (int j = 0; j < ENTRIES; j++) begin
+      less[j] = rank_lower[j] || (rank_equal[j] && rank_below_target[j]);
+      new_rank = new_rank + 6'(valid[rank_root][j] && !rank_target[j] && less[j]);
+    end
+    for (int j = 0; j < ENTRIES; j++) begin
+      if (rank_target[j]) begin
+        inserted[j] = new_rank[4:0];
+      end else begin
+        inserted[j] = rank[rank_root][j] - 5'(rank_replaced && (rank[rank_root][j] > rank_old))
+                      + 5'(!less[j]);
       end
-      for (int j = 0; j < ENTRIES; j++) begin
-        if (rank_target[j]) begin
-          rank[j] <= new_rank[4:0];
-        end else begin
-          rank[j] <= rank[j] - 5'(rank_replaced && (rank[j] > rank_old)) + 5'(!less[j]);
+    end
+    for (int r = 0; r < NUM_ROOTS; r++) begin
+      if (rank_valid && (rank_root == 1'(r))) begin
+        rank[r] <= inserted;
+      end else if (remove_apply[r]) begin
+        for (int j = 0; j < ENTRIES; j++) begin
+          rank[r][j] <= rank[r][j] - 5'(rank[r][j] > remove_rank[r]);
         end
-      end
-    end else if (remove_apply) begin
-      for (int j = 0; j < ENTRIES; j++) begin
-        rank[j] <= rank[j] - 5'(rank[j] > remove_rank);
       end
     end
   end
 
-  assign busy = compare_valid | rank_valid | remove_apply;
+  assign busy = compare_valid | rank_valid | (|remove_apply);
 
 endmodule
