@@ -179,6 +179,11 @@ module slsd_cand
       scan_return <= '0;
       pop_pending <= 1'b0;
       pop_valid <= 1'b0;
+      pop_empty <= 1'b0;
+      pop_lag <= '0;
+      pop_root <= 1'b0;
+      pop_offset <= '0;
+      pop_metric <= '0;
       pair_best <= '0;
       best <= '0;
     end else begin
