@@ -83,6 +83,7 @@
       "+test=registers",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=backpressure +seed=3",
+      "+test=overruns",
       "+test=second_peak",
       "+test=edges",
       "+test=saturation",

@@ -42,7 +42,6 @@ module slsd_tb;
   // stream and window geometry
   localparam int SLOT_SAMPLES = 3840;
   localparam int WINDOW_SAMPLES = 4096;
-  localparam int BLOCK_LENGTH = 1096;
   localparam int SLOT_CYCLES = 614_400;
   localparam int HYPOTHESIS_POSITIONS = 65_536;
   localparam int MAX_BEATS = 65_536;
@@ -179,6 +178,9 @@ module slsd_tb;
 
   // Drive a quarter period after a rising edge and sample on the falling edge, so that the bench never races the design.
   task automatic wait_cycles(input int count);
+    if (count <= 0) begin
+      return;
+    end
     repeat (count) @(posedge clk);
     #(period_ns / 4.0);
   endtask
@@ -621,7 +623,6 @@ module slsd_tb;
   int      closing_reports = 0;
   longint  last_closing_cycle = 0;
   int      ready_percent = 100;
-  bit      quiet_reports = 1'b0;
 
   // A report is taken at the rising edge that follows a falling edge with valid and ready both high.
   always @(negedge clk) begin
@@ -629,11 +630,9 @@ module slsd_tb;
       reports.push_back('{data: rpt_data, cycle: cycle + 1});
       case (rpt_data[63:62])
         2'b01, 2'b11: begin
-          if (!quiet_reports) begin
-            $display("slsd_tb: %s report ssid %0d track %0d new %0d block_start %0d fine %0d at cycle %0d",
-                     rpt_data[63] ? "untracked" : "source", rpt_data[61:52], rpt_data[51:46], rpt_data[45],
-                     rpt_data[44:33], $signed(rpt_data[32:25]), cycle + 1);
-          end
+          $display("slsd_tb: %s report ssid %0d track %0d new %0d block_start %0d fine %0d at cycle %0d",
+                   rpt_data[63] ? "untracked" : "source", rpt_data[61:52], rpt_data[51:46], rpt_data[45],
+                   rpt_data[44:33], $signed(rpt_data[32:25]), cycle + 1);
         end
         2'b10: begin
           closing_reports = closing_reports + 1;
@@ -1100,6 +1099,26 @@ module slsd_tb;
     wait_out_of_reset();
   endtask
 
+  // A bus reset drops a read in flight without a response, and the next read must be answered.
+  task automatic read_in_bus_reset(input int delay);
+    logic [31:0] data;
+    logic [1:0] response;
+    fork
+      bus_read(REG_ITERATION_LIMIT, data, response);
+      begin
+        wait_cycles(delay);
+        axil_rst_n = 1'b0;
+        wait_cycles(2 * BUS_RESET_CYCLES);
+        axil_rst_n = 1'b1;
+      end
+    join
+    if (!last_aborted && {response, data} !== {RESP_OKAY, 32'd24}) begin
+      fail($sformatf("axil_rst_n at cycle %0d of a read gave response %0b and data 0x%08h", delay, response, data));
+    end
+    expect_register($sformatf("ITERATION_LIMIT after axil_rst_n at cycle %0d of a read", delay), REG_ITERATION_LIMIT,
+                    32'd24);
+  endtask
+
   task automatic test_resets();
     // both resets at their minimum length from the random start
     $display("slsd_tb: reset values after both resets from the start state");
@@ -1162,6 +1181,7 @@ module slsd_tb;
       reset_in_transfer("rst_n", delay);
       reset_in_transfer("both", delay);
       read_in_core_reset(delay);
+      read_in_bus_reset(delay);
     end
 
     // both at minimum length once more, from the state that traffic left
@@ -1201,7 +1221,6 @@ module slsd_tb;
     bit matched;
   } truth_t;
 
-  string       case_name = "";
   string       cases_directory = "tests/cases";
   int          case_beats = 0;
   int          case_step = 7;
@@ -1279,7 +1298,6 @@ module slsd_tb;
     int count;
     int values[8];
     loaded = 1'b0;
-    case_name = name;
     directory = {cases_directory, "/", name, "/"};
     path = {directory, "manifest.txt"};
     handle = $fopen(path, "r");
@@ -1803,9 +1821,8 @@ module slsd_tb;
   endtask
 
   // one case from reset to read-back
-  task automatic run_case(input string name, input bit print_figures);
-    bit loaded;
-    logic [31:0] status;
+  // load a case and set the block up for it
+  task automatic prepare_case(input string name, output bit loaded);
     load_case(name, loaded);
     if (!loaded) begin
       return;
@@ -1822,6 +1839,15 @@ module slsd_tb;
     write_register(REG_ITERATION_LIMIT, case_iteration_limit);
     write_register(REG_CAPTURE_STEP, case_step);
     write_register(REG_TRACK_AGE_LIMIT, case_track_age_limit);
+  endtask
+
+  task automatic run_case(input string name, input bit print_figures);
+    bit loaded;
+    logic [31:0] status;
+    prepare_case(name, loaded);
+    if (!loaded) begin
+      return;
+    end
     write_register(REG_CONTROL, 32'h1);
     $display("slsd_tb: streaming %0d beats", case_beats);
     stream_case();
@@ -1864,6 +1890,76 @@ module slsd_tb;
     join
   endtask
 
+  function automatic logic slot_start(input int beat);
+    return beat >= case_windows[0].start_beat && (beat - case_windows[0].start_beat) % SLOT_SAMPLES == 0;
+  endfunction
+
+  // Beats past the end of the case's stream are zero, with tuser every slot as before.
+  task automatic stream_to(inout int beat, input int last);
+    for (; beat <= last; beat++) begin
+      send_beat(beat < case_beats ? stream_memory[beat] : '0, slot_start(beat));
+    end
+  endtask
+
+  task automatic wait_for_closing(input int count);
+    longint waited = 0;
+    while (closing_reports < count && waited < SLOT_CYCLES) begin
+      wait_cycles(1);
+      waited = waited + 1;
+    end
+    if (closing_reports < count) begin
+      fail($sformatf("closing report %0d did not come within %0d cycles", count, SLOT_CYCLES));
+    end
+  endtask
+
+  // Hold the closing report of the first window over two window starts, which must count as overruns, and check
+  // that the third start takes the next window.
+  task automatic test_overruns();
+    bit loaded;
+    logic [31:0] status;
+    int beat = 0;
+    int first_start;
+    int step_beats;
+    int second_start;
+    prepare_case("noise_only", loaded);
+    if (!loaded) begin
+      return;
+    end
+    first_start = case_windows[0].start_beat;
+    step_beats = (case_step < 5 ? 5 : case_step) * 1920;
+    second_start = first_start + 3 * step_beats;
+    ready_percent = 0;
+    write_register(REG_CONTROL, 32'h1);
+
+    $display("slsd_tb: streaming the first window and two starts with its closing report held");
+    stream_to(beat, first_start + 1000);
+    read_register(REG_STATUS, status);
+    check_equal("STATUS.BUSY and CAPTURING during capture", status[1:0], 2'b11);
+    stream_to(beat, first_start + 2 * step_beats + 8);
+    read_register(REG_STATUS, status);
+    check_equal("STATUS.BUSY and CAPTURING with the closing report held", status[1:0], 2'b01);
+    check_equal("closing reports taken while rpt_ready is low", closing_reports, 0);
+    ready_percent = 100;
+    wait_for_closing(1);
+
+    $display("slsd_tb: streaming the second window");
+    stream_to(beat, second_start + WINDOW_SAMPLES + 8);
+    wait_for_closing(2);
+    wait_cycles(100);
+    if (reports.size() == 2) begin
+      check_equal("second closing report number", reports[1].data[61:46], 1);
+      check_equal("second closing report slot", reports[1].data[45:37], (3 * step_beats) / SLOT_SAMPLES);
+      check_equal("second closing report half", reports[1].data[36], ((3 * step_beats) % SLOT_SAMPLES) != 0);
+      check_equal("second closing report sources", reports[1].data[35:29], 0);
+    end else begin
+      fail($sformatf("%0d reports, expected two closing reports", reports.size()));
+    end
+    expect_register("CAPTURE_OVERRUNS", REG_CAPTURE_OVERRUNS, 2);
+    expect_register("WINDOW_COUNT", REG_WINDOW_COUNT, 2);
+    expect_register("BEATS_DROPPED", REG_BEATS_DROPPED, beats_sent - 2 * WINDOW_SAMPLES);
+    write_register(REG_CONTROL, 32'h0);
+  endtask
+
   task automatic test_full_track();
     logic [31:0] status;
     run_case("full_track", 1'b0);
@@ -1894,6 +1990,7 @@ module slsd_tb;
       "workload": run_case("workload", 1'b1);
       "backpressure": test_backpressure();
       "full_track": test_full_track();
+      "overruns": test_overruns();
       "second_peak", "edges", "saturation", "noise_only", "weak_unmask": run_case(test_name, 1'b0);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
