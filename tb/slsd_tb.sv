@@ -49,6 +49,7 @@ module slsd_tb;
   localparam int BLOCK_START_TOLERANCE = 2;
   localparam int CAPTURE_LATENCY_ALLOWANCE = 16;
   localparam int LOOP_OVERHEAD_ALLOWANCE = 4000;
+  localparam int REPORT_HOLD_CYCLES = 120_000;
 
   logic         clk = 1'b0;
   logic         axil_clk = 1'b0;
@@ -1880,13 +1881,27 @@ module slsd_tb;
     $display("slsd_tb: settings changed and ENABLE cleared during the window");
   endtask
 
-  task automatic test_backpressure();
+  // Hold rpt_ready low long enough for the report queue to fill and processing to wait, then stall at random.
+  task automatic hold_reports();
+    ready_percent = 0;
+    while (case_windows.size() == 0 || beats_sent < case_windows[0].start_beat + WINDOW_SAMPLES) begin
+      wait_cycles(10);
+    end
+    wait_cycles(REPORT_HOLD_CYCLES);
+    if (!rpt_valid) begin
+      fail("no report is waiting after the report port was held");
+    end
+    $display("slsd_tb: %0d reports taken while held, releasing the report port", reports.size());
     ready_percent = 30;
+  endtask
+
+  task automatic test_backpressure();
     gap_percent = 40;
     bus_stall_percent = 30;
     fork
       run_case("workload", 1'b0);
       change_settings_in_window();
+      hold_reports();
     join
   endtask
 
