@@ -58,6 +58,8 @@ module slsd_cand_bank
   logic [ENTRIES-1:0]       rank_equal;
   logic [ENTRIES-1:0]       rank_below_target;
   logic [4:0]               rank_old;
+  logic [ENTRIES-1:0][4:0]  rank_view;
+  logic [ENTRIES-1:0]       valid_view;
 
   // removal stage
   logic [NUM_ROOTS-1:0]              remove_apply;
@@ -169,6 +171,11 @@ module slsd_cand_bank
     end
     rank_lower <= lower;
     rank_equal <= equal;
+
+    // Take the root's ranks and entries here, so that the rank stage starts from registers.
+    // No other update of that root falls between this cycle and the next.
+    rank_view <= rank[compare_root];
+    valid_view <= valid[compare_root];
   end
 
   // look up the rank of the entry to remove
@@ -196,14 +203,13 @@ module slsd_cand_bank
     new_rank = '0;
     for (int j = 0; j < ENTRIES; j++) begin
       less[j] = rank_lower[j] || (rank_equal[j] && rank_below_target[j]);
-      new_rank = new_rank + 6'(valid[rank_root][j] && !rank_target[j] && less[j]);
+      new_rank = new_rank + 6'(valid_view[j] && !rank_target[j] && less[j]);
     end
     for (int j = 0; j < ENTRIES; j++) begin
       if (rank_target[j]) begin
         inserted[j] = new_rank[4:0];
       end else begin
-        inserted[j] = rank[rank_root][j] - 5'(rank_replaced && (rank[rank_root][j] > rank_old))
-                      + 5'(!less[j]);
+        inserted[j] = rank_view[j] - 5'(rank_replaced && (rank_view[j] > rank_old)) + 5'(!less[j]);
       end
     end
     for (int r = 0; r < NUM_ROOTS; r++) begin
