@@ -607,7 +607,7 @@ the arm is 135 um wide. Eight macros stack to 8 x 42 = 336 um, so the height is
 The starting utilization is 58% with spares, counting cells and macros over the
 L. That places 0.58 x 70,875 = 41,108 um2, which leaves 13,516 um2 for cells
 once the macros are subtracted. The first estimate is 13,000 um2 of cells, and
-150 spare groups add 171 um2.
+153 spare groups add 196 um2.
 
 The floorplan recomputes the outline from every netlist in the same way. It
 counts each flop at the area of its scan flop, adds 1.5% for spares, adds the
@@ -779,15 +779,19 @@ Spares and the metal-only respin
 
 A spare group holds a NAND2, a NOR2, an inverter, an AOI21, an AO22, a second
 inverter that serves as the mux (the kit has no two-input mux cell) and two scan
-flops. Inputs are tied and the flops' clocks are tied low. A group takes
-1.14 um2 of cell area.
+flops. Their inputs are tied to the group's own tie-low cell, and the flops'
+clocks are tied low. With x1 cells a group takes 1.28 um2.
 
-Spare cells must be at least 1.5% of the instances, that is 1,200 cells or 150
-groups at 80,000 instances. Every point of cell area must lie within 30 um of a
-group. On a square grid that needs a pitch of at most 30 x 1.41 = 42 um, or
+The eight spare cells of each group must make up at least 1.5% of all
+instances, spares and ties included. With I functional instances and g groups,
+8g >= 0.015 (I + 9g), so g >= 0.015 I / 7.865, which is 153 groups at 80,000
+instances. The flow sizes them for 15% more instances, to leave room for the
+buffers that later steps add. Every point of cell area must lie within 30 um of
+a group. On a square grid that needs a pitch of at most 30 x 1.41 = 42 um, or
 about 25 groups over the 43,300 um2 left by the macros, so the count governs and
-the groups are about 17 um apart. They are densest around the cancel lanes and
-the register file, placed after global placement and kept from optimization.
+the groups are about 17 um apart. Extra groups go where the cancel lanes or the
+register file fill a tile. The groups are placed after global placement, and
+their gates are kept from optimization.
 
 The respin changes only M1 to M7 and vias. Its two changes are prepared in the
 base.
@@ -855,5 +859,5 @@ Sizes and margins
      - 18.9 mV a rail
      - 3% of 0.63 V
    * - Spare groups
-     - 150 or more
-     - 1.5% of 80,000 cells
+     - 153 or more
+     - 1.5% of 80,000 instances
