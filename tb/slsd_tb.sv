@@ -425,18 +425,86 @@ module slsd_tb;
     end
   endtask
 
+  // Present a write and a read in the same cycle and serve both channels until both are answered.
+  task automatic bus_write_and_read_once(input logic [15:0] write_address, input logic [31:0] write_data,
+                                         input logic [15:0] read_address, output logic [1:0] write_response,
+                                         output logic [31:0] read_data, output logic [1:0] read_response);
+    bit write_address_done = 1'b0;
+    bit write_data_done = 1'b0;
+    bit write_done = 1'b0;
+    bit read_address_done = 1'b0;
+    bit read_done = 1'b0;
+    bit fires[5];
+    int waited = 0;
+    write_response = 2'b11;
+    read_data = '0;
+    read_response = 2'b11;
+    bus_aborted = 1'b0;
+    bus_align();
+    s_axil_awaddr = write_address;
+    s_axil_awvalid = 1'b1;
+    s_axil_wdata = write_data;
+    s_axil_wstrb = 4'hF;
+    s_axil_wvalid = 1'b1;
+    s_axil_bready = 1'b1;
+    s_axil_araddr = read_address;
+    s_axil_arvalid = 1'b1;
+    s_axil_rready = 1'b1;
+    while (!(write_done && read_done)) begin
+      bus_sample();
+      fires = '{s_axil_awvalid && s_axil_awready, s_axil_wvalid && s_axil_wready, s_axil_bvalid && s_axil_bready,
+                s_axil_arvalid && s_axil_arready, s_axil_rvalid && s_axil_rready};
+      if (fires[2]) begin
+        write_response = s_axil_bresp;
+      end
+      if (fires[4]) begin
+        read_data = s_axil_rdata;
+        read_response = s_axil_rresp;
+      end
+      bus_drive();
+      if (!axil_rst_n) begin
+        bus_aborted = 1'b1;
+        break;
+      end
+      write_address_done = write_address_done || fires[0];
+      write_data_done = write_data_done || fires[1];
+      write_done = write_done || fires[2];
+      read_address_done = read_address_done || fires[3];
+      read_done = read_done || fires[4];
+      s_axil_awvalid = !write_address_done;
+      s_axil_wvalid = !write_data_done;
+      s_axil_bready = !write_done;
+      s_axil_arvalid = !read_address_done;
+      s_axil_rready = !read_done;
+      write_outstanding = write_address_done && write_data_done && !write_done;
+      read_outstanding = read_address_done && !read_done;
+      waited = waited + 1;
+      if (waited > BUS_TIMEOUT) begin
+        fail($sformatf("a write of 0x%04h and a read of 0x%04h together got no answer in %0d bus cycles",
+                       write_address, read_address, BUS_TIMEOUT));
+        break;
+      end
+    end
+    write_outstanding = 1'b0;
+    read_outstanding = 1'b0;
+    bus_idle();
+  endtask
+
   // Run every transfer from one process that takes requests in order. Each caller then holds only a short wait,
   // because the simulator would otherwise copy the whole transfer into every call site.
   typedef struct {
     bit          write;
+    bit          both;
     logic [15:0] address;
     logic [31:0] data;
     logic [3:0]  strobe;
+    logic [15:0] read_address;
   } bus_request_t;
 
   typedef struct {
     logic [31:0] data;
     logic [1:0]  response;
+    logic [1:0]  write_response;
     bit          aborted;
   } bus_result_t;
 
@@ -451,7 +519,10 @@ module slsd_tb;
     forever begin
       wait (bus_tickets > bus_started);
       request = bus_requests.pop_front();
-      if (request.write) begin
+      if (request.both) begin
+        bus_write_and_read_once(request.address, request.data, request.read_address, result.write_response,
+                                result.data, result.response);
+      end else if (request.write) begin
         bus_write_once(request.address, request.data, request.strobe, result.response);
         result.data = '0;
       end else begin
@@ -467,7 +538,8 @@ module slsd_tb;
                               input logic [3:0] strobe, output bus_result_t result);
     int ticket;
     ticket = bus_tickets;
-    bus_requests.push_back('{write: write, address: address, data: data, strobe: strobe});
+    bus_requests.push_back('{write: write, both: 1'b0, address: address, data: data, strobe: strobe,
+                             read_address: 16'h0});
     bus_tickets = bus_tickets + 1;
     wait (bus_started > ticket);
     result = bus_results[ticket];
@@ -475,6 +547,23 @@ module slsd_tb;
   endtask
 
   bit last_aborted = 1'b0;
+
+  task automatic bus_write_and_read(input logic [15:0] write_address, input logic [31:0] write_data,
+                                    input logic [15:0] read_address, output logic [1:0] write_response,
+                                    output logic [31:0] read_data, output logic [1:0] read_response);
+    int ticket;
+    bus_result_t result;
+    ticket = bus_tickets;
+    bus_requests.push_back('{write: 1'b1, both: 1'b1, address: write_address, data: write_data, strobe: 4'hF,
+                             read_address: read_address});
+    bus_tickets = bus_tickets + 1;
+    wait (bus_started > ticket);
+    result = bus_results[ticket];
+    bus_results.delete(ticket);
+    write_response = result.write_response;
+    read_data = result.data;
+    read_response = result.response;
+  endtask
 
   // Register access lives in a class, so that every call is a call and not a copy of the whole transfer.
   class register_bus;
@@ -940,6 +1029,34 @@ module slsd_tb;
     check_equal("template word 17 after refused writes", word, original);
   endtask
 
+  // A write and a read presented together are both answered, the read with the old or the new value.
+  task automatic check_write_and_read_together();
+    logic [31:0] original;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    for (int round = 0; round < 6; round++) begin
+      read_register(REG_DETECT_THRESHOLD, original);
+      value = $urandom;
+      bus_write_and_read(REG_DETECT_THRESHOLD, value, REG_DETECT_THRESHOLD, write_response, data, read_response);
+      check_equal("write response with a read beside it", write_response, RESP_OKAY);
+      check_equal("read response with a write beside it", read_response, RESP_OKAY);
+      if (data !== original && data !== value) begin
+        fail($sformatf("a read beside a write returned 0x%08h, neither 0x%08h nor 0x%08h", data, original, value));
+      end
+      expect_register("DETECT_THRESHOLD after a write beside a read", REG_DETECT_THRESHOLD, value);
+    end
+    bus_write_and_read(REG_TRACK_AGE_LIMIT, 32'd21, REG_ID, write_response, data, read_response);
+    check_equal("ID read beside a write", {read_response, data}, {RESP_OKAY, ID_VALUE});
+    expect_register("TRACK_AGE_LIMIT written beside a read", REG_TRACK_AGE_LIMIT, 32'd21);
+    bus_write_and_read(16'h0024, 32'd1, 16'h0028, write_response, data, read_response);
+    check_equal("unmapped write and read together", {write_response, read_response, data},
+                {RESP_SLVERR, RESP_SLVERR, 32'h0});
+    write_register(REG_TRACK_AGE_LIMIT, 32'd16);
+    write_register(REG_DETECT_THRESHOLD, 32'h0);
+  endtask
+
   task automatic test_registers();
     $display("slsd_tb: reset values");
     check_reset_values();
@@ -949,6 +1066,8 @@ module slsd_tb;
     check_read_only();
     $display("slsd_tb: unmapped addresses");
     check_unmapped();
+    $display("slsd_tb: a write and a read in the same cycle");
+    check_write_and_read_together();
     $display("slsd_tb: template memory");
     check_memory_window("template", MEM_TEMPLATE);
     $display("slsd_tb: waveform memory");
@@ -1031,6 +1150,19 @@ module slsd_tb;
     write_register(REG_CAPTURE_STEP, 32'd13);
     expect_register("CAPTURE_STEP written in the first cycle after rst_n", REG_CAPTURE_STEP, 32'd13);
     write_register(REG_CAPTURE_STEP, 32'd7);
+  endtask
+
+  task automatic access_right_after_both_resets();
+    logic [31:0] data;
+    logic [1:0] response;
+    bus_align();
+    rst_n = 1'b0;
+    axil_rst_n = 1'b0;
+    repeat (BOTH_RESET_CYCLES / 2) bus_drive();
+    rst_n = 1'b1;
+    axil_rst_n = 1'b1;
+    bus_read(REG_CAPTURE_STEP, data, response);
+    check_equal("CAPTURE_STEP read in the first cycle after both resets", {response, data}, {RESP_OKAY, 32'd7});
   endtask
 
   // A reset lands in each clk cycle of one register write, and the bus must work afterwards.
@@ -1174,6 +1306,7 @@ module slsd_tb;
     $display("slsd_tb: access in the first cycle after each reset");
     access_right_after_bus_reset();
     access_right_after_core_reset();
+    access_right_after_both_resets();
 
     // a reset in each cycle of a transfer between the clocks
     $display("slsd_tb: reset in each cycle of a register transfer");
@@ -1822,6 +1955,8 @@ module slsd_tb;
   endtask
 
   // one case from reset to read-back
+  bit iteration_limit_over_24 = 1'b0;
+
   // load a case and set the block up for it
   task automatic prepare_case(input string name, output bit loaded);
     load_case(name, loaded);
@@ -1837,7 +1972,8 @@ module slsd_tb;
     if (case_detect_threshold >= 0) begin
       write_register(REG_DETECT_THRESHOLD, case_detect_threshold);
     end
-    write_register(REG_ITERATION_LIMIT, case_iteration_limit);
+    write_register(REG_ITERATION_LIMIT, iteration_limit_over_24 && case_iteration_limit == 24 ? 31 :
+                                        case_iteration_limit);
     write_register(REG_CAPTURE_STEP, case_step);
     write_register(REG_TRACK_AGE_LIMIT, case_track_age_limit);
   endtask
@@ -1975,8 +2111,10 @@ module slsd_tb;
     write_register(REG_CONTROL, 32'h0);
   endtask
 
+  // A limit of 31 must act as 24, so the windows that reach 24 iterations still equal the model's.
   task automatic test_full_track();
     logic [31:0] status;
+    iteration_limit_over_24 = 1'b1;
     run_case("full_track", 1'b0);
     read_register(REG_STATUS, status);
     check_equal("STATUS.TRACK_FULL", status[2], lowest_free_track() < 0);
