@@ -1954,7 +1954,6 @@ module slsd_tb;
     check_equal("CAPTURE_OVERRUNS", value, 0);
   endtask
 
-  // one case from reset to read-back
   bit iteration_limit_over_24 = 1'b0;
 
   // load a case and set the block up for it
@@ -1978,6 +1977,7 @@ module slsd_tb;
     write_register(REG_TRACK_AGE_LIMIT, case_track_age_limit);
   endtask
 
+  // one case from set-up to read-back
   task automatic run_case(input string name, input bit print_figures);
     bit loaded;
     logic [31:0] status;
@@ -1998,7 +1998,7 @@ module slsd_tb;
     read_back_after_run();
   endtask
 
-  // Change the settings and clear ENABLE while the window runs; the window must keep the values it started with.
+  // Change the settings and clear ENABLE while the window runs. The window must keep the values it started with.
   task automatic change_settings_in_window();
     logic [31:0] status;
     while (case_windows.size() == 0 || beats_sent < case_windows[0].start_beat + 200) begin
