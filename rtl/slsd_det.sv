@@ -270,10 +270,11 @@ module slsd_det
   logic [63:0] waveform_macro_data;
   logic [63:0] waveform_q;
   logic        access_pending [2];
-  logic        request_q;
+  logic        request_held;
   logic        access_start;
 
-  assign access_start = state == IDLE && waveform_request && !request_q;
+  // a request that meets a running detection waits for it to end
+  assign access_start = state == IDLE && !read_active && (waveform_request || request_held);
 
   always_comb begin
     if (read_active) begin
@@ -298,11 +299,11 @@ module slsd_det
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      request_q <= 1'b0;
+      request_held <= 1'b0;
       access_pending[0] <= 1'b0;
       access_pending[1] <= 1'b0;
     end else begin
-      request_q <= waveform_request;
+      request_held <= (request_held || waveform_request) && !access_start;
       access_pending[0] <= access_start;
       access_pending[1] <= access_pending[0];
     end
