@@ -73,8 +73,11 @@ module slsd_det_fft
     end
   end
 
+  logic [6:0]         merge_bin;
+
   assign merge_index = count - 7'(MERGE_OFFSET);
-  assign edge_index = {1'b0, inverse ? count : {<<{merge_index}}};
+  assign merge_bin = {<<{merge_index}};
+  assign edge_index = {1'b0, inverse ? count : merge_bin};
   assign edge_twiddle = twiddle(edge_index);
   assign edge_in_re = inverse ? split_b_re : core_out_re[1];
   assign edge_in_im = inverse ? split_b_im : core_out_im[1];
