@@ -55,6 +55,7 @@ SMOOTHING_SHIFT = 4
 # S-PSS check: sign-quantized samples against the waveform's top 8 bits
 WAVEFORM_DROP = 8
 CHECK_RATIO_SHIFT = 2
+CHECK_OFFSETS = (-2, -1, 0, 1, 2)
 
 
 def signed(value, bits):
@@ -292,14 +293,20 @@ def symbol_samples(residual_i, residual_q, antenna, first):
 
 
 def check_correlation(re, im, wave_re, wave_im):
-    # Sign bits of the derotated sample against the waveform's top bits
+    # Sign bits of the derotated sample against the waveform's top bits, summed in energy
+    # over waveform offsets of -2..2 samples because the search places a symbol to 2 samples
     sign_re = np.where(re < 0, -1, 1)
     sign_im = np.where(im < 0, -1, 1)
     w_re = wave_re >> WAVEFORM_DROP
     w_im = wave_im >> WAVEFORM_DROP
-    corr_re = int(np.sum(sign_re * w_re + sign_im * w_im))
-    corr_im = int(np.sum(sign_im * w_re - sign_re * w_im))
-    return corr_re * corr_re + corr_im * corr_im
+    energy = 0
+    for delta in CHECK_OFFSETS:
+        n = np.arange(max(delta, 0), N + min(delta, 0))
+        k = n - delta
+        corr_re = int(np.sum(sign_re[n] * w_re[k] + sign_im[n] * w_im[k]))
+        corr_im = int(np.sum(sign_im[n] * w_re[k] - sign_re[n] * w_im[k]))
+        energy += corr_re * corr_re + corr_im * corr_im
+    return energy
 
 
 def detect(residual_i, residual_q, lag, root, offset, threshold, waveform_words):

@@ -54,7 +54,7 @@ module slsd_det
   // sizes of the run
   localparam int SYMBOL_WORDS = 128;
   localparam int FORWARD_WORDS = 8 * SYMBOL_WORDS;
-  localparam int READ_WORDS = 12 * SYMBOL_WORDS;
+  localparam int READ_SYMBOLS = 12;
   localparam int FFT_LATENCY = 151;
   localparam int FFT_STEPS = FORWARD_WORDS + FFT_LATENCY - 1;
   localparam int ELEMENTS = 127;
@@ -160,19 +160,27 @@ module slsd_det
   // The S-PSS and S-SSS symbols of every antenna come first, then the symbols of the S-PSS check.
 
   logic               read_active;
-  logic [10:0]        read_count;
-  logic [10:0]        next_count;
   logic [3:0]         read_symbol;
-  logic [6:0]         read_element;
+  logic [7:0]         read_element;
   logic [3:0]         next_symbol;
+  logic [7:0]         next_element;
   logic [19:0]        read_phase;
   logic [WORD_W-1:0]  next_base;
   logic               read_fire;
 
-  assign read_symbol = read_count[10:7];
-  assign read_element = read_count[6:0];
-  assign next_count = state == SETUP ? 11'd0 : read_count + 11'd1;
-  assign next_symbol = next_count[10:7];
+  // word 128 of every symbol only closes the check's correlation
+  always_comb begin
+    if (state == SETUP) begin
+      next_symbol = '0;
+      next_element = '0;
+    end else if (read_element == 8'(SYMBOL_WORDS)) begin
+      next_symbol = read_symbol + 4'd1;
+      next_element = '0;
+    end else begin
+      next_symbol = read_symbol;
+      next_element = read_element + 8'd1;
+    end
+  end
 
   // A refused request stays in its registers until it is granted.
   always_comb begin
@@ -193,7 +201,7 @@ module slsd_det
       rd_word <= '0;
     end else if (state == SETUP || read_fire) begin
       rd_antenna <= next_symbol[1:0];
-      rd_word <= next_base + WORD_W'(next_count[6:0]);
+      rd_word <= next_base + WORD_W'(next_element);
     end
   end
 
@@ -204,9 +212,9 @@ module slsd_det
   logic [19:0] next_symbol_phase;
 
   always_comb begin
-    if (read_count + 11'd1 < 11'(4 * SYMBOL_WORDS)) begin
+    if (read_symbol < 4'd3) begin
       next_symbol_phase = '0;
-    end else if (read_count + 11'd1 < 11'(FORWARD_WORDS)) begin
+    end else if (read_symbol < 4'd7) begin
       next_symbol_phase = phase_sss;
     end else begin
       next_symbol_phase = phase_check;
@@ -218,22 +226,24 @@ module slsd_det
       read_active <= 1'b0;
     end else if (state == SETUP) begin
       read_active <= !skip;
-    end else if (read_fire && read_count == 11'(READ_WORDS - 1)) begin
+    end else if (read_fire && read_symbol == 4'(READ_SYMBOLS - 1) && read_element == 8'(SYMBOL_WORDS)) begin
       read_active <= 1'b0;
     end
     if (state == SETUP) begin
-      read_count <= '0;
+      read_symbol <= '0;
+      read_element <= '0;
       read_phase <= '0;
     end else if (read_fire) begin
-      read_count <= next_count;
-      read_phase <= read_element == 7'd127 ? next_symbol_phase : read_phase + 20'(coarse <<< 1);
+      read_symbol <= next_symbol;
+      read_element <= next_element;
+      read_phase <= read_element == 8'(SYMBOL_WORDS) ? next_symbol_phase : read_phase + 20'(coarse <<< 1);
     end
   end
 
   // tags of the reads in flight
   logic        tag_valid [READ_DEPTH + 1];
   logic [3:0]  tag_symbol [READ_DEPTH + 1];
-  logic [6:0]  tag_element [READ_DEPTH + 1];
+  logic [7:0]  tag_element [READ_DEPTH + 1];
   logic [19:0] tag_phase [3];
   logic [19:0] tag_odd_phase [3];
 
@@ -280,7 +290,7 @@ module slsd_det
     if (read_active) begin
       waveform_enable = 1'b1;
       waveform_write = 1'b0;
-      waveform_address = {root_q, read_element};
+      waveform_address = {root_q, read_element[6:0]};
     end else begin
       waveform_enable = access_start;
       waveform_write = access_start && mem_write;
@@ -406,7 +416,7 @@ module slsd_det
   // derotated word
   logic       word_valid;
   logic [3:0] word_symbol;
-  logic [6:0] word_element;
+  logic [7:0] word_element;
 
   assign word_valid = tag_valid[READ_DEPTH];
   assign word_symbol = tag_symbol[READ_DEPTH];
@@ -427,15 +437,11 @@ module slsd_det
     .rst_n       (rst_n),
     .clear       (check_clear),
     .valid       (word_valid && (word_symbol < 4'd4 || word_symbol >= 4'd8)),
-    .first       (word_element == 7'd0),
-    .last        (word_element == 7'd127),
+    .element     (word_element),
     .other       (word_symbol >= 4'd8),
     .negative_re ({odd_re[16], even_re[16]}),
     .negative_im ({odd_im[16], even_im[16]}),
-    .wave0_re    (wave_now[7:0]),
-    .wave0_im    (wave_now[15:8]),
-    .wave1_re    (wave_now[23:16]),
-    .wave1_im    (wave_now[31:24]),
+    .wave        (wave_now),
     .energy_here (energy_here),
     .energy_other(energy_other),
     .idle        (check_idle)
@@ -481,7 +487,7 @@ module slsd_det
       fft_in1_re = recon_in1_re;
       fft_in1_im = recon_in1_im;
     end else begin
-      fft_input_valid = state == FORWARD && word_valid && word_symbol < 4'd8;
+      fft_input_valid = state == FORWARD && word_valid && word_symbol < 4'd8 && !word_element[7];
       fft_in0_re = even_re;
       fft_in0_im = even_im;
       fft_in1_re = odd_re;

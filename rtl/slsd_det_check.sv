@@ -1,40 +1,83 @@
 // S-PSS check correlator
 
 module slsd_det_check (
-  input  logic              clk,
-  input  logic              rst_n,
-  input  logic              clear,
-  input  logic              valid,
-  input  logic              first,
-  input  logic              last,
-  input  logic              other,
-  input  logic [1:0]        negative_re,
-  input  logic [1:0]        negative_im,
-  input  logic signed [7:0] wave0_re,
-  input  logic signed [7:0] wave0_im,
-  input  logic signed [7:0] wave1_re,
-  input  logic signed [7:0] wave1_im,
-  output logic [39:0]       energy_here,
-  output logic [39:0]       energy_other,
-  output logic              idle
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        clear,
+  input  logic        valid,
+  input  logic [7:0]  element,
+  input  logic        other,
+  input  logic [1:0]  negative_re,
+  input  logic [1:0]  negative_im,
+  input  logic [31:0] wave,
+  output logic [39:0] energy_here,
+  output logic [39:0] energy_other,
+  output logic        idle
 );
 
-  function automatic logic signed [10:0] signed_term(input logic negative, input logic signed [7:0] value);
-    return negative ? -11'(value) : 11'(value);
+  // Waveform word j meets the signs of samples 2j-2 .. 2j+3, so it waits for
+  // residual word j+1; the read of word 128 closes each symbol.
+  localparam int OFFSETS = 5;
+  localparam int LAST_ELEMENT = 128;
+
+  function automatic logic signed [8:0] signed_term(input logic negative, input logic signed [7:0] value);
+    return negative ? -9'(value) : 9'(value);
   endfunction
 
-  // two samples of one word against the waveform
-  logic signed [10:0] word_re;
-  logic signed [10:0] word_im;
+  // sign window and the previous waveform word
+  logic [3:0]  window_re;
+  logic [3:0]  window_im;
+  logic [31:0] previous_wave;
+  logic [5:0]  sign_re;
+  logic [5:0]  sign_im;
+  logic        accumulate;
+  logic        first;
+  logic        edge_low;
+  logic        edge_high;
 
-  assign word_re = signed_term(negative_re[0], wave0_re) + signed_term(negative_im[0], wave0_im) +
-                   signed_term(negative_re[1], wave1_re) + signed_term(negative_im[1], wave1_im);
-  assign word_im = signed_term(negative_im[0], wave0_re) - signed_term(negative_re[0], wave0_im) +
-                   signed_term(negative_im[1], wave1_re) - signed_term(negative_re[1], wave1_im);
+  always_ff @(posedge clk) begin
+    if (valid) begin
+      window_re <= {negative_re, window_re[3:2]};
+      window_im <= {negative_im, window_im[3:2]};
+      previous_wave <= wave;
+    end
+  end
 
-  // correlation over one symbol
-  logic signed [17:0] corr_re;
-  logic signed [17:0] corr_im;
+  assign sign_re = {negative_re, window_re};
+  assign sign_im = {negative_im, window_im};
+  assign accumulate = valid && element != 8'd0;
+  assign first = element == 8'd1;
+  assign edge_low = element == 8'd1;
+  assign edge_high = element == 8'(LAST_ELEMENT);
+
+  // terms of word j for waveform offsets -2 .. 2
+  logic signed [10:0] term_re [OFFSETS];
+  logic signed [10:0] term_im [OFFSETS];
+
+  always_comb begin
+    for (int d = 0; d < OFFSETS; d++) begin
+      term_re[d] = '0;
+      term_im[d] = '0;
+      for (int r = 0; r < 2; r++) begin
+        logic signed [7:0] w_re;
+        logic signed [7:0] w_im;
+        int                position;
+        logic              outside;
+        w_re = previous_wave[16*r +: 8];
+        w_im = previous_wave[16*r + 8 +: 8];
+        position = r + d;
+        outside = (edge_low && position < 2) || (edge_high && position > 3);
+        if (!outside) begin
+          term_re[d] = term_re[d] + 11'(signed_term(sign_re[position], w_re)) + 11'(signed_term(sign_im[position], w_im));
+          term_im[d] = term_im[d] + 11'(signed_term(sign_im[position], w_re)) - 11'(signed_term(sign_re[position], w_im));
+        end
+      end
+    end
+  end
+
+  // correlations over one symbol
+  logic signed [17:0] corr_re [OFFSETS];
+  logic signed [17:0] corr_im [OFFSETS];
   logic               symbol_done;
   logic               symbol_other;
 
@@ -42,12 +85,41 @@ module slsd_det_check (
     if (!rst_n) begin
       symbol_done <= 1'b0;
     end else begin
-      symbol_done <= valid && last;
+      symbol_done <= accumulate && edge_high;
     end
-    if (valid) begin
-      corr_re <= (first ? 18'sd0 : corr_re) + 18'(word_re);
-      corr_im <= (first ? 18'sd0 : corr_im) + 18'(word_im);
+    if (accumulate) begin
+      for (int d = 0; d < OFFSETS; d++) begin
+        corr_re[d] <= (first ? 18'sd0 : corr_re[d]) + 18'(term_re[d]);
+        corr_im[d] <= (first ? 18'sd0 : corr_im[d]) + 18'(term_im[d]);
+      end
       symbol_other <= other;
+    end
+  end
+
+  // hand the five correlations to the squarer one a cycle
+  logic signed [17:0] hold_re [OFFSETS];
+  logic signed [17:0] hold_im [OFFSETS];
+  logic               feeding;
+  logic [2:0]         feed_count;
+  logic               feed_other;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      feeding <= 1'b0;
+      feed_count <= '0;
+    end else if (symbol_done) begin
+      feeding <= 1'b1;
+      feed_count <= '0;
+    end else if (feeding) begin
+      feed_count <= feed_count + 3'd1;
+      if (feed_count == 3'(OFFSETS - 1)) begin
+        feeding <= 1'b0;
+      end
+    end
+    if (symbol_done) begin
+      hold_re <= corr_re;
+      hold_im <= corr_im;
+      feed_other <= symbol_other;
     end
   end
 
@@ -62,8 +134,8 @@ module slsd_det_check (
     .OUT_W(37)
   ) u_square (
     .clk   (clk),
-    .in_re (corr_re),
-    .in_im (corr_im),
+    .in_re (hold_re[feed_count]),
+    .in_im (hold_im[feed_count]),
     .metric(energy)
   );
 
@@ -73,12 +145,12 @@ module slsd_det_check (
         square_valid[s] <= 1'b0;
       end
     end else begin
-      square_valid[0] <= symbol_done;
+      square_valid[0] <= feeding;
       for (int s = 1; s < 4; s++) begin
         square_valid[s] <= square_valid[s-1];
       end
     end
-    square_other[0] <= symbol_other;
+    square_other[0] <= feed_other;
     for (int s = 1; s < 4; s++) begin
       square_other[s] <= square_other[s-1];
     end
@@ -97,6 +169,7 @@ module slsd_det_check (
     end
   end
 
-  assign idle = !symbol_done && !square_valid[0] && !square_valid[1] && !square_valid[2] && !square_valid[3];
+  assign idle = !symbol_done && !feeding && !square_valid[0] && !square_valid[1] && !square_valid[2] &&
+                !square_valid[3];
 
 endmodule
