@@ -41,8 +41,6 @@ SLOPE_LIMIT = 127
 POWER_SHIFT = 14
 
 # Timing and frequency
-TIMING_SHIFT_MIN = -16
-TIMING_SHIFT_MAX = 15
 FREQUENCY_GAIN = 7654
 FREQUENCY_GAIN_SHIFT = 18
 RAMP_CENTRE = 128
@@ -419,15 +417,14 @@ def detect(residual_i, residual_q, lag, root, offset, threshold, waveform_words)
     total = int(signed(coarse + fine, PHASE_BITS))
     result.frequency = total
 
-    # Fine timing from the phase slope across subcarriers
+    # Fine timing from the phase slope across subcarriers, within half a sample of the frame
     delay = int(saturate(-cordic_angle(slope_re, slope_im), 16))
-    shift = int(np.clip((delay + 128) >> 8, TIMING_SHIFT_MIN, TIMING_SHIFT_MAX))
-    result.timing_fine = int(np.clip(delay - 256 * shift, -128, 127))
+    result.timing_fine = int(np.clip(delay, -128, 127))
 
     # Decisions
     second_peak = int(before and match)
     frame = start - sequences.CP_LENGTH - sequences.SYMBOL_SPAN * second_peak
-    block_start = frame + shift
+    block_start = frame
     result.second_peak = second_peak
     result.block_start = int(block_start) & 0xFFF
     result.fits = int(0 <= block_start <= BLOCK_LAST_START)
@@ -435,11 +432,9 @@ def detect(residual_i, residual_q, lag, root, offset, threshold, waveform_words)
     if not (result.confirmed and result.fits):
         return result
 
-    # Channel rotation: centre the delay on the new frame and take out the phase at its start
-    lead = sequences.CP_LENGTH + sequences.SYMBOL_SPAN * second_peak - shift
-    phase_start = (total * lead + fine * RAMP_CENTRE) & PHASE_MASK
-    signed_bin = element - 63
-    phase = (signed_bin * shift * (1 << (PHASE_BITS - 8)) - phase_start) & PHASE_MASK
+    # Channel rotation: take out the phase at the frame start
+    lead = sequences.CP_LENGTH + sequences.SYMBOL_SPAN * second_peak
+    phase = np.full(SEQ, (-(total * lead + fine * RAMP_CENTRE)) & PHASE_MASK, dtype=np.int64)
 
     sss_sign = ssss_sign(best_id, root)
     buffers = []

@@ -67,8 +67,6 @@ module slsd_det
   localparam int READ_DEPTH = 8;
   localparam int PRODUCT_DEPTH = 6;
   localparam int RECON_DEPTH = 10;
-  localparam int TIMING_SHIFT_MIN = -16;
-  localparam int TIMING_SHIFT_MAX = 15;
 
   typedef enum logic [3:0] {
     IDLE,
@@ -1017,9 +1015,6 @@ module slsd_det
   logic signed [19:0] fine;
   logic signed [19:0] total;
   logic signed [16:0] delay;
-  logic signed [5:0]  shift;
-  logic signed [16:0] delay_rest;
-  logic signed [5:0]  shift_q;
   logic signed [7:0]  timing_rest;
   logic               match;
   logic               second;
@@ -1028,23 +1023,12 @@ module slsd_det
   logic [19:0]        phase_start;
   logic [19:0]        phase_product;
 
-  always_comb begin
-    logic signed [16:0] rounded;
-    delay = slope_angle == -16'sd32768 ? 17'sd32767 : -17'(slope_angle);
-    rounded = (delay + 17'sd128) >>> 8;
-    if (rounded < 17'(TIMING_SHIFT_MIN)) begin
-      shift = 6'(TIMING_SHIFT_MIN);
-    end else if (rounded > 17'(TIMING_SHIFT_MAX)) begin
-      shift = 6'(TIMING_SHIFT_MAX);
-    end else begin
-      shift = 6'(rounded);
-    end
-    delay_rest = delay - (17'(shift) <<< 8);
-  end
+  // The frame stays where the search put it, because the slope's delay follows the channel's
+  // centre of power, later than its first path, and is disturbed by residues of other sources.
+  assign delay = slope_angle == -16'sd32768 ? 17'sd32767 : -17'(slope_angle);
 
   always_ff @(posedge clk) begin
-    shift_q <= shift;
-    timing_rest <= delay_rest > 17'sd127 ? 8'sd127 : delay_rest < -17'sd128 ? -8'sd128 : 8'(delay_rest);
+    timing_rest <= delay > 17'sd127 ? 8'sd127 : delay < -17'sd128 ? -8'sd128 : 8'(delay);
   end
 
   always_ff @(posedge clk) begin
@@ -1058,8 +1042,8 @@ module slsd_det
     total <= coarse + fine;
     match <= {energy_other, 2'b00} > {2'b00, energy_here};
     second <= check_before && match;
-    block <= 14'({1'b0, lag_q, 1'b0}) - 14'sd18 - (second ? 14'sd274 : 14'sd0) + 14'(shift_q);
-    lead <= 9'(18 + (second ? 274 : 0)) - 9'(shift_q);
+    block <= 14'({1'b0, lag_q, 1'b0}) - 14'sd18 - (second ? 14'sd274 : 14'sd0);
+    lead <= 9'(18 + (second ? 274 : 0));
     phase_product <= 20'(29'(unsigned'(total)) * 29'(lead));
     phase_start <= 20'(phase_product) + 20'(unsigned'(fine) << 7);
   end
@@ -1133,13 +1117,11 @@ module slsd_det
     end
   end
 
-  // bin phase
-  logic signed [13:0] bin_turns;
+  // phase at the frame start
   logic [9:0]         channel_phase;
 
   always_ff @(posedge clk) begin
-    bin_turns <= 14'($signed({1'b0, chan_element[0]}) - 8'sd63) * 14'(shift_q);
-    channel_phase <= 10'(((20'(bin_turns) << 12) - phase_start) >> 10);
+    channel_phase <= 10'((20'd0 - phase_start) >> 10);
   end
 
   assign channel_index = channel_phase;
