@@ -714,9 +714,10 @@ module slsd_tb;
   longint  last_closing_cycle = 0;
   int      ready_percent = 100;
 
-  // A report is taken at the rising edge that follows a falling edge with valid and ready both high.
+  // A report is taken at the rising edge that follows a falling edge with valid and ready both high. Nothing is
+  // judged before the first reset has acted, because a netlist starts from a random state.
   always @(negedge clk) begin
-    if (rpt_valid && rpt_ready) begin
+    if (rst_n && core_run_age > 0 && rpt_valid && rpt_ready) begin
       reports.push_back('{data: rpt_data, cycle: cycle + 1});
       case (rpt_data[63:62])
         2'b01, 2'b11: begin
