@@ -43,6 +43,7 @@ module slsd_tb;
   localparam int SLOT_SAMPLES = 3840;
   localparam int WINDOW_SAMPLES = 4096;
   localparam int SLOT_CYCLES = 614_400;
+  localparam int ITERATION_LIMIT_AT_6 = 8000;
   localparam int HYPOTHESIS_POSITIONS = 65_536;
   localparam int MAX_BEATS = 65_536;
   localparam int MAX_ROWS = 256;
@@ -1934,6 +1935,10 @@ module slsd_tb;
     end
     if (figure_window_cycles > SLOT_CYCLES) begin
       fail($sformatf("the window took %0d cycles, more than a slot", figure_window_cycles));
+    end
+    if (engines == 6 && figure_iteration_cycles > ITERATION_LIMIT_AT_6) begin
+      fail($sformatf("an iteration took %0d cycles at 6 engines, more than %0d", figure_iteration_cycles,
+                     ITERATION_LIMIT_AT_6));
     end
     if (print_figures) begin
       $display("FIGURE window_cycles %0d", figure_window_cycles);
