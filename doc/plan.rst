@@ -266,23 +266,28 @@ identity is confirmed when its metric exceeds ``DETECT_THRESHOLD`` and the
 S-PSS check agrees.
 
 The S-PSS check correlates one symbol of every antenna against the stored S-PSS
-waveform and compares the sum with the same correlation on the candidate's own
-symbol. It matches when four times the check symbol's correlation exceeds the
-candidate's. The match decides which S-PSS the peak was.
+waveform and compares the result with the same correlation on the candidate's
+own symbol. Each correlation sums the energy over waveform offsets of -2 to +2
+samples, because the S-PSS fills half the band and its autocorrelation has
+nulls 2 samples off, where the search can place a peak. The check matches when
+four times the check symbol's correlation exceeds the candidate's, and the
+match decides which S-PSS the peak was.
 
 * If 2L - 274 is 0 or more, the check reads the symbol at 2L - 274. A match
-  means that L was the second S-PSS and the block starts near 2L - 292. No match
-  means that L was the first S-PSS and the block starts near 2L - 18.
+  means that L was the second S-PSS and the block starts at 2L - 292. No match
+  means that L was the first S-PSS and the block starts at 2L - 18.
 * If 2L - 274 is negative, that symbol lies before the window, so the check
   reads the symbol at 2L + 274 instead. A match means that L was the first
-  S-PSS and the block starts near 2L - 18. No match means that L was the second
+  S-PSS and the block starts at 2L - 18. No match means that L was the second
   S-PSS of a block that starts before the window, and the candidate is dropped.
 
-The timing estimate comes from the phase slope of the channel across
-subcarriers. Its whole-sample part (-16 to +15) moves the block start, and the
-remainder is the fine timing in 1/256 sample (-128 to +127). A block fits when
-its start then lies from 0 to 3,000, so that all 1,096 samples lie inside the
-window. A candidate that does not fit is dropped without a reconstruction.
+The block start stays on the frame given by the peak's lag. The fine timing
+is the delay of the channel's phase slope across subcarriers, in 1/256 sample
+and limited to half a sample (-128 to +127). The slope follows the channel's
+centre of power, and after a few cancels the residues of other sources too, so
+it is reported and never moves the block start. A block fits when its start
+lies from 0 to 3,000, so that all 1,096 samples lie inside the window. A
+candidate that does not fit is dropped without a reconstruction.
 
 A confirmed source that fits gets a channel estimate per antenna and
 subcarrier, restricted to delays within the cyclic prefix by smoothing across
