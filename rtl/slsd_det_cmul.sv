@@ -15,9 +15,9 @@ module slsd_det_cmul #(
   output logic signed [OUT_W-1:0] out_im
 );
 
-  // The second operand is cut in three so that each partial product fits a cycle.
-  localparam int PART = (B_W + 2) / 3;
-  localparam int PART_W = A_W + PART + 1;
+  localparam int LOW_W = B_W / 2;
+  localparam int HIGH_W = B_W - LOW_W;
+  localparam int PART_W = A_W + LOW_W + 1;
   localparam int FULL_W = A_W + B_W + 1;
   localparam int SHIFTED_W = FULL_W - SHIFT;
   localparam logic signed [OUT_W-1:0] OUT_MAX = {1'b0, {(OUT_W - 1){1'b1}}};
@@ -36,29 +36,35 @@ module slsd_det_cmul #(
     bi <= b_im;
   end
 
-  // signed top part, unsigned middle and low parts
-  logic signed [PART:0] br_part [3];
-  logic signed [PART:0] bi_part [3];
+  // partial products on the split second operand
+  logic signed [HIGH_W-1:0] br_high;
+  logic signed [HIGH_W-1:0] bi_high;
+  logic signed [LOW_W:0]    br_low;
+  logic signed [LOW_W:0]    bi_low;
 
-  assign br_part[0] = $signed({1'b0, br[PART-1:0]});
-  assign bi_part[0] = $signed({1'b0, bi[PART-1:0]});
-  assign br_part[1] = $signed({1'b0, br[2*PART-1:PART]});
-  assign bi_part[1] = $signed({1'b0, bi[2*PART-1:PART]});
-  assign br_part[2] = (PART + 1)'($signed(br[B_W-1:2*PART]));
-  assign bi_part[2] = (PART + 1)'($signed(bi[B_W-1:2*PART]));
+  assign br_high = br[B_W-1:LOW_W];
+  assign bi_high = bi[B_W-1:LOW_W];
+  assign br_low = $signed({1'b0, br[LOW_W-1:0]});
+  assign bi_low = $signed({1'b0, bi[LOW_W-1:0]});
 
-  logic signed [PART_W-1:0] rr [3];
-  logic signed [PART_W-1:0] ii [3];
-  logic signed [PART_W-1:0] ri [3];
-  logic signed [PART_W-1:0] ir [3];
+  logic signed [PART_W-1:0] rr_high;
+  logic signed [PART_W-1:0] ii_high;
+  logic signed [PART_W-1:0] ri_high;
+  logic signed [PART_W-1:0] ir_high;
+  logic signed [PART_W-1:0] rr_low;
+  logic signed [PART_W-1:0] ii_low;
+  logic signed [PART_W-1:0] ri_low;
+  logic signed [PART_W-1:0] ir_low;
 
   always_ff @(posedge clk) begin
-    for (int p = 0; p < 3; p++) begin
-      rr[p] <= PART_W'(ar) * PART_W'(br_part[p]);
-      ii[p] <= PART_W'(ai) * PART_W'(bi_part[p]);
-      ri[p] <= PART_W'(ar) * PART_W'(bi_part[p]);
-      ir[p] <= PART_W'(ai) * PART_W'(br_part[p]);
-    end
+    rr_high <= PART_W'(ar) * PART_W'(br_high);
+    ii_high <= PART_W'(ai) * PART_W'(bi_high);
+    ri_high <= PART_W'(ar) * PART_W'(bi_high);
+    ir_high <= PART_W'(ai) * PART_W'(br_high);
+    rr_low <= PART_W'(ar) * PART_W'(br_low);
+    ii_low <= PART_W'(ai) * PART_W'(bi_low);
+    ri_low <= PART_W'(ar) * PART_W'(bi_low);
+    ir_low <= PART_W'(ai) * PART_W'(br_low);
   end
 
   // full real and imaginary sums
@@ -66,10 +72,8 @@ module slsd_det_cmul #(
   logic signed [FULL_W-1:0] sum_im;
 
   always_ff @(posedge clk) begin
-    sum_re <= ((FULL_W'(rr[2]) - FULL_W'(ii[2])) <<< (2 * PART)) +
-              ((FULL_W'(rr[1]) - FULL_W'(ii[1])) <<< PART) + FULL_W'(rr[0]) - FULL_W'(ii[0]);
-    sum_im <= ((FULL_W'(ri[2]) + FULL_W'(ir[2])) <<< (2 * PART)) +
-              ((FULL_W'(ri[1]) + FULL_W'(ir[1])) <<< PART) + FULL_W'(ri[0]) + FULL_W'(ir[0]);
+    sum_re <= ((FULL_W'(rr_high) - FULL_W'(ii_high)) <<< LOW_W) + FULL_W'(rr_low) - FULL_W'(ii_low);
+    sum_im <= ((FULL_W'(ri_high) + FULL_W'(ir_high)) <<< LOW_W) + FULL_W'(ri_low) + FULL_W'(ir_low);
   end
 
   // round, scale and saturate
