@@ -14,7 +14,7 @@ CONSTRAINTS := constraints/func.sdc constraints/shift.sdc
 SETTINGS := flow/config.mk tools/tools.mk
 LAYOUT_COMMON := flow/setup.tcl $(FLOW_SDC) $(SETTINGS)
 
-.PHONY: all synth floorplan place bench early check-layout clean FORCE
+.PHONY: all synth floorplan place cts bench early check-layout clean FORCE
 all: place
 
 # content stamps
@@ -35,6 +35,9 @@ $(STAMPS)/floorplan: $(BUILD)/synth.v flow/floorplan.tcl flow/pdn.tcl flow/scan_
 
 $(STAMPS)/place: $(BUILD)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON) FORCE
 	$(call content_stamp,$(PLACE_DENSITY))
+
+$(STAMPS)/cts: $(BUILD)/placed.odb flow/cts.tcl $(LAYOUT_COMMON) FORCE
+	$(call content_stamp,)
 
 # synthesis
 synth: $(BUILD)/synth.v
@@ -57,6 +60,13 @@ $(BUILD)/placed.odb: $(STAMPS)/place
 	IN_DB=$(BUILD)/floorplan.odb OUT_DB=$@ OUT_DEF=$(BUILD)/placed.def REPORTS=$(BUILD)/place_reports \
 	  $(call run_layout,$(BUILD)/place.log,flow/place.tcl)
 	IN_DEF=$(BUILD)/placed.def OUT_IMAGE=$(BUILD)/placed.png $(call run_picture,$(BUILD)/placed_picture.log)
+
+# clock tree, hold and setup repair
+cts: $(BUILD)/cts.odb
+$(BUILD)/cts.odb: $(STAMPS)/cts
+	@echo "clock tree from $(BUILD)/placed.odb"
+	IN_DB=$(BUILD)/placed.odb OUT_DB=$@ OUT_DEF=$(BUILD)/cts.def REPORTS=$(BUILD)/cts_reports \
+	  $(call run_layout,$(BUILD)/cts.log,flow/cts.tcl)
 
 # own layout check
 check-layout: $(BUILD)/placed.odb

@@ -203,7 +203,9 @@ foreach {antenna band} {0 0 2 1 1 2 3 3} {
       -location [list 0 $y] -force_to_die_boundary
   }
 }
-set y [expr {$stack_top - 4 * $ram_height - 3.0}]
+# The handshake pins sit just below the stack, nearer the south edge, because
+# the reset pin there reaches s_axis_tready within one port budget.
+set y [expr {$stack_top - 8 * $ram_height - 9.0}]
 foreach name {s_axis_tvalid s_axis_tready s_axis_tuser} {
   place_pin -pin_name $name -layer M6 -location [list 0 $y] -force_to_die_boundary
   set y [expr {$y + 3.0}]

@@ -39,7 +39,7 @@ if {[info exists ::env(IN_DB)]} {
 }
 
 # constraints
-# The flow leaves the test pins free, so that shift paths get hold repair.
+# The flow leaves scan_enable free, so that shift paths get hold repair.
 set ::flow_free_test_pins 1
 read_sdc $::env(FLOW_SDC)
 
