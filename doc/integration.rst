@@ -96,7 +96,7 @@ places (W is the box's width).
    * - ``s_axis_tdata``
      - west edge, 84 um for each antenna from the top: antennas 0, 2, 1, 3
    * - ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tuser``
-     - west edge, beside the middle of the residual stack
+     - west edge, just below the residual stack, near the south edge
    * - ``test_mode``, ``scan_enable``, ``scan_in``, ``scan_out``, ``rst_n``
      - south edge, from x = 4 um to 10 um short of ``clk``
    * - ``clk``
