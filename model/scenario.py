@@ -428,7 +428,7 @@ def case_weak_unmask():
         Source(150, 1400.0, -6.0e3, -14.0, taps=3),
         Source(488, 1530.5, 27.0e3, -42.0, taps=2),
     ]
-    return Scenario("weak_unmask", 707, sources, noise_db=-55.0, detect_threshold=24000,
+    return Scenario("weak_unmask", 707, sources, noise_db=-55.0, detect_threshold=16000,
                     description="a source 28 dB weaker than an overlapping strong one")
 
 
