@@ -7,9 +7,7 @@ fault below was shown on a concrete case, and :doc:`plan` carries the fix. R13
 is answered with a reason instead of a change. Every finding of high or medium
 severity is covered by a testbench case or a run, named in the last column.
 A run that does not pass yet stays listed as a miss, with its cause, in
-``signoff/pending``. The workload, backpressure, full_track and weak_unmask
-runs are there, because the detection and cancel still miss or repeat sources
-in them.
+``signoff/pending``, which names the runs of this table that still fail.
 
 First review
 ============
