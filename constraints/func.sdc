@@ -13,11 +13,11 @@ set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # test pins
-# The layout flow sets flow_free_test_pins to leave the test pins free, so that
-# shift paths get hold repair there. Sign-off holds them at their functional values.
+# The layout flow sets flow_free_test_pins to leave scan_enable free, so that
+# shift paths get hold repair there. Sign-off holds it at its functional value.
+# functional mode, no test bypass
+set_case_analysis 0 [get_ports test_mode]
 if {![info exists ::flow_free_test_pins] || !$::flow_free_test_pins} {
-  # functional mode, no test bypass
-  set_case_analysis 0 [get_ports test_mode]
   # functional mode, chains capture
   set_case_analysis 0 [get_ports scan_enable]
 }
@@ -67,20 +67,24 @@ set_output_delay {*}$bus_edge -max 814 $bus_outputs
 set_output_delay {*}$bus_edge -min 0 $bus_outputs
 
 # scan chains
-# Chains shift only with scan_enable high, so their ports carry nothing in this
-# mode. The inputs get a plain delay to keep the scan-in paths timed for hold,
-# and the outputs are no functional endpoint.
-set_input_delay {*}$core_edge -max 0 [get_ports scan_in*]
-set_input_delay {*}$core_edge -min 0 [get_ports scan_in*]
-# scan outputs are read only by the tester, in shift mode
-set_false_path -to [get_ports scan_out*]
+# The chains shift only in shift mode, so their pins carry nothing here. Each
+# gets an arrival at the core clock and a bound instead of a port budget. The
+# scan outputs follow the last flop of a chain, wherever it stands, and nothing
+# samples them in this mode, so they are bounded to the shift period.
+set_input_delay {*}$core_edge 0 [get_ports scan_in*]
+set_output_delay {*}$core_edge 0 [get_ports scan_out*]
+# static scan inputs, bounded to one core period
+set_max_delay 813.802 -from [get_ports scan_in*]
+# scan outputs, read only by the tester at the shift period
+set_max_delay 10000 -to [get_ports scan_out*]
 
 # resets
 # Both resets are asynchronous at their pins and enter a synchronizer. Each
-# gets an arrival at its clock, and its path to the first stage is bounded to
-# one period of that clock. Hold has no meaning there.
-set_input_delay {*}$core_edge 0 [get_ports rst_n]
-set_input_delay {*}$bus_edge 0 [get_ports axil_rst_n]
+# gets an arrival at the ideal edge of its clock, not at the tree's mean,
+# because its path to the first stage is bounded to one period of that clock
+# without clock latency. Hold has no meaning there.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock axil_clk 0 [get_ports axil_rst_n]
 # asynchronous reset, bounded to one core period at the core synchronizer
 set_max_delay 813.802 -ignore_clock_latency -from [get_ports rst_n]
 # asynchronous reset, sampled by the core synchronizer

@@ -31,9 +31,8 @@ set_timing_derate -early -cell_delay 0.90 $macros
 set_timing_derate -late -cell_delay 1.10 $macros
 
 # tester timing
-# The tester applies and strobes every pin 4 ns from the mean clock arrival.
-# Chain 15 holds the bus domain, so its pins go with the bus clock. With the
-# synchronizers bypassed, the resets are tester inputs like the others.
+# The tester applies and strobes the scan pins 4 ns from the mean clock
+# arrival. Chain 15 holds the bus domain, so its pins go with the bus clock.
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
 set bus_edge [at_mean_arrival axil_clk]
@@ -44,20 +43,28 @@ for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
-set core_inputs [get_ports [concat {s_axis_tdata* s_axis_tvalid s_axis_tuser rpt_ready rst_n} $core_scan_in]]
-set core_outputs [get_ports [concat {s_axis_tready rpt_data* rpt_valid} $core_scan_out]]
-set bus_inputs [get_ports {s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstrb* s_axil_wvalid
-                           s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_rready
-                           axil_rst_n scan_in[15]}]
-set bus_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bresp* s_axil_bvalid
-                            s_axil_arready s_axil_rdata* s_axil_rresp* s_axil_rvalid scan_out[15]}]
+set_input_delay {*}$core_edge -max 4000 [get_ports $core_scan_in]
+set_input_delay {*}$core_edge -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core_edge -max 4000 [get_ports $core_scan_out]
+set_output_delay {*}$core_edge -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$bus_edge -max 4000 [get_ports {scan_in[15]}]
+set_input_delay {*}$bus_edge -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$bus_edge -max 4000 [get_ports {scan_out[15]}]
+set_output_delay {*}$bus_edge -min 0 [get_ports {scan_out[15]}]
 
-set_input_delay {*}$core_edge -max 4000 $core_inputs
-set_input_delay {*}$core_edge -min 0 $core_inputs
-set_output_delay {*}$core_edge -max 4000 $core_outputs
-set_output_delay {*}$core_edge -min 0 $core_outputs
-
-set_input_delay {*}$bus_edge -max 4000 $bus_inputs
-set_input_delay {*}$bus_edge -min 0 $bus_inputs
-set_output_delay {*}$bus_edge -max 4000 $bus_outputs
-set_output_delay {*}$bus_edge -min 0 $bus_outputs
+# functional pins
+# The tester holds every other pin steady while the chains shift, resets
+# included, since the synchronizers are bypassed. Each gets an arrival at the
+# core clock and is bounded to one shift period instead of a port budget.
+set static_inputs [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tuser rpt_ready rst_n axil_rst_n
+                              s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstrb* s_axil_wvalid
+                              s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_rready}]
+set static_outputs [get_ports {s_axis_tready rpt_data* rpt_valid s_axil_awready s_axil_wready
+                               s_axil_bresp* s_axil_bvalid s_axil_arready s_axil_rdata* s_axil_rresp*
+                               s_axil_rvalid}]
+set_input_delay {*}$core_edge 0 $static_inputs
+set_output_delay {*}$core_edge 0 $static_outputs
+# static functional inputs, bounded to one shift period
+set_max_delay 10000 -from $static_inputs
+# static functional outputs, bounded to one shift period
+set_max_delay 10000 -to $static_outputs
