@@ -14,7 +14,7 @@ CONSTRAINTS := constraints/func.sdc constraints/shift.sdc
 SETTINGS := flow/config.mk tools/tools.mk
 LAYOUT_COMMON := flow/setup.tcl $(FLOW_SDC) $(SETTINGS)
 
-.PHONY: all synth floorplan place cts bench early check-layout clean FORCE
+.PHONY: all synth floorplan place cts bench early check-layout vt-mix spares-check own-checks throughput ci clean FORCE
 all: place
 
 # content stamps
@@ -33,7 +33,7 @@ $(STAMPS)/synth: $(RTL) tools/synth.tcl $(FLOW_SDC) $(SETTINGS) FORCE
 $(STAMPS)/floorplan: $(BUILD)/synth.v flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(LAYOUT_COMMON) FORCE
 	$(call content_stamp,$(START_UTILIZATION) $(SPARE_SHARE) $(OUTLINE_ASPECT))
 
-$(STAMPS)/place: $(BUILD)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON) FORCE
+$(STAMPS)/place: $(BUILD)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(LAYOUT_COMMON) FORCE
 	$(call content_stamp,$(PLACE_DENSITY))
 
 $(STAMPS)/cts: $(BUILD)/placed.odb flow/cts.tcl $(LAYOUT_COMMON) FORCE
@@ -78,6 +78,40 @@ bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(BUILD)/bench
 early: $(BUILD)/placed.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def --out $(BUILD)/early
+
+# own checks
+include tools/checks.mk
+
+vt-mix: $(BUILD)/placed.odb
+	python3 scripts/vt_mix.py $(BUILD)/placed.def --units
+
+spares-check: $(BUILD)/placed.odb
+	python3 scripts/spares_check.py $(BUILD)/placed.def --platform $(PLATFORM_DIR)
+
+own-checks: check-layout reset-check scan-shift vt-mix spares-check
+
+# workload at several engine counts
+throughput:
+	scripts/throughput.sh --engines "$(sort 2 6 8 $(BUILT_ENGINES))" --jobs 4
+
+BUILT_ENGINES = $(shell sed -n 's/.*NUM_ENGINES = \([0-9]*\);.*/\1/p' rtl/slsd_pkg.sv)
+
+# continuous integration
+# The function checks and the throughput script run beside the flow; each
+# leaves its log in the build folder and the first failure stops the target.
+ci:
+	@mkdir -p $(BUILD)
+	@echo "ci: function checks and throughput in the background"
+	( $(MAKE) --no-print-directory bench > $(BUILD)/ci_bench.log 2>&1; echo $$? > $(BUILD)/ci_bench.status ) & \
+	( $(MAKE) --no-print-directory throughput > $(BUILD)/ci_throughput.log 2>&1; echo $$? > $(BUILD)/ci_throughput.status ) & \
+	$(MAKE) --no-print-directory cts; flow_status=$$?; \
+	wait; \
+	echo "ci: sign-off function checks"; tail -12 $(BUILD)/ci_bench.log; \
+	echo "ci: throughput"; tail -8 $(BUILD)/ci_throughput.log; \
+	test $$flow_status -eq 0 && test "$$(cat $(BUILD)/ci_bench.status)" = 0 && \
+	  test "$$(cat $(BUILD)/ci_throughput.status)" = 0
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory own-checks
 
 clean:
 	rm -rf $(BUILD)

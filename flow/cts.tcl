@@ -31,6 +31,7 @@ foreach {term root_net} $memory_clocks {
   set best_distance 1e12
   foreach flop [$block getInsts] {
     if {![string match SDFH* [[$flop getMaster] getName]]} continue
+    if {[string match spare* [$flop getName]]} continue
     set leaf [[$flop findITerm CLK] getNet]
     if {$leaf eq "NULL"} continue
     lassign [$flop getLocation] fx fy

@@ -10,6 +10,11 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 # scan chains by location
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
+# spare cell groups
+# They come after the stitch, which stops on a scan flop whose clock is not a
+# port's, and so the spare flops stay out of the chains.
+source $::env(FLOW_DIR)/spares.tcl
+
 # port buffers and electrical repair
 # scan_enable reaches every scan flop, so repair builds its buffer tree here.
 estimate_parasitics -placement
