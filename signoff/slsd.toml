@@ -35,3 +35,17 @@ reason = "the scan chains are stitched after placement, and the scan outputs are
 
 [power]
 workload = "test=workload"
+
+# reset pins in shift mode
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axil_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives each domain's reset straight from its pin"
+
+# reset pins in functional mode
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axil_rst_n"]
+modes = ["func"]
+reason = "each pin reset is sampled by a three-flop synchronizer of its own clock, which synchronizes assertion and release alike"
