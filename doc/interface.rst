@@ -754,7 +754,11 @@ therefore stops accepting transfers 3 clock edges after its reset pin falls (4
 when the first flop resolves late) and starts again 3 or 4 edges after the pin
 rises.
 
-No port accepts a transfer while the logic behind it is in reset.
+No port accepts a transfer while the logic behind it is in reset. The
+AXI4-Lite slave runs on ``axil_clk`` and sees the core's synchronized reset at
+its own clock edges, so its readies fall at the first ``axil_clk`` edge after
+the core reset asserts. A handshake that completes in that one bus cycle is
+answered with SLVERR (read data 0) and never reaches the register file.
 
 .. list-table:: Ports in reset
    :header-rows: 1

@@ -45,9 +45,6 @@ module slsd_axil (
   } state_t;
 
   state_t state;
-  logic   awready_q;
-  logic   wready_q;
-  logic   arready_q;
   logic   write_pending;
   logic   read_pending;
   logic   take_write;
@@ -59,42 +56,30 @@ module slsd_axil (
   assign read_pending = s_axil_arvalid;
   assign take_write = write_pending & (~read_pending | ~prefer_read);
 
-  // mask the readies while the core is in reset
-  // A ready registered before the core reset asserted would otherwise complete a
-  // handshake in the first bus cycle of the reset. The accept state then sees
-  // the same reset and drops the transfer that did not happen.
-  assign s_axil_awready = awready_q & core_rst_n;
-  assign s_axil_wready = wready_q & core_rst_n;
-  assign s_axil_arready = arready_q & core_rst_n;
-
   // run one transaction at a time
   always_ff @(posedge axil_clk) begin
-    awready_q <= 1'b0;
-    wready_q <= 1'b0;
-    arready_q <= 1'b0;
+    s_axil_awready <= 1'b0;
+    s_axil_wready <= 1'b0;
+    s_axil_arready <= 1'b0;
 
     case (state)
       IDLE: begin
         if (core_rst_n && (write_pending || read_pending)) begin
           state <= ACCEPT;
           bus_write <= take_write;
-          awready_q <= take_write;
-          wready_q <= take_write;
-          arready_q <= ~take_write;
+          s_axil_awready <= take_write;
+          s_axil_wready <= take_write;
+          s_axil_arready <= ~take_write;
           prefer_read <= take_write;
         end
       end
 
       // A valid cannot drop before its handshake, so this cycle accepts.
       ACCEPT: begin
-        if (!core_rst_n) begin
-          state <= IDLE;
-        end else begin
-          state <= ISSUE;
-        end
         bus_address <= bus_write ? s_axil_awaddr[15:2] : s_axil_araddr[15:2];
         bus_write_data <= s_axil_wdata;
         bus_write_strobe <= s_axil_wstrb;
+        state <= ISSUE;
       end
 
       // An acknowledge left over from a bus reset must fall before a new request.
@@ -150,9 +135,9 @@ module slsd_axil (
 
     if (!rst_n) begin
       state <= IDLE;
-      awready_q <= 1'b0;
-      wready_q <= 1'b0;
-      arready_q <= 1'b0;
+      s_axil_awready <= 1'b0;
+      s_axil_wready <= 1'b0;
+      s_axil_arready <= 1'b0;
       s_axil_bvalid <= 1'b0;
       s_axil_rvalid <= 1'b0;
       s_axil_bresp <= RESP_OKAY;
