@@ -127,8 +127,8 @@ module slsd_cncl
   // token pipeline after the reconstruction read
   logic [SPAN_DEPTH:1] stage_valid;
   logic [SPAN_DEPTH:1] stage_even;
-  logic [SPAN_DEPTH:1] stage_in_block;
-  logic [SPAN_DEPTH:1] stage_sample_odd;
+  logic [SPAN_DEPTH-1:1] stage_in_block;
+  logic [SPAN_DEPTH-1:1] stage_sample_odd;
   logic [1:0]          recon_pending;
 
   always_ff @(posedge clk) begin
@@ -143,22 +143,27 @@ module slsd_cncl
 
   always_ff @(posedge clk) begin
     stage_even       <= {stage_even[SPAN_DEPTH-1:1], ~token[0]};
-    stage_in_block   <= {stage_in_block[SPAN_DEPTH-1:1], token_in_block};
-    stage_sample_odd <= {stage_sample_odd[SPAN_DEPTH-1:1], token_sample_odd};
+    stage_in_block   <= {stage_in_block[SPAN_DEPTH-2:1], token_in_block};
+    stage_sample_odd <= {stage_sample_odd[SPAN_DEPTH-2:1], token_sample_odd};
   end
 
   // residual reads, one word every second cycle
+  // The read waits two more cycles, so that its data meets the rotated sample
+  // behind the sum stage and the three-stage products.
+  logic [1:0] read_wait;
   logic [3:0] read_pipe;
   logic       residual_load;
   logic       write_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      read_wait <= '0;
       rd_read   <= 1'b0;
       read_pipe <= '0;
       wr_write  <= 1'b0;
     end else begin
-      rd_read   <= stage_valid[SPAN_DEPTH] & stage_even[SPAN_DEPTH];
+      read_wait <= {read_wait[0], stage_valid[SPAN_DEPTH] & stage_even[SPAN_DEPTH]};
+      rd_read   <= read_wait[1];
       read_pipe <= {read_pipe[2:0], rd_read};
       wr_write  <= read_pipe[3];
     end
@@ -219,13 +224,15 @@ module slsd_cncl
 
   // phase and table, loaded as the first token leaves
   logic               phase_load;
-  logic signed [16:0] cosine;
-  logic signed [16:0] sine_minus_cosine;
-  logic signed [16:0] cosine_plus_sine;
+  logic [NUM_ANT-1:0][16:0] cosine;
+  logic [NUM_ANT-1:0][16:0] sine_minus_cosine;
+  logic [NUM_ANT-1:0][16:0] cosine_plus_sine;
 
   assign phase_load = token_valid & (token == '0);
 
-  slsd_cncl_nco u_nco (
+  slsd_cncl_nco #(
+    .COPIES(NUM_ANT)
+  ) u_nco (
     .clk              (lane_clk),
     .load             (phase_load),
     .phase_initial    (phase_initial),
@@ -244,7 +251,9 @@ module slsd_cncl
     logic signed [15:0] select_q;
     logic signed [15:0] recon_i;
     logic signed [15:0] recon_q;
-    logic signed [16:0] recon_sum;
+    logic signed [16:0] sample_i;
+    logic signed [16:0] sample_q;
+    logic signed [16:0] sample_common;
     logic [31:0]        product_common;
     logic [31:0]        product_i;
     logic [31:0]        product_q;
@@ -260,41 +269,57 @@ module slsd_cncl
       end
     end
 
+    // Each antenna keeps its own copy of the last token stage, because the
+    // shared one lies far from some of the lanes.
+    logic select_in_block;
+    logic select_odd;
+
+    always_ff @(posedge clk) begin
+      select_in_block <= stage_in_block[SPAN_DEPTH-1];
+      select_odd      <= stage_sample_odd[SPAN_DEPTH-1];
+    end
+
     // pick the sample, zero outside the block
     always_comb begin
       select_i = '0;
       select_q = '0;
-      if (stage_in_block[SPAN_DEPTH]) begin
-        select_i = stage_sample_odd[SPAN_DEPTH] ? recon_word[47:32] : recon_word[15:0];
-        select_q = stage_sample_odd[SPAN_DEPTH] ? recon_word[63:48] : recon_word[31:16];
+      if (select_in_block) begin
+        select_i = select_odd ? recon_word[47:32] : recon_word[15:0];
+        select_q = select_odd ? recon_word[63:48] : recon_word[31:16];
       end
     end
 
     always_ff @(posedge lane_clk) begin
-      recon_i   <= select_i;
-      recon_q   <= select_q;
-      recon_sum <= 17'(select_i) + 17'(select_q);
+      recon_i <= select_i;
+      recon_q <= select_q;
+    end
+
+    // The sum I + Q takes a stage of its own, after the sample select.
+    always_ff @(posedge lane_clk) begin
+      sample_i      <= 17'(recon_i);
+      sample_q      <= 17'(recon_q);
+      sample_common <= 17'(recon_i) + 17'(recon_q);
     end
 
     // common = cos (I + Q), product I = (sin - cos) I, product Q = (cos + sin) Q
     slsd_cncl_product u_product_common (
       .clk    (lane_clk),
-      .sample (recon_sum),
-      .factor (cosine),
+      .sample (sample_common),
+      .factor (cosine[a]),
       .product(product_common)
     );
 
     slsd_cncl_product u_product_i (
       .clk    (lane_clk),
-      .sample (17'(recon_i)),
-      .factor (sine_minus_cosine),
+      .sample (sample_i),
+      .factor (sine_minus_cosine[a]),
       .product(product_i)
     );
 
     slsd_cncl_product u_product_q (
       .clk    (lane_clk),
-      .sample (17'(recon_q)),
-      .factor (cosine_plus_sine),
+      .sample (sample_q),
+      .factor (cosine_plus_sine[a]),
       .product(product_q)
     );
 

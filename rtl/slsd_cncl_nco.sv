@@ -1,23 +1,32 @@
 // Cancel phase and table lookup
 
-module slsd_cncl_nco (
-  input  logic               clk,
-  input  logic               load,
-  input  logic [19:0]        phase_initial,
-  input  logic [19:0]        frequency,
-  output logic signed [16:0] cosine,
-  output logic signed [16:0] sine_minus_cosine,
-  output logic signed [16:0] cosine_plus_sine
+module slsd_cncl_nco #(
+  parameter int COPIES = 1
+) (
+  input  logic                    clk,
+  input  logic                    load,
+  input  logic [19:0]             phase_initial,
+  input  logic [19:0]             frequency,
+  output logic [COPIES-1:0][16:0] cosine,
+  output logic [COPIES-1:0][16:0] sine_minus_cosine,
+  output logic [COPIES-1:0][16:0] cosine_plus_sine
 );
 
-  // advance the phase one sample a cycle
+  // The frequency is copied beside the phase accumulator, because its source
+  // register lies far away. The copy settles before the phase is loaded.
+  logic [19:0] frequency_near;
   logic [19:0] phase;
 
+  always_ff @(posedge clk) begin
+    frequency_near <= frequency;
+  end
+
+  // advance the phase one sample a cycle
   always_ff @(posedge clk) begin
     if (load) begin
       phase <= phase_initial;
     end else begin
-      phase <= phase + frequency;
+      phase <= phase + frequency_near;
     end
   end
 
@@ -84,10 +93,24 @@ module slsd_cncl_nco (
   end
 
   // factors of the three-product rotation
+  logic [16:0] cosine_shared;
+  logic [16:0] difference_shared;
+  logic [16:0] sum_shared;
+
   always_ff @(posedge clk) begin
-    cosine            <= 17'(cosine_signed);
-    sine_minus_cosine <= 17'(sine_signed) - 17'(cosine_signed);
-    cosine_plus_sine  <= 17'(cosine_signed) + 17'(sine_signed);
+    cosine_shared     <= 17'(cosine_signed);
+    difference_shared <= 17'(sine_signed) - 17'(cosine_signed);
+    sum_shared        <= 17'(cosine_signed) + 17'(sine_signed);
+  end
+
+  // Each user gets its own copy of the factors, to keep their fan-out and
+  // wires short.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < COPIES; c++) begin
+      cosine[c]            <= cosine_shared;
+      sine_minus_cosine[c] <= difference_shared;
+      cosine_plus_sine[c]  <= sum_shared;
+    end
   end
 
 endmodule
