@@ -75,6 +75,8 @@ module slsd_trk
   logic        stage2_hit;
   logic        stage3_valid;
   logic [5:0]  stage3_index;
+  logic        stage4_valid;
+  logic [5:0]  stage4_index;
   logic [63:0] identity_out;
   logic [63:0] timing_out;
   logic [63:0] frequency_out;
@@ -93,8 +95,11 @@ module slsd_trk
 
   // association
   logic                     stage3_candidate;
-  logic signed [DIFF_W-1:0] stage3_difference;
-  logic                     stage3_in_range;
+  logic [15:0]              stage3_difference_low;
+  logic [DIFF_W-16:0]       stage3_difference_high;
+  logic                     stage4_candidate;
+  logic signed [DIFF_W-1:0] stage4_difference;
+  logic                     stage4_in_range;
   logic                     match_found;
   logic [5:0]               match_index;
 
@@ -105,6 +110,8 @@ module slsd_trk
   logic [15:0]              old_power;
   logic signed [DIFF_W-1:0] timing_error;
   logic signed [DIFF_W-1:0] timing_sum;
+  logic [15:0]              timing_sum_low;
+  logic [10:0]              frequency_error_low;
   logic [TIMING_W-1:0]      loop_timing;
   logic signed [20:0]       frequency_error;
   logic signed [19:0]       loop_frequency;
@@ -176,9 +183,9 @@ module slsd_trk
 
   // Several wrapped positions are checked at once because the difference of
   // two positions in the period lies anywhere in (-PERIOD, PERIOD).
-  assign stage3_in_range = (stage3_difference >= -TOLERANCE && stage3_difference <= TOLERANCE) ||
-                           stage3_difference >= PERIOD - TOLERANCE ||
-                           stage3_difference <= TOLERANCE - PERIOD;
+  assign stage4_in_range = (stage4_difference >= -TOLERANCE && stage4_difference <= TOLERANCE) ||
+                           stage4_difference >= PERIOD - TOLERANCE ||
+                           stage4_difference <= TOLERANCE - PERIOD;
 
   // age the entry in stage 2
   always_comb begin
@@ -207,10 +214,18 @@ module slsd_trk
     stage2_hit <= entry_hit[stage1_index];
     stage3_valid <= stage2_valid & (state == SCAN);
     stage3_index <= stage2_index;
+    stage4_valid <= stage3_valid;
+    stage4_index <= stage3_index;
 
-    // associate in stages 2 and 3
+    // associate in stages 2 to 4
+    // The position difference is split at bit 15 and the borrow taken one
+    // stage later, to keep the subtraction short.
     stage3_candidate <= stage2_in_use && identity_q[SSID_W-1:0] == new_ssid;
-    stage3_difference <= $signed({1'b0, new_timing}) - $signed({1'b0, timing_q[TIMING_W-1:0]});
+    stage3_difference_low <= {1'b0, new_timing[14:0]} - {1'b0, timing_q[14:0]};
+    stage3_difference_high <= {1'b0, new_timing[TIMING_W-1:15]} - {1'b0, timing_q[TIMING_W-1:15]};
+    stage4_candidate <= stage3_candidate;
+    stage4_difference <= {stage3_difference_high - (DIFF_W-15)'(stage3_difference_low[15]),
+                          stage3_difference_low[14:0]};
 
     // hold a host read that arrives while busy
     if (mem_request) begin
@@ -248,11 +263,12 @@ module slsd_trk
           read_address <= issue_count[5:0];
           issue_count <= issue_count + 7'd1;
         end
-        if (stage3_valid && stage3_candidate && stage3_in_range && !match_found) begin
+        if (stage4_valid && stage4_candidate && stage4_in_range && !match_found) begin
           match_found <= 1'b1;
-          match_index <= stage3_index;
+          match_index <= stage4_index;
         end
-        if (issue_count[6] && !read_enable && !stage1_valid && !stage2_valid && !stage3_valid) begin
+        if (issue_count[6] && !read_enable && !stage1_valid && !stage2_valid && !stage3_valid
+            && !stage4_valid) begin
           if (match_found) begin
             read_enable <= 1'b1;
             read_address <= match_index;
@@ -293,12 +309,14 @@ module slsd_trk
       end
 
       // update the first-order loops
+      // The frequency difference and the timing sum are each split into two
+      // steps at a carry, to keep every add short.
       LOOP: begin
         loop_step <= loop_step + 3'd1;
         case (loop_step)
           3'd0: begin
             timing_error <= $signed({1'b0, new_timing}) - $signed({1'b0, old_timing});
-            frequency_error <= 21'(new_frequency) - 21'(old_frequency);
+            frequency_error_low <= {1'b0, new_frequency[9:0]} - {1'b0, old_frequency[9:0]};
             power_error <= $signed({1'b0, new_power}) - $signed({1'b0, old_power});
           end
           3'd1: begin
@@ -307,11 +325,17 @@ module slsd_trk
             end else if (timing_error < -TOLERANCE) begin
               timing_error <= timing_error + PERIOD;
             end
-            loop_frequency <= old_frequency + 20'(frequency_error >>> FREQUENCY_SHIFT);
+            frequency_error <= {{new_frequency[19], new_frequency[19:10]} - {old_frequency[19], old_frequency[19:10]}
+                                - 11'(frequency_error_low[10]), frequency_error_low[9:0]};
             loop_power <= old_power + 16'(power_error >>> POWER_SHIFT);
           end
           3'd2: begin
-            timing_sum <= $signed({1'b0, old_timing}) + (timing_error >>> TIMING_SHIFT);
+            loop_frequency <= old_frequency + 20'(frequency_error >>> FREQUENCY_SHIFT);
+            timing_sum_low <= {1'b0, old_timing[14:0]} + {1'b0, timing_error[14+TIMING_SHIFT:TIMING_SHIFT]};
+          end
+          3'd3: begin
+            timing_sum <= {{1'b0, old_timing[TIMING_W-1:15]} + 15'(timing_error >>> (TIMING_SHIFT + 15))
+                           + 15'(timing_sum_low[15]), timing_sum_low[14:0]};
           end
           default: begin
             if (timing_sum < 0) begin
@@ -393,6 +417,7 @@ module slsd_trk
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
       stage3_valid <= 1'b0;
+      stage4_valid <= 1'b0;
       write_identity <= 1'b0;
       write_timing <= 1'b0;
       write_frequency <= 1'b0;
