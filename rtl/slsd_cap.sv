@@ -93,7 +93,7 @@ module slsd_cap
 
   schedule_state_t           schedule_state;
   logic                      enable_previous;
-  logic [3:0]                step_current;
+  logic [3:0]                step_last;
   logic [3:0]                boundary_count;
   logic                      step_reached;
   logic                      capturing;
@@ -103,7 +103,7 @@ module slsd_cap
   logic                      window_free;
 
   assign window_free  = buffer_free & ~capturing;
-  assign step_reached = (boundary_count == step_current - 4'd1);
+  assign step_reached = (boundary_count == step_last);
 
   always_comb begin
     start_here   = 1'b0;
@@ -124,7 +124,7 @@ module slsd_cap
     if (!rst_n) begin
       schedule_state  <= SCHEDULE_IDLE;
       enable_previous <= 1'b0;
-      step_current    <= STEP_MINIMUM;
+      step_last       <= STEP_MINIMUM - 4'd1;
       boundary_count  <= '0;
     end else begin
       enable_previous <= enable;
@@ -141,7 +141,7 @@ module slsd_cap
       // count half-slot boundaries from the last start
       if (start_here) begin
         boundary_count <= '0;
-        step_current   <= (step < STEP_MINIMUM) ? STEP_MINIMUM : step;
+        step_last      <= ((step < STEP_MINIMUM) ? STEP_MINIMUM : step) - 4'd1;
       end else if (boundary) begin
         boundary_count <= step_reached ? 4'd0 : boundary_count + 4'd1;
       end
