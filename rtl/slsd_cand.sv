@@ -61,6 +61,7 @@ module slsd_cand
   logic [LAG_W:0]     insert_high;
   logic [4:0]         insert_hypothesis;
   logic [SCORE_W-4:0] insert_score;
+  logic [3:0][SCORE_W-4:0] insert_score_copy;
   logic               insert_valid;
   logic [LAG_W-1:0]   compare_lag;
   logic [4:0]         compare_hypothesis;
@@ -113,6 +114,7 @@ module slsd_cand
     insert_high <= {1'b0, peak_lag} + (LAG_W+1)'(2);
     insert_hypothesis <= peak_hypothesis;
     insert_score <= peak_score;
+    insert_score_copy <= {4{peak_score}};
     compare_lag <= insert_lag;
     compare_hypothesis <= insert_hypothesis;
     compare_score <= insert_score;
@@ -126,7 +128,7 @@ module slsd_cand
     .insert_root  (insert_hypothesis[4]),
     .insert_low   (insert_low),
     .insert_high  (insert_high),
-    .insert_score (insert_score),
+    .insert_score (insert_score_copy),
     .insert_lag   (insert_lag),
     .remove_valid (bank_remove),
     .remove_index (bank_remove_index),

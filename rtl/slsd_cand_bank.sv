@@ -12,7 +12,7 @@ module slsd_cand_bank
   input  logic                                    insert_root,
   input  logic [LAG_W:0]                          insert_low,
   input  logic [LAG_W:0]                          insert_high,
-  input  logic [SCORE_W-4:0]                      insert_score,
+  input  logic [3:0][SCORE_W-4:0]                 insert_score,
   input  logic [LAG_W-1:0]                        insert_lag,
 
   // removal, at most one every second cycle in a root, never beside an insertion
@@ -67,16 +67,25 @@ module slsd_cand_bank
   logic [NUM_ROOTS-1:0][4:0]         remove_rank;
 
   // compare the new peak with every entry of its root
+  // The scores of both roots are compared and the root picks the result bit,
+  // and each root half of the entries has its own copy of the new score, to
+  // keep the compare off the wide root multiplexer and the score fan-out low.
   always_ff @(posedge clk) begin
     logic found;
     for (int j = 0; j < ENTRIES; j++) begin
-      logic             entry_valid;
-      logic [LAG_W-1:0] entry_lag;
+      logic                 entry_valid;
+      logic [LAG_W-1:0]     entry_lag;
+      logic [NUM_ROOTS-1:0] root_lower;
+      logic [NUM_ROOTS-1:0] root_equal;
       entry_valid = valid[insert_root][j];
       entry_lag = lag[insert_root][j];
+      for (int r = 0; r < NUM_ROOTS; r++) begin
+        root_lower[r] = score[r][j] < insert_score[2 * r + j / (ENTRIES / 2)];
+        root_equal[r] = score[r][j] == insert_score[2 * r + j / (ENTRIES / 2)];
+      end
       neighbour[j] <= entry_valid && ({1'b0, entry_lag} >= insert_low) && ({1'b0, entry_lag} <= insert_high);
-      lower[j] <= score[insert_root][j] < insert_score;
-      equal[j] <= score[insert_root][j] == insert_score;
+      lower[j] <= root_lower[insert_root];
+      equal[j] <= root_equal[insert_root];
     end
     found = 1'b0;
     for (int j = 0; j < ENTRIES; j++) begin
@@ -86,7 +95,7 @@ module slsd_cand_bank
     full <= &valid[insert_root];
     compare_root <= insert_root;
     compare_lag <= insert_lag;
-    compare_score <= insert_score;
+    compare_score <= insert_score[0];
     if (!rst_n || clear) begin
       compare_valid <= 1'b0;
     end else begin

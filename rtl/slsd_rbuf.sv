@@ -86,7 +86,6 @@ module slsd_rbuf
   logic [BANK_W-1:0]    dt_bank_d1;
   logic [BANK_W-1:0]    dt_bank_d2;
   logic [BANK_W-1:0]    ld_bank_d1;
-  logic [BANK_W-1:0]    ld_bank_d2;
 
   always_ff @(posedge clk) begin
     cn_bank_d1    <= cn_read_word[BANK_W-1:0];
@@ -96,7 +95,6 @@ module slsd_rbuf
     dt_bank_d1    <= dt_bank;
     dt_bank_d2    <= dt_bank_d1;
     ld_bank_d1    <= ld_bank;
-    ld_bank_d2    <= ld_bank_d1;
   end
 
   // macros and their output registers
@@ -166,11 +164,23 @@ module slsd_rbuf
     assign cn_read_data[a] = bank_data[a][cn_bank_d2];
 
     // loader read data in word order
+    // Each antenna decodes the bank of every lane into a registered one-hot
+    // select, so that the data passes only an AND-OR after the output registers.
     for (genvar i = 0; i < NUM_ENGINES; i++) begin : gen_lane
-      logic [BANK_W-1:0] lane_bank;
+      logic [NUM_BANKS-1:0] lane_select;
 
-      assign lane_bank     = ld_bank_d2 + BANK_W'(i);
-      assign ld_data[a][i] = bank_data[a][lane_bank];
+      always_ff @(posedge clk) begin
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          lane_select[b] <= (BANK_W'(ld_bank_d1 + BANK_W'(i)) == BANK_W'(b));
+        end
+      end
+
+      always_comb begin
+        ld_data[a][i] = '0;
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          ld_data[a][i] = ld_data[a][i] | ({64{lane_select[b]}} & bank_data[a][b]);
+        end
+      end
     end
   end
 

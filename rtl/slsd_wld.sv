@@ -84,8 +84,10 @@ module slsd_wld
   logic [12:0]       resume_word;
   logic [LAG_W-1:0]  first_lag;
   logic [LAG_W-1:0]  last_lag;
+  logic signed [12:0] last_limit;
   logic              cancel_active_q;
-  logic [WORD_W-1:0] cancel_pointer_q;
+  logic signed [12:0] cancel_limit_half;
+  logic signed [12:0] cancel_limit_full;
 
   // The read request comes from a register, and the sweep steps on as if every read were
   // granted, because the grant returns late in the same cycle. A refused read is sent again
@@ -137,12 +139,10 @@ module slsd_wld
     logic [4:0]     high_hypothesis;
     logic           template_ready;
     logic           half_read;
-    logic [12:0]    read_top;
     logic           read_allowed;
-    logic [POS_W:0] position;
 
-    position = {1'b0, state.hypothesis, state.lag[LAG_W-1:0]} + POS_W'(ENGINES);
-    crosses = ({1'b0, state.lag} + 13'(ENGINES - 1)) >= 13'(NUM_LAGS) && !span_mode
+    // Bounds are compared against constants or registered limits, not after an add.
+    crosses = ({1'b0, state.lag} >= 13'(NUM_LAGS - ENGINES + 1)) && !span_mode
               && (state.hypothesis != 5'd31);
     high_hypothesis = state.hypothesis + 5'(crosses);
     template_ready = ({1'b0, high_hypothesis} < staging_hypothesis)
@@ -150,18 +150,17 @@ module slsd_wld
 
     // split reads while the cancel runs
     half_read = SPLIT_READS && span_mode && (cancel_active || state.high_next);
-    if (half_read && !state.high_next) begin
-      read_top = state.word + 13'(HALF_WORDS - 1);
-    end else begin
-      read_top = state.word + 13'(ENGINES - 1);
-    end
 
     // The re-search must only read words that the cancel has written back. The pointer is
     // taken one cycle late and no read goes out in the cancel's first cycle, because the
-    // pointer jumps there.
+    // pointer jumps there. The limits hold the pointer less the read length.
     read_allowed = 1'b1;
     if (span_mode && cancel_active) begin
-      read_allowed = cancel_active_q && ($signed(read_top) < $signed({2'b00, cancel_pointer_q}));
+      if (half_read && !state.high_next) begin
+        read_allowed = cancel_active_q && ($signed(state.word) < cancel_limit_half);
+      end else begin
+        read_allowed = cancel_active_q && ($signed(state.word) < cancel_limit_full);
+      end
     end
 
     token = '0;
@@ -169,9 +168,9 @@ module slsd_wld
     token.lag = state.lag;
     token.word = state.high_next ? WORD_W'(state.word + 13'(HALF_WORDS)) : state.word[WORD_W-1:0];
     if (span_mode) begin
-      token.last = (({1'b0, state.lag} + 13'(ENGINES)) > {2'b00, last_lag}) && (state.hypothesis == 5'd31);
+      token.last = ($signed({1'b0, state.lag}) >= last_limit) && (state.hypothesis == 5'd31);
     end else begin
-      token.last = position[POS_W];
+      token.last = ({state.hypothesis, state.lag[LAG_W-1:0]} >= POS_W'(2 ** POS_W - ENGINES));
     end
     if (state.running && state.gap_left == 2'd0) begin
       if (state.restore_next) begin
@@ -210,7 +209,7 @@ module slsd_wld
     logic             hypothesis_last;
 
     position = {state.hypothesis, state.lag[LAG_W-1:0]} + POS_W'(ENGINES);
-    hypothesis_last = ({1'b0, state.lag} + 13'(ENGINES)) > {2'b00, last_lag};
+    hypothesis_last = $signed({1'b0, state.lag}) >= last_limit;
     next = state;
     if (half_low) begin
       next.high_next = 1'b1;
@@ -263,7 +262,8 @@ module slsd_wld
   // step the sweep
   always_ff @(posedge clk) begin
     cancel_active_q <= cancel_active;
-    cancel_pointer_q <= cancel_pointer;
+    cancel_limit_half <= $signed({2'b00, cancel_pointer}) - 13'(HALF_WORDS - 1);
+    cancel_limit_full <= $signed({2'b00, cancel_pointer}) - 13'(ENGINES - 1);
     if (!rst_n) begin
       sweep <= '0;
       pending <= '0;
@@ -283,11 +283,13 @@ module slsd_wld
         resume_word <= {2'b00, span_first} + 13'(ENGINES + TEMPLATE_LEN - 1);
         first_lag <= span_first;
         last_lag <= span_last;
+        last_limit <= $signed({2'b00, span_last}) - 13'(ENGINES - 1);
       end else begin
         sweep.word <= 13'(ENGINES + TEMPLATE_LEN - 1 - PRIME_GROUPS * ENGINES) & 13'(WINDOW_WORDS - 1);
         sweep.lag <= '0;
         first_lag <= '0;
         last_lag <= LAG_W'(NUM_LAGS - 1);
+        last_limit <= 13'(NUM_LAGS - ENGINES);
       end
     end else if (refused) begin
       sweep <= backup_sweep;
