@@ -148,9 +148,9 @@ module slsd_cncl
   end
 
   // residual reads, one word every second cycle
-  // The read waits two more cycles, so that its data meets the rotated sample
-  // behind the sum stage and the three-stage products.
-  logic [1:0] read_wait;
+  // The read waits three more cycles, so that its data meets the rotated sample
+  // behind the sum stage, the three-stage products and the split lane add.
+  logic [2:0] read_wait;
   logic [3:0] read_pipe;
   logic       residual_load;
   logic       write_next;
@@ -162,8 +162,8 @@ module slsd_cncl
       read_pipe <= '0;
       wr_write  <= 1'b0;
     end else begin
-      read_wait <= {read_wait[0], stage_valid[SPAN_DEPTH] & stage_even[SPAN_DEPTH]};
-      rd_read   <= read_wait[1];
+      read_wait <= {read_wait[1:0], stage_valid[SPAN_DEPTH] & stage_even[SPAN_DEPTH]};
+      rd_read   <= read_wait[2];
       read_pipe <= {read_pipe[2:0], rd_read};
       wr_write  <= read_pipe[3];
     end

@@ -22,17 +22,25 @@ module slsd_cncl_lane #(
   );
 
   // combine, round and scale
-  logic signed [31:0] rotated_sum;
+  // The add is split at bit 15 over two stages, the low part first, so that
+  // only the carry crosses the register.
+  logic [31:0]        other_term;
+  logic [16:0]        low_sum;
+  logic [16:0]        high_common;
+  logic [16:0]        high_other;
   logic signed [16:0] rotated;
 
-  if (SUBTRACT) begin : gen_subtract
-    assign rotated_sum = product_common - product_other + {17'd0, round_enable, 14'd0};
-  end else begin : gen_add
-    assign rotated_sum = product_common + product_other + {17'd0, round_enable, 14'd0};
+  assign other_term = SUBTRACT ? ~product_other : product_other;
+
+  always_ff @(posedge clk) begin
+    low_sum     <= 17'(product_common[14:0]) + 17'(other_term[14:0]) + 17'(SUBTRACT)
+                 + {2'b00, round_enable, 14'd0};
+    high_common <= product_common[31:15];
+    high_other  <= other_term[31:15];
   end
 
   always_ff @(posedge clk) begin
-    rotated <= 17'(rotated_sum >>> 15);
+    rotated <= high_common + high_other + 17'(low_sum[16:15]);
   end
 
   // residual samples of the word, low one first
