@@ -136,7 +136,9 @@ module slsd_wld
   function automatic token_t form(input sweep_t state);
     token_t         token;
     logic           crosses;
-    logic [4:0]     high_hypothesis;
+    logic [4:0]     hypothesis_after;
+    logic           ready_same;
+    logic           ready_next;
     logic           template_ready;
     logic           half_read;
     logic           read_allowed;
@@ -144,9 +146,14 @@ module slsd_wld
     // Bounds are compared against constants or registered limits, not after an add.
     crosses = ({1'b0, state.lag} >= 13'(NUM_LAGS - ENGINES + 1)) && !span_mode
               && (state.hypothesis != 5'd31);
-    high_hypothesis = state.hypothesis + 5'(crosses);
-    template_ready = ({1'b0, high_hypothesis} < staging_hypothesis)
-                     || (({1'b0, high_hypothesis} == staging_hypothesis) && staging_loaded);
+
+    // check the template of both hypotheses, then pick by the crossing
+    hypothesis_after = state.hypothesis + 5'd1;
+    ready_same = ({1'b0, state.hypothesis} < staging_hypothesis)
+                 || (({1'b0, state.hypothesis} == staging_hypothesis) && staging_loaded);
+    ready_next = ({1'b0, hypothesis_after} < staging_hypothesis)
+                 || (({1'b0, hypothesis_after} == staging_hypothesis) && staging_loaded);
+    template_ready = crosses ? ready_next : ready_same;
 
     // split reads while the cancel runs
     half_read = SPLIT_READS && span_mode && (cancel_active || state.high_next);
