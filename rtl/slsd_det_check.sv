@@ -75,6 +75,28 @@ module slsd_det_check (
     end
   end
 
+  // register the terms ahead of the sums
+  logic signed [10:0] term_q_re [OFFSETS];
+  logic signed [10:0] term_q_im [OFFSETS];
+  logic               accumulate_q;
+  logic               first_q;
+  logic               closing;
+  logic               other_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accumulate_q <= 1'b0;
+      closing <= 1'b0;
+    end else begin
+      accumulate_q <= accumulate;
+      closing <= accumulate && edge_high;
+    end
+    term_q_re <= term_re;
+    term_q_im <= term_im;
+    first_q <= first;
+    other_q <= other;
+  end
+
   // correlations over one symbol
   logic signed [17:0] corr_re [OFFSETS];
   logic signed [17:0] corr_im [OFFSETS];
@@ -85,14 +107,14 @@ module slsd_det_check (
     if (!rst_n) begin
       symbol_done <= 1'b0;
     end else begin
-      symbol_done <= accumulate && edge_high;
+      symbol_done <= closing;
     end
-    if (accumulate) begin
+    if (accumulate_q) begin
       for (int d = 0; d < OFFSETS; d++) begin
-        corr_re[d] <= (first ? 18'sd0 : corr_re[d]) + 18'(term_re[d]);
-        corr_im[d] <= (first ? 18'sd0 : corr_im[d]) + 18'(term_im[d]);
+        corr_re[d] <= (first_q ? 18'sd0 : corr_re[d]) + 18'(term_q_re[d]);
+        corr_im[d] <= (first_q ? 18'sd0 : corr_im[d]) + 18'(term_q_im[d]);
       end
-      symbol_other <= other;
+      symbol_other <= other_q;
     end
   end
 
@@ -124,9 +146,16 @@ module slsd_det_check (
   end
 
   // energy of the symbol, added to its total
-  logic [36:0] energy;
-  logic        square_valid [4];
-  logic        square_other [4];
+  logic signed [17:0] square_in_re;
+  logic signed [17:0] square_in_im;
+  logic [36:0]        energy;
+  logic               square_valid [4];
+  logic               square_other [4];
+
+  always_ff @(posedge clk) begin
+    square_in_re <= hold_re[feed_count];
+    square_in_im <= hold_im[feed_count];
+  end
 
   slsd_det_square #(
     .IN_W (18),
@@ -134,8 +163,8 @@ module slsd_det_check (
     .OUT_W(37)
   ) u_square (
     .clk   (clk),
-    .in_re (hold_re[feed_count]),
-    .in_im (hold_im[feed_count]),
+    .in_re (square_in_re),
+    .in_im (square_in_im),
     .metric(energy)
   );
 
@@ -160,8 +189,8 @@ module slsd_det_check (
     if (!rst_n || clear) begin
       energy_here <= '0;
       energy_other <= '0;
-    end else if (square_valid[2]) begin
-      if (square_other[2]) begin
+    end else if (square_valid[3]) begin
+      if (square_other[3]) begin
         energy_other <= energy_other + 40'(energy);
       end else begin
         energy_here <= energy_here + 40'(energy);
@@ -169,7 +198,7 @@ module slsd_det_check (
     end
   end
 
-  assign idle = !symbol_done && !feeding && !square_valid[0] && !square_valid[1] && !square_valid[2] &&
+  assign idle = !closing && !symbol_done && !feeding && !square_valid[0] && !square_valid[1] && !square_valid[2] &&
                 !square_valid[3];
 
 endmodule

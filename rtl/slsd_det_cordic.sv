@@ -38,15 +38,43 @@ module slsd_det_cordic
     endcase
   endfunction
 
+  // adder
+  // The updates are written as prefix adders because synthesis builds
+  // ripple-carry adders from plain additions.
+  function automatic logic [W-1:0] add_fast(input logic [W-1:0] a, input logic [W-1:0] b, input logic carry_in);
+    logic [W-1:0] generate_bits;
+    logic [W-1:0] propagate_bits;
+    logic [W-1:0] generate_next;
+    logic [W-1:0] propagate_next;
+    generate_bits = a & b;
+    propagate_bits = a ^ b;
+    generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+    for (int distance = 1; distance < W; distance = distance * 2) begin
+      generate_next = generate_bits;
+      propagate_next = propagate_bits;
+      for (int i = distance; i < W; i++) begin
+        generate_next[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i-distance]);
+        propagate_next[i] = propagate_bits[i] & propagate_bits[i-distance];
+      end
+      generate_bits = generate_next;
+      propagate_bits = propagate_next;
+    end
+    return (a ^ b) ^ {generate_bits[W-2:0], carry_in};
+  endfunction
+
   logic signed [W-1:0] x;
   logic signed [W-1:0] y;
   logic [3:0]          iteration;
   logic                running;
   logic signed [W-1:0] x_shifted;
   logic signed [W-1:0] y_shifted;
+  logic                turn_down;
+  logic signed [15:0]  step;
 
   assign x_shifted = x >>> iteration;
   assign y_shifted = y >>> iteration;
+  assign turn_down = !y[W-1];
+  assign step = $signed(step_angle(iteration));
 
   // fold into the right half-plane, then one iteration a cycle
   always_ff @(posedge clk) begin
@@ -69,15 +97,10 @@ module slsd_det_cordic
       angle <= in_x < 0 ? 16'sh8000 : 16'sh0000;
     end else if (running) begin
       iteration <= iteration + 4'd1;
-      if (y >= 0) begin
-        x <= x + y_shifted;
-        y <= y - x_shifted;
-        angle <= angle + $signed(step_angle(iteration));
-      end else begin
-        x <= x - y_shifted;
-        y <= y + x_shifted;
-        angle <= angle - $signed(step_angle(iteration));
-      end
+      // subtract as the inverse plus a carry in
+      x <= add_fast(x, turn_down ? y_shifted : ~y_shifted, !turn_down);
+      y <= add_fast(y, turn_down ? ~x_shifted : x_shifted, turn_down);
+      angle <= turn_down ? angle + step : angle - step;
     end
   end
 
