@@ -23,6 +23,30 @@ module slsd_det_eighth (
     return scaled[16:0];
   endfunction
 
+  // adder
+  // The sum and difference are written as prefix adders because synthesis
+  // builds ripple-carry adders from plain additions.
+  function automatic logic [17:0] add_fast(input logic [17:0] a, input logic [17:0] b, input logic carry_in);
+    logic [17:0] generate_bits;
+    logic [17:0] propagate_bits;
+    logic [17:0] generate_next;
+    logic [17:0] propagate_next;
+    generate_bits = a & b;
+    propagate_bits = a ^ b;
+    generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+    for (int distance = 1; distance < 18; distance = distance * 2) begin
+      generate_next = generate_bits;
+      propagate_next = propagate_bits;
+      for (int i = distance; i < 18; i++) begin
+        generate_next[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i-distance]);
+        propagate_next[i] = propagate_bits[i] & propagate_bits[i-distance];
+      end
+      generate_bits = generate_next;
+      propagate_bits = propagate_next;
+    end
+    return (a ^ b) ^ {generate_bits[16:0], carry_in};
+  endfunction
+
   for (genvar lane = 0; lane < 2; lane++) begin : gen_lane
     // sum and difference of the parts
     logic signed [17:0] sum;
@@ -32,8 +56,8 @@ module slsd_det_eighth (
     logic [2:0]         select_1;
 
     always_ff @(posedge clk) begin
-      sum <= 18'(in_re[lane]) + 18'(in_im[lane]);
-      difference <= 18'(in_im[lane]) - 18'(in_re[lane]);
+      sum <= add_fast(18'(in_re[lane]), 18'(in_im[lane]), 1'b0);
+      difference <= add_fast(18'(in_im[lane]), ~18'(in_re[lane]), 1'b1);
       plain_re <= in_re[lane];
       plain_im <= in_im[lane];
       select_1 <= select;

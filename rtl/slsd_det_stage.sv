@@ -33,6 +33,41 @@ module slsd_det_stage
     return value[16:0];
   endfunction
 
+  // adder
+  // The butterflies are written as prefix adders because synthesis builds
+  // ripple-carry adders from plain additions.
+  function automatic logic [18:0] add_fast(input logic [18:0] a, input logic [18:0] b, input logic carry_in);
+    logic [18:0] generate_bits;
+    logic [18:0] propagate_bits;
+    logic [18:0] generate_next;
+    logic [18:0] propagate_next;
+    generate_bits = a & b;
+    propagate_bits = a ^ b;
+    generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+    for (int distance = 1; distance < 19; distance = distance * 2) begin
+      generate_next = generate_bits;
+      propagate_next = propagate_bits;
+      for (int i = distance; i < 19; i++) begin
+        generate_next[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i-distance]);
+        propagate_next[i] = propagate_bits[i] & propagate_bits[i-distance];
+      end
+      generate_bits = generate_next;
+      propagate_bits = propagate_next;
+    end
+    return (a ^ b) ^ {generate_bits[17:0], carry_in};
+  endfunction
+
+  // Add a, the inverse of b and a small constant through one carry-save row.
+  function automatic logic [18:0] subtract_plus(input logic [18:0] a, input logic [18:0] b, input logic [18:0] constant);
+    logic [18:0] inverted;
+    logic [18:0] sum;
+    logic [18:0] carry;
+    inverted = ~b;
+    sum = a ^ inverted ^ constant;
+    carry = ((a & inverted) | (a & constant) | (inverted & constant)) << 1;
+    return add_fast(sum, carry, 1'b1);
+  endfunction
+
   // position of the input and of the butterfly output
   logic [6:0] index;
   logic [6:0] out_index;
@@ -60,6 +95,7 @@ module slsd_det_stage
     logic signed [18:0] sum_im;
     logic signed [18:0] diff_re;
     logic signed [18:0] diff_im;
+    logic [18:0]        rounding;
     logic signed [16:0] sum_out_re;
     logic signed [16:0] sum_out_im;
     logic signed [16:0] diff_out_re;
@@ -69,21 +105,24 @@ module slsd_det_stage
     assign head_im = delay_im[SPAN-1];
 
     // halved in the forward direction, saturated in the inverse one
+    // The forward rounding one enters each sum as its carry in.
+    assign rounding = inverse ? 19'd0 : 19'd1;
+
     always_comb begin
-      sum_re = 19'(head_re) + 19'(in_re[lane]);
-      sum_im = 19'(head_im) + 19'(in_im[lane]);
-      diff_re = 19'(head_re) - 19'(in_re[lane]);
-      diff_im = 19'(head_im) - 19'(in_im[lane]);
+      sum_re = add_fast(19'(head_re), 19'(in_re[lane]), !inverse);
+      sum_im = add_fast(19'(head_im), 19'(in_im[lane]), !inverse);
+      diff_re = subtract_plus(19'(head_re), 19'(in_re[lane]), rounding);
+      diff_im = subtract_plus(19'(head_im), 19'(in_im[lane]), rounding);
       if (inverse) begin
         sum_out_re = clamp(sum_re[17:0]);
         sum_out_im = clamp(sum_im[17:0]);
         diff_out_re = clamp(diff_re[17:0]);
         diff_out_im = clamp(diff_im[17:0]);
       end else begin
-        sum_out_re = 17'((sum_re + 19'sd1) >>> 1);
-        sum_out_im = 17'((sum_im + 19'sd1) >>> 1);
-        diff_out_re = 17'((diff_re + 19'sd1) >>> 1);
-        diff_out_im = 17'((diff_im + 19'sd1) >>> 1);
+        sum_out_re = 17'(sum_re >>> 1);
+        sum_out_im = 17'(sum_im >>> 1);
+        diff_out_re = 17'(diff_re >>> 1);
+        diff_out_im = 17'(diff_im >>> 1);
       end
     end
 
