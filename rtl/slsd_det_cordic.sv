@@ -53,8 +53,10 @@ module slsd_det_cordic
       generate_next = generate_bits;
       propagate_next = propagate_bits;
       for (int i = distance; i < W; i++) begin
-        generate_next[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i-distance]);
-        propagate_next[i] = propagate_bits[i] & propagate_bits[i-distance];
+        if ((i / distance) % 2 == 1) begin
+          generate_next[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[(i / distance) * distance - 1]);
+          propagate_next[i] = propagate_bits[i] & propagate_bits[(i / distance) * distance - 1];
+        end
       end
       generate_bits = generate_next;
       propagate_bits = propagate_next;
