@@ -1186,9 +1186,16 @@ module slsd_det
   logic [6:0] sss_m1;
   logic       slot_step;
   logic [6:0] slot;
+  logic       centre_negative_next;
+  logic       slot_used_next;
+  logic       slot_used;
+  logic [6:0] slot_next;
 
-  assign centre_transform = chan_transform[RECON_DEPTH][2];
-  assign centre_read = chan_read[RECON_DEPTH];
+  // The centre's sign and slot are found a step early from the previous tags
+  // and registered, so that the table lookup does not share a cycle with the
+  // smoothing sums. The identity and the root hold still during a reconstruction.
+  assign centre_transform = chan_transform[RECON_DEPTH-1][2];
+  assign centre_read = chan_read[RECON_DEPTH-1];
 
   always_comb begin
     logic [1:0] id_pass;
@@ -1217,13 +1224,21 @@ module slsd_det
       centre_element = 7'(centre_read - 8'd76);
     end
     if (centre_transform) begin
-      centre_negative = X0_SEQUENCE[add_mod127(centre_element, sss_m0)] ^ X1_SEQUENCE[add_mod127(centre_element, sss_m1)];
+      centre_negative_next = X0_SEQUENCE[add_mod127(centre_element, sss_m0)] ^ X1_SEQUENCE[add_mod127(centre_element, sss_m1)];
     end else begin
-      centre_negative = spss_negative(root_q, centre_element);
+      centre_negative_next = spss_negative(root_q, centre_element);
     end
-    slot_step = chan_valid[RECON_DEPTH] && ((centre_read >= 8'd6 && centre_read <= 8'd70) || centre_read >= 8'd76);
-    slot = centre_read <= 8'd70 ? 7'(centre_read - 8'd6) : 7'(centre_read - 8'd11);
+    slot_used_next = (centre_read >= 8'd6 && centre_read <= 8'd70) || centre_read >= 8'd76;
+    slot_next = centre_read <= 8'd70 ? 7'(centre_read - 8'd6) : 7'(centre_read - 8'd11);
   end
+
+  always_ff @(posedge clk) begin
+    centre_negative <= centre_negative_next;
+    slot_used <= slot_used_next;
+    slot <= slot_next;
+  end
+
+  assign slot_step = chan_valid[RECON_DEPTH] && slot_used;
 
   logic signed [16:0] signed_re;
   logic signed [16:0] signed_im;
