@@ -324,7 +324,9 @@ def main():
                     clocks[current] = words[3]
                 elif words:
                     chains[current].append(words[0].replace("\\", ""))
-            scanned = {name for name in flops if components[name]["master"].startswith("SDF")}
+            # spare flops are scan cells but stay out of the chains, clocks tied low
+            scanned = {name for name in flops if components[name]["master"].startswith("SDF")
+                       and not name.startswith("spare")}
             listed = [name for members in chains.values() for name in members]
             report.check("chain count", sorted(chains) == list(range(SCAN_CHAINS)), f"chains {sorted(chains)}")
             report.check("chain cover", set(listed) == scanned and len(listed) == len(scanned),
