@@ -71,7 +71,8 @@ def prepare(args):
     os.makedirs(args.out, exist_ok=True)
 
     # every scan flop on exactly one chain
-    flops = scan_flops(args.netlist)
+    # spare flops are scan cells with their clocks tied low, kept out of the chains
+    flops = {name for name in scan_flops(args.netlist) if not name.startswith("spare")}
     listed = [name for chain in chains.values() for name in chain["flops"]]
     missing = [name for name in listed if name not in flops]
     unchained = flops - set(listed)
