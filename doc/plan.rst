@@ -389,8 +389,8 @@ to score, because its last 127 lags wait for the last cancelled word. Each other
 hypothesis takes ceil(675 / N) cycles.
 
 As built, the transform's latency is 157 cycles, drain included, so a transform
-step takes 1,024 + 156 = 1,180 cycles. The cancel takes 1,107 cycles from start
-to done, and 1,109 with an odd block start.
+step takes 1,024 + 156 = 1,180 cycles. The cancel takes 1,110 cycles from start
+to done, and 1,112 with an odd block start.
 
 .. list-table:: Iteration budget in cycles
    :header-rows: 1
