@@ -1,0 +1,108 @@
+Runs
+====
+
+Every run that decided something is listed here, failed ones too. Times are at
+the slow corner (SS, 0.63 V, 100 C) with the 813.8 ps period, 25 ps of setup
+uncertainty and 5% derates. Routing has not been reached, so overflow and DRC
+counts do not exist yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Sources
+     - Engines
+     - Stage reached
+     - Cells
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - r01
+     - working sources, 22:16
+     - 6
+     - synthesis
+     - 332,567
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 73,551
+   * - r02
+     - working sources, 22:50
+     - 6
+     - synthesis
+     - 230,081
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 60,743
+   * - r03
+     - working sources, 22:55
+     - 2
+     - synthesis
+     - 173,027
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 52,502
+   * - r04
+     - working sources, 23:33
+     - 2
+     - placement
+     - 168,678
+     - -241.6
+     - -98.6
+     - 
+     - 
+     - 
+     - 56,648
+   * - r05
+     - working sources, 00:22
+     - 2
+     - clock tree
+     - 172,231
+     - -109
+     - -57.9
+     - +0.8
+     - 
+     - 
+     - 
+   * - r06
+     - e306063, clean clone
+     - 2
+     - clock tree
+     - 172,433
+     - -226.9 placed, -615.5 after the tree
+     - -87.2 placed, -3.6 after the tree
+     - +3.4
+     - 
+     - 
+     - 57,642 placed
+   * - r07
+     - ff62f84, clean clone
+     - 2
+     - clock tree
+     - 202,574
+     - -185.1 placed, -44.1 after the tree
+     - -42.6 placed, -3.2 after the tree
+     - +1.6
+     - 
+     - 
+     - 62,100 placed
+
+Records
+-------
+
+- :doc:`r01-engine-count`: r01 to r03, the cell counts that set the engine count.
+- :doc:`r04-r06-placement`: placement and the first clock trees, with the worst
+  paths by unit.
+- :doc:`r07-path-rework`: the rework of the longest paths and the run that
+  continuous integration repeats.
