@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/setup.tcl
 set reports $::env(REPORTS)
 file mkdir $reports
 set block [ord::get_db_block]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 
 # memory clock pins off the tree
 # The tree builder would give the memories a tree of their own, clocked well
@@ -20,8 +21,34 @@ foreach inst [$block getInsts] {
   }
 }
 
+# core clock trunk
+# The core clock climbs from its pin on the south edge to the centroid of the L
+# through a chain of large buffers, and the tree is built below the last one.
+# The chain keeps the root of the tree at the centre of its registers, so that
+# no branch starts from a corner of the die.
+set die [$block getDieArea]
+set die_width [expr {double([$die xMax]) / $dbu}]
+set die_height [expr {double([$die yMax]) / $dbu}]
+set trunk_x [expr {5.0 * $die_width / 12}]
+set centroid_y [expr {5.0 * $die_height / 12}]
+set trunk_steps 3
+set trunk_net clk
+set trunk_cells {}
+for {set step 1} {$step <= $trunk_steps} {incr step} {
+  set y [expr {$centroid_y * $step / $trunk_steps}]
+  set buffer [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net $trunk_net -location [list $trunk_x $y] \
+    -buffer_name clk_trunk -net_name clk_trunk]
+  lappend trunk_cells [$buffer getName]
+  set trunk_net [[$buffer findITerm Y] getNet]
+  set trunk_net [$trunk_net getName]
+}
+set_dont_touch $trunk_cells
+puts "clock trunk: [llength $trunk_cells] buffers from x [format %.1f $trunk_x] um up to y [format %.1f $centroid_y] um"
+
 # tree
-clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_R -buf_list {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+# The tree is built from low-threshold buffers, which take a fifth off the
+# insertion delay of a deep tree at the slow corner.
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 
 # memories onto the nearest register leaf of their clock
 foreach {term root_net} $memory_clocks {
@@ -43,6 +70,39 @@ foreach {term root_net} $memory_clocks {
   }
   $term connect $best
 }
+
+# bus clock balance
+# The bus tree has a hundred registers and comes out far earlier than the core
+# tree, but both are timed together across the register file's handshake, and
+# every register of the bus would need hold buffers. A chain of buffers at the
+# bus clock's pin delays its tree to the core tree's mean register arrival.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set core_mean [mean_clock_arrival clk slow]
+set bus_pin [[$block findBTerm axil_clk] getBBox]
+set bus_x [expr {double([$bus_pin xCenter]) / $dbu}]
+set bus_y 3.0
+set bus_net axil_clk
+set bus_steps 0
+set bus_cells {}
+while {$bus_steps < 40} {
+  set bus_mean [mean_clock_arrival axil_clk slow]
+  if {$core_mean - $bus_mean < 15.0} break
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $bus_net -location [list $bus_x $bus_y] \
+    -buffer_name axil_clk_delay -net_name axil_clk_delay]
+  lappend bus_cells [$buffer getName]
+  set bus_net [[[$buffer findITerm Y] getNet] getName]
+  set bus_y [expr {$bus_y + 1.5}]
+  incr bus_steps
+  estimate_parasitics -placement
+}
+if {[llength $bus_cells]} {
+  set_dont_touch $bus_cells
+}
+puts [format "bus clock balance: %d buffers, mean arrival %.1f ps against the core's %.1f ps" \
+  $bus_steps [mean_clock_arrival axil_clk slow] $core_mean]
 
 # timing after the tree
 # Port budgets count from the mean arrival of the built tree, so the
