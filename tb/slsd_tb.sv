@@ -139,9 +139,15 @@ module slsd_tb;
     end
   end
 
-  longint cycle = 0;
+  longint  cycle = 0;
+  realtime rise_time = 0.0;
+  realtime clock_period = 0.0;
+
+  // count cycles and measure the period as the delays round it
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    clock_period <= $realtime - rise_time;
+    rise_time <= $realtime;
   end
 
   // errors and the end of a run
@@ -185,6 +191,15 @@ module slsd_tb;
     end
     repeat (count) @(posedge clk);
     #(period_ns / 4.0);
+  endtask
+
+  // Sleep through a long wait in one delay rather than waking on every edge, then step to the drive point after
+  // the last edge. Call it between edges, as from a drive point.
+  task automatic sleep_cycles(input longint count);
+    if (count > 1) begin
+      #(real'(count - 1) * clock_period);
+    end
+    wait_cycles(1);
   endtask
 
   realtime bus_drive_time = -1.0;
@@ -743,10 +758,19 @@ module slsd_tb;
     end
   end
 
-  // Stall the report port at random when asked.
-  always @(posedge clk) begin
+  // Stall the report port at random when asked. A fixed setting is applied once and then waits for a change, so
+  // that long runs do not wake the bench on every edge.
+  always begin : report_ready
+    int setting;
+    @(posedge clk);
     #(period_ns / 4.0);
-    rpt_ready = ready_percent >= 100 || $urandom_range(99) < ready_percent;
+    setting = ready_percent;
+    if (setting >= 100 || setting <= 0) begin
+      rpt_ready = setting >= 100;
+      wait (ready_percent != setting);
+    end else begin
+      rpt_ready = $urandom_range(99) < ready_percent;
+    end
   end
 
   // stream source
@@ -1554,19 +1578,28 @@ module slsd_tb;
 
   longint window_end_cycle[$];
 
+  int closing_target = 0;
+
+  // Wait up to a slot for a count of closing reports, then step to the next drive point. The forked wait reads a
+  // module variable, because the simulator fails on a task argument inside a fork that the task leaves.
+  task automatic await_closing(input int count);
+    closing_target = count;
+    fork
+      wait (closing_reports >= closing_target);
+      sleep_cycles(SLOT_CYCLES);
+    join_any
+    disable fork;
+    wait_cycles(1);
+  endtask
+
   // Send the case's beats, and hold the stream after each window until its closing report, as a slow stream would.
   task automatic stream_case();
     int window = 0;
-    longint waited;
     for (int beat = 0; beat < case_beats; beat++) begin
       send_beat(stream_memory[beat], tuser_memory[beat]);
       if (window < case_windows.size() && beat == case_windows[window].start_beat + WINDOW_SAMPLES - 1) begin
         window_end_cycle.push_back(last_beat_cycle);
-        waited = 0;
-        while (closing_reports <= window && waited < SLOT_CYCLES) begin
-          wait_cycles(1);
-          waited = waited + 1;
-        end
+        await_closing(window + 1);
         if (closing_reports <= window) begin
           fail($sformatf("window %0d has no closing report %0d cycles after its last beat", window, SLOT_CYCLES));
           return;
@@ -1866,6 +1899,7 @@ module slsd_tb;
     logic [31:0] status;
     logic [63:0] word;
     int polls = 0;
+    $display("slsd_tb: reading the candidate and track windows back at cycle %0d", cycle);
     write_register(REG_CONTROL, 32'h0);
     do begin
       read_register(REG_STATUS, status);
@@ -1969,7 +2003,7 @@ module slsd_tb;
       return;
     end
     check_capability();
-    $display("slsd_tb: loading the template and waveform memories");
+    $display("slsd_tb: loading the template and waveform memories at cycle %0d", cycle);
     load_images();
     if (case_search_threshold >= 0) begin
       write_register(REG_SEARCH_THRESHOLD, case_search_threshold);
@@ -1992,10 +2026,10 @@ module slsd_tb;
       return;
     end
     write_register(REG_CONTROL, 32'h1);
-    $display("slsd_tb: streaming %0d beats", case_beats);
+    $display("slsd_tb: streaming %0d beats from cycle %0d", case_beats, cycle);
     stream_case();
     wait_cycles(100);
-    $display("slsd_tb: checking %0d reports", reports.size());
+    $display("slsd_tb: checking %0d reports at cycle %0d", reports.size(), cycle);
     check_case_reports();
     check_cycle_counts(print_figures);
     check_counters();
@@ -2029,7 +2063,7 @@ module slsd_tb;
     while (case_windows.size() == 0 || beats_sent < case_windows[0].start_beat + WINDOW_SAMPLES) begin
       wait_cycles(10);
     end
-    wait_cycles(REPORT_HOLD_CYCLES);
+    sleep_cycles(REPORT_HOLD_CYCLES);
     if (!rpt_valid) begin
       fail("no report is waiting after the report port was held");
     end
@@ -2059,11 +2093,7 @@ module slsd_tb;
   endtask
 
   task automatic wait_for_closing(input int count);
-    longint waited = 0;
-    while (closing_reports < count && waited < SLOT_CYCLES) begin
-      wait_cycles(1);
-      waited = waited + 1;
-    end
+    await_closing(count);
     if (closing_reports < count) begin
       fail($sformatf("closing report %0d did not come within %0d cycles", count, SLOT_CYCLES));
     end
