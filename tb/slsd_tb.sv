@@ -246,7 +246,7 @@ module slsd_tb;
   end
 
   // Judge the ports only after the synchronizer's latency, because both edges of a reset pass three or four flops.
-  wire core_held = core_reset_age >= RESET_SYNC_EDGES;
+  wire core_held = !test_mode && core_reset_age >= RESET_SYNC_EDGES;
   wire core_held_for_bus = core_reset_age >= RESET_SYNC_EDGES + 2;
   wire bus_held = bus_reset_age >= RESET_SYNC_EDGES;
   wire core_running = rst_n && core_run_age >= RESET_SYNC_EDGES;
@@ -940,8 +940,11 @@ module slsd_tb;
     expect_register("DETECT_THRESHOLD after a strobed write", REG_DETECT_THRESHOLD, 32'h11BB_33DD);
     bus_write_strobe(REG_DETECT_THRESHOLD, 32'hAABB_CCDD, 4'b0000, response);
     expect_register("DETECT_THRESHOLD after a write without strobes", REG_DETECT_THRESHOLD, 32'h11BB_33DD);
-    bus_write_strobe(REG_TRACK_AGE_LIMIT, 32'h0000_0042, 4'b1110, response);
-    expect_register("TRACK_AGE_LIMIT with byte 0 not strobed", REG_TRACK_AGE_LIMIT, 32'd16);
+    foreach (settings[i]) begin
+      bus_write_strobe(settings[i].address, 32'hFFFF_FFFF, 4'b1110, response);
+      expect_register($sformatf("%s with byte 0 not strobed", settings[i].name), settings[i].address,
+                      settings[i].reset_value);
+    end
     write_register(REG_DETECT_THRESHOLD, 32'h0);
   endtask
 
@@ -1191,6 +1194,26 @@ module slsd_tb;
     check_equal("CAPTURE_STEP read in the first cycle after both resets", {response, data}, {RESP_OKAY, 32'd7});
   endtask
 
+  // In test mode the pin reset bypasses its synchronizer, so the stream port follows rst_n within the cycle.
+  task automatic check_test_mode_reset();
+    write_register(REG_CAPTURE_STEP, 32'd9);
+    test_mode = 1'b1;
+    wait_cycles(2);
+    rst_n = 1'b0;
+    @(negedge clk);
+    check_equal("s_axis_tready in the cycle that rst_n falls in test mode", s_axis_tready, 0);
+    wait_cycles(CORE_RESET_CYCLES);
+    rst_n = 1'b1;
+    @(negedge clk);
+    check_equal("s_axis_tready in the cycle that rst_n rises in test mode", s_axis_tready, 1);
+
+    // Leave test mode only once the synchronizer holds the released reset again.
+    wait_cycles(2 * RESET_SYNC_EDGES);
+    test_mode = 1'b0;
+    wait_out_of_reset();
+    expect_register("CAPTURE_STEP after rst_n in test mode", REG_CAPTURE_STEP, 32'd7);
+  endtask
+
   // A reset lands in each clk cycle of one register write, and the bus must work afterwards.
   task automatic reset_in_transfer(input string which, input int delay);
     logic [31:0] original;
@@ -1333,6 +1356,10 @@ module slsd_tb;
     access_right_after_bus_reset();
     access_right_after_core_reset();
     access_right_after_both_resets();
+
+    // test mode
+    $display("slsd_tb: rst_n in test mode");
+    check_test_mode_reset();
 
     // a reset in each cycle of a transfer between the clocks
     $display("slsd_tb: reset in each cycle of a register transfer");
@@ -2129,7 +2156,12 @@ module slsd_tb;
     ready_percent = 100;
     wait_for_closing(1);
 
-    $display("slsd_tb: streaming the second window");
+    // Let every segment into the candidate lists and drop the one candidate that the limit allows.
+    write_register(REG_SEARCH_THRESHOLD, 32'h0);
+    write_register(REG_DETECT_THRESHOLD, 32'hFFFF_FFFF);
+    write_register(REG_ITERATION_LIMIT, 32'd1);
+
+    $display("slsd_tb: streaming the second window with full candidate lists at cycle %0d", cycle);
     stream_to(beat, second_start + WINDOW_SAMPLES + 8);
     wait_for_closing(2);
     wait_cycles(100);
@@ -2138,6 +2170,8 @@ module slsd_tb;
       check_equal("second closing report slot", reports[1].data[45:37], (3 * step_beats) / SLOT_SAMPLES);
       check_equal("second closing report half", reports[1].data[36], ((3 * step_beats) % SLOT_SAMPLES) != 0);
       check_equal("second closing report sources", reports[1].data[35:29], 0);
+      check_equal("second closing report iterations", reports[1].data[28:24], 1);
+      check_equal("second closing report dropped", reports[1].data[23:18], 1);
     end else begin
       fail($sformatf("%0d reports, expected two closing reports", reports.size()));
     end
@@ -2145,6 +2179,27 @@ module slsd_tb;
     expect_register("WINDOW_COUNT", REG_WINDOW_COUNT, 2);
     expect_register("BEATS_DROPPED", REG_BEATS_DROPPED, beats_sent - 2 * WINDOW_SAMPLES);
     write_register(REG_CONTROL, 32'h0);
+    check_full_lists();
+  endtask
+
+  // Check that both lists filled to 32 entries and that the single pop took one of them.
+  task automatic check_full_lists();
+    logic [63:0] word;
+    int entries[2] = '{0, 0};
+    for (int index = 0; index < 64; index++) begin
+      read_memory_word(MEM_CANDIDATE, index, word);
+      if (word != 0) begin
+        entries[index / 32] = entries[index / 32] + 1;
+        if (word[63:46] != 0 || word[45:35] > 1920 || word[34] != (index >= 32) || word[6:0] != 0) begin
+          fail($sformatf("candidate word %0d is 0x%016h", index, word));
+        end
+      end
+    end
+    $display("slsd_tb: %0d and %0d candidates left in the lists of root 0 and 1", entries[0], entries[1]);
+    if (entries[0] + entries[1] != 63 || entries[0] < 31 || entries[1] < 31) begin
+      fail($sformatf("the lists hold %0d and %0d candidates, expected 32 and 31 in either order", entries[0],
+                     entries[1]));
+    end
   endtask
 
   // A limit of 31 must act as 24, so the windows that reach 24 iterations still equal the model's.
