@@ -50,6 +50,16 @@ CORDIC_ITERATIONS = 16
 SMOOTHING_TAPS = (1, 2, 3, 4, 3, 2, 1)
 SMOOTHING_SHIFT = 4
 
+# Repeat check
+# A source found again within two symbols of the position of one of the last
+# 24 sources confirmed with the same SL-SSID is the residue of an imperfect
+# cancel, and it is dropped. Windows start an odd number of half-slots apart,
+# so a source that repeats every slot never comes back near its old lag in
+# the next window.
+HISTORY_DEPTH = 24
+REPEAT_LAGS = sequences.SYMBOL_SPAN + 4
+NUM_ID1 = sequences.NUM_ID1
+
 # S-PSS check: sign-quantized samples against the waveform's top 8 bits
 WAVEFORM_DROP = 8
 CHECK_RATIO_SHIFT = 2
@@ -255,6 +265,7 @@ class Result:
         self.frequency = 0
         self.power = 0
         self.metric = 0
+        self.repeat = 0
         self.exponent = 0
         self.check_here = 0
         self.check_other = 0
@@ -307,7 +318,21 @@ def check_correlation(re, im, wave_re, wave_im):
     return energy
 
 
-def detect(residual_i, residual_q, lag, root, offset, threshold, waveform_words):
+class History:
+    """Identities and lags of the last sources confirmed, newest first."""
+
+    def __init__(self):
+        self.entries = []
+
+    def repeats(self, ssid, lag):
+        return any(entry_ssid == ssid and abs(entry_lag - lag) <= REPEAT_LAGS
+                   for entry_ssid, entry_lag in self.entries)
+
+    def add(self, ssid, lag):
+        self.entries = ([(ssid, lag)] + self.entries)[:HISTORY_DEPTH]
+
+
+def detect(residual_i, residual_q, lag, root, offset, threshold, waveform_words, history=None):
     """Run one candidate through the detector; residual arrays are (4, 4096) integers."""
     result = Result()
     lag = int(lag)
@@ -428,9 +453,14 @@ def detect(residual_i, residual_q, lag, root, offset, threshold, waveform_words)
     result.second_peak = second_peak
     result.block_start = int(block_start) & 0xFFF
     result.fits = int(0 <= block_start <= BLOCK_LAST_START)
-    result.confirmed = int(best_metric > int(threshold) and (before or match))
+    ssid = best_id + NUM_ID1 * root
+    repeat = history is not None and history.repeats(ssid, lag)
+    result.repeat = int(repeat)
+    result.confirmed = int(best_metric > int(threshold) and (before or match) and not repeat)
     if not (result.confirmed and result.fits):
         return result
+    if history is not None:
+        history.add(ssid, lag)
 
     # Channel rotation: take out the phase at the frame start
     lead = sequences.CP_LENGTH + sequences.SYMBOL_SPAN * second_peak

@@ -68,14 +68,15 @@ def run_window(state, settings, record, residual_i, residual_q, template_words, 
         if candidate is None:
             break
         result = det.detect(residual_i, residual_q, candidate.lag, candidate.root, candidate.offset,
-                            settings.detect_threshold, waveform_words)
+                            settings.detect_threshold, waveform_words, state["history"])
         report = sequencer.detection(result.confirmed, result.fits, result.id1, candidate.root,
                                      result.block_start, result.timing_fine, result.frequency, result.power)
         line = (f"  iteration {sequencer.iterations}: lag {candidate.lag} root {candidate.root} "
                 f"offset {candidate.offset} score {candidate.score} metric {result.metric}")
         if report is None:
             record.iterations.append((candidate, result, None))
-            log(line + f" dropped (confirmed {result.confirmed}, fits {result.fits})")
+            log(line + f" dropped (confirmed {result.confirmed}, fits {result.fits}"
+                f"{', repeat' if result.repeat else ''})")
             continue
 
         # Cancel and re-search the span
@@ -109,7 +110,7 @@ def run_window(state, settings, record, residual_i, residual_q, template_words, 
 def run_stream(stream_i, stream_q, tuser, settings, template_words, waveform_words, log=print):
     if det is None:
         raise RuntimeError("the detector model (det.py) is missing, so the model stops after the full search")
-    state = {"sequencer": track.Sequencer()}
+    state = {"sequencer": track.Sequencer(), "history": det.History()}
     records = []
     for index, window in enumerate(capture.schedule(tuser, step=settings.capture_step)):
         residual_i, residual_q = capture.capture(stream_i, stream_q, window)

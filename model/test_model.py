@@ -10,6 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import cancel
 import capture
+import det
 import search
 import sequences
 
@@ -146,9 +147,21 @@ def test_schedule():
           [window.start_beat for window in capture.schedule(tuser, step=2)] == [100, 9700])
 
 
+def test_history():
+    history = det.History()
+    history.add(150, 700)
+    check("the same SL-SSID two symbols away is a repeat",
+          history.repeats(150, 700 + det.REPEAT_LAGS) and history.repeats(150, 700 - det.REPEAT_LAGS))
+    check("another SL-SSID or a farther lag is no repeat",
+          not history.repeats(151, 700) and not history.repeats(150, 701 + det.REPEAT_LAGS))
+    for ssid in range(det.HISTORY_DEPTH):
+        history.add(ssid, 0)
+    check("the history keeps only the newest 24 sources", not history.repeats(150, 700) and history.repeats(1, 0))
+
+
 def main():
     for test in (test_sequences, test_images, test_decimation, test_scores, test_candidate_list,
-                 test_sweep, test_cancel, test_schedule):
+                 test_sweep, test_cancel, test_schedule, test_history):
         print(f"running {test.__name__}")
         test()
     print(f"{len(failures)} failed" if failures else "all passed")

@@ -62,6 +62,8 @@ module slsd_det
   localparam int LAG_LAST = 1646;
   localparam int LAG_CHECK_BEFORE = 137;
   localparam int BLOCK_LAST = 3000;
+  localparam int HISTORY_DEPTH = 24;
+  localparam int REPEAT_LAGS = 278;
 
   // pipeline depths
   localparam int READ_DEPTH = 8;
@@ -1366,6 +1368,118 @@ module slsd_det
     end
   end
 
+  // history of confirmed sources
+  // A source found again within two symbols of one of the last 24 confirmed
+  // with the same SL-SSID is the residue of an imperfect cancel, and it is
+  // dropped. The list turns once around while the frequency estimate runs,
+  // so that one entry a cycle is compared, and it keeps its order.
+  logic               history_valid [HISTORY_DEPTH];
+  logic [9:0]         history_ssid [HISTORY_DEPTH];
+  logic [LAG_W-1:0]   history_lag [HISTORY_DEPTH];
+  logic [4:0]         scan_count;
+  logic               scan_turn;
+  logic               history_push;
+  logic               history_insert;
+  logic [3:0]         compare_valid;
+  logic [3:0]         compare_ssid;
+  logic [LAG_W-1:0]   entry_lag;
+  logic [6:0]         distance_low;
+  logic [5:0]         lag_high;
+  logic [5:0]         entry_high;
+  logic signed [11:0] distance;
+  logic               repeat_found;
+  logic               scan_done;
+
+  assign scan_turn = state == ESTIMATE && metric_valid && scan_count != 5'(HISTORY_DEPTH);
+  assign history_insert = state == DECIDE && decide_step == 3'd6 && history_push;
+  assign scan_done = scan_count == 5'(HISTORY_DEPTH) && compare_valid == 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (state == SETTLE) begin
+      scan_count <= '0;
+    end else if (scan_turn) begin
+      scan_count <= scan_count + 5'd1;
+    end
+  end
+
+  // decide the insert a step early, the decisions hold still by then
+  always_ff @(posedge clk) begin
+    history_push <= state == DECIDE && decide_step == 3'd5 && !skip && confirmed_next && fits_next;
+  end
+
+  // turn the list, or push the new source in front
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int e = 0; e < HISTORY_DEPTH; e++) begin
+        history_valid[e] <= 1'b0;
+      end
+    end else if (scan_turn || history_insert) begin
+      history_valid[0] <= history_insert ? 1'b1 : history_valid[HISTORY_DEPTH - 1];
+      for (int e = 1; e < HISTORY_DEPTH; e++) begin
+        history_valid[e] <= history_valid[e-1];
+      end
+    end
+    if (scan_turn || history_insert) begin
+      history_ssid[0] <= history_insert ? {root_q, best_id} : history_ssid[HISTORY_DEPTH - 1];
+      history_lag[0] <= history_insert ? lag_q : history_lag[HISTORY_DEPTH - 1];
+      for (int e = 1; e < HISTORY_DEPTH; e++) begin
+        history_ssid[e] <= history_ssid[e-1];
+        history_lag[e] <= history_lag[e-1];
+      end
+    end
+  end
+
+  // compare the last entry over four stages
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      compare_valid <= '0;
+    end else begin
+      compare_valid <= {compare_valid[2:0], scan_turn};
+    end
+
+    // take the entry and match the identity
+    compare_ssid[0] <= history_valid[HISTORY_DEPTH - 1] && history_ssid[HISTORY_DEPTH - 1] == {root_q, best_id};
+    entry_lag <= history_lag[HISTORY_DEPTH - 1];
+
+    // subtract the low lag bits
+    compare_ssid[1] <= compare_ssid[0];
+    distance_low <= {1'b0, lag_q[5:0]} + {1'b0, ~entry_lag[5:0]} + 7'd1;
+    lag_high <= {1'b0, lag_q[LAG_W-1:6]};
+    entry_high <= {1'b0, entry_lag[LAG_W-1:6]};
+
+    // subtract the high bits with the carry
+    compare_ssid[2] <= compare_ssid[1];
+    distance <= {lag_high + ~entry_high + 6'(distance_low[6]), distance_low[5:0]};
+
+    // hold the distance against two symbols
+    compare_ssid[3] <= compare_ssid[2] && distance >= -12'(REPEAT_LAGS) && distance <= 12'(REPEAT_LAGS);
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == SETTLE) begin
+      repeat_found <= 1'b0;
+    end else if (compare_valid[3] && compare_ssid[3]) begin
+      repeat_found <= 1'b1;
+    end
+  end
+
+  // metric against the threshold
+  // The compare is split over two registered stages ahead of the decisions,
+  // the metric holds still from the end of the identity search.
+  logic metric_high_greater;
+  logic metric_high_equal;
+  logic metric_low_greater;
+  logic threshold_small;
+  logic metric_above;
+
+  always_ff @(posedge clk) begin
+    metric_high_greater <= metric[16:8] > threshold_q[16:8];
+    metric_high_equal <= metric[16:8] == threshold_q[16:8];
+    metric_low_greater <= metric[7:0] > threshold_q[7:0];
+    threshold_small <= threshold_q[31:17] == '0;
+    metric_above <= threshold_small && (metric_high_greater || (metric_high_equal && metric_low_greater));
+  end
+
   // decision inputs
   logic confirmed_next;
   logic fits_next;
@@ -1378,7 +1492,7 @@ module slsd_det
     end
   end
 
-  assign confirmed_next = 32'(metric) > threshold_q && (check_before || match);
+  assign confirmed_next = metric_above && (check_before || match) && !repeat_found;
   assign fits_next = block >= 14'sd0 && block <= 14'(BLOCK_LAST);
 
   // control
@@ -1423,7 +1537,7 @@ module slsd_det
           end
         end
         ESTIMATE: begin
-          if (frequency_ready && slope_ready && metric_valid && check_finished) begin
+          if (frequency_ready && slope_ready && metric_valid && check_finished && scan_done) begin
             state <= DECIDE;
           end
         end
