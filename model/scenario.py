@@ -20,7 +20,10 @@ NUM_ANTENNAS = 4
 FULL_SCALE = 32767
 LEAD_IN_BEATS = 100
 TAIL_BEATS = 16
-DETECT_THRESHOLD = 12000
+
+# Noise alone gives identity metrics of about 3,200 on average and rarely
+# above 5,500, and a source under heavy overlap confirms from about 9,000 up.
+DETECT_THRESHOLD = 9000
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIRECTORY = os.path.join(REPOSITORY, "tests", "cases")
 
@@ -345,7 +348,12 @@ def distinct_ssids(rng, count):
 
 
 def case_workload():
-    # Many unsynchronized vehicles in one window with a 30 dB near-far spread
+    # Many unsynchronized vehicles in one window. Received powers are spread
+    # evenly over 30 dB, which is free-space path loss from about 10 m to
+    # 300 m, and are placed at random over the window. Every block fits, two
+    # blocks start at least 60 samples apart, the offsets stay inside the
+    # search's range of +-56 kHz, and each antenna sees 1 to 4 taps within the
+    # cyclic prefix. About six blocks overlap at any sample.
     rng = np.random.default_rng(281)
     count = 24
     ssids = distinct_ssids(rng, count)

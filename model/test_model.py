@@ -11,6 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import cancel
 import capture
 import det
+import scenario
 import search
 import sequences
 
@@ -159,9 +160,26 @@ def test_history():
     check("the history keeps only the newest 24 sources", not history.repeats(150, 700) and history.repeats(1, 0))
 
 
+def test_noise_metric():
+    # Identity metrics of noise alone at random candidates stay clear of the default threshold
+    rng = np.random.default_rng(11)
+    waveform = sequences.waveform_image()
+    metrics = []
+    for _ in range(40):
+        residual_i = np.round(rng.normal(size=(4, 4096)) * 300).astype(np.int64)
+        residual_q = np.round(rng.normal(size=(4, 4096)) * 300).astype(np.int64)
+        lag = int(rng.integers(137, 1600))
+        result = det.detect(residual_i, residual_q, lag, int(rng.integers(0, 2)), int(rng.integers(0, 16)),
+                            1 << 30, waveform)
+        metrics.append(result.metric)
+    print(f"  noise metrics: mean {np.mean(metrics):.0f}, largest {max(metrics)}")
+    check("noise alone stays under two thirds of the default detect threshold",
+          3 * max(metrics) < 2 * scenario.DETECT_THRESHOLD)
+
+
 def main():
     for test in (test_sequences, test_images, test_decimation, test_scores, test_candidate_list,
-                 test_sweep, test_cancel, test_schedule, test_history):
+                 test_sweep, test_cancel, test_schedule, test_history, test_noise_metric):
         print(f"running {test.__name__}")
         test()
     print(f"{len(failures)} failed" if failures else "all passed")
