@@ -46,9 +46,13 @@ FREQUENCY_GAIN_SHIFT = 18
 RAMP_CENTRE = 128
 CORDIC_ITERATIONS = 16
 
-# Subcarrier smoothing, taps over 16
-SMOOTHING_TAPS = (1, 2, 3, 4, 3, 2, 1)
-SMOOTHING_SHIFT = 4
+# Subcarrier smoothing, taps over 32
+# The S-PSS's own leakage under a residual frequency offset alternates in sign
+# from one subcarrier to the next, and a window of 11 takes it down further
+# than the plain noise gain suggests.
+SMOOTHING_TAPS = (1, 2, 3, 4, 4, 4, 4, 4, 3, 2, 1)
+SMOOTHING_SHIFT = 5
+SMOOTHING_HALF = len(SMOOTHING_TAPS) // 2
 
 # Repeat check
 # A source found again within two symbols of the position of one of the last
@@ -474,7 +478,7 @@ def detect(residual_i, residual_q, lag, root, offset, threshold, waveform_words,
         smooth_re = np.zeros(SEQ, dtype=np.int64)
         smooth_im = np.zeros(SEQ, dtype=np.int64)
         for j, tap in enumerate(SMOOTHING_TAPS):
-            source = np.clip(element + j - 3, 0, SEQ - 1)
+            source = np.clip(element + j - SMOOTHING_HALF, 0, SEQ - 1)
             smooth_re += tap * c_re[source]
             smooth_im += tap * c_im[source]
         half = 1 << (SMOOTHING_SHIFT - 1)

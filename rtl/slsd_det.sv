@@ -58,7 +58,7 @@ module slsd_det
   localparam int FFT_LATENCY = 151;
   localparam int FFT_STEPS = FORWARD_WORDS + FFT_LATENCY - 1;
   localparam int ELEMENTS = 127;
-  localparam int RECON_READS = 139;
+  localparam int RECON_READS = 147;
   localparam int LAG_LAST = 1646;
   localparam int LAG_CHECK_BEFORE = 137;
   localparam int BLOCK_LAST = 3000;
@@ -68,7 +68,7 @@ module slsd_det
   // pipeline depths
   localparam int READ_DEPTH = 8;
   localparam int PRODUCT_DEPTH = 6;
-  localparam int RECON_DEPTH = 10;
+  localparam int RECON_DEPTH = 17;
 
   typedef enum logic [3:0] {
     IDLE,
@@ -119,9 +119,7 @@ module slsd_det
     return which_root ? SPSS_NEGATIVE_ROOT1[element] : SPSS_NEGATIVE_ROOT0[element];
   endfunction
 
-  function automatic logic [6:0] add_mod127(input logic [6:0] a, input logic [6:0] b);
-    logic [7:0] sum;
-    sum = {1'b0, a} + {1'b0, b};
+  function automatic logic [6:0] wrap127(input logic [7:0] sum);
     return sum >= 8'd127 ? 7'(sum - 8'd127) : sum[6:0];
   endfunction
 
@@ -1051,7 +1049,7 @@ module slsd_det
   end
 
   // reconstruction reads
-  // Each transform reads 139 elements, with three copies of an edge element standing in for the bins beyond the band.
+  // Each transform reads 147 elements, with five copies of an edge element standing in for the bins beyond the band.
 
   logic [2:0]  recon_transform;
   logic [7:0]  recon_read_count;
@@ -1063,14 +1061,14 @@ module slsd_det
   assign recon_reading = state == RECON && recon_transform_active;
 
   always_comb begin
-    if (recon_read_count <= 8'd66) begin
-      recon_element = 7'(recon_read_count + 8'd60);
-    end else if (recon_read_count <= 8'd69) begin
+    if (recon_read_count <= 8'd68) begin
+      recon_element = 7'(recon_read_count + 8'd58);
+    end else if (recon_read_count <= 8'd73) begin
       recon_element = 7'd126;
-    end else if (recon_read_count <= 8'd72) begin
+    end else if (recon_read_count <= 8'd78) begin
       recon_element = 7'd0;
     end else begin
-      recon_element = 7'(recon_read_count - 8'd73);
+      recon_element = 7'(recon_read_count - 8'd79);
     end
   end
 
@@ -1148,58 +1146,216 @@ module slsd_det
     channel_late_im <= channel_mid_im;
   end
 
-  // seven-tap smoothing across subcarriers
-  logic signed [16:0] tap_re [7];
-  logic signed [16:0] tap_im [7];
-  logic signed [20:0] partial_a_re;
-  logic signed [20:0] partial_a_im;
-  logic signed [20:0] partial_b_re;
-  logic signed [20:0] partial_b_im;
+  // eleven-tap smoothing across subcarriers
+  // Weights 1 2 3 4 4 4 4 4 3 2 1 over 32. Synthesis maps additions to slow
+  // full-adder chains, so the weighted taps are compressed to a sum and a
+  // carry word two levels a stage, the final add runs in three pieces of
+  // seven or eight bits, and the negation in two.
+  localparam int SUM_W = 22;
+
+  function automatic logic [2*SUM_W-1:0] full_add(input logic [SUM_W-1:0] a, input logic [SUM_W-1:0] b,
+                                                   input logic [SUM_W-1:0] c);
+    logic [SUM_W-1:0] sum;
+    logic [SUM_W-1:0] carry;
+    sum = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
+  endfunction
+
+  // thirteen weighted words to six
+  function automatic logic [6*SUM_W-1:0] weigh(input logic signed [16:0] taps [11]);
+    logic [SUM_W-1:0]   operand [13];
+    logic [2*SUM_W-1:0] pair [7];
+    operand[0] = SUM_W'(taps[0]);
+    operand[1] = SUM_W'(taps[10]);
+    operand[2] = SUM_W'(taps[1]) << 1;
+    operand[3] = SUM_W'(taps[9]) << 1;
+    operand[4] = SUM_W'(taps[2]);
+    operand[5] = SUM_W'(taps[8]);
+    operand[6] = SUM_W'(taps[2]) << 1;
+    operand[7] = SUM_W'(taps[8]) << 1;
+    for (int j = 0; j < 5; j++) begin
+      operand[8 + j] = SUM_W'(taps[3 + j]) << 2;
+    end
+    pair[0] = full_add(operand[0], operand[1], operand[2]);
+    pair[1] = full_add(operand[3], operand[4], operand[5]);
+    pair[2] = full_add(operand[6], operand[7], operand[8]);
+    pair[3] = full_add(operand[9], operand[10], operand[11]);
+    pair[4] = full_add(pair[0][SUM_W-1:0], pair[0][2*SUM_W-1:SUM_W], pair[1][SUM_W-1:0]);
+    pair[5] = full_add(pair[1][2*SUM_W-1:SUM_W], pair[2][SUM_W-1:0], pair[2][2*SUM_W-1:SUM_W]);
+    pair[6] = full_add(pair[3][SUM_W-1:0], pair[3][2*SUM_W-1:SUM_W], operand[12]);
+    return {pair[6], pair[5], pair[4]};
+  endfunction
+
+  // six words to three
+  function automatic logic [3*SUM_W-1:0] reduce_six(input logic [6*SUM_W-1:0] words);
+    logic [2*SUM_W-1:0] pair [3];
+    pair[0] = full_add(words[SUM_W-1:0], words[2*SUM_W-1:SUM_W], words[3*SUM_W-1:2*SUM_W]);
+    pair[1] = full_add(words[4*SUM_W-1:3*SUM_W], words[5*SUM_W-1:4*SUM_W], words[6*SUM_W-1:5*SUM_W]);
+    pair[2] = full_add(pair[0][SUM_W-1:0], pair[0][2*SUM_W-1:SUM_W], pair[1][SUM_W-1:0]);
+    return {pair[1][2*SUM_W-1:SUM_W], pair[2]};
+  endfunction
+
+  // three words and the rounding half to two
+  function automatic logic [2*SUM_W-1:0] reduce_three(input logic [3*SUM_W-1:0] words);
+    logic [2*SUM_W-1:0] pair;
+    pair = full_add(words[SUM_W-1:0], words[2*SUM_W-1:SUM_W], words[3*SUM_W-1:2*SUM_W]);
+    return full_add(pair[SUM_W-1:0], pair[2*SUM_W-1:SUM_W], SUM_W'(16));
+  endfunction
+
+  logic signed [16:0] tap_re [11];
+  logic signed [16:0] tap_im [11];
+  logic [6*SUM_W-1:0] six_re;
+  logic [6*SUM_W-1:0] six_im;
+  logic [3*SUM_W-1:0] three_re;
+  logic [3*SUM_W-1:0] three_im;
+  logic [2*SUM_W-1:0] two_re;
+  logic [2*SUM_W-1:0] two_im;
+  logic [2:0]         first_re;
+  logic [2:0]         first_im;
+  logic [14:0]        first_sum_re;
+  logic [14:0]        first_carry_re;
+  logic [14:0]        first_sum_im;
+  logic [14:0]        first_carry_im;
+  logic [9:0]         second_re;
+  logic [9:0]         second_im;
+  logic [7:0]         second_sum_re;
+  logic [7:0]         second_carry_re;
+  logic [7:0]         second_sum_im;
+  logic [7:0]         second_carry_im;
   logic signed [16:0] smooth_re;
   logic signed [16:0] smooth_im;
-  logic signed [20:0] smooth_sum_re;
-  logic signed [20:0] smooth_sum_im;
 
   always_ff @(posedge clk) begin
     if (chan_valid[8]) begin
       tap_re[0] <= even_re;
       tap_im[0] <= even_im;
-      for (int j = 1; j < 7; j++) begin
+      for (int j = 1; j < 11; j++) begin
         tap_re[j] <= tap_re[j-1];
         tap_im[j] <= tap_im[j-1];
       end
     end
-    partial_a_re <= 21'(tap_re[0]) + 21'(tap_re[6]) + ((21'(tap_re[1]) + 21'(tap_re[5])) <<< 1);
-    partial_a_im <= 21'(tap_im[0]) + 21'(tap_im[6]) + ((21'(tap_im[1]) + 21'(tap_im[5])) <<< 1);
-    partial_b_re <= 21'(tap_re[2]) + 21'(tap_re[4]) + ((21'(tap_re[2]) + 21'(tap_re[4])) <<< 1) + (21'(tap_re[3]) <<< 2);
-    partial_b_im <= 21'(tap_im[2]) + 21'(tap_im[4]) + ((21'(tap_im[2]) + 21'(tap_im[4])) <<< 1) + (21'(tap_im[3]) <<< 2);
+
+    // compress the weighted taps
+    six_re <= weigh(tap_re);
+    six_im <= weigh(tap_im);
+    three_re <= reduce_six(six_re);
+    three_im <= reduce_six(six_im);
+    two_re <= reduce_three(three_re);
+    two_im <= reduce_three(three_im);
+
+    // add bits 6 to 0, of which only the carry and bits 6 and 5 stay
+    first_re <= 3'(({1'b0, two_re[6:0]} + {1'b0, two_re[SUM_W+6:SUM_W]}) >> 5);
+    first_im <= 3'(({1'b0, two_im[6:0]} + {1'b0, two_im[SUM_W+6:SUM_W]}) >> 5);
+    first_sum_re <= two_re[SUM_W-1:7];
+    first_carry_re <= two_re[2*SUM_W-1:SUM_W+7];
+    first_sum_im <= two_im[SUM_W-1:7];
+    first_carry_im <= two_im[2*SUM_W-1:SUM_W+7];
+
+    // add bits 13 to 7
+    second_re <= {({1'b0, first_sum_re[6:0]} + {1'b0, first_carry_re[6:0]} + 8'(first_re[2])), first_re[1:0]};
+    second_im <= {({1'b0, first_sum_im[6:0]} + {1'b0, first_carry_im[6:0]} + 8'(first_im[2])), first_im[1:0]};
+    second_sum_re <= first_sum_re[14:7];
+    second_carry_re <= first_carry_re[14:7];
+    second_sum_im <= first_sum_im[14:7];
+    second_carry_im <= first_carry_im[14:7];
+
+    // add bits 21 to 14
+    smooth_re <= {second_sum_re + second_carry_re + 8'(second_re[9]), second_re[8:0]};
+    smooth_im <= {second_sum_im + second_carry_im + 8'(second_im[9]), second_im[8:0]};
   end
 
-  assign smooth_sum_re = partial_a_re + partial_b_re + 21'sd8;
-  assign smooth_sum_im = partial_a_im + partial_b_im + 21'sd8;
-  assign smooth_re = 17'(smooth_sum_re >>> 4);
-  assign smooth_im = 17'(smooth_sum_im >>> 4);
+  // negate ahead of the sign
+  // The identity's sign and the conjugate of the inverse transform are both
+  // taken from these, so that the last stage only selects.
+  logic signed [16:0] held_re;
+  logic signed [16:0] held_im;
+  logic               lowest_re;
+  logic               lowest_im;
+  logic [8:0]         flip_low_re;
+  logic [8:0]         flip_low_im;
+  logic signed [16:0] positive_re;
+  logic signed [16:0] negative_re;
+  logic signed [16:0] negative_im;
+  logic signed [16:0] limited_im;
+
+  always_ff @(posedge clk) begin
+    // invert and add one to the low byte
+    held_re <= smooth_re;
+    held_im <= smooth_im;
+    lowest_re <= smooth_re == -17'sd65536;
+    lowest_im <= smooth_im == -17'sd65536;
+    flip_low_re <= {1'b0, ~smooth_re[7:0]} + 9'd1;
+    flip_low_im <= {1'b0, ~smooth_im[7:0]} + 9'd1;
+
+    // carry into the high bits and limit
+    positive_re <= held_re;
+    negative_re <= lowest_re ? 17'sd65535 : {9'(~held_re[16:8]) + 9'(flip_low_re[8]), flip_low_re[7:0]};
+    negative_im <= lowest_im ? 17'sd65535 : {9'(~held_im[16:8]) + 9'(flip_low_im[8]), flip_low_im[7:0]};
+    limited_im <= lowest_im ? -17'sd65535 : held_im;
+  end
 
   // S-SSS of the identity
+  // The centre's sign and slot come from the tags seven stages ahead: two
+  // for the element and slot, two for the sequence indices, two for the
+  // table lookups and one for the sign. The identity and the root hold still
+  // during a reconstruction.
+  localparam int CENTRE_AHEAD = 7;
+
+  function automatic logic [7:0] table_byte(input logic [127:0] bits, input logic [3:0] index);
+    return bits[8*index +: 8];
+  endfunction
+
   logic       centre_transform;
   logic [7:0] centre_read;
-  logic       centre_negative;
   logic [6:0] sss_m0;
   logic [6:0] sss_m1;
-  logic       slot_step;
-  logic [6:0] slot;
-  logic       centre_negative_next;
-  logic       slot_used_next;
+  logic       region_transform;
+  logic [7:0] region_read;
+  logic       region_upper;
+  logic       region_slot_upper;
+  logic       region_used;
+  logic       element_transform;
+  logic [6:0] element_centre;
+  logic       element_used;
+  logic [6:0] element_slot;
+  logic       sum_transform;
+  logic [6:0] sum_centre;
+  logic [7:0] sum_first;
+  logic [7:0] sum_second;
+  logic       sum_used;
+  logic [6:0] sum_slot;
+  logic       index_transform;
+  logic [6:0] index_centre;
+  logic [6:0] index_first;
+  logic [6:0] index_second;
+  logic       index_used;
+  logic [6:0] index_slot;
+  logic       byte_transform;
+  logic [7:0] byte_first;
+  logic [7:0] byte_second;
+  logic [7:0] byte_spss;
+  logic [2:0] bit_first;
+  logic [2:0] bit_second;
+  logic [2:0] bit_spss;
+  logic       byte_used;
+  logic [6:0] byte_slot;
+  logic       lookup_transform;
+  logic       lookup_first;
+  logic       lookup_second;
+  logic       lookup_spss;
+  logic       lookup_used;
+  logic [6:0] lookup_slot;
+  logic       centre_negative;
   logic       slot_used;
-  logic [6:0] slot_next;
+  logic [6:0] slot;
+  logic       slot_step;
 
-  // The centre's sign and slot are found a step early from the previous tags
-  // and registered, so that the table lookup does not share a cycle with the
-  // smoothing sums. The identity and the root hold still during a reconstruction.
-  assign centre_transform = chan_transform[RECON_DEPTH-1][2];
-  assign centre_read = chan_read[RECON_DEPTH-1];
+  assign centre_transform = chan_transform[RECON_DEPTH-CENTRE_AHEAD][2];
+  assign centre_read = chan_read[RECON_DEPTH-CENTRE_AHEAD];
 
-  always_comb begin
+  // sequence shifts of the identity
+  always_ff @(posedge clk) begin
     logic [1:0] id_pass;
     logic [6:0] id_shift;
     if (best_id >= 9'd224) begin
@@ -1212,32 +1368,63 @@ module slsd_det
       id_pass = 2'd0;
       id_shift = 7'(best_id);
     end
-    sss_m0 = 7'(15 * id_pass) + (root_q ? 7'd5 : 7'd0);
-    sss_m1 = id_shift;
-  end
-
-  // centre element and transform slot
-  logic [6:0] centre_element;
-
-  always_comb begin
-    if (centre_read <= 8'd69) begin
-      centre_element = 7'(centre_read + 8'd57);
-    end else begin
-      centre_element = 7'(centre_read - 8'd76);
-    end
-    if (centre_transform) begin
-      centre_negative_next = X0_SEQUENCE[add_mod127(centre_element, sss_m0)] ^ X1_SEQUENCE[add_mod127(centre_element, sss_m1)];
-    end else begin
-      centre_negative_next = spss_negative(root_q, centre_element);
-    end
-    slot_used_next = (centre_read >= 8'd6 && centre_read <= 8'd70) || centre_read >= 8'd76;
-    slot_next = centre_read <= 8'd70 ? 7'(centre_read - 8'd6) : 7'(centre_read - 8'd11);
+    sss_m0 <= 7'(15 * id_pass) + (root_q ? 7'd5 : 7'd0);
+    sss_m1 <= id_shift;
   end
 
   always_ff @(posedge clk) begin
-    centre_negative <= centre_negative_next;
-    slot_used <= slot_used_next;
-    slot <= slot_next;
+    // sort the read into its part of the band
+    region_transform <= centre_transform;
+    region_read <= centre_read;
+    region_upper <= centre_read <= 8'd73;
+    region_slot_upper <= centre_read <= 8'd74;
+    region_used <= (centre_read >= 8'd10 && centre_read <= 8'd74) || centre_read >= 8'd84;
+
+    // find the centre element and slot
+    element_transform <= region_transform;
+    element_centre <= region_upper ? 7'(region_read + 8'd53) : 7'(region_read - 8'd84);
+    element_used <= region_used;
+    element_slot <= region_slot_upper ? 7'(region_read - 8'd10) : 7'(region_read - 8'd19);
+
+    // add the sequence shifts
+    sum_transform <= element_transform;
+    sum_centre <= element_centre;
+    sum_first <= {1'b0, element_centre} + {1'b0, sss_m0};
+    sum_second <= {1'b0, element_centre} + {1'b0, sss_m1};
+    sum_used <= element_used;
+    sum_slot <= element_slot;
+
+    // wrap the sums at 127
+    index_transform <= sum_transform;
+    index_centre <= sum_centre;
+    index_first <= wrap127(sum_first);
+    index_second <= wrap127(sum_second);
+    index_used <= sum_used;
+    index_slot <= sum_slot;
+
+    // look the table bytes up
+    byte_transform <= index_transform;
+    byte_first <= table_byte(X0_SEQUENCE, index_first[6:3]);
+    byte_second <= table_byte(X1_SEQUENCE, index_second[6:3]);
+    byte_spss <= table_byte(root_q ? SPSS_NEGATIVE_ROOT1 : SPSS_NEGATIVE_ROOT0, index_centre[6:3]);
+    bit_first <= index_first[2:0];
+    bit_second <= index_second[2:0];
+    bit_spss <= index_centre[2:0];
+    byte_used <= index_used;
+    byte_slot <= index_slot;
+
+    // pick the bits
+    lookup_transform <= byte_transform;
+    lookup_first <= byte_first[bit_first];
+    lookup_second <= byte_second[bit_second];
+    lookup_spss <= byte_spss[bit_spss];
+    lookup_used <= byte_used;
+    lookup_slot <= byte_slot;
+
+    // pick the sign
+    centre_negative <= lookup_transform ? lookup_first ^ lookup_second : lookup_spss;
+    slot_used <= lookup_used;
+    slot <= lookup_slot;
   end
 
   assign slot_step = chan_valid[RECON_DEPTH] && slot_used;
@@ -1247,11 +1434,11 @@ module slsd_det
 
   always_comb begin
     if (centre_negative) begin
-      signed_re = clamp17(-19'(smooth_re));
-      signed_im = clamp17(-19'(smooth_im));
+      signed_re = negative_re;
+      signed_im = limited_im;
     end else begin
-      signed_re = smooth_re;
-      signed_im = smooth_im;
+      signed_re = positive_re;
+      signed_im = negative_im;
     end
   end
 
@@ -1263,7 +1450,7 @@ module slsd_det
     end
     if (slot < 7'd64) begin
       recon_in0_re <= signed_re;
-      recon_in0_im <= clamp17(-19'(signed_im));
+      recon_in0_im <= signed_im;
       recon_in1_re <= '0;
       recon_in1_im <= '0;
     end else if (slot == 7'd64) begin
@@ -1275,7 +1462,7 @@ module slsd_det
       recon_in0_re <= '0;
       recon_in0_im <= '0;
       recon_in1_re <= signed_re;
-      recon_in1_im <= clamp17(-19'(signed_im));
+      recon_in1_im <= signed_im;
     end
   end
 
