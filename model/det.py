@@ -56,10 +56,10 @@ SMOOTHING_HALF = len(SMOOTHING_TAPS) // 2
 
 # Repeat check
 # A source found again within two symbols of the position of one of the last
-# 24 sources confirmed with the same SL-SSID is the residue of an imperfect
-# cancel, and it is dropped. Windows start an odd number of half-slots apart,
-# so a source that repeats every slot never comes back near its old lag in
-# the next window.
+# 24 sources confirmed in the same window with the same SL-SSID is the residue
+# of an imperfect cancel, and it is dropped. The list is emptied at the start
+# of every window, because a periodic source comes back at its old lag in a
+# later window and must be found there.
 HISTORY_DEPTH = 24
 REPEAT_LAGS = sequences.SYMBOL_SPAN + 4
 NUM_ID1 = sequences.NUM_ID1

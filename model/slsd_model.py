@@ -114,6 +114,7 @@ def run_stream(stream_i, stream_q, tuser, settings, template_words, waveform_wor
     records = []
     for index, window in enumerate(capture.schedule(tuser, step=settings.capture_step)):
         residual_i, residual_q = capture.capture(stream_i, stream_q, window)
+        state["history"] = det.History()
         record = WindowRecord(index, window)
         records.append(run_window(state, settings, record, residual_i, residual_q,
                                   template_words, waveform_words, log))

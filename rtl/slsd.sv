@@ -291,6 +291,7 @@ module slsd
     .clk              (clk),
     .rst_n            (core_rst_n),
     .clock_test_enable(clock_test_enable),
+    .window_start     (window_start),
     .start            (det_start),
     .lag              (det_lag),
     .root             (det_root),

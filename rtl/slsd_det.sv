@@ -9,6 +9,7 @@ module slsd_det
   input  logic                     clock_test_enable,
 
   // candidate
+  input  logic                     window_start,
   input  logic                     start,
   input  logic [LAG_W-1:0]         lag,
   input  logic                     root,
@@ -1557,8 +1558,9 @@ module slsd_det
 
   // history of confirmed sources
   // A source found again within two symbols of one of the last 24 confirmed
-  // with the same SL-SSID is the residue of an imperfect cancel, and it is
-  // dropped. The list turns once around while the frequency estimate runs,
+  // in this window with the same SL-SSID is the residue of an imperfect
+  // cancel, and it is dropped. The list is emptied when a window starts,
+  // since a periodic source comes back at its old lag in a later window. The list turns once around while the frequency estimate runs,
   // so that one entry a cycle is compared, and it keeps its order.
   logic               history_valid [HISTORY_DEPTH];
   logic [9:0]         history_ssid [HISTORY_DEPTH];
@@ -1596,7 +1598,7 @@ module slsd_det
 
   // turn the list, or push the new source in front
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || window_start) begin
       for (int e = 0; e < HISTORY_DEPTH; e++) begin
         history_valid[e] <= 1'b0;
       end
