@@ -15,19 +15,126 @@ module slsd_det_cmul #(
   output logic signed [OUT_W-1:0] out_im
 );
 
-  // The second operand is cut in four parts, the top one signed.
-  localparam int PART = B_W / 4;
-  localparam int TOP_W = B_W - 3 * PART;
-  localparam int PART_W = TOP_W > PART ? TOP_W : PART + 1;
-
-  if (PART_W > 5) begin : gen_part_check
-    $error("slsd_det_cmul: a part of the second operand is wider than 5 bits");
-  end
   localparam int FULL_W = A_W + B_W + 1;
   localparam int SHIFTED_W = FULL_W - SHIFT;
+  localparam int FACTOR_W = A_W < B_W ? B_W : A_W;
+  localparam int CODED_W = A_W < B_W ? A_W : B_W;
+  localparam int DIGITS = (CODED_W + 1) / 2;
+  localparam int ROWS = 2 * DIGITS;
+  localparam int ROW_W = FACTOR_W + 1;
+  localparam int HEIGHT = ROWS + 3;
   localparam logic signed [OUT_W-1:0] OUT_MAX = {1'b0, {(OUT_W - 1){1'b1}}};
   localparam logic signed [OUT_W-1:0] OUT_MIN = {1'b1, {(OUT_W - 1){1'b0}}};
-  localparam logic signed [FULL_W-1:0] ROUNDING = FULL_W'(1) <<< (SHIFT - 1);
+
+  if (SHIFT < 1 || SHIFTED_W < OUT_W) begin : gen_width_check
+    $error("slsd_det_cmul: the shift must be at least 1 and leave OUT_W bits");
+  end
+
+  // Every row enters with its sign bit inverted, which adds 2^FACTOR_W at the
+  // row's position. The constant takes these back off and adds the rounding half.
+  function automatic logic [FULL_W-1:0] offset(input int rows);
+    logic [FULL_W-1:0] value;
+    value = FULL_W'(1) << (SHIFT - 1);
+    for (int row = 0; row < rows; row++) begin
+      value = value - (FULL_W'(1) << (2 * (row / 2) + FACTOR_W));
+    end
+    return value;
+  endfunction
+
+  localparam logic [FULL_W-1:0] OFFSET = offset(ROWS);
+
+  // bits per column before the reduction
+  // Rows 2k and 2k+1 sit at bit 2k. A negative digit adds its one at the row's
+  // lowest bit, and the ones of the top digits enter as their sum, which keeps
+  // that column within the Dadda height.
+  function automatic int first_height(input int c);
+    int count;
+    count = OFFSET[c] ? 1 : 0;
+    for (int r = 0; r < ROWS; r++) begin
+      if (c >= 2 * (r / 2) && c < 2 * (r / 2) + ROW_W) begin
+        count = count + 1;
+      end
+      if (c == 2 * (r / 2) && r < ROWS - 2) begin
+        count = count + 1;
+      end
+    end
+    if (c == ROWS - 2 || c == ROWS - 1) begin
+      count = count + 1;
+    end
+    return count;
+  endfunction
+
+  // Dadda plan: height, full adders and half adders of each column and stage
+  localparam int STAGES = 8;
+  localparam int PLAN_W = 24 * FULL_W * (STAGES + 1);
+
+  function automatic logic [PLAN_W-1:0] dadda_plan(input int stages);
+    logic [PLAN_W-1:0] plan;
+    int                height [FULL_W];
+    int                tallest;
+    int                target;
+    int                incoming;
+    int                total;
+    int                full;
+    int                half;
+    plan = '0;
+    for (int c = 0; c < FULL_W; c++) begin
+      height[c] = first_height(c);
+    end
+    for (int stage = 0; stage < stages; stage++) begin
+      tallest = 0;
+      for (int c = 0; c < FULL_W; c++) begin
+        tallest = height[c] > tallest ? height[c] : tallest;
+      end
+      target = 2;
+      for (int step = 0; step < 8; step++) begin
+        target = target * 3 / 2 < tallest ? target * 3 / 2 : target;
+      end
+      incoming = 0;
+      for (int c = 0; c < FULL_W; c++) begin
+        total = height[c] + incoming;
+        full = tallest > 2 && total > target ? (total - target) / 2 : 0;
+        half = tallest > 2 && total > target ? (total - target) % 2 : 0;
+        plan[24*(stage*FULL_W+c) +: 24] = {8'(height[c]), 8'(full), 8'(half)};
+        height[c] = total - 2 * full - half;
+        incoming = full + half;
+      end
+    end
+    for (int c = 0; c < FULL_W; c++) begin
+      plan[24*(stages*FULL_W+c) +: 24] = {8'(height[c]), 16'd0};
+    end
+    return plan;
+  endfunction
+
+  localparam logic [PLAN_W-1:0] PLAN = dadda_plan(STAGES);
+
+  function automatic int plan_height(input int stage, input int c);
+    return c < FULL_W ? int'(PLAN[24*(stage*FULL_W+c)+16 +: 8]) : 0;
+  endfunction
+
+  function automatic int plan_full(input int stage, input int c);
+    return c < FULL_W ? int'(PLAN[24*(stage*FULL_W+c)+8 +: 8]) : 0;
+  endfunction
+
+  function automatic int plan_half(input int stage, input int c);
+    return c < FULL_W ? int'(PLAN[24*(stage*FULL_W+c) +: 8]) : 0;
+  endfunction
+
+  function automatic bit plan_fits(input int stages);
+    bit fits;
+    fits = 1'b1;
+    for (int c = 0; c < FULL_W; c++) begin
+      fits = fits && first_height(c) <= HEIGHT && plan_height(stages, c) <= 2;
+      for (int stage = 0; stage < stages; stage++) begin
+        fits = fits && 3 * plan_full(stage, c) + 2 * plan_half(stage, c) <= plan_height(stage, c);
+      end
+    end
+    return fits;
+  endfunction
+
+  if (!plan_fits(STAGES)) begin : gen_plan_check
+    $error("slsd_det_cmul: the Dadda plan does not fit");
+  end
 
   // operand registers
   logic signed [A_W-1:0] ar;
@@ -42,147 +149,275 @@ module slsd_det_cmul #(
     bi <= b_im;
   end
 
-  // parts of the second operand
-  logic signed [PART_W-1:0] br_part [4];
-  logic signed [PART_W-1:0] bi_part [4];
+  // Booth-code the narrower operand, which gives fewer rows.
+  logic [FACTOR_W-1:0] factor_re;
+  logic [FACTOR_W-1:0] factor_im;
+  logic [CODED_W-1:0]  coded_re;
+  logic [CODED_W-1:0]  coded_im;
 
-  always_comb begin
-    for (int p = 0; p < 3; p++) begin
-      br_part[p] = PART_W'(br[p*PART +: PART]);
-      bi_part[p] = PART_W'(bi[p*PART +: PART]);
-    end
-    br_part[3] = PART_W'($signed(br[B_W-1 -: TOP_W]));
-    bi_part[3] = PART_W'($signed(bi[B_W-1 -: TOP_W]));
+  if (A_W < B_W) begin : gen_code_a
+    assign factor_re = br;
+    assign factor_im = bi;
+    assign coded_re = ar;
+    assign coded_im = ai;
+  end else begin : gen_code_b
+    assign factor_re = ar;
+    assign factor_im = ai;
+    assign coded_re = br;
+    assign coded_im = bi;
   end
 
-  // adders
-  // The sums are written as carry-save trees and prefix adders because
-  // synthesis builds ripple-carry adders from plain additions.
-  function automatic logic [FULL_W-1:0] add_fast(input logic [FULL_W-1:0] a, input logic [FULL_W-1:0] b);
+  // radix-4 Booth digits as {negative, two, one}
+  function automatic logic [3*DIGITS-1:0] booth(input logic [CODED_W-1:0] b);
+    logic [2*DIGITS:0] padded;
+    logic [3*DIGITS-1:0] digits;
+    padded = {(2 * DIGITS)'($signed(b)), 1'b0};
+    for (int k = 0; k < DIGITS; k++) begin
+      digits[3*k] = padded[2*k+1] ^ padded[2*k];
+      digits[3*k+1] = (padded[2*k+2] & ~padded[2*k+1] & ~padded[2*k])
+                    | (~padded[2*k+2] & padded[2*k+1] & padded[2*k]);
+      digits[3*k+2] = padded[2*k+2];
+    end
+    return digits;
+  endfunction
+
+  // one partial product row, sign bit inverted
+  function automatic logic [ROW_W-1:0] select_row(input logic [FACTOR_W-1:0] a, input logic [2:0] digit);
+    logic [ROW_W-1:0] row;
+    row = ({ROW_W{digit[0]}} & {a[FACTOR_W-1], a}) | ({ROW_W{digit[1]}} & {a, 1'b0});
+    row = row ^ {ROW_W{digit[2]}};
+    row[ROW_W-1] = ~row[ROW_W-1];
+    return row;
+  endfunction
+
+  // full adder
+  function automatic logic add_bit(input logic [2:0] bits);
+    return bits[0] ^ bits[1] ^ bits[2];
+  endfunction
+
+  function automatic logic carry_bit(input logic [2:0] bits);
+    return (bits[0] & bits[1]) | (bits[0] & bits[2]) | (bits[1] & bits[2]);
+  endfunction
+
+  // Brent-Kung adder
+  function automatic logic [FULL_W:0] add(input logic [FULL_W-1:0] a, input logic [FULL_W-1:0] b, input logic carry_in);
     logic [FULL_W-1:0] generate_bits;
     logic [FULL_W-1:0] propagate_bits;
-    logic [FULL_W-1:0] generate_next;
-    logic [FULL_W-1:0] propagate_next;
+    int                top;
     generate_bits = a & b;
     propagate_bits = a ^ b;
+    generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+    top = 1;
     for (int distance = 1; distance < FULL_W; distance = distance * 2) begin
-      generate_next = generate_bits;
-      propagate_next = propagate_bits;
-      for (int i = distance; i < FULL_W; i++) begin
-        if ((i / distance) % 2 == 1) begin
-          generate_next[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[(i / distance) * distance - 1]);
-          propagate_next[i] = propagate_bits[i] & propagate_bits[(i / distance) * distance - 1];
-        end
+      top = distance;
+      for (int i = 2 * distance - 1; i < FULL_W; i = i + 2 * distance) begin
+        generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i-distance]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i-distance];
       end
-      generate_bits = generate_next;
-      propagate_bits = propagate_next;
     end
-    return (a ^ b) ^ {generate_bits[FULL_W-2:0], 1'b0};
-  endfunction
-
-  function automatic logic [FULL_W-1:0] add_six(input logic [FULL_W-1:0] rows [6]);
-    logic [FULL_W-1:0] sum [4];
-    logic [FULL_W-1:0] carry [4];
-    sum[0] = rows[0] ^ rows[1] ^ rows[2];
-    carry[0] = ((rows[0] & rows[1]) | (rows[0] & rows[2]) | (rows[1] & rows[2])) << 1;
-    sum[1] = rows[3] ^ rows[4] ^ rows[5];
-    carry[1] = ((rows[3] & rows[4]) | (rows[3] & rows[5]) | (rows[4] & rows[5])) << 1;
-    sum[2] = sum[0] ^ carry[0] ^ sum[1];
-    carry[2] = ((sum[0] & carry[0]) | (sum[0] & sum[1]) | (carry[0] & sum[1])) << 1;
-    sum[3] = sum[2] ^ carry[2] ^ carry[1];
-    carry[3] = ((sum[2] & carry[2]) | (sum[2] & carry[1]) | (carry[2] & carry[1])) << 1;
-    return add_fast(sum[3], carry[3]);
-  endfunction
-
-  // Rows of a times a signed part, the top row negated as its inverse plus one.
-  function automatic logic [FULL_W-1:0] multiply(input logic signed [A_W-1:0] a, input logic [PART_W-1:0] b);
-    logic [FULL_W-1:0] rows [6];
-    logic [FULL_W-1:0] wide;
-    wide = FULL_W'(a);
-    for (int j = 0; j < 6; j++) begin
-      rows[j] = '0;
+    for (int distance = top; distance >= 1; distance = distance / 2) begin
+      for (int i = 3 * distance - 1; i < FULL_W; i = i + 2 * distance) begin
+        generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i-distance]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i-distance];
+      end
     end
-    for (int j = 0; j < PART_W - 1; j++) begin
-      rows[j] = b[j] ? wide << j : '0;
-    end
-    rows[PART_W-1] = ~(b[PART_W-1] ? wide << (PART_W - 1) : '0);
-    rows[5] = FULL_W'(1);
-    return add_six(rows);
+    return {generate_bits[FULL_W-1], (a ^ b) ^ {generate_bits[FULL_W-2:0], carry_in}};
   endfunction
 
   // partial products
-  localparam int PRODUCT_W = A_W + PART_W;
+  logic [3*DIGITS-1:0] re_digits;
+  logic [3*DIGITS-1:0] im_digits;
+  logic [ROW_W-1:0]    re_rows [ROWS];
+  logic [ROW_W-1:0]    im_rows [ROWS];
+  logic [ROWS-1:0]     re_negatives;
+  logic [ROWS-1:0]     im_negatives;
 
-  logic signed [PRODUCT_W-1:0] rr [4];
-  logic signed [PRODUCT_W-1:0] ii [4];
-  logic signed [PRODUCT_W-1:0] ri [4];
-  logic signed [PRODUCT_W-1:0] ir [4];
+  assign re_digits = booth(coded_re);
+  assign im_digits = booth(coded_im);
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 4; p++) begin
-      rr[p] <= PRODUCT_W'(multiply(ar, br_part[p]));
-      ii[p] <= PRODUCT_W'(multiply(ai, bi_part[p]));
-      ri[p] <= PRODUCT_W'(multiply(ar, bi_part[p]));
-      ir[p] <= PRODUCT_W'(multiply(ai, br_part[p]));
+  // The product of the imaginary parts is subtracted by flipping the sign of
+  // its digits.
+  always_comb begin
+    for (int k = 0; k < DIGITS; k++) begin
+      re_rows[2*k] = select_row(factor_re, re_digits[3*k +: 3]);
+      re_rows[2*k+1] = select_row(factor_im, im_digits[3*k +: 3] ^ 3'b100);
+      im_rows[2*k] = select_row(factor_re, im_digits[3*k +: 3]);
+      im_rows[2*k+1] = select_row(factor_im, re_digits[3*k +: 3]);
+      re_negatives[2*k] = re_digits[3*k+2];
+      re_negatives[2*k+1] = ~im_digits[3*k+2];
+      im_negatives[2*k] = im_digits[3*k+2];
+      im_negatives[2*k+1] = re_digits[3*k+2];
     end
   end
 
-  // widened partial products
-  logic [FULL_W-1:0] rr_wide [4];
-  logic [FULL_W-1:0] ii_wide [4];
-  logic [FULL_W-1:0] ri_wide [4];
-  logic [FULL_W-1:0] ir_wide [4];
+  // gather the bits by column
+  logic [HEIGHT-1:0] re_heap [FULL_W];
+  logic [HEIGHT-1:0] im_heap [FULL_W];
 
   always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      rr_wide[p] = FULL_W'(rr[p]);
-      ii_wide[p] = FULL_W'(ii[p]);
-      ri_wide[p] = FULL_W'(ri[p]);
-      ir_wide[p] = FULL_W'(ir[p]);
+    int fill [FULL_W];
+    for (int c = 0; c < FULL_W; c++) begin
+      re_heap[c] = '0;
+      im_heap[c] = '0;
+      fill[c] = 0;
+      if (OFFSET[c]) begin
+        re_heap[c][0] = 1'b1;
+        im_heap[c][0] = 1'b1;
+        fill[c] = 1;
+      end
+    end
+    for (int r = 0; r < ROWS; r++) begin
+      for (int j = 0; j < ROW_W; j++) begin
+        if (2 * (r / 2) + j < FULL_W) begin
+          re_heap[2*(r/2)+j][fill[2*(r/2)+j]] = re_rows[r][j];
+          im_heap[2*(r/2)+j][fill[2*(r/2)+j]] = im_rows[r][j];
+          fill[2*(r/2)+j] = fill[2*(r/2)+j] + 1;
+        end
+      end
+    end
+    for (int r = 0; r < ROWS - 2; r++) begin
+      re_heap[2*(r/2)][fill[2*(r/2)]] = re_negatives[r];
+      im_heap[2*(r/2)][fill[2*(r/2)]] = im_negatives[r];
+      fill[2*(r/2)] = fill[2*(r/2)] + 1;
+    end
+    re_heap[ROWS-2][fill[ROWS-2]] = re_negatives[ROWS-2] ^ re_negatives[ROWS-1];
+    im_heap[ROWS-2][fill[ROWS-2]] = im_negatives[ROWS-2] ^ im_negatives[ROWS-1];
+    re_heap[ROWS-1][fill[ROWS-1]] = re_negatives[ROWS-2] & re_negatives[ROWS-1];
+    im_heap[ROWS-1][fill[ROWS-1]] = im_negatives[ROWS-2] & im_negatives[ROWS-1];
+  end
+
+  // Dadda stages
+  // Each column hands on its waiting bits, then its sums, then the carries
+  // of the column below.
+  for (genvar stage = 0; stage < STAGES; stage++) begin : gen_stage
+    logic [HEIGHT-1:0] re_in [FULL_W];
+    logic [HEIGHT-1:0] im_in [FULL_W];
+    logic [HEIGHT-1:0] re_out [FULL_W];
+    logic [HEIGHT-1:0] im_out [FULL_W];
+
+    if (stage == 0) begin : gen_first
+      assign re_in = re_heap;
+      assign im_in = im_heap;
+    end else begin : gen_next
+      assign re_in = gen_stage[stage-1].re_out;
+      assign im_in = gen_stage[stage-1].im_out;
+    end
+
+    always_comb begin
+      int height;
+      int full;
+      int half;
+      int wait_count;
+      int carry_slot;
+      for (int c = 0; c < FULL_W; c++) begin
+        re_out[c] = '0;
+        im_out[c] = '0;
+      end
+      for (int c = 0; c < FULL_W; c++) begin
+        height = plan_height(stage, c);
+        full = plan_full(stage, c);
+        half = plan_half(stage, c);
+        wait_count = height - 3 * full - 2 * half;
+        carry_slot = plan_height(stage, c + 1) - 2 * plan_full(stage, c + 1) - plan_half(stage, c + 1);
+        for (int i = 0; i < wait_count; i++) begin
+          re_out[c][i] = re_in[c][3*full+2*half+i];
+          im_out[c][i] = im_in[c][3*full+2*half+i];
+        end
+        for (int f = 0; f < full; f++) begin
+          re_out[c][wait_count+f] = add_bit(re_in[c][3*f +: 3]);
+          im_out[c][wait_count+f] = add_bit(im_in[c][3*f +: 3]);
+          if (c + 1 < FULL_W) begin
+            re_out[c+1][carry_slot+f] = carry_bit(re_in[c][3*f +: 3]);
+            im_out[c+1][carry_slot+f] = carry_bit(im_in[c][3*f +: 3]);
+          end
+        end
+        if (half == 1) begin
+          re_out[c][wait_count+full] = re_in[c][3*full] ^ re_in[c][3*full+1];
+          im_out[c][wait_count+full] = im_in[c][3*full] ^ im_in[c][3*full+1];
+          if (c + 1 < FULL_W) begin
+            re_out[c+1][carry_slot+full] = re_in[c][3*full] & re_in[c][3*full+1];
+            im_out[c+1][carry_slot+full] = im_in[c][3*full] & im_in[c][3*full+1];
+          end
+        end
+      end
     end
   end
 
-  // low and high half sums
-  // The rounding constant rides in the low half, so the last stage has one carry chain.
-  // A subtracted row enters inverted, and its one comes in the constant row.
-  logic signed [FULL_W-1:0] low_re;
-  logic signed [FULL_W-1:0] low_im;
-  logic signed [FULL_W-1:0] high_re;
-  logic signed [FULL_W-1:0] high_im;
+  // two rows and the carry out of the bits below the rounding point
+  logic [FULL_W-1:0] re_first_row;
+  logic [FULL_W-1:0] re_second_row;
+  logic [FULL_W-1:0] im_first_row;
+  logic [FULL_W-1:0] im_second_row;
+  logic [FULL_W:0]   re_low;
+  logic [FULL_W:0]   im_low;
 
-  always_ff @(posedge clk) begin
-    low_re <= add_six('{rr_wide[1] << PART, ~(ii_wide[1] << PART), rr_wide[0], ~ii_wide[0], ROUNDING + FULL_W'(2), FULL_W'(0)});
-    low_im <= add_six('{ri_wide[1] << PART, ir_wide[1] << PART, ri_wide[0], ir_wide[0], ROUNDING, FULL_W'(0)});
-    high_re <= add_six('{rr_wide[3] << PART, ~(ii_wide[3] << PART), rr_wide[2], ~ii_wide[2], FULL_W'(2), FULL_W'(0)});
-    high_im <= add_six('{ri_wide[3] << PART, ir_wide[3] << PART, ri_wide[2], ir_wide[2], FULL_W'(0), FULL_W'(0)});
+  always_comb begin
+    for (int c = 0; c < FULL_W; c++) begin
+      re_first_row[c] = gen_stage[STAGES-1].re_out[c][0];
+      re_second_row[c] = gen_stage[STAGES-1].re_out[c][1];
+      im_first_row[c] = gen_stage[STAGES-1].im_out[c][0];
+      im_second_row[c] = gen_stage[STAGES-1].im_out[c][1];
+    end
   end
 
-  // round, scale and saturate
-  logic signed [FULL_W-1:0]    sum_re;
-  logic signed [FULL_W-1:0]    sum_im;
+  assign re_low = add(FULL_W'(re_first_row[SHIFT-1:0]), FULL_W'(re_second_row[SHIFT-1:0]), 1'b0);
+  assign im_low = add(FULL_W'(im_first_row[SHIFT-1:0]), FULL_W'(im_second_row[SHIFT-1:0]), 1'b0);
+
+  // carry-save sums above the rounding point
+  logic [SHIFTED_W-1:0] re_first;
+  logic [SHIFTED_W-1:0] re_second;
+  logic                 re_carry;
+  logic [SHIFTED_W-1:0] im_first;
+  logic [SHIFTED_W-1:0] im_second;
+  logic                 im_carry;
+
+  always_ff @(posedge clk) begin
+    re_first <= re_first_row[FULL_W-1:SHIFT];
+    re_second <= re_second_row[FULL_W-1:SHIFT];
+    re_carry <= re_low[SHIFT];
+    im_first <= im_first_row[FULL_W-1:SHIFT];
+    im_second <= im_second_row[FULL_W-1:SHIFT];
+    im_carry <= im_low[SHIFT];
+  end
+
+  // add, then saturate
   logic signed [SHIFTED_W-1:0] scaled_re;
   logic signed [SHIFTED_W-1:0] scaled_im;
+  logic signed [OUT_W-1:0]     limited_re;
+  logic signed [OUT_W-1:0]     limited_im;
 
-  assign sum_re = add_fast(high_re << (2 * PART), low_re);
-  assign sum_im = add_fast(high_im << (2 * PART), low_im);
-  assign scaled_re = SHIFTED_W'(sum_re >>> SHIFT);
-  assign scaled_im = SHIFTED_W'(sum_im >>> SHIFT);
+  assign scaled_re = SHIFTED_W'(add(FULL_W'(re_first), FULL_W'(re_second), re_carry));
+  assign scaled_im = SHIFTED_W'(add(FULL_W'(im_first), FULL_W'(im_second), im_carry));
 
   always_ff @(posedge clk) begin
     if (scaled_re > SHIFTED_W'(OUT_MAX)) begin
-      out_re <= OUT_MAX;
+      limited_re <= OUT_MAX;
     end else if (scaled_re < SHIFTED_W'(OUT_MIN)) begin
-      out_re <= OUT_MIN;
+      limited_re <= OUT_MIN;
     end else begin
-      out_re <= OUT_W'(scaled_re);
+      limited_re <= OUT_W'(scaled_re);
     end
     if (scaled_im > SHIFTED_W'(OUT_MAX)) begin
-      out_im <= OUT_MAX;
+      limited_im <= OUT_MAX;
     end else if (scaled_im < SHIFTED_W'(OUT_MIN)) begin
-      out_im <= OUT_MIN;
+      limited_im <= OUT_MIN;
     end else begin
-      out_im <= OUT_W'(scaled_im);
+      limited_im <= OUT_W'(scaled_im);
     end
   end
+
+  // output registers
+  // The last register holds the complement, so that the library's inverting
+  // flops drive the outputs and follow the saturation without inverters.
+  logic signed [OUT_W-1:0] complement_re;
+  logic signed [OUT_W-1:0] complement_im;
+
+  always_ff @(posedge clk) begin
+    complement_re <= ~limited_re;
+    complement_im <= ~limited_im;
+  end
+
+  assign out_re = ~complement_re;
+  assign out_im = ~complement_im;
 
 endmodule
