@@ -9,30 +9,56 @@ module slsd_det_sincos
   output logic signed [15:0] sine
 );
 
-  // fold both onto the quarter wave
-  logic [9:0]  cosine_index;
-  logic [8:0]  sine_fold;
-  logic [8:0]  cosine_fold;
-  logic [15:0] sine_magnitude;
-  logic [15:0] cosine_magnitude;
+  // Both values come from the first eighth of the wave. The tables hold the
+  // sine and the cosine at the angles 0 to 127, and at 128, the middle of the
+  // quarter wave, both are equal.
+  function automatic logic [15*128-1:0] eighth_table(input logic cosine_side);
+    logic [15*128-1:0] table_bits;
+    for (int g = 0; g < 128; g++) begin
+      table_bits[15*g +: 15] = 15'(quarter_sine(cosine_side ? 9'(256 - g) : 9'(g)));
+    end
+    return table_bits;
+  endfunction
+
+  localparam logic [15*128-1:0] SINE_TABLE = eighth_table(1'b0);
+  localparam logic [15*128-1:0] COSINE_TABLE = eighth_table(1'b1);
+  localparam logic [14:0] MIDDLE = 15'(quarter_sine(9'd128));
+
+  // fold onto the first eighth
+  logic [7:0]  angle;
+  logic [14:0] near;
+  logic [14:0] far;
+  logic        swap;
+
+  assign angle = index[7] ? 8'd0 - index[7:0] : index[7:0];
+  assign near = angle[7] ? MIDDLE : SINE_TABLE[15*angle[6:0] +: 15];
+  assign far = angle[7] ? MIDDLE : COSINE_TABLE[15*angle[6:0] +: 15];
+  assign swap = index[8] ^ index[7];
+
+  logic [14:0] sine_magnitude;
+  logic [14:0] cosine_magnitude;
   logic        sine_negative;
   logic        cosine_negative;
 
-  assign cosine_index = index + 10'd256;
-  assign sine_fold = index[8] ? 9'd256 - {1'b0, index[7:0]} : {1'b0, index[7:0]};
-  assign cosine_fold = cosine_index[8] ? 9'd256 - {1'b0, cosine_index[7:0]} : {1'b0, cosine_index[7:0]};
-
   always_ff @(posedge clk) begin
-    sine_magnitude <= quarter_sine(sine_fold);
-    cosine_magnitude <= quarter_sine(cosine_fold);
+    sine_magnitude <= swap ? far : near;
+    cosine_magnitude <= swap ? near : far;
     sine_negative <= index[9];
-    cosine_negative <= cosine_index[9];
+    cosine_negative <= index[9] ^ index[8];
   end
 
   // apply the half-wave sign
+  // The registers hold the complement, so that the library's inverting flops
+  // drive the outputs without inverters.
+  logic [15:0] sine_complement;
+  logic [15:0] cosine_complement;
+
   always_ff @(posedge clk) begin
-    sine <= sine_negative ? -$signed(sine_magnitude) : $signed(sine_magnitude);
-    cosine <= cosine_negative ? -$signed(cosine_magnitude) : $signed(cosine_magnitude);
+    sine_complement <= ~(sine_negative ? -{1'b0, sine_magnitude} : {1'b0, sine_magnitude});
+    cosine_complement <= ~(cosine_negative ? -{1'b0, cosine_magnitude} : {1'b0, cosine_magnitude});
   end
+
+  assign sine = ~sine_complement;
+  assign cosine = ~cosine_complement;
 
 endmodule
