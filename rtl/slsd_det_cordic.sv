@@ -38,28 +38,27 @@ module slsd_det_cordic
     endcase
   endfunction
 
-  // adder
-  // The updates are written as prefix adders because synthesis builds
-  // ripple-carry adders from plain additions.
-  function automatic logic [W-1:0] add_fast(input logic [W-1:0] a, input logic [W-1:0] b, input logic carry_in);
+  // Brent-Kung adder
+  function automatic logic [W-1:0] add(input logic [W-1:0] a, input logic [W-1:0] b, input logic carry_in);
     logic [W-1:0] generate_bits;
     logic [W-1:0] propagate_bits;
-    logic [W-1:0] generate_next;
-    logic [W-1:0] propagate_next;
+    int           top;
     generate_bits = a & b;
     propagate_bits = a ^ b;
     generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+    top = 1;
     for (int distance = 1; distance < W; distance = distance * 2) begin
-      generate_next = generate_bits;
-      propagate_next = propagate_bits;
-      for (int i = distance; i < W; i++) begin
-        if ((i / distance) % 2 == 1) begin
-          generate_next[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[(i / distance) * distance - 1]);
-          propagate_next[i] = propagate_bits[i] & propagate_bits[(i / distance) * distance - 1];
-        end
+      top = distance;
+      for (int i = 2 * distance - 1; i < W; i = i + 2 * distance) begin
+        generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i-distance]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i-distance];
       end
-      generate_bits = generate_next;
-      propagate_bits = propagate_next;
+    end
+    for (int distance = top; distance >= 1; distance = distance / 2) begin
+      for (int i = 3 * distance - 1; i < W; i = i + 2 * distance) begin
+        generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i-distance]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i-distance];
+      end
     end
     return (a ^ b) ^ {generate_bits[W-2:0], carry_in};
   endfunction
@@ -73,7 +72,8 @@ module slsd_det_cordic
   logic                turn_down;
   logic signed [15:0]  step;
 
-  assign x_shifted = x >>> iteration;
+  // x never goes negative after the fold, so it shifts in zeros.
+  assign x_shifted = x >> iteration;
   assign y_shifted = y >>> iteration;
   assign turn_down = !y[W-1];
   assign step = $signed(step_angle(iteration));
@@ -100,8 +100,8 @@ module slsd_det_cordic
     end else if (running) begin
       iteration <= iteration + 4'd1;
       // subtract as the inverse plus a carry in
-      x <= add_fast(x, turn_down ? y_shifted : ~y_shifted, !turn_down);
-      y <= add_fast(y, turn_down ? ~x_shifted : x_shifted, turn_down);
+      x <= add(x, turn_down ? y_shifted : ~y_shifted, !turn_down);
+      y <= add(y, turn_down ? ~x_shifted : x_shifted, turn_down);
       angle <= turn_down ? angle + step : angle - step;
     end
   end
