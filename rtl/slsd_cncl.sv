@@ -149,7 +149,7 @@ module slsd_cncl
 
   // residual reads, one word every second cycle
   // The read waits three more cycles, so that its data meets the rotated sample
-  // behind the sum stage, the three-stage products and the split lane add.
+  // behind the sample delay, the two product steps and the lane add.
   logic [2:0] read_wait;
   logic [3:0] read_pipe;
   logic       residual_load;
@@ -222,45 +222,51 @@ module slsd_cncl
     .gated_clk  (lane_clk)
   );
 
-  // phase and table, loaded as the first token leaves
-  logic               phase_load;
-  logic [NUM_ANT-1:0][16:0] cosine;
-  logic [NUM_ANT-1:0][16:0] sine_minus_cosine;
-  logic [NUM_ANT-1:0][16:0] cosine_plus_sine;
+  // phase and factor digits
+  // The phase is loaded as token 4 passes, so that the digits of token 0 meet
+  // its sample at the first product step.
+  localparam int PHASE_LEAD = 4;
 
-  assign phase_load = token_valid & (token == '0);
+  logic                          phase_load;
+  logic [NUM_ANT-1:0][3:0][2:0]  cosine_low;
+  logic [NUM_ANT-1:0][3:0][2:0]  sine_low;
+  logic [NUM_ANT-1:0][3:0][2:0]  cosine_high;
+  logic [NUM_ANT-1:0][3:0][2:0]  sine_high;
+
+  assign phase_load = token_valid & (token == TOKEN_W'(PHASE_LEAD));
 
   slsd_cncl_nco #(
     .COPIES(NUM_ANT)
   ) u_nco (
-    .clk              (lane_clk),
-    .load             (phase_load),
-    .phase_initial    (phase_initial),
-    .frequency        (frequency_held),
-    .cosine           (cosine),
-    .sine_minus_cosine(sine_minus_cosine),
-    .cosine_plus_sine (cosine_plus_sine)
+    .clk          (lane_clk),
+    .load         (phase_load),
+    .phase_initial(phase_initial),
+    .frequency    (frequency_held),
+    .cosine_low   (cosine_low),
+    .sine_low     (sine_low),
+    .cosine_high  (cosine_high),
+    .sine_high    (sine_high)
   );
 
   // rotation and lanes of each antenna, I in the even lane and Q in the odd one
   logic [NUM_ANT-1:0][1:0] lane_saturated;
 
   for (genvar a = 0; a < NUM_ANT; a++) begin : gen_antenna
-    logic [63:0]        recon_word;
-    logic signed [15:0] select_i;
-    logic signed [15:0] select_q;
-    logic signed [15:0] recon_i;
-    logic signed [15:0] recon_q;
-    logic signed [16:0] sample_i;
-    logic signed [16:0] sample_q;
-    logic signed [16:0] sample_common;
-    logic [31:0]        product_common;
-    logic [31:0]        product_i;
-    logic [31:0]        product_q;
-    logic [15:0]        write_low_i;
-    logic [15:0]        write_high_i;
-    logic [15:0]        write_low_q;
-    logic [15:0]        write_high_q;
+    logic [63:0]             recon_word;
+    logic signed [15:0]      select_i;
+    logic signed [15:0]      select_q;
+    logic [4:0][15:0]        recon_i;
+    logic [4:0][15:0]        recon_q;
+    logic [17:0]             partial_sum_i;
+    logic [17:0]             partial_carry_i;
+    logic                    low_carry_i;
+    logic [17:0]             partial_sum_q;
+    logic [17:0]             partial_carry_q;
+    logic                    low_carry_q;
+    logic [15:0]             write_low_i;
+    logic [15:0]             write_high_i;
+    logic [15:0]             write_low_q;
+    logic [15:0]             write_high_q;
 
     // hold the reconstruction word for both of its samples
     always_ff @(posedge lane_clk) begin
@@ -289,67 +295,74 @@ module slsd_cncl
       end
     end
 
+    // Delay the sample until its factor digits are ready, where the data are
+    // narrowest. Every stage holds the previous one inverted, because the
+    // kit's flops have only an inverted output and the line then needs no
+    // inverters.
     always_ff @(posedge lane_clk) begin
-      recon_i <= select_i;
-      recon_q <= select_q;
+      recon_i <= {~recon_i[3:0], select_i};
+      recon_q <= {~recon_q[3:0], select_q};
     end
 
-    // The sum I + Q takes a stage of its own, after the sample select.
-    always_ff @(posedge lane_clk) begin
-      sample_i      <= 17'(recon_i);
-      sample_q      <= 17'(recon_q);
-      sample_common <= 17'(recon_i) + 17'(recon_q);
-    end
-
-    // common = cos (I + Q), product I = (sin - cos) I, product Q = (cos + sin) Q
-    slsd_cncl_product u_product_common (
-      .clk    (lane_clk),
-      .sample (sample_common),
-      .factor (cosine[a]),
-      .product(product_common)
+    // rotated I = I cos - Q sin, rotated Q = I sin + Q cos
+    slsd_cncl_product #(
+      .NEGATE_SECOND(1'b1)
+    ) u_product_i (
+      .clk          (lane_clk),
+      .first_early  (~recon_i[3]),
+      .second_early (~recon_q[3]),
+      .first_low    (cosine_low[a]),
+      .second_low   (sine_low[a]),
+      .first_late   (recon_i[4]),
+      .second_late  (recon_q[4]),
+      .first_high   (cosine_high[a]),
+      .second_high  (sine_high[a]),
+      .partial_sum  (partial_sum_i),
+      .partial_carry(partial_carry_i),
+      .low_carry    (low_carry_i)
     );
 
-    slsd_cncl_product u_product_i (
-      .clk    (lane_clk),
-      .sample (sample_i),
-      .factor (sine_minus_cosine[a]),
-      .product(product_i)
+    slsd_cncl_product #(
+      .NEGATE_SECOND(1'b0)
+    ) u_product_q (
+      .clk          (lane_clk),
+      .first_early  (~recon_i[3]),
+      .second_early (~recon_q[3]),
+      .first_low    (sine_low[a]),
+      .second_low   (cosine_low[a]),
+      .first_late   (recon_i[4]),
+      .second_late  (recon_q[4]),
+      .first_high   (sine_high[a]),
+      .second_high  (cosine_high[a]),
+      .partial_sum  (partial_sum_q),
+      .partial_carry(partial_carry_q),
+      .low_carry    (low_carry_q)
     );
 
-    slsd_cncl_product u_product_q (
-      .clk    (lane_clk),
-      .sample (sample_q),
-      .factor (cosine_plus_sine[a]),
-      .product(product_q)
+    slsd_cncl_lane u_lane_i (
+      .clk          (lane_clk),
+      .partial_sum  (partial_sum_i),
+      .partial_carry(partial_carry_i),
+      .low_carry    (low_carry_i),
+      .residual_load(residual_load),
+      .residual_low (rd_data[a][15:0]),
+      .residual_high(rd_data[a][47:32]),
+      .write_low    (write_low_i),
+      .write_high   (write_high_i),
+      .saturated    (lane_saturated[a][0])
     );
 
-    // rotated I = common - product Q, rotated Q = common + product I
-    slsd_cncl_lane #(
-      .SUBTRACT(1'b1)
-    ) u_lane_i (
-      .clk           (lane_clk),
-      .product_common(product_common),
-      .product_other (product_q),
-      .residual_load (residual_load),
-      .residual_low  (rd_data[a][15:0]),
-      .residual_high (rd_data[a][47:32]),
-      .write_low     (write_low_i),
-      .write_high    (write_high_i),
-      .saturated     (lane_saturated[a][0])
-    );
-
-    slsd_cncl_lane #(
-      .SUBTRACT(1'b0)
-    ) u_lane_q (
-      .clk           (lane_clk),
-      .product_common(product_common),
-      .product_other (product_i),
-      .residual_load (residual_load),
-      .residual_low  (rd_data[a][31:16]),
-      .residual_high (rd_data[a][63:48]),
-      .write_low     (write_low_q),
-      .write_high    (write_high_q),
-      .saturated     (lane_saturated[a][1])
+    slsd_cncl_lane u_lane_q (
+      .clk          (lane_clk),
+      .partial_sum  (partial_sum_q),
+      .partial_carry(partial_carry_q),
+      .low_carry    (low_carry_q),
+      .residual_load(residual_load),
+      .residual_low (rd_data[a][31:16]),
+      .residual_high(rd_data[a][63:48]),
+      .write_low    (write_low_q),
+      .write_high   (write_high_q),
+      .saturated    (lane_saturated[a][1])
     );
 
     assign wr_data[a] = {write_high_q, write_high_i, write_low_q, write_low_i};

@@ -1,11 +1,10 @@
 // Cancel lane
 
-module slsd_cncl_lane #(
-  parameter bit SUBTRACT = 1'b0
-) (
+module slsd_cncl_lane (
   input  logic               clk,
-  input  logic [31:0]        product_common,
-  input  logic [31:0]        product_other,
+  input  logic [17:0]        partial_sum,
+  input  logic [17:0]        partial_carry,
+  input  logic               low_carry,
   input  logic               residual_load,
   input  logic signed [15:0] residual_low,
   input  logic signed [15:0] residual_high,
@@ -21,39 +20,54 @@ module slsd_cncl_lane #(
     .value(round_enable)
   );
 
-  // combine, round and scale
-  // The add is split at bit 15 over two stages, the low part first, so that
-  // only the carry crosses the register.
-  logic [31:0]        other_term;
-  logic [16:0]        low_sum;
-  logic [16:0]        high_common;
-  logic [16:0]        high_other;
+  // The product rows left the constant 0x55560000 behind, which is added here
+  // from bit 14 up, together with the rounding term on bit 14.
+  localparam logic [17:0] ROW_CONSTANT = 18'h15558;
+
+  // Return (a + b + carry_in) / 2 by a Sklansky carry tree.
+  function automatic logic [16:0] fast_add(input logic [17:0] a, input logic [17:0] b, input logic carry_in);
+    logic [17:0] generate_bit;
+    logic [17:0] propagate_bit;
+    logic [17:0] half_sum;
+    half_sum = a ^ b;
+    generate_bit = a & b;
+    propagate_bit = half_sum;
+    generate_bit[0] = generate_bit[0] | (propagate_bit[0] & carry_in);
+    for (int span = 1; span < 18; span = 2 * span) begin
+      for (int i = 0; i < 18; i++) begin
+        if ((i / span) % 2 == 1) begin
+          generate_bit[i]  = generate_bit[i] | (propagate_bit[i] & generate_bit[(i/span)*span-1]);
+          propagate_bit[i] = propagate_bit[i] & propagate_bit[(i/span)*span-1];
+        end
+      end
+    end
+    return half_sum[17:1] ^ generate_bit[16:0];
+  endfunction
+
+  // add the product rows, the constant and the rounding term
+  logic [17:0]        constant_row;
+  logic [17:0]        merged_sum;
+  logic [17:0]        merged_carry;
   logic signed [16:0] rotated;
 
-  assign other_term = SUBTRACT ? ~product_other : product_other;
+  assign constant_row = ROW_CONSTANT | 18'(round_enable);
+  assign merged_sum   = partial_sum ^ partial_carry ^ constant_row;
+  assign merged_carry = {((partial_sum[16:0] & partial_carry[16:0]) | (partial_sum[16:0] & constant_row[16:0])
+                          | (partial_carry[16:0] & constant_row[16:0])), 1'b0};
 
   always_ff @(posedge clk) begin
-    low_sum     <= 17'(product_common[14:0]) + 17'(other_term[14:0]) + 17'(SUBTRACT)
-                 + {2'b00, round_enable, 14'd0};
-    high_common <= product_common[31:15];
-    high_other  <= other_term[31:15];
-  end
-
-  always_ff @(posedge clk) begin
-    rotated <= high_common + high_other + 17'(low_sum[16:15]);
+    rotated <= fast_add(merged_sum, merged_carry, low_carry);
   end
 
   // residual samples of the word, low one first
+  // The high sample is taken every cycle, because only the cycle after a load
+  // reads it.
   logic signed [15:0] residual_current;
   logic signed [15:0] residual_next;
 
   always_ff @(posedge clk) begin
-    if (residual_load) begin
-      residual_current <= residual_low;
-      residual_next    <= residual_high;
-    end else begin
-      residual_current <= residual_next;
-    end
+    residual_current <= residual_load ? residual_low : residual_next;
+    residual_next    <= residual_high;
   end
 
   // subtract and saturate
@@ -66,13 +80,18 @@ module slsd_cncl_lane #(
   assign limited    = overflow ? {difference[17], {15{~difference[17]}}} : difference[15:0];
 
   // collect the word
-  logic saturated_low;
+  // The low sample is held inverted, because the kit's flops have only an
+  // inverted output and it then needs no inverter on either side.
+  logic [15:0] write_low_inverted;
+  logic        saturated_low;
 
   always_ff @(posedge clk) begin
-    write_high    <= limited;
-    write_low     <= write_high;
-    saturated_low <= overflow;
+    write_high         <= limited;
+    write_low_inverted <= ~write_high;
+    saturated_low      <= overflow;
   end
+
+  assign write_low = ~write_low_inverted;
 
   assign saturated = saturated_low | overflow;
 

@@ -1,15 +1,16 @@
-// Cancel phase and table lookup
+// Cancel phase and factor digits
 
 module slsd_cncl_nco #(
   parameter int COPIES = 1
 ) (
-  input  logic                    clk,
-  input  logic                    load,
-  input  logic [19:0]             phase_initial,
-  input  logic [19:0]             frequency,
-  output logic [COPIES-1:0][16:0] cosine,
-  output logic [COPIES-1:0][16:0] sine_minus_cosine,
-  output logic [COPIES-1:0][16:0] cosine_plus_sine
+  input  logic                         clk,
+  input  logic                         load,
+  input  logic [19:0]                  phase_initial,
+  input  logic [19:0]                  frequency,
+  output logic [COPIES-1:0][3:0][2:0]  cosine_low,
+  output logic [COPIES-1:0][3:0][2:0]  sine_low,
+  output logic [COPIES-1:0][3:0][2:0]  cosine_high,
+  output logic [COPIES-1:0][3:0][2:0]  sine_high
 );
 
   // The frequency is copied beside the phase accumulator, because its source
@@ -30,86 +31,76 @@ module slsd_cncl_nco #(
     end
   end
 
-  // fold the index onto the first quadrant
-  // Sine is read as the cosine a quarter period earlier.
-  logic [1:0] sector;
+  // fold the phase onto the first octant
   logic [7:0] offset;
-  logic [8:0] offset_up;
-  logic [8:0] offset_down;
-  logic [8:0] cosine_address;
-  logic [8:0] sine_address;
-  logic       cosine_negative;
-  logic       sine_negative;
+  logic [7:0] octant_address;
+  logic       octant_swap;
+  logic [1:0] octant_sector;
 
-  assign sector      = phase[19:18];
-  assign offset      = phase[17:10];
-  assign offset_up   = {1'b0, offset};
-  assign offset_down = 9'd256 - offset_up;
+  assign offset = phase[17:10];
 
   always_ff @(posedge clk) begin
-    cosine_address  <= sector[0] ? offset_down : offset_up;
-    sine_address    <= sector[0] ? offset_up : offset_down;
-    cosine_negative <= sector[1] ^ sector[0];
-    sine_negative   <= sector[1];
+    octant_address <= offset[7] ? 8'(9'd256 - 9'(offset)) : offset;
+    octant_swap    <= offset[7] ^ phase[18];
+    octant_sector  <= phase[19:18];
   end
 
-  // look up both magnitudes
-  logic [14:0] cosine_lookup;
-  logic [14:0] sine_lookup;
+  // look up the octant
+  logic [14:0] octant_cosine;
+  logic [14:0] octant_sine;
+
+  slsd_cncl_table u_table (
+    .address(octant_address),
+    .cosine (octant_cosine),
+    .sine   (octant_sine)
+  );
+
+  // unfold the octant into magnitudes and signs
   logic [14:0] cosine_magnitude;
   logic [14:0] sine_magnitude;
-  logic        cosine_negative_d;
-  logic        sine_negative_d;
-
-  slsd_cncl_table u_cosine_table (
-    .address(cosine_address),
-    .value  (cosine_lookup)
-  );
-
-  slsd_cncl_table u_sine_table (
-    .address(sine_address),
-    .value  (sine_lookup)
-  );
+  logic        cosine_negative;
+  logic        sine_negative;
 
   always_ff @(posedge clk) begin
-    cosine_magnitude  <= cosine_lookup;
-    sine_magnitude    <= sine_lookup;
-    cosine_negative_d <= cosine_negative;
-    sine_negative_d   <= sine_negative;
+    cosine_magnitude <= octant_swap ? octant_sine : octant_cosine;
+    sine_magnitude   <= octant_swap ? octant_cosine : octant_sine;
+    cosine_negative  <= octant_sector[1] ^ octant_sector[0];
+    sine_negative    <= octant_sector[1];
   end
 
-  // apply the signs
-  logic signed [15:0] cosine_positive;
-  logic signed [15:0] sine_positive;
-  logic signed [15:0] cosine_signed;
-  logic signed [15:0] sine_signed;
+  // Radix-4 Booth digits {negative, two, one} of four bit pairs. The sign of
+  // the factor flips every digit, zero ones included, which the rows allow.
+  function automatic logic [3:0][2:0] booth_digits(input logic [8:0] bits, input logic negative);
+    logic [3:0][2:0] digits;
+    for (int d = 0; d < 4; d++) begin
+      digits[d][0] = bits[2*d+1] ^ bits[2*d];
+      digits[d][1] = (bits[2*d+2] & ~bits[2*d+1] & ~bits[2*d]) | (~bits[2*d+2] & bits[2*d+1] & bits[2*d]);
+      digits[d][2] = bits[2*d+2] ^ negative;
+    end
+    return digits;
+  endfunction
 
-  assign cosine_positive = signed'({1'b0, cosine_magnitude});
-  assign sine_positive   = signed'({1'b0, sine_magnitude});
+  // hold the upper bits for the later step
+  logic [7:0] cosine_upper;
+  logic [7:0] sine_upper;
+  logic       cosine_upper_negative;
+  logic       sine_upper_negative;
 
   always_ff @(posedge clk) begin
-    cosine_signed <= cosine_negative_d ? -cosine_positive : cosine_positive;
-    sine_signed   <= sine_negative_d ? -sine_positive : sine_positive;
+    cosine_upper          <= cosine_magnitude[14:7];
+    sine_upper            <= sine_magnitude[14:7];
+    cosine_upper_negative <= cosine_negative;
+    sine_upper_negative   <= sine_negative;
   end
 
-  // factors of the three-product rotation
-  logic [16:0] cosine_shared;
-  logic [16:0] difference_shared;
-  logic [16:0] sum_shared;
-
-  always_ff @(posedge clk) begin
-    cosine_shared     <= 17'(cosine_signed);
-    difference_shared <= 17'(sine_signed) - 17'(cosine_signed);
-    sum_shared        <= 17'(cosine_signed) + 17'(sine_signed);
-  end
-
-  // Each user gets its own copy of the factors, to keep their fan-out and
+  // Each antenna gets its own copy of the digits, to keep their fan-out and
   // wires short.
   always_ff @(posedge clk) begin
     for (int c = 0; c < COPIES; c++) begin
-      cosine[c]            <= cosine_shared;
-      sine_minus_cosine[c] <= difference_shared;
-      cosine_plus_sine[c]  <= sum_shared;
+      cosine_low[c]  <= booth_digits({cosine_magnitude[7:0], 1'b0}, cosine_negative);
+      sine_low[c]    <= booth_digits({sine_magnitude[7:0], 1'b0}, sine_negative);
+      cosine_high[c] <= booth_digits({1'b0, cosine_upper}, cosine_upper_negative);
+      sine_high[c]   <= booth_digits({1'b0, sine_upper}, sine_upper_negative);
     end
   end
 
