@@ -268,10 +268,13 @@ module slsd_cncl
     logic [15:0]             write_low_q;
     logic [15:0]             write_high_q;
 
-    // hold the reconstruction word for both of its samples
+    // take the reconstruction word, holding its odd sample for the next cycle
+    // The even sample is read only in the cycle after its word arrives, so its
+    // half is taken every cycle.
     always_ff @(posedge lane_clk) begin
+      recon_word[31:0] <= rc_data[a][31:0];
       if (recon_pending[1]) begin
-        recon_word <= rc_data[a];
+        recon_word[63:32] <= rc_data[a][63:32];
       end
     end
 
@@ -296,12 +299,12 @@ module slsd_cncl
     end
 
     // Delay the sample until its factor digits are ready, where the data are
-    // narrowest. Every stage holds the previous one inverted, because the
-    // kit's flops have only an inverted output and the line then needs no
-    // inverters.
+    // narrowest. The kit's flops have only an inverted output, so the stages
+    // alternate in polarity and need no inverters, and the two stages that
+    // feed the products both hold the sample inverted.
     always_ff @(posedge lane_clk) begin
-      recon_i <= {~recon_i[3:0], select_i};
-      recon_q <= {~recon_q[3:0], select_q};
+      recon_i <= {recon_i[3], ~recon_i[2:0], select_i};
+      recon_q <= {recon_q[3], ~recon_q[2:0], select_q};
     end
 
     // rotated I = I cos - Q sin, rotated Q = I sin + Q cos
@@ -313,8 +316,8 @@ module slsd_cncl
       .second_early (~recon_q[3]),
       .first_low    (cosine_low[a]),
       .second_low   (sine_low[a]),
-      .first_late   (recon_i[4]),
-      .second_late  (recon_q[4]),
+      .first_late   (~recon_i[4]),
+      .second_late  (~recon_q[4]),
       .first_high   (cosine_high[a]),
       .second_high  (sine_high[a]),
       .partial_sum  (partial_sum_i),
@@ -330,8 +333,8 @@ module slsd_cncl
       .second_early (~recon_q[3]),
       .first_low    (sine_low[a]),
       .second_low   (cosine_low[a]),
-      .first_late   (recon_i[4]),
-      .second_late  (recon_q[4]),
+      .first_late   (~recon_i[4]),
+      .second_late  (~recon_q[4]),
       .first_high   (sine_high[a]),
       .second_high  (cosine_high[a]),
       .partial_sum  (partial_sum_q),

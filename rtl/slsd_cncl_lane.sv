@@ -44,6 +44,17 @@ module slsd_cncl_lane (
     return half_sum[17:1] ^ generate_bit[16:0];
   endfunction
 
+  // take the product rows
+  logic [17:0] product_sum;
+  logic [17:0] product_carry;
+  logic        product_low_carry;
+
+  always_ff @(posedge clk) begin
+    product_sum       <= partial_sum;
+    product_carry     <= partial_carry;
+    product_low_carry <= low_carry;
+  end
+
   // add the product rows, the constant and the rounding term
   logic [17:0]        constant_row;
   logic [17:0]        merged_sum;
@@ -51,12 +62,12 @@ module slsd_cncl_lane (
   logic signed [16:0] rotated;
 
   assign constant_row = ROW_CONSTANT | 18'(round_enable);
-  assign merged_sum   = partial_sum ^ partial_carry ^ constant_row;
-  assign merged_carry = {((partial_sum[16:0] & partial_carry[16:0]) | (partial_sum[16:0] & constant_row[16:0])
-                          | (partial_carry[16:0] & constant_row[16:0])), 1'b0};
+  assign merged_sum   = product_sum ^ product_carry ^ constant_row;
+  assign merged_carry = {((product_sum[16:0] & product_carry[16:0]) | (product_sum[16:0] & constant_row[16:0])
+                          | (product_carry[16:0] & constant_row[16:0])), 1'b0};
 
   always_ff @(posedge clk) begin
-    rotated <= fast_add(merged_sum, merged_carry, low_carry);
+    rotated <= fast_add(merged_sum, merged_carry, product_low_carry);
   end
 
   // residual samples of the word, low one first

@@ -81,27 +81,40 @@ module slsd_cncl_nco #(
   endfunction
 
   // hold the upper bits for the later step
-  logic [7:0] cosine_upper;
-  logic [7:0] sine_upper;
+  // They are held inverted, because the kit's flops have only an inverted
+  // output and the copy then needs no inverters.
+  logic [7:0] cosine_upper_inverted;
+  logic [7:0] sine_upper_inverted;
   logic       cosine_upper_negative;
   logic       sine_upper_negative;
 
   always_ff @(posedge clk) begin
-    cosine_upper          <= cosine_magnitude[14:7];
-    sine_upper            <= sine_magnitude[14:7];
+    cosine_upper_inverted <= ~cosine_magnitude[14:7];
+    sine_upper_inverted   <= ~sine_magnitude[14:7];
     cosine_upper_negative <= cosine_negative;
     sine_upper_negative   <= sine_negative;
   end
 
   // Each antenna gets its own copy of the digits, to keep their fan-out and
-  // wires short.
+  // wires short. The copies are held inverted, so that their users get the
+  // digits straight from the flops' inverted outputs.
+  logic [COPIES-1:0][3:0][2:0] cosine_low_inverted;
+  logic [COPIES-1:0][3:0][2:0] sine_low_inverted;
+  logic [COPIES-1:0][3:0][2:0] cosine_high_inverted;
+  logic [COPIES-1:0][3:0][2:0] sine_high_inverted;
+
   always_ff @(posedge clk) begin
     for (int c = 0; c < COPIES; c++) begin
-      cosine_low[c]  <= booth_digits({cosine_magnitude[7:0], 1'b0}, cosine_negative);
-      sine_low[c]    <= booth_digits({sine_magnitude[7:0], 1'b0}, sine_negative);
-      cosine_high[c] <= booth_digits({1'b0, cosine_upper}, cosine_upper_negative);
-      sine_high[c]   <= booth_digits({1'b0, sine_upper}, sine_upper_negative);
+      cosine_low_inverted[c]  <= ~booth_digits({cosine_magnitude[7:0], 1'b0}, cosine_negative);
+      sine_low_inverted[c]    <= ~booth_digits({sine_magnitude[7:0], 1'b0}, sine_negative);
+      cosine_high_inverted[c] <= ~booth_digits({1'b0, ~cosine_upper_inverted}, cosine_upper_negative);
+      sine_high_inverted[c]   <= ~booth_digits({1'b0, ~sine_upper_inverted}, sine_upper_negative);
     end
   end
+
+  assign cosine_low  = ~cosine_low_inverted;
+  assign sine_low    = ~sine_low_inverted;
+  assign cosine_high = ~cosine_high_inverted;
+  assign sine_high   = ~sine_high_inverted;
 
 endmodule

@@ -20,6 +20,7 @@ module slsd_cncl_product #(
   // The sum of first * factor and second * factor is built from radix-4 Booth
   // rows, four digits of each factor a step. Each row carries its sign bit
   // inverted, and the constant that this leaves is added after the last step.
+  // The second step ends at the lane's registers.
 
   // Return one row, the digit's multiple of the sample, inverted when negative.
   function automatic logic [16:0] booth_row(input logic [15:0] sample, input logic [2:0] digit,
@@ -137,11 +138,9 @@ module slsd_cncl_product #(
   end
 
   // Keep bits 14 and up, and only the carry out of the bits below them.
-  always_ff @(posedge clk) begin
-    partial_sum   <= sum_high[23:6];
-    partial_carry <= carry_high[23:6];
-    low_carry <= carry_out(8'(sum_high[5:0]), 8'(carry_high[5:0]), 6);
-  end
+  assign partial_sum   = sum_high[23:6];
+  assign partial_carry = carry_high[23:6];
+  assign low_carry     = carry_out(8'(sum_high[5:0]), 8'(carry_high[5:0]), 6);
 
   // Return the sum and carry rows of three rows.
   function automatic logic [49:0] compress(input logic [24:0] a, input logic [24:0] b, input logic [24:0] c);
