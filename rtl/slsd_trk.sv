@@ -77,21 +77,28 @@ module slsd_trk
   logic [5:0]  stage3_index;
   logic        stage4_valid;
   logic [5:0]  stage4_index;
+  logic [VALID_BIT-1:0] identity_q;
+  logic [TIMING_W-1:0]  timing_q;
+  logic [35:0]          frequency_q;
+  logic [35:0]          read_word;
+
+  // The upper bits of every word are written as zero and never read.
+  // verilator lint_off UNUSEDSIGNAL
   logic [63:0] identity_out;
   logic [63:0] timing_out;
   logic [63:0] frequency_out;
-  logic [63:0] identity_q;
-  logic [63:0] timing_q;
-  logic [63:0] frequency_q;
+  // verilator lint_on UNUSEDSIGNAL
 
   // write side
-  logic        write_identity;
-  logic        write_timing;
-  logic        write_frequency;
-  logic [5:0]  write_address;
-  logic [63:0] identity_data;
-  logic [63:0] timing_data;
-  logic [63:0] frequency_data;
+  // Only the written fields are registered, and the rest of each word is
+  // written as zero.
+  logic                      write_identity;
+  logic                      write_timing;
+  logic                      write_frequency;
+  logic [5:0]                write_address;
+  logic [VALID_BIT:0]        identity_data;
+  logic [TIMING_W-1:0]       timing_data;
+  logic [35:0]               frequency_data;
 
   // association
   logic                     stage3_candidate;
@@ -132,7 +139,7 @@ module slsd_trk
     .clk          (clk),
     .write        (write_identity),
     .write_address(write_address),
-    .write_data   (identity_data),
+    .write_data   (64'(identity_data)),
     .read         (read_enable),
     .read_address (read_address),
     .read_data    (identity_out)
@@ -142,7 +149,7 @@ module slsd_trk
     .clk          (clk),
     .write        (write_timing),
     .write_address(write_address),
-    .write_data   (timing_data),
+    .write_data   (64'(timing_data)),
     .read         (read_enable),
     .read_address (read_address),
     .read_data    (timing_out)
@@ -152,17 +159,17 @@ module slsd_trk
     .clk          (clk),
     .write        (write_frequency),
     .write_address(write_address),
-    .write_data   (frequency_data),
+    .write_data   (64'(frequency_data)),
     .read         (read_enable),
     .read_address (read_address),
     .read_data    (frequency_out)
   );
 
-  // register the macro outputs
+  // register the written fields of the macro outputs
   always_ff @(posedge clk) begin
-    identity_q <= identity_out;
-    timing_q <= timing_out;
-    frequency_q <= frequency_out;
+    identity_q <= identity_out[VALID_BIT-1:0];
+    timing_q <= timing_out[TIMING_W-1:0];
+    frequency_q <= frequency_out[35:0];
   end
 
   // A full table at update_done means that a new source was not taken.
@@ -279,9 +286,9 @@ module slsd_trk
             write_timing <= 1'b1;
             write_frequency <= 1'b1;
             write_address <= free_index;
-            identity_data <= 64'({1'b1, 8'd0, new_ssid});
-            timing_data <= 64'(new_timing);
-            frequency_data <= 64'({new_power, new_frequency});
+            identity_data <= {1'b1, 8'd0, new_ssid};
+            timing_data <= new_timing;
+            frequency_data <= {new_power, new_frequency};
             entry_valid[free_index] <= 1'b1;
             entry_hit[free_index] <= 1'b1;
             update_done <= 1'b1;
@@ -300,9 +307,6 @@ module slsd_trk
       // fetch the matched entry's loop states
       FETCH: begin
         if (stage2_valid) begin
-          old_timing <= timing_q[TIMING_W-1:0];
-          old_frequency <= frequency_q[19:0];
-          old_power <= frequency_q[35:20];
           loop_step <= '0;
           state <= LOOP;
         end
@@ -355,9 +359,9 @@ module slsd_trk
         write_timing <= 1'b1;
         write_frequency <= 1'b1;
         write_address <= match_index;
-        identity_data <= 64'({1'b1, 8'd0, new_ssid});
-        timing_data <= 64'(loop_timing);
-        frequency_data <= 64'({loop_power, loop_frequency});
+        identity_data <= {1'b1, 8'd0, new_ssid};
+        timing_data <= loop_timing;
+        frequency_data <= {loop_power, loop_frequency};
         entry_hit[match_index] <= 1'b1;
         update_done <= 1'b1;
         index <= match_index;
@@ -375,7 +379,7 @@ module slsd_trk
         if (stage2_valid && stage2_in_use) begin
           write_identity <= 1'b1;
           write_address <= stage2_index;
-          identity_data <= 64'({~age_expired, aged, identity_q[SSID_W-1:0]});
+          identity_data <= {~age_expired, aged, identity_q[SSID_W-1:0]};
         end
 
         // free an expired entry as its word is written
@@ -394,10 +398,10 @@ module slsd_trk
         if (stage2_valid) begin
           mem_done <= 1'b1;
           case (memory_select)
-            2'd0: mem_read_data <= {identity_q[63:VALID_BIT+1], entry_valid[stage2_index], identity_q[VALID_BIT-1:0]};
-            2'd1: mem_read_data <= timing_q;
-            2'd2: mem_read_data <= frequency_q;
-            default: mem_read_data <= '0;
+            2'd0: read_word <= 36'({entry_valid[stage2_index], identity_q});
+            2'd1: read_word <= 36'(timing_q);
+            2'd2: read_word <= frequency_q;
+            default: read_word <= '0;
           endcase
           state <= IDLE;
         end
@@ -426,6 +430,14 @@ module slsd_trk
       mem_done <= 1'b0;
     end
   end
+
+  // The matched entry's loop states stay in the read registers, because no
+  // read follows the fetch until the entry is written back.
+  assign old_timing = timing_q;
+  assign old_frequency = frequency_q[19:0];
+  assign old_power = frequency_q[35:20];
+
+  assign mem_read_data = 64'(read_word);
 
   // check one operation at a time
   always_ff @(posedge clk) begin
