@@ -125,7 +125,6 @@ module slsd_seq
   logic [15:0]         result_power;
   logic [4:0]          power_code;
   logic [2:0]          prepare_step;
-  logic [20:0]         sample_sum;
   logic [20:0]         sample_position;
   logic signed [30:0]  fine_position;
 
@@ -302,18 +301,17 @@ module slsd_seq
         prepare_step <= prepare_step + 3'd1;
         case (prepare_step)
           3'd0: begin
-            sample_sum <= window_base + 21'(result_block_start);
+            sample_position <= window_base + 21'(result_block_start);
             track_ssid <= det_root ? SSID_W'(result_id1) + SSID_W'(336) : SSID_W'(result_id1);
             search_span_first <= result_block_start > 12'(SPAN_LEAD) ?
                                  LAG_W'((result_block_start - 12'(SPAN_LEAD - 1)) >> 1) : '0;
             search_span_last <= result_block_start + 12'(BLOCK_LEN - 1) > 12'(2 * LAG_LAST_VALID) ?
                                 LAG_W'(LAG_LAST_VALID) : LAG_W'((result_block_start + 12'(BLOCK_LEN - 1)) >> 1);
           end
+          // wrap the position into the period
           3'd1: begin
-            if (sample_sum >= 21'(PERIOD_SAMPLES)) begin
-              sample_position <= sample_sum - 21'(PERIOD_SAMPLES);
-            end else begin
-              sample_position <= sample_sum;
+            if (sample_position >= 21'(PERIOD_SAMPLES)) begin
+              sample_position <= sample_position - 21'(PERIOD_SAMPLES);
             end
           end
           3'd2: begin
@@ -327,8 +325,6 @@ module slsd_seq
             end else begin
               track_timing <= 32'(fine_position);
             end
-            track_frequency <= result_frequency;
-            track_power <= result_power;
             track_update <= 1'b1;
             state <= RECONSTRUCT;
           end
@@ -338,8 +334,6 @@ module slsd_seq
       // wait for the reconstruction and the track update
       RECONSTRUCT: begin
         if (recon_finished && track_finished) begin
-          cancel_block_start <= result_block_start;
-          cancel_frequency <= result_frequency;
           cancel_start <= 1'b1;
           cancel_finished <= 1'b0;
           search_finished <= 1'b0;
@@ -428,6 +422,13 @@ module slsd_seq
         else $error("seq: detector result outside a detection");
     end
   end
+
+  // The track table and the cancel take their block fields with their start
+  // pulses, and the detection result holds them until the next detection.
+  assign track_frequency = result_frequency;
+  assign track_power = result_power;
+  assign cancel_block_start = result_block_start;
+  assign cancel_frequency = result_frequency;
 
   // derive the window flags
   assign busy = state != IDLE;
