@@ -195,17 +195,19 @@ module slsd_cap
     end
   end
 
+  // The word index and the odd sample are taken every cycle, because the
+  // write that follows a completed word is the only one that reads them.
   always_ff @(posedge clk) begin
-    if (word_complete) begin
-      write_word <= window_sample_next[WINDOW_COUNT_W-1:1];
-    end
+    write_word <= window_sample_next[WINDOW_COUNT_W-1:1];
   end
 
   // sample data per antenna
+  // The odd sample is held inverted, because the kit's flops have only an
+  // inverted output and its copy then needs no inverters.
   for (genvar a = 0; a < NUM_ANT; a++) begin : gen_antenna
     logic [31:0] beat_sample;
     logic [31:0] even_sample;
-    logic [31:0] odd_sample;
+    logic [31:0] odd_sample_inverted;
 
     always_ff @(posedge clk) begin
       beat_sample <= s_axis_tdata[32*a +: 32];
@@ -215,12 +217,10 @@ module slsd_cap
       if (take_beat & ~window_sample_next[0]) begin
         even_sample <= beat_sample;
       end
-      if (word_complete) begin
-        odd_sample <= beat_sample;
-      end
+      odd_sample_inverted <= ~beat_sample;
     end
 
-    assign write_data[a] = {odd_sample, even_sample};
+    assign write_data[a] = {~odd_sample_inverted, even_sample};
   end
 
   // dropped beats and overruns, saturating
