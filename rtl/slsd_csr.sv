@@ -251,9 +251,6 @@ module slsd_csr
             low_half <= strobed_low;
           end else begin
             // A high-half write stores the whole word, and every read fetches the word afresh.
-            mem_write <= access_write;
-            mem_address <= {1'b0, access_address[10:3]};
-            mem_write_data <= {strobed_high, low_half};
             if (access_write) begin
               high_half <= strobed_high;
             end
@@ -309,7 +306,6 @@ module slsd_csr
       mem_request_waveform <= 1'b0;
       mem_request_candidate <= 1'b0;
       mem_request_track <= 1'b0;
-      mem_write <= 1'b0;
       enable_q <= 1'b0;
       search_threshold_q <= '0;
       detect_threshold_q <= '0;
@@ -342,6 +338,12 @@ module slsd_csr
   end
 
   assign control_enable = enable_q;
+
+  // The memory windows take the access fields with their request pulses, and
+  // the latched request and both halves hold them until the answer.
+  assign mem_write = access_write;
+  assign mem_address = {1'b0, access_address[10:3]};
+  assign mem_write_data = {high_half, low_half};
 
   // check that memories answer only requests
   always_ff @(posedge clk) begin
