@@ -257,12 +257,10 @@ module slsd_cncl
     logic signed [15:0]      select_q;
     logic [4:0][15:0]        recon_i;
     logic [4:0][15:0]        recon_q;
-    logic [17:0]             partial_sum_i;
-    logic [17:0]             partial_carry_i;
-    logic                    low_carry_i;
-    logic [17:0]             partial_sum_q;
-    logic [17:0]             partial_carry_q;
-    logic                    low_carry_q;
+    logic [23:0]             partial_sum_i;
+    logic [23:0]             partial_carry_i;
+    logic [23:0]             partial_sum_q;
+    logic [23:0]             partial_carry_q;
     logic [15:0]             write_low_i;
     logic [15:0]             write_high_i;
     logic [15:0]             write_low_q;
@@ -321,8 +319,7 @@ module slsd_cncl
       .first_high   (cosine_high[a]),
       .second_high  (sine_high[a]),
       .partial_sum  (partial_sum_i),
-      .partial_carry(partial_carry_i),
-      .low_carry    (low_carry_i)
+      .partial_carry(partial_carry_i)
     );
 
     slsd_cncl_product #(
@@ -338,15 +335,13 @@ module slsd_cncl
       .first_high   (sine_high[a]),
       .second_high  (cosine_high[a]),
       .partial_sum  (partial_sum_q),
-      .partial_carry(partial_carry_q),
-      .low_carry    (low_carry_q)
+      .partial_carry(partial_carry_q)
     );
 
     slsd_cncl_lane u_lane_i (
       .clk          (lane_clk),
       .partial_sum  (partial_sum_i),
       .partial_carry(partial_carry_i),
-      .low_carry    (low_carry_i),
       .residual_load(residual_load),
       .residual_low (rd_data[a][15:0]),
       .residual_high(rd_data[a][47:32]),
@@ -359,7 +354,6 @@ module slsd_cncl
       .clk          (lane_clk),
       .partial_sum  (partial_sum_q),
       .partial_carry(partial_carry_q),
-      .low_carry    (low_carry_q),
       .residual_load(residual_load),
       .residual_low (rd_data[a][31:16]),
       .residual_high(rd_data[a][63:48]),

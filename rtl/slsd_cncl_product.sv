@@ -12,15 +12,15 @@ module slsd_cncl_product #(
   input  logic signed [15:0]    second_late,
   input  logic [3:0][2:0]       first_high,
   input  logic [3:0][2:0]       second_high,
-  output logic [17:0]           partial_sum,
-  output logic [17:0]           partial_carry,
-  output logic                  low_carry
+  output logic [23:0]           partial_sum,
+  output logic [23:0]           partial_carry
 );
 
   // The sum of first * factor and second * factor is built from radix-4 Booth
   // rows, four digits of each factor a step. Each row carries its sign bit
   // inverted, and the constant that this leaves is added after the last step.
-  // The second step ends at the lane's registers.
+  // The second step ends at the lane's registers, and the lane reduces bits
+  // 8 to 13 to a carry.
 
   // Return one row, the digit's multiple of the sample, inverted when negative.
   function automatic logic [16:0] booth_row(input logic [15:0] sample, input logic [2:0] digit,
@@ -31,19 +31,17 @@ module slsd_cncl_product #(
     return {~multiple[16], multiple[15:0]};
   endfunction
 
-  // Return the carry out of the sum of two bit fields, by a carry tree.
-  function automatic logic carry_out(input logic [7:0] a, input logic [7:0] b, input int width);
-    logic [7:0] generate_bit;
-    logic [7:0] propagate_bit;
+  // Return the carry out of a + b + carry_in over four bits.
+  function automatic logic carry_out(input logic [3:0] a, input logic [3:0] b, input logic carry_in);
+    logic [3:0] generate_bit;
+    logic [3:0] propagate_bit;
     generate_bit = a & b;
     propagate_bit = a ^ b;
-    for (int span = 1; span < width; span = 2 * span) begin
-      for (int i = width - 1; i >= span; i -= 2 * span) begin
-        generate_bit[i]  = generate_bit[i] | (propagate_bit[i] & generate_bit[i-span]);
-        propagate_bit[i] = propagate_bit[i] & propagate_bit[i-span];
-      end
-    end
-    return generate_bit[width-1];
+    generate_bit[0] = generate_bit[0] | (propagate_bit[0] & carry_in);
+    generate_bit[1] = generate_bit[1] | (propagate_bit[1] & generate_bit[0]);
+    generate_bit[3] = generate_bit[3] | (propagate_bit[3] & generate_bit[2]);
+    propagate_bit[3] = propagate_bit[3] & propagate_bit[2];
+    return generate_bit[3] | (propagate_bit[3] & generate_bit[1]);
   endfunction
 
   // rows of the low digits, each negative flag placed in the next row's gap
@@ -83,16 +81,22 @@ module slsd_cncl_product #(
     {sum_low, carry_low} = compress(level_three[0], level_three[1], level_three[2]);
   end
 
-  // Keep bits 8 and up, and only the carry out of the bits below them.
-  logic [16:0] early_sum;
-  logic [16:0] early_carry;
+  // Keep bits 4 and up, and only the carry out of the four bits below them,
+  // which have few rows and settle early.
+  logic [20:0] early_sum;
+  logic [20:0] early_carry;
   logic        early_low_carry;
 
   always_ff @(posedge clk) begin
-    early_sum   <= sum_low[24:8];
-    early_carry <= carry_low[24:8];
-    early_low_carry <= carry_out(sum_low[7:0], carry_low[7:0], 8);
+    early_sum       <= sum_low[24:4];
+    early_carry     <= carry_low[24:4];
+    early_low_carry <= carry_out(sum_low[3:0], carry_low[3:0], 1'b0);
   end
+
+  // Reduce bits 4 to 7, which no high row reaches, to a carry into bit 8.
+  logic early_middle_carry;
+
+  assign early_middle_carry = carry_out(early_sum[3:0], early_carry[3:0], early_low_carry);
 
   // rows of the high digits from bit 8 up, with the low step's result
   logic [3:0][23:0] first_rows_high;
@@ -109,7 +113,7 @@ module slsd_cncl_product #(
       second_rows_high[d][2*d-2] = second_high[d-1][2] ^ NEGATE_SECOND;
     end
     last_flags_high    = '0;
-    last_flags_high[0] = early_low_carry;
+    last_flags_high[0] = early_middle_carry;
     last_flags_high[6] = first_high[3][2] ^ second_high[3][2] ^ NEGATE_SECOND;
     last_flags_high[7] = first_high[3][2] & (second_high[3][2] ^ NEGATE_SECOND);
   end
@@ -128,8 +132,8 @@ module slsd_cncl_product #(
     {level_one[4], level_one[5]} = compress_high(second_rows_high[2], second_rows_high[3], last_flags_high);
     {level_two[0], level_two[1]} = compress_high(level_one[0], level_one[1], level_one[2]);
     {level_two[2], level_two[3]} = compress_high(level_one[3], level_one[4], level_one[5]);
-    level_two[4] = 24'(early_sum);
-    level_two[5] = 24'(early_carry);
+    level_two[4] = 24'(early_sum[20:4]);
+    level_two[5] = 24'(early_carry[20:4]);
     {level_three[0], level_three[1]} = compress_high(level_two[0], level_two[1], level_two[2]);
     {level_three[2], level_three[3]} = compress_high(level_two[3], level_two[4], level_two[5]);
     {level_four[0], level_four[1]} = compress_high(level_three[0], level_three[1], level_three[2]);
@@ -137,10 +141,8 @@ module slsd_cncl_product #(
     {sum_high, carry_high} = compress_high(level_four[0], level_four[1], level_four[2]);
   end
 
-  // Keep bits 14 and up, and only the carry out of the bits below them.
-  assign partial_sum   = sum_high[23:6];
-  assign partial_carry = carry_high[23:6];
-  assign low_carry     = carry_out(8'(sum_high[5:0]), 8'(carry_high[5:0]), 6);
+  assign partial_sum   = sum_high;
+  assign partial_carry = carry_high;
 
   // Return the sum and carry rows of three rows.
   function automatic logic [49:0] compress(input logic [24:0] a, input logic [24:0] b, input logic [24:0] c);
