@@ -116,14 +116,10 @@ module slsd_trk
   logic signed [19:0]       old_frequency;
   logic [15:0]              old_power;
   logic signed [DIFF_W-1:0] timing_error;
-  logic signed [DIFF_W-1:0] timing_sum;
   logic [15:0]              timing_sum_low;
   logic [10:0]              frequency_error_low;
-  logic [TIMING_W-1:0]      loop_timing;
   logic signed [20:0]       frequency_error;
-  logic signed [19:0]       loop_frequency;
   logic signed [16:0]       power_error;
-  logic [15:0]              loop_power;
 
   // ageing
   logic [7:0]  aged;
@@ -314,7 +310,9 @@ module slsd_trk
 
       // update the first-order loops
       // The frequency difference and the timing sum are each split into two
-      // steps at a carry, to keep every add short.
+      // steps at a carry, to keep every add short. The timing sum takes the
+      // error's register after its last read, and the results go straight to
+      // the write data, which no write reads before the commit.
       LOOP: begin
         loop_step <= loop_step + 3'd1;
         case (loop_step)
@@ -331,23 +329,23 @@ module slsd_trk
             end
             frequency_error <= {{new_frequency[19], new_frequency[19:10]} - {old_frequency[19], old_frequency[19:10]}
                                 - 11'(frequency_error_low[10]), frequency_error_low[9:0]};
-            loop_power <= old_power + 16'(power_error >>> POWER_SHIFT);
+            frequency_data[35:20] <= old_power + 16'(power_error >>> POWER_SHIFT);
           end
           3'd2: begin
-            loop_frequency <= old_frequency + 20'(frequency_error >>> FREQUENCY_SHIFT);
+            frequency_data[19:0] <= old_frequency + 20'(frequency_error >>> FREQUENCY_SHIFT);
             timing_sum_low <= {1'b0, old_timing[14:0]} + {1'b0, timing_error[14+TIMING_SHIFT:TIMING_SHIFT]};
           end
           3'd3: begin
-            timing_sum <= {{1'b0, old_timing[TIMING_W-1:15]} + 15'(timing_error >>> (TIMING_SHIFT + 15))
-                           + 15'(timing_sum_low[15]), timing_sum_low[14:0]};
+            timing_error <= {{1'b0, old_timing[TIMING_W-1:15]} + 15'(timing_error >>> (TIMING_SHIFT + 15))
+                             + 15'(timing_sum_low[15]), timing_sum_low[14:0]};
           end
           default: begin
-            if (timing_sum < 0) begin
-              loop_timing <= TIMING_W'(timing_sum + PERIOD);
-            end else if (timing_sum >= PERIOD) begin
-              loop_timing <= TIMING_W'(timing_sum - PERIOD);
+            if (timing_error < 0) begin
+              timing_data <= TIMING_W'(timing_error + PERIOD);
+            end else if (timing_error >= PERIOD) begin
+              timing_data <= TIMING_W'(timing_error - PERIOD);
             end else begin
-              loop_timing <= TIMING_W'(timing_sum);
+              timing_data <= TIMING_W'(timing_error);
             end
             state <= COMMIT;
           end
@@ -360,8 +358,6 @@ module slsd_trk
         write_frequency <= 1'b1;
         write_address <= match_index;
         identity_data <= {1'b1, 8'd0, new_ssid};
-        timing_data <= loop_timing;
-        frequency_data <= {loop_power, loop_frequency};
         entry_hit[match_index] <= 1'b1;
         update_done <= 1'b1;
         index <= match_index;
