@@ -126,7 +126,6 @@ module slsd_seq
   logic [4:0]          power_code;
   logic [2:0]          prepare_step;
   logic [20:0]         sample_position;
-  logic signed [30:0]  fine_position;
 
   // completion flags of the parallel steps
   logic recon_finished;
@@ -314,16 +313,16 @@ module slsd_seq
               sample_position <= sample_position - 21'(PERIOD_SAMPLES);
             end
           end
+          // form the fine position in the output, which the track table
+          // takes only with the update
           3'd2: begin
-            fine_position <= $signed({2'b00, sample_position, 8'd0}) + 31'(result_timing_fine);
+            track_timing <= 32'($signed({2'b00, sample_position, 8'd0}) + 31'(result_timing_fine));
           end
           default: begin
-            if (fine_position < 0) begin
-              track_timing <= 32'(fine_position + 31'(PERIOD_FINE));
-            end else if (fine_position >= 31'(PERIOD_FINE)) begin
-              track_timing <= 32'(fine_position - 31'(PERIOD_FINE));
-            end else begin
-              track_timing <= 32'(fine_position);
+            if ($signed(track_timing) < 0) begin
+              track_timing <= track_timing + 32'(PERIOD_FINE);
+            end else if ($signed(track_timing) >= PERIOD_FINE) begin
+              track_timing <= track_timing - 32'(PERIOD_FINE);
             end
             track_update <= 1'b1;
             state <= RECONSTRUCT;
