@@ -291,9 +291,20 @@ candidate that does not fit is dropped without a reconstruction.
 
 A confirmed source that fits gets a channel estimate per antenna and
 subcarrier, restricted to delays within the cyclic prefix by smoothing across
-seven subcarriers with the weights 1, 2, 3, 4, 3, 2, 1 over 16. Without that
-restriction the estimate of a strong source also takes in a weak source that
-overlaps it, and the cancel removes half of the weak one. Fine frequency comes
+eleven subcarriers with the weights 1, 2, 3, 4, 4, 4, 4, 4, 3, 2, 1 over 32.
+Without that restriction the estimate of a strong source also takes in a weak
+source that overlaps it, and the cancel removes half of the weak one. The
+window is wider than the prefix alone asks for, because a residual frequency
+offset of up to half the search's step leaks each S-PSS subcarrier into its
+neighbours with alternating sign, and the wider window takes that leakage down
+further.
+
+The cancel of a source under heavy overlap leaves a residue 10 to 16 dB below
+it, which the search can find again. A candidate whose SL-SSID equals that of
+one of the last 24 sources confirmed in the same window, within 278 lags (two
+symbols and 8 samples) of its lag, is taken for such a residue and dropped.
+The list is emptied when a window starts, because a periodic source comes back
+at its old lag in a later window and must be found there. Fine frequency comes
 from the phase between the S-PSS and S-SSS, which are 548 samples apart, and
 the reported frequency is the candidate's offset plus the fine estimate. The
 reported power is the sum of the squared channel over antennas and subcarriers,
@@ -762,11 +773,24 @@ share comes from the workload's activity.
 Clock tree
 ==========
 
-The L's centroid lies at 5/12 of the box's width, whatever its size. ``clk``
-enters on the south edge there (112.5 um in the first estimate), and a trunk
-takes it north to the root near the centroid. ``axil_clk`` enters beside it and its tree is balanced to the ``clk``
-tree, because the two clocks are timed together. The macros' clock pins hang on
-the register tree.
+The L's centroid lies at 5/12 of the box's width and 5/12 of its height,
+whatever its size. ``clk`` enters on the south edge below it, and a trunk of
+three BUFx16f buffers, evenly spaced, takes it north to the centroid. The tree
+is built below the last trunk buffer from low-threshold buffers (BUFx24 at the
+root, BUFx12, BUFx8 and BUFx4 below), which take about a fifth off the
+insertion delay of a tree this deep at the slow corner.
+
+The macros' clock pins are taken off the clock before the tree is built and
+hung on the nearest register leaf afterwards. Built on their own, they get a
+tree that clocks them well ahead of the flops and costs thousands of hold
+buffers.
+
+``axil_clk`` enters beside ``clk`` and clocks only the AXI4-Lite slave, about a
+hundred flops, so its own tree is about 300 ps shorter than the core tree. The
+two clocks are timed together across the register file's handshake, and each
+bus-to-core bit would need that much hold delay. A chain of BUFx4 buffers at
+the ``axil_clk`` pin therefore delays its tree until its mean register arrival
+lies within 15 ps of the core tree's.
 
 
 Scan
