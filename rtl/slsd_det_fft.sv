@@ -24,6 +24,7 @@ module slsd_det_fft
   localparam int CORE_OFFSET = 4;
   localparam int MERGE_OFFSET = 146;
   localparam int EDGE_DELAY = 4;
+  localparam logic [16:0] FIRST_FLIP = EDGE_DELAY % 2 == 0 ? '1 : '0;
 
   function automatic logic signed [16:0] clamp(input logic signed [17:0] value);
     if (value > 18'(DATA_MAX)) begin
@@ -98,6 +99,9 @@ module slsd_det_fft
   );
 
   // match the multiplier's steps on the other paths
+  // Every second step holds the complement, and the last one the true value.
+  // The flops have only an inverted output, so a chain of true copies would
+  // need an inverter behind every flop.
   logic signed [16:0] first_delay_re [EDGE_DELAY];
   logic signed [16:0] first_delay_im [EDGE_DELAY];
   logic signed [16:0] second_delay_re [EDGE_DELAY];
@@ -108,23 +112,23 @@ module slsd_det_fft
   logic signed [16:0] bypass_delay_im [EDGE_DELAY];
 
   always_ff @(posedge step_clk) begin
-    first_delay_re[0] <= split_a_re;
-    first_delay_im[0] <= split_a_im;
-    second_delay_re[0] <= split_b_re;
-    second_delay_im[0] <= split_b_im;
-    merge_delay_re[0] <= core_out_re[0];
-    merge_delay_im[0] <= core_out_im[0];
-    bypass_delay_re[0] <= core_out_re[1];
-    bypass_delay_im[0] <= core_out_im[1];
+    first_delay_re[0] <= split_a_re ^ FIRST_FLIP;
+    first_delay_im[0] <= split_a_im ^ FIRST_FLIP;
+    second_delay_re[0] <= split_b_re ^ FIRST_FLIP;
+    second_delay_im[0] <= split_b_im ^ FIRST_FLIP;
+    merge_delay_re[0] <= core_out_re[0] ^ FIRST_FLIP;
+    merge_delay_im[0] <= core_out_im[0] ^ FIRST_FLIP;
+    bypass_delay_re[0] <= core_out_re[1] ^ FIRST_FLIP;
+    bypass_delay_im[0] <= core_out_im[1] ^ FIRST_FLIP;
     for (int i = 1; i < EDGE_DELAY; i++) begin
-      first_delay_re[i] <= first_delay_re[i-1];
-      first_delay_im[i] <= first_delay_im[i-1];
-      second_delay_re[i] <= second_delay_re[i-1];
-      second_delay_im[i] <= second_delay_im[i-1];
-      merge_delay_re[i] <= merge_delay_re[i-1];
-      merge_delay_im[i] <= merge_delay_im[i-1];
-      bypass_delay_re[i] <= bypass_delay_re[i-1];
-      bypass_delay_im[i] <= bypass_delay_im[i-1];
+      first_delay_re[i] <= ~first_delay_re[i-1];
+      first_delay_im[i] <= ~first_delay_im[i-1];
+      second_delay_re[i] <= ~second_delay_re[i-1];
+      second_delay_im[i] <= ~second_delay_im[i-1];
+      merge_delay_re[i] <= ~merge_delay_re[i-1];
+      merge_delay_im[i] <= ~merge_delay_im[i-1];
+      bypass_delay_re[i] <= ~bypass_delay_re[i-1];
+      bypass_delay_im[i] <= ~bypass_delay_im[i-1];
     end
   end
 

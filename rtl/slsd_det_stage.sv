@@ -23,6 +23,7 @@ module slsd_det_stage
   localparam int TWIDDLE_STEP = 64 / SPAN;
   localparam logic signed [16:0] DATA_MAX = 17'sh0FFFF;
   localparam logic signed [16:0] DATA_MIN = -17'sh10000;
+  localparam logic [16:0] FIRST_FLIP = SPAN % 2 == 1 ? '1 : '0;
 
   function automatic logic signed [16:0] clamp(input logic signed [17:0] value);
     if (value > 18'(DATA_MAX)) begin
@@ -34,38 +35,38 @@ module slsd_det_stage
   endfunction
 
   // adder
-  // The butterflies are written as prefix adders because synthesis builds
-  // ripple-carry adders from plain additions.
-  function automatic logic [18:0] add_fast(input logic [18:0] a, input logic [18:0] b, input logic carry_in);
-    logic [18:0] generate_bits;
-    logic [18:0] propagate_bits;
-    logic [18:0] generate_next;
-    logic [18:0] propagate_next;
+  // The butterflies are written as Brent-Kung prefix adders because synthesis
+  // builds ripple-carry adders from plain additions.
+  function automatic logic [17:0] add_prefix(input logic [17:0] a, input logic [17:0] b, input logic carry_in);
+    logic [17:0] generate_bits;
+    logic [17:0] propagate_bits;
     generate_bits = a & b;
     propagate_bits = a ^ b;
     generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
-    for (int distance = 1; distance < 19; distance = distance * 2) begin
-      generate_next = generate_bits;
-      propagate_next = propagate_bits;
-      for (int i = distance; i < 19; i++) begin
-        generate_next[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i-distance]);
-        propagate_next[i] = propagate_bits[i] & propagate_bits[i-distance];
+    for (int distance = 1; distance < 18; distance = distance * 2) begin
+      for (int i = 2 * distance - 1; i < 18; i = i + 2 * distance) begin
+        generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i-distance]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i-distance];
       end
-      generate_bits = generate_next;
-      propagate_bits = propagate_next;
     end
-    return (a ^ b) ^ {generate_bits[17:0], carry_in};
+    for (int distance = 8; distance >= 1; distance = distance / 2) begin
+      for (int i = 3 * distance - 1; i < 18; i = i + 2 * distance) begin
+        generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i-distance]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i-distance];
+      end
+    end
+    return (a ^ b) ^ {generate_bits[16:0], carry_in};
   endfunction
 
-  // Add a, the inverse of b and a small constant through one carry-save row.
-  function automatic logic [18:0] subtract_plus(input logic [18:0] a, input logic [18:0] b, input logic [18:0] constant);
-    logic [18:0] inverted;
-    logic [18:0] sum;
-    logic [18:0] carry;
+  // Add a, the inverse of b and a rounding one through one carry-save row.
+  function automatic logic [17:0] subtract_plus(input logic [17:0] a, input logic [17:0] b, input logic rounding);
+    logic [17:0] inverted;
+    logic [17:0] sum;
+    logic [17:0] carry;
     inverted = ~b;
-    sum = a ^ inverted ^ constant;
-    carry = ((a & inverted) | (a & constant) | (inverted & constant)) << 1;
-    return add_fast(sum, carry, 1'b1);
+    sum = a ^ inverted ^ 18'(rounding);
+    carry = ((a & inverted) | (a & 18'(rounding)) | (inverted & 18'(rounding))) << 1;
+    return add_prefix(sum, carry, 1'b1);
   endfunction
 
   // position of the input and of the butterfly output
@@ -91,33 +92,27 @@ module slsd_det_stage
     logic signed [16:0] delay_im [SPAN];
     logic signed [16:0] head_re;
     logic signed [16:0] head_im;
-    logic signed [18:0] sum_re;
-    logic signed [18:0] sum_im;
-    logic signed [18:0] diff_re;
-    logic signed [18:0] diff_im;
-    logic [18:0]        rounding;
+    logic signed [17:0] sum_re;
+    logic signed [17:0] sum_im;
+    logic signed [17:0] diff_re;
+    logic signed [17:0] diff_im;
     logic signed [16:0] sum_out_re;
     logic signed [16:0] sum_out_im;
     logic signed [16:0] diff_out_re;
     logic signed [16:0] diff_out_im;
 
-    assign head_re = delay_re[SPAN-1];
-    assign head_im = delay_im[SPAN-1];
-
     // halved in the forward direction, saturated in the inverse one
     // The forward rounding one enters each sum as its carry in.
-    assign rounding = inverse ? 19'd0 : 19'd1;
-
     always_comb begin
-      sum_re = add_fast(19'(head_re), 19'(in_re[lane]), !inverse);
-      sum_im = add_fast(19'(head_im), 19'(in_im[lane]), !inverse);
-      diff_re = subtract_plus(19'(head_re), 19'(in_re[lane]), rounding);
-      diff_im = subtract_plus(19'(head_im), 19'(in_im[lane]), rounding);
+      sum_re = add_prefix(18'(head_re), 18'(in_re[lane]), !inverse);
+      sum_im = add_prefix(18'(head_im), 18'(in_im[lane]), !inverse);
+      diff_re = subtract_plus(18'(head_re), 18'(in_re[lane]), !inverse);
+      diff_im = subtract_plus(18'(head_im), 18'(in_im[lane]), !inverse);
       if (inverse) begin
-        sum_out_re = clamp(sum_re[17:0]);
-        sum_out_im = clamp(sum_im[17:0]);
-        diff_out_re = clamp(diff_re[17:0]);
-        diff_out_im = clamp(diff_im[17:0]);
+        sum_out_re = clamp(sum_re);
+        sum_out_im = clamp(sum_im);
+        diff_out_re = clamp(diff_re);
+        diff_out_im = clamp(diff_im);
       end else begin
         sum_out_re = 17'(sum_re >>> 1);
         sum_out_im = 17'(sum_im >>> 1);
@@ -126,15 +121,21 @@ module slsd_det_stage
       end
     end
 
+    // delay line
+    // Every second tap holds the complement, the last one included. The flops
+    // have only an inverted output, so a chain of true copies would need an
+    // inverter behind every flop.
     always_ff @(posedge clk) begin
-      delay_re[0] <= upper ? in_re[lane] : diff_out_re;
-      delay_im[0] <= upper ? in_im[lane] : diff_out_im;
+      delay_re[0] <= (upper ? in_re[lane] : diff_out_re) ^ FIRST_FLIP;
+      delay_im[0] <= (upper ? in_im[lane] : diff_out_im) ^ FIRST_FLIP;
       for (int i = 1; i < SPAN; i++) begin
-        delay_re[i] <= delay_re[i-1];
-        delay_im[i] <= delay_im[i-1];
+        delay_re[i] <= ~delay_re[i-1];
+        delay_im[i] <= ~delay_im[i-1];
       end
     end
 
+    assign head_re = ~delay_re[SPAN-1];
+    assign head_im = ~delay_im[SPAN-1];
     assign pass_re[lane] = upper ? head_re : sum_out_re;
     assign pass_im[lane] = upper ? head_im : sum_out_im;
   end

@@ -20,6 +20,11 @@ module slsd_det_wht_stage #(
   assign upper = (index & 7'(SPAN)) == 7'd0;
 
   // delay line
+  // Every second tap holds the complement, and the head always holds the
+  // true value. The flops have only an inverted output, so a chain of true
+  // copies would need an inverter behind every flop.
+  localparam logic [IN_W:0] FIRST_FLIP = SPAN % 2 == 0 ? '1 : '0;
+
   logic signed [IN_W:0] delay_re [SPAN];
   logic signed [IN_W:0] delay_im [SPAN];
   logic signed [IN_W:0] head_re;
@@ -29,11 +34,11 @@ module slsd_det_wht_stage #(
   assign head_im = delay_im[SPAN-1];
 
   always_ff @(posedge clk) begin
-    delay_re[0] <= upper ? (IN_W + 1)'(in_re) : head_re - (IN_W + 1)'(in_re);
-    delay_im[0] <= upper ? (IN_W + 1)'(in_im) : head_im - (IN_W + 1)'(in_im);
+    delay_re[0] <= (upper ? (IN_W + 1)'(in_re) : head_re - (IN_W + 1)'(in_re)) ^ FIRST_FLIP;
+    delay_im[0] <= (upper ? (IN_W + 1)'(in_im) : head_im - (IN_W + 1)'(in_im)) ^ FIRST_FLIP;
     for (int i = 1; i < SPAN; i++) begin
-      delay_re[i] <= delay_re[i-1];
-      delay_im[i] <= delay_im[i-1];
+      delay_re[i] <= ~delay_re[i-1];
+      delay_im[i] <= ~delay_im[i-1];
     end
     out_re <= upper ? head_re : head_re + (IN_W + 1)'(in_re);
     out_im <= upper ? head_im : head_im + (IN_W + 1)'(in_im);
