@@ -51,6 +51,8 @@ module slsd_det_check (
   assign edge_high = element == 8'(LAST_ELEMENT);
 
   // terms of word j for waveform offsets -2 .. 2
+  // A word that adds nothing gives zero terms, so the sums need no enable.
+  // The reset clears them too, as it clears the sum's valid flag.
   logic signed [10:0] term_re [OFFSETS];
   logic signed [10:0] term_im [OFFSETS];
 
@@ -67,7 +69,7 @@ module slsd_det_check (
         w_im = previous_wave[16*r + 8 +: 8];
         position = r + d;
         outside = (edge_low && position < 2) || (edge_high && position > 3);
-        if (!outside) begin
+        if (rst_n && accumulate && !outside) begin
           term_re[d] = term_re[d] + 11'(signed_term(sign_re[position], w_re)) + 11'(signed_term(sign_im[position], w_im));
           term_im[d] = term_im[d] + 11'(signed_term(sign_im[position], w_re)) - 11'(signed_term(sign_re[position], w_im));
         end
@@ -79,7 +81,7 @@ module slsd_det_check (
   logic signed [10:0] term_q_re [OFFSETS];
   logic signed [10:0] term_q_im [OFFSETS];
   logic               accumulate_q;
-  logic               first_q;
+  logic               restart;
   logic               closing;
   logic               other_q;
 
@@ -93,7 +95,7 @@ module slsd_det_check (
     end
     term_q_re <= term_re;
     term_q_im <= term_im;
-    first_q <= first;
+    restart <= rst_n && accumulate && first;
     other_q <= other;
   end
 
@@ -109,16 +111,18 @@ module slsd_det_check (
     end else begin
       symbol_done <= closing;
     end
+    for (int d = 0; d < OFFSETS; d++) begin
+      corr_re[d] <= (restart ? 18'sd0 : corr_re[d]) + 18'(term_q_re[d]);
+      corr_im[d] <= (restart ? 18'sd0 : corr_im[d]) + 18'(term_q_im[d]);
+    end
     if (accumulate_q) begin
-      for (int d = 0; d < OFFSETS; d++) begin
-        corr_re[d] <= (first_q ? 18'sd0 : corr_re[d]) + 18'(term_q_re[d]);
-        corr_im[d] <= (first_q ? 18'sd0 : corr_im[d]) + 18'(term_q_im[d]);
-      end
       symbol_other <= other_q;
     end
   end
 
   // hand the five correlations to the squarer one a cycle
+  // The held correlations shift towards the squarer every cycle, so the
+  // first one is always next, whatever the count.
   logic signed [17:0] hold_re [OFFSETS];
   logic signed [17:0] hold_im [OFFSETS];
   logic               feeding;
@@ -139,10 +143,17 @@ module slsd_det_check (
       end
     end
     if (symbol_done) begin
-      hold_re <= corr_re;
-      hold_im <= corr_im;
       feed_other <= symbol_other;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int d = 0; d < OFFSETS - 1; d++) begin
+      hold_re[d] <= symbol_done ? corr_re[d] : hold_re[d+1];
+      hold_im[d] <= symbol_done ? corr_im[d] : hold_im[d+1];
+    end
+    hold_re[OFFSETS-1] <= corr_re[OFFSETS-1];
+    hold_im[OFFSETS-1] <= corr_im[OFFSETS-1];
   end
 
   // energy of the symbol, added to its total
@@ -153,8 +164,8 @@ module slsd_det_check (
   logic               square_other [4];
 
   always_ff @(posedge clk) begin
-    square_in_re <= hold_re[feed_count];
-    square_in_im <= hold_im[feed_count];
+    square_in_re <= hold_re[0];
+    square_in_im <= hold_im[0];
   end
 
   slsd_det_square #(

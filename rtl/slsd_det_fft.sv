@@ -24,7 +24,7 @@ module slsd_det_fft
   localparam int CORE_OFFSET = 4;
   localparam int MERGE_OFFSET = 146;
   localparam int EDGE_DELAY = 4;
-  localparam logic [16:0] FIRST_FLIP = EDGE_DELAY % 2 == 0 ? '1 : '0;
+  localparam logic [16:0] FIRST_FLIP = EDGE_DELAY % 2 == 1 ? '1 : '0;
 
   function automatic logic signed [16:0] clamp(input logic signed [17:0] value);
     if (value > 18'(DATA_MAX)) begin
@@ -99,9 +99,9 @@ module slsd_det_fft
   );
 
   // match the multiplier's steps on the other paths
-  // Every second step holds the complement, and the last one the true value.
-  // The flops have only an inverted output, so a chain of true copies would
-  // need an inverter behind every flop.
+  // Every second step holds the complement, the last one included. The flops
+  // have only an inverted output, so a chain of true copies would need an
+  // inverter behind every flop.
   logic signed [16:0] first_delay_re [EDGE_DELAY];
   logic signed [16:0] first_delay_im [EDGE_DELAY];
   logic signed [16:0] second_delay_re [EDGE_DELAY];
@@ -136,10 +136,10 @@ module slsd_det_fft
   logic signed [16:0] core_in_re [2];
   logic signed [16:0] core_in_im [2];
 
-  assign core_in_re[0] = first_delay_re[EDGE_DELAY-1];
-  assign core_in_im[0] = first_delay_im[EDGE_DELAY-1];
-  assign core_in_re[1] = inverse ? edge_re : second_delay_re[EDGE_DELAY-1];
-  assign core_in_im[1] = inverse ? edge_im : second_delay_im[EDGE_DELAY-1];
+  assign core_in_re[0] = ~first_delay_re[EDGE_DELAY-1];
+  assign core_in_im[0] = ~first_delay_im[EDGE_DELAY-1];
+  assign core_in_re[1] = inverse ? edge_re : ~second_delay_re[EDGE_DELAY-1];
+  assign core_in_im[1] = inverse ? edge_im : ~second_delay_im[EDGE_DELAY-1];
 
   slsd_det_core #(
     .OFFSET(CORE_OFFSET)
@@ -160,17 +160,17 @@ module slsd_det_fft
   logic signed [17:0] merge_diff_re;
   logic signed [17:0] merge_diff_im;
 
-  assign merge_sum_re = 18'(merge_delay_re[EDGE_DELAY-1]) + 18'(edge_re) + 18'sd1;
-  assign merge_sum_im = 18'(merge_delay_im[EDGE_DELAY-1]) + 18'(edge_im) + 18'sd1;
-  assign merge_diff_re = 18'(merge_delay_re[EDGE_DELAY-1]) - 18'(edge_re) + 18'sd1;
-  assign merge_diff_im = 18'(merge_delay_im[EDGE_DELAY-1]) - 18'(edge_im) + 18'sd1;
+  assign merge_sum_re = 18'(~merge_delay_re[EDGE_DELAY-1]) + 18'(edge_re) + 18'sd1;
+  assign merge_sum_im = 18'(~merge_delay_im[EDGE_DELAY-1]) + 18'(edge_im) + 18'sd1;
+  assign merge_diff_re = 18'(~merge_delay_re[EDGE_DELAY-1]) - 18'(edge_re) + 18'sd1;
+  assign merge_diff_im = 18'(~merge_delay_im[EDGE_DELAY-1]) - 18'(edge_im) + 18'sd1;
 
   always_ff @(posedge step_clk) begin
     if (inverse) begin
-      out0_re <= merge_delay_re[EDGE_DELAY-1];
-      out0_im <= merge_delay_im[EDGE_DELAY-1];
-      out1_re <= bypass_delay_re[EDGE_DELAY-1];
-      out1_im <= bypass_delay_im[EDGE_DELAY-1];
+      out0_re <= ~merge_delay_re[EDGE_DELAY-1];
+      out0_im <= ~merge_delay_im[EDGE_DELAY-1];
+      out1_re <= ~bypass_delay_re[EDGE_DELAY-1];
+      out1_im <= ~bypass_delay_im[EDGE_DELAY-1];
     end else begin
       out0_re <= 17'(merge_sum_re >>> 1);
       out0_im <= 17'(merge_sum_im >>> 1);

@@ -20,18 +20,18 @@ module slsd_det_wht_stage #(
   assign upper = (index & 7'(SPAN)) == 7'd0;
 
   // delay line
-  // Every second tap holds the complement, and the head always holds the
-  // true value. The flops have only an inverted output, so a chain of true
-  // copies would need an inverter behind every flop.
-  localparam logic [IN_W:0] FIRST_FLIP = SPAN % 2 == 0 ? '1 : '0;
+  // Every second tap holds the complement, the last one included. The flops
+  // have only an inverted output, so a chain of true copies would need an
+  // inverter behind every flop.
+  localparam logic [IN_W:0] FIRST_FLIP = SPAN % 2 == 1 ? '1 : '0;
 
   logic signed [IN_W:0] delay_re [SPAN];
   logic signed [IN_W:0] delay_im [SPAN];
   logic signed [IN_W:0] head_re;
   logic signed [IN_W:0] head_im;
 
-  assign head_re = delay_re[SPAN-1];
-  assign head_im = delay_im[SPAN-1];
+  assign head_re = ~delay_re[SPAN-1];
+  assign head_im = ~delay_im[SPAN-1];
 
   always_ff @(posedge clk) begin
     delay_re[0] <= (upper ? (IN_W + 1)'(in_re) : head_re - (IN_W + 1)'(in_re)) ^ FIRST_FLIP;
