@@ -20,8 +20,8 @@ module slsd_det_check (
   localparam int OFFSETS = 5;
   localparam int LAST_ELEMENT = 128;
 
-  function automatic logic signed [8:0] signed_term(input logic negative, input logic signed [7:0] value);
-    return negative ? -9'(value) : 9'(value);
+  function automatic logic signed [9:0] signed_term(input logic negative, input logic signed [8:0] value);
+    return negative ? -10'(value) : 10'(value);
   endfunction
 
   // sign window and the previous waveform word
@@ -50,7 +50,20 @@ module slsd_det_check (
   assign edge_low = element == 8'd1;
   assign edge_high = element == 8'(LAST_ELEMENT);
 
+  // sum and difference of each waveform sample's parts
+  logic signed [8:0] part_sum [2];
+  logic signed [8:0] part_diff [2];
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      part_sum[r] = 9'(signed'(previous_wave[16*r +: 8])) + 9'(signed'(previous_wave[16*r + 8 +: 8]));
+      part_diff[r] = 9'(signed'(previous_wave[16*r +: 8])) - 9'(signed'(previous_wave[16*r + 8 +: 8]));
+    end
+  end
+
   // terms of word j for waveform offsets -2 .. 2
+  // Signs of equal polarity take the sum of the parts into the real term and
+  // the difference into the imaginary one, unequal signs the other way round.
   // A word that adds nothing gives zero terms, so the sums need no enable.
   // The reset clears them too, as it clears the sum's valid flag.
   logic signed [10:0] term_re [OFFSETS];
@@ -61,17 +74,15 @@ module slsd_det_check (
       term_re[d] = '0;
       term_im[d] = '0;
       for (int r = 0; r < 2; r++) begin
-        logic signed [7:0] w_re;
-        logic signed [7:0] w_im;
-        int                position;
-        logic              outside;
-        w_re = previous_wave[16*r +: 8];
-        w_im = previous_wave[16*r + 8 +: 8];
+        int   position;
+        logic outside;
+        logic same;
         position = r + d;
         outside = (edge_low && position < 2) || (edge_high && position > 3);
+        same = sign_re[position] == sign_im[position];
         if (rst_n && accumulate && !outside) begin
-          term_re[d] = term_re[d] + 11'(signed_term(sign_re[position], w_re)) + 11'(signed_term(sign_im[position], w_im));
-          term_im[d] = term_im[d] + 11'(signed_term(sign_im[position], w_re)) - 11'(signed_term(sign_re[position], w_im));
+          term_re[d] = term_re[d] + 11'(signed_term(sign_re[position], same ? part_sum[r] : part_diff[r]));
+          term_im[d] = term_im[d] + 11'(signed_term(sign_im[position], same ? part_diff[r] : part_sum[r]));
         end
       end
     end
