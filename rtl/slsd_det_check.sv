@@ -123,8 +123,8 @@ module slsd_det_check (
       symbol_done <= closing;
     end
     for (int d = 0; d < OFFSETS; d++) begin
-      corr_re[d] <= (restart ? 18'sd0 : corr_re[d]) + 18'(term_q_re[d]);
-      corr_im[d] <= (restart ? 18'sd0 : corr_im[d]) + 18'(term_q_im[d]);
+      corr_re[d] <= restart ? 18'(term_q_re[d]) : corr_re[d] + 18'(term_q_re[d]);
+      corr_im[d] <= restart ? 18'(term_q_im[d]) : corr_im[d] + 18'(term_q_im[d]);
     end
     if (accumulate_q) begin
       symbol_other <= other_q;

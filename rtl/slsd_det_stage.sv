@@ -84,14 +84,14 @@ module slsd_det_stage
   assign lower_out = (out_index & SPAN_BIT) != 7'd0;
 
   // delay lines and butterflies of both lanes
+  logic signed [16:0] head_re [2];
+  logic signed [16:0] head_im [2];
   logic signed [16:0] pass_re [2];
   logic signed [16:0] pass_im [2];
 
   for (genvar lane = 0; lane < 2; lane++) begin : gen_lane
     logic signed [16:0] delay_re [SPAN];
     logic signed [16:0] delay_im [SPAN];
-    logic signed [16:0] head_re;
-    logic signed [16:0] head_im;
     logic signed [17:0] sum_re;
     logic signed [17:0] sum_im;
     logic signed [17:0] diff_re;
@@ -104,10 +104,10 @@ module slsd_det_stage
     // halved in the forward direction, saturated in the inverse one
     // The forward rounding one enters each sum as its carry in.
     always_comb begin
-      sum_re = add_prefix(18'(head_re), 18'(in_re[lane]), !inverse);
-      sum_im = add_prefix(18'(head_im), 18'(in_im[lane]), !inverse);
-      diff_re = subtract_plus(18'(head_re), 18'(in_re[lane]), !inverse);
-      diff_im = subtract_plus(18'(head_im), 18'(in_im[lane]), !inverse);
+      sum_re = add_prefix(18'(head_re[lane]), 18'(in_re[lane]), !inverse);
+      sum_im = add_prefix(18'(head_im[lane]), 18'(in_im[lane]), !inverse);
+      diff_re = subtract_plus(18'(head_re[lane]), 18'(in_re[lane]), !inverse);
+      diff_im = subtract_plus(18'(head_im[lane]), 18'(in_im[lane]), !inverse);
       if (inverse) begin
         sum_out_re = clamp(sum_re);
         sum_out_im = clamp(sum_im);
@@ -134,10 +134,10 @@ module slsd_det_stage
       end
     end
 
-    assign head_re = ~delay_re[SPAN-1];
-    assign head_im = ~delay_im[SPAN-1];
-    assign pass_re[lane] = upper ? head_re : sum_out_re;
-    assign pass_im[lane] = upper ? head_im : sum_out_im;
+    assign head_re[lane] = ~delay_re[SPAN-1];
+    assign head_im[lane] = ~delay_im[SPAN-1];
+    assign pass_re[lane] = upper ? head_re[lane] : sum_out_re;
+    assign pass_im[lane] = upper ? head_im[lane] : sum_out_im;
   end
 
   generate
@@ -188,14 +188,16 @@ module slsd_det_stage
       );
     end else if (TWIDDLE == 1) begin : gen_quarter
       // multiply the lower half's second quarter by -j
+      // The lower half leaves the delay line while the upper half enters, so
+      // a rotated output is always the head and its negation skips the butterfly.
       logic rotate_quarter;
 
       assign rotate_quarter = lower_out && (out_index & HALF_BIT) != 7'd0;
 
       always_ff @(posedge clk) begin
         for (int lane = 0; lane < 2; lane++) begin
-          out_re[lane] <= rotate_quarter ? pass_im[lane] : pass_re[lane];
-          out_im[lane] <= rotate_quarter ? clamp(-18'(pass_re[lane])) : pass_im[lane];
+          out_re[lane] <= rotate_quarter ? head_im[lane] : pass_re[lane];
+          out_im[lane] <= rotate_quarter ? clamp(-18'(head_re[lane])) : pass_im[lane];
         end
       end
     end else begin : gen_plain
