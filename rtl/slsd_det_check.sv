@@ -24,22 +24,26 @@ module slsd_det_check (
     return negative ? -10'(value) : 10'(value);
   endfunction
 
-  // sign window and the previous waveform word
-  logic [3:0]  window_re;
-  logic [3:0]  window_im;
-  logic [31:0] previous_wave;
-  logic [5:0]  sign_re;
-  logic [5:0]  sign_im;
-  logic        accumulate;
-  logic        first;
-  logic        edge_low;
-  logic        edge_high;
+  // sign window, and sum and difference of each previous waveform sample's parts
+  logic [3:0]        window_re;
+  logic [3:0]        window_im;
+  logic signed [8:0] part_sum [2];
+  logic signed [8:0] part_diff [2];
+  logic [5:0]        sign_re;
+  logic [5:0]        sign_im;
+  logic              accumulate;
+  logic              first;
+  logic              edge_low;
+  logic              edge_high;
 
   always_ff @(posedge clk) begin
     if (valid) begin
       window_re <= {negative_re, window_re[3:2]};
       window_im <= {negative_im, window_im[3:2]};
-      previous_wave <= wave;
+      for (int r = 0; r < 2; r++) begin
+        part_sum[r] <= 9'(signed'(wave[16*r +: 8])) + 9'(signed'(wave[16*r + 8 +: 8]));
+        part_diff[r] <= 9'(signed'(wave[16*r +: 8])) - 9'(signed'(wave[16*r + 8 +: 8]));
+      end
     end
   end
 
@@ -49,17 +53,6 @@ module slsd_det_check (
   assign first = element == 8'd1;
   assign edge_low = element == 8'd1;
   assign edge_high = element == 8'(LAST_ELEMENT);
-
-  // sum and difference of each waveform sample's parts
-  logic signed [8:0] part_sum [2];
-  logic signed [8:0] part_diff [2];
-
-  always_comb begin
-    for (int r = 0; r < 2; r++) begin
-      part_sum[r] = 9'(signed'(previous_wave[16*r +: 8])) + 9'(signed'(previous_wave[16*r + 8 +: 8]));
-      part_diff[r] = 9'(signed'(previous_wave[16*r +: 8])) - 9'(signed'(previous_wave[16*r + 8 +: 8]));
-    end
-  end
 
   // terms of word j for waveform offsets -2 .. 2
   // Signs of equal polarity take the sum of the parts into the real term and
