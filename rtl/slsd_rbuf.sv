@@ -78,100 +78,89 @@ module slsd_rbuf
   assign ld_blocked = ld_banks & (wide_banks | dt_banks);
   assign ld_grant   = ld_read & ~|ld_blocked;
 
-  // read selects, delayed to the registered macro outputs
-  logic [BANK_W-1:0]    cn_bank_d1;
-  logic [BANK_W-1:0]    cn_bank_d2;
-  logic [1:0]           dt_antenna_d1;
-  logic [1:0]           dt_antenna_d2;
-  logic [BANK_W-1:0]    dt_bank_d1;
-  logic [BANK_W-1:0]    dt_bank_d2;
-  logic [BANK_W-1:0]    ld_bank_d1;
+  // bank selects of the reads
+  // The cancel and the detector register the selected word one cycle after the
+  // macro, which keeps their data two cycles after the request. The loader's
+  // lanes pass the selected macro output on in the cycle after the request,
+  // and the loader registers it once decimated, so only 16 bits cross to it.
+  logic [BANK_W-1:0] cn_bank_d1;
+  logic [1:0]        dt_antenna_d1;
+  logic [BANK_W-1:0] dt_bank_d1;
 
   always_ff @(posedge clk) begin
     cn_bank_d1    <= cn_read_word[BANK_W-1:0];
-    cn_bank_d2    <= cn_bank_d1;
     dt_antenna_d1 <= dt_antenna;
-    dt_antenna_d2 <= dt_antenna_d1;
     dt_bank_d1    <= dt_bank;
-    dt_bank_d2    <= dt_bank_d1;
-    ld_bank_d1    <= ld_bank;
   end
 
-  // macros and their output registers
+  // port select by priority, shared by the four antennas
+  // A bank that the detector reads takes the detector's address in every
+  // antenna. The loader's read of that bank is refused then, so the other
+  // antennas' words that it fetches are dropped.
+  logic [NUM_BANKS-1:0]             bank_write;
+  logic [NUM_BANKS-1:0][ADDR_W-1:0] bank_address;
+  logic [NUM_ANT-1:0][63:0]         write_data;
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      bank_write[b] = cn_write_banks[b] | (cap_banks[b] & ~cn_read_banks[b]);
+      if (cn_write_banks[b]) begin
+        bank_address[b] = cn_write_word[WORD_W-1:BANK_W];
+      end else if (cn_read_banks[b]) begin
+        bank_address[b] = cn_read_word[WORD_W-1:BANK_W];
+      end else if (cap_banks[b]) begin
+        bank_address[b] = cap_word[WORD_W-1:BANK_W];
+      end else if (dt_read && (dt_bank == BANK_W'(b))) begin
+        bank_address[b] = dt_word[WORD_W-1:BANK_W];
+      end else if (b < int'(ld_bank)) begin
+        bank_address[b] = ld_address_next;
+      end else begin
+        bank_address[b] = ld_word[WORD_W-1:BANK_W];
+      end
+    end
+  end
+
+  // The capture and the cancel never write in one cycle, since the capture
+  // only runs while the buffer is free, so one write word serves all banks.
+  for (genvar a = 0; a < NUM_ANT; a++) begin : gen_write
+    assign write_data[a] = cn_write ? cn_write_data[a] : cap_data[a];
+  end
+
+  // macros
   logic [NUM_ANT-1:0][NUM_BANKS-1:0][63:0] bank_data;
 
   for (genvar a = 0; a < NUM_ANT; a++) begin : gen_antenna
     for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_bank
-      logic              dt_hit;
-      logic              ld_hit;
-      logic              ram_enable;
-      logic              ram_write;
-      logic [ADDR_W-1:0] ram_address;
-      logic [63:0]       ram_write_data;
-      logic [63:0]       ram_read_data;
+      logic ram_enable;
 
       // The ports select on the requests, not on the grants, so that the
       // grant logic stays off the macro pins. A refused loader request still
       // reads its free banks, and its data is dropped.
-      assign dt_hit = dt_read & (dt_bank == BANK_W'(b)) & (dt_antenna == 2'(a));
-      assign ld_hit = ld_read & ld_banks[b];
-
-      // port select by priority
-      always_comb begin
-        ram_enable     = 1'b0;
-        ram_write      = 1'b0;
-        ram_address    = ld_word[WORD_W-1:BANK_W];
-        ram_write_data = cap_data[a];
-        if (cn_write_banks[b]) begin
-          ram_enable     = 1'b1;
-          ram_write      = 1'b1;
-          ram_address    = cn_write_word[WORD_W-1:BANK_W];
-          ram_write_data = cn_write_data[a];
-        end else if (cn_read_banks[b]) begin
-          ram_enable  = 1'b1;
-          ram_address = cn_read_word[WORD_W-1:BANK_W];
-        end else if (cap_banks[b]) begin
-          ram_enable  = 1'b1;
-          ram_write   = 1'b1;
-          ram_address = cap_word[WORD_W-1:BANK_W];
-        end else if (dt_hit) begin
-          ram_enable  = 1'b1;
-          ram_address = dt_word[WORD_W-1:BANK_W];
-        end else if (ld_hit) begin
-          ram_enable = 1'b1;
-          if (b < int'(ld_bank)) begin
-            ram_address = ld_address_next;
-          end
-        end
-      end
+      assign ram_enable = wide_banks[b] | (dt_read & (dt_bank == BANK_W'(b)) & (dt_antenna == 2'(a)))
+                          | (ld_read & ld_banks[b]);
 
       slsd_sram_256x64 u_ram (
         .clk       (clk),
         .enable    (ram_enable),
-        .write     (ram_write),
-        .address   (ram_address),
-        .write_data(ram_write_data),
-        .read_data (ram_read_data)
+        .write     (bank_write[b]),
+        .address   (bank_address[b]),
+        .write_data(write_data[a]),
+        .read_data (bank_data[a][b])
       );
-
-      // register the macro output before any logic
-      always_ff @(posedge clk) begin
-        bank_data[a][b] <= ram_read_data;
-      end
     end
 
-    // cancel read data
-    assign cn_read_data[a] = bank_data[a][cn_bank_d2];
+    // register the cancel's word
+    always_ff @(posedge clk) begin
+      cn_read_data[a] <= bank_data[a][cn_bank_d1];
+    end
 
-    // loader read data in word order
-    // Each antenna decodes the bank of every lane into a registered one-hot
-    // select, so that the data passes only an AND-OR after the output registers.
+    // loader lanes in word order
     for (genvar i = 0; i < NUM_ENGINES; i++) begin : gen_lane
       logic [NUM_BANKS-1:0] lane_select;
 
       always_ff @(posedge clk) begin
         for (int b = 0; b < NUM_BANKS; b++) begin
-          lane_select[b] <= (BANK_W'(ld_bank_d1 + BANK_W'(i)) == BANK_W'(b));
+          lane_select[b] <= (BANK_W'(ld_bank + BANK_W'(i)) == BANK_W'(b));
         end
       end
 
@@ -184,8 +173,10 @@ module slsd_rbuf
     end
   end
 
-  // detector read data
-  assign dt_data = bank_data[dt_antenna_d2][dt_bank_d2];
+  // register the detector's word
+  always_ff @(posedge clk) begin
+    dt_data <= bank_data[dt_antenna_d1][dt_bank_d1];
+  end
 
   // request checks
   always_ff @(posedge clk) begin
@@ -194,6 +185,8 @@ module slsd_rbuf
         else $error("rbuf: the cancel reads and writes bank %0d in one cycle", cn_read_word[BANK_W-1:0]);
       assert (!(cap_write && |(cap_banks & (cn_read_banks | cn_write_banks))))
         else $error("rbuf: a capture write to bank %0d meets the cancel and is lost", cap_word[BANK_W-1:0]);
+      assert (!(cap_write && cn_write))
+        else $error("rbuf: a capture write meets a cancel write");
     end
   end
 

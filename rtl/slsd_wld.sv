@@ -111,6 +111,8 @@ module slsd_wld
   logic [ENGINES-1:0] lane_scored_q;
 
   // decimated group and window registers
+  logic [NUM_ANT-1:0][ENGINES-1:0] sign_i;
+  logic [NUM_ANT-1:0][ENGINES-1:0] sign_q;
   logic [NUM_ANT-1:0][ENGINES-1:0] group_i;
   logic [NUM_ANT-1:0][ENGINES-1:0] group_q;
   logic [NUM_ANT-1:0][HALF_WORDS-1:0] stash_i;
@@ -334,6 +336,8 @@ module slsd_wld
   end
 
   // decimate each word to the signs of its pair sums
+  // The words arrive straight from the macros in the cycle after the read, so
+  // the signs are registered twice to meet the token two cycles later.
   always_ff @(posedge loader_clk) begin
     for (int a = 0; a < NUM_ANT; a++) begin
       for (int j = 0; j < ENGINES; j++) begin
@@ -341,10 +345,12 @@ module slsd_wld
         logic signed [16:0] sum_q;
         sum_i = 17'($signed(ld_data[a][j][15:0])) + 17'($signed(ld_data[a][j][47:32]));
         sum_q = 17'($signed(ld_data[a][j][31:16])) + 17'($signed(ld_data[a][j][63:48]));
-        group_i[a][j] <= (sum_i < 0);
-        group_q[a][j] <= (sum_q < 0);
+        sign_i[a][j] <= (sum_i < 0);
+        sign_q[a][j] <= (sum_q < 0);
       end
     end
+    group_i <= sign_i;
+    group_q <= sign_q;
   end
 
   // join a split read
