@@ -52,7 +52,6 @@ module slsd_search
 );
 
   logic start;
-  logic loader_clk;
   logic full_start_q;
   logic span_start_q;
   logic [LAG_W-1:0] span_first_q;
@@ -194,7 +193,6 @@ module slsd_search
     .clk                (clk),
     .rst_n              (rst_n),
     .clock_test_enable  (clock_test_enable),
-    .loader_clk         (loader_clk),
     .ld_read            (ld_read),
     .ld_word            (ld_word),
     .ld_half            (ld_half),
@@ -229,7 +227,6 @@ module slsd_search
     .clk                (clk),
     .rst_n              (rst_n),
     .clock_test_enable  (clock_test_enable),
-    .loader_clk         (loader_clk),
     .start              (start),
     .window_i           (window_i),
     .window_q           (window_q),

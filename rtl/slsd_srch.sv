@@ -8,7 +8,6 @@ module slsd_srch
   input  logic                                         clk,
   input  logic                                         rst_n,
   input  logic                                         clock_test_enable,
-  input  logic                                         loader_clk,
   input  logic                                         start,
 
   // window and issue from the loader
@@ -60,7 +59,6 @@ module slsd_srch
   logic [2:0] fetch_word;
   logic [1:0] return_valid;
   logic [1:0] return_last;
-  logic [1:0][2:0] return_word;
 
   // issue pipeline beside the engines
   logic [LATENCY-1:0]                    valid_pipe;
@@ -95,7 +93,6 @@ module slsd_srch
       template_load_q <= start ? '0 : template_load;
       return_valid <= {return_valid[0], fetching};
       return_last <= {return_last[0], fetching && (fetch_word == 3'(TEMPLATE_WORDS - 1))};
-      return_word <= {return_word[0], fetch_word};
 
       if (start) begin
         fetching <= 1'b1;
@@ -134,11 +131,20 @@ module slsd_srch
   assign template_read = fetching;
   assign template_address = {staging_hypothesis[4:0], fetch_word};
 
-  // write returned template words
-  always_ff @(posedge loader_clk) begin
-    if (return_valid[1]) begin
-      staging_bits[64*return_word[1] +: 64] <= template_data;
-    end
+  // shift the returned template words in
+  // The words return in order and a fill always ends with eight of them, so a
+  // shift register behind its own clock gate needs no word select and no hold.
+  logic staging_clk;
+
+  slsd_clock_gate u_staging_gate (
+    .clk        (clk),
+    .enable     (return_valid[1] | ~rst_n),
+    .test_enable(clock_test_enable),
+    .gated_clk  (staging_clk)
+  );
+
+  always_ff @(posedge staging_clk) begin
+    staging_bits <= {template_data, staging_bits[4*TEMPLATE_LEN-1:64]};
   end
 
   // check that every load finds the staging template ready
@@ -171,6 +177,7 @@ module slsd_srch
   // engines, each behind its own clock gate
   for (genvar e = 0; e < ENGINES; e++) begin : gen_engine
     logic engine_clk;
+    logic template_clk;
     logic engine_active;
     logic [NUM_ANT-1:0][TEMPLATE_LEN-1:0] slice_i;
     logic [NUM_ANT-1:0][TEMPLATE_LEN-1:0] slice_q;
@@ -195,9 +202,17 @@ module slsd_srch
       .gated_clk  (engine_clk)
     );
 
+    // hold the engine's template behind a gate of its own
+    slsd_clock_gate u_template_gate (
+      .clk        (clk),
+      .enable     (template_load_q[e] | ~rst_n),
+      .test_enable(clock_test_enable),
+      .gated_clk  (template_clk)
+    );
+
     slsd_eng u_engine (
       .clk          (engine_clk),
-      .template_load(template_load_q[e]),
+      .template_clk (template_clk),
       .template_next(staging_bits),
       .window_i     (slice_i),
       .window_q     (slice_q),

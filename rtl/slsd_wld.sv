@@ -8,7 +8,6 @@ module slsd_wld
   input  logic                                  clk,
   input  logic                                  rst_n,
   input  logic                                  clock_test_enable,
-  output logic                                  loader_clk,
 
   // residual buffer read port
   output logic                                  ld_read,
@@ -125,6 +124,8 @@ module slsd_wld
   logic [NUM_ANT-1:0][WINDOW_LEN-1:0] saved_q;
 
   // gate the window datapath while the loader is idle
+  logic loader_clk;
+
   slsd_clock_gate u_loader_gate (
     .clk        (clk),
     .enable     (busy | ~rst_n),
@@ -371,7 +372,7 @@ module slsd_wld
     end
   end
 
-  // shift or restore the window
+  // pick the next window
   always_comb begin
     next_i = window_i;
     next_q = window_q;
@@ -386,23 +387,37 @@ module slsd_wld
     end
   end
 
-  // Keep a third copy of the window with the samples whose I and Q signs differ, so that
-  // the engines' code swap starts from a register.
+  // shift or restore the window
   always_ff @(posedge loader_clk) begin
     window_i <= next_i;
     window_q <= next_q;
-    for (int a = 0; a < NUM_ANT; a++) begin
-      window_swap[a] <= next_i[a] ^ next_q[a];
-    end
-    if (token_3.save) begin
-      saved_i <= next_i;
-      saved_q <= next_q;
-    end
     if (token_3.half_low) begin
       for (int a = 0; a < NUM_ANT; a++) begin
         stash_i[a] <= group_i[a][HALF_WORDS-1:0];
         stash_q[a] <= group_q[a][HALF_WORDS-1:0];
       end
+    end
+  end
+
+  // keep the window of the span's first lag behind a gate of its own
+  logic saved_clk;
+
+  slsd_clock_gate u_saved_gate (
+    .clk        (clk),
+    .enable     (token_3.save | ~rst_n),
+    .test_enable(clock_test_enable),
+    .gated_clk  (saved_clk)
+  );
+
+  always_ff @(posedge saved_clk) begin
+    saved_i <= next_i;
+    saved_q <= next_q;
+  end
+
+  // mark the samples whose I and Q signs differ
+  always_comb begin
+    for (int a = 0; a < NUM_ANT; a++) begin
+      window_swap[a] = window_i[a] ^ window_q[a];
     end
   end
 
