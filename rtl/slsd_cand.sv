@@ -5,6 +5,7 @@ module slsd_cand
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               clock_test_enable,
   input  logic               clear,
   input  logic               delete_start,
   input  logic [LAG_W-1:0]   delete_first,
@@ -121,21 +122,22 @@ module slsd_cand
   end
 
   slsd_cand_bank u_bank (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .clear        (clear),
-    .insert_valid (insert_valid),
-    .insert_root  (insert_hypothesis[4]),
-    .insert_low   (insert_low),
-    .insert_high  (insert_high),
-    .insert_score (insert_score_copy),
-    .insert_lag   (insert_lag),
-    .remove_valid (bank_remove),
-    .remove_index (bank_remove_index),
-    .write        (bank_write),
-    .write_index  (bank_write_index),
-    .valid        (bank_valid),
-    .busy         (bank_busy)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .clock_test_enable(clock_test_enable),
+    .clear            (clear),
+    .insert_valid     (insert_valid),
+    .insert_root      (insert_hypothesis[4]),
+    .insert_low       (insert_low),
+    .insert_high      (insert_high),
+    .insert_score     (insert_score_copy),
+    .insert_lag       (insert_lag),
+    .remove_valid     (bank_remove),
+    .remove_index     (bank_remove_index),
+    .write            (bank_write),
+    .write_index      (bank_write_index),
+    .valid            (bank_valid),
+    .busy             (bank_busy)
   );
 
   assign write_data = {compare_lag, compare_hypothesis, compare_score, 3'b000, 7'd0};

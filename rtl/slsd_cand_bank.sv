@@ -5,6 +5,7 @@ module slsd_cand_bank
 (
   input  logic                                    clk,
   input  logic                                    rst_n,
+  input  logic                                    clock_test_enable,
   input  logic                                    clear,
 
   // insertion, at most one every second cycle
@@ -156,14 +157,6 @@ module slsd_cand_bank
         end
       end
     end
-    for (int r = 0; r < NUM_ROOTS; r++) begin
-      for (int j = 0; j < ENTRIES; j++) begin
-        if (write[r] && target[j]) begin
-          lag[r][j] <= compare_lag;
-          score[r][j] <= compare_score;
-        end
-      end
-    end
     above = 1'b0;
     for (int j = ENTRIES - 1; j >= 0; j--) begin
       rank_below_target[j] <= above;
@@ -185,6 +178,31 @@ module slsd_cand_bank
     // No other update of that root falls between this cycle and the next.
     rank_view <= rank[compare_root];
     valid_view <= valid[compare_root];
+  end
+
+  // Every entry's lag and score sit behind a clock gate of their own, because
+  // an entry is written far more rarely than it is compared.
+  for (genvar r = 0; r < NUM_ROOTS; r++) begin : gen_root
+    for (genvar j = 0; j < ENTRIES; j++) begin : gen_entry
+      logic               entry_clk;
+      logic [LAG_W-1:0]   entry_lag;
+      logic [SCORE_W-4:0] entry_score;
+
+      slsd_clock_gate u_entry_gate (
+        .clk        (clk),
+        .enable     ((write[r] & target[j]) | ~rst_n),
+        .test_enable(clock_test_enable),
+        .gated_clk  (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry_lag <= compare_lag;
+        entry_score <= compare_score;
+      end
+
+      assign lag[r][j] = entry_lag;
+      assign score[r][j] = entry_score;
+    end
   end
 
   // look up the rank of the entry to remove

@@ -279,6 +279,7 @@ module slsd_search
   slsd_cand u_cand (
     .clk              (clk),
     .rst_n            (rst_n),
+    .clock_test_enable(clock_test_enable),
     .clear            (full_start_q),
     .delete_start     (span_start_q),
     .delete_first     (span_first_q),
