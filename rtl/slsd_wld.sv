@@ -374,23 +374,36 @@ module slsd_wld
 
   // pick the next window
   always_comb begin
-    next_i = window_i;
-    next_q = window_q;
-    if (token_3.restore) begin
-      next_i = saved_i;
-      next_q = saved_q;
-    end else if (token_3.shift) begin
-      for (int a = 0; a < NUM_ANT; a++) begin
+    for (int a = 0; a < NUM_ANT; a++) begin
+      if (token_3.restore) begin
+        next_i[a] = saved_i[a];
+        next_q[a] = saved_q[a];
+      end else begin
         next_i[a] = {fresh_i[a], window_i[a][WINDOW_LEN-1:ENGINES]};
         next_q[a] = {fresh_q[a], window_q[a][WINDOW_LEN-1:ENGINES]};
       end
     end
   end
 
-  // shift or restore the window
-  always_ff @(posedge loader_clk) begin
+  // shift or restore the window behind a gate of its own
+  // A token that saves the window always shifts it too, so the saved copy
+  // takes the shifted window.
+  logic window_clk;
+
+  slsd_clock_gate u_window_gate (
+    .clk        (clk),
+    .enable     (token_3.restore | token_3.shift | ~rst_n),
+    .test_enable(clock_test_enable),
+    .gated_clk  (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
     window_i <= next_i;
     window_q <= next_q;
+  end
+
+  // keep the first half of a split read
+  always_ff @(posedge loader_clk) begin
     if (token_3.half_low) begin
       for (int a = 0; a < NUM_ANT; a++) begin
         stash_i[a] <= group_i[a][HALF_WORDS-1:0];
@@ -412,6 +425,14 @@ module slsd_wld
   always_ff @(posedge saved_clk) begin
     saved_i <= next_i;
     saved_q <= next_q;
+  end
+
+  // check that a saved window is a shifted one
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!token_3.save || token_3.shift)
+        else $error("wld: a token saves the window without shifting it");
+    end
   end
 
   // mark the samples whose I and Q signs differ
