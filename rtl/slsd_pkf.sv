@@ -7,6 +7,7 @@ module slsd_pkf
 ) (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            clock_test_enable,
   input  logic                            start,
 
   // scores of one issue
@@ -69,6 +70,9 @@ module slsd_pkf
 
   // peak queue
   peak_t [QUEUE_DEPTH-1:0] queue;
+  logic       push_first;
+  logic       push_second;
+  logic [2:0] second_slot;
   logic [2:0] write_pointer;
   logic [2:0] read_pointer;
   logic [3:0] count;
@@ -191,29 +195,47 @@ module slsd_pkf
     end
   end
 
-  // queue the peaks above the threshold
-  always_ff @(posedge clk) begin
-    logic push_first;
-    logic push_second;
-    logic [2:0] slot;
+  // find the slots of the peaks above the threshold
+  always_comb begin
     push_first = emit_first.valid && ({emit_first.score, 3'b000} > threshold);
     push_second = emit_second.valid && ({emit_second.score, 3'b000} > threshold);
-    slot = write_pointer;
-    if (push_first) begin
-      queue[slot] <= emit_first;
-      slot = slot + 3'd1;
+    second_slot = write_pointer + 3'(push_first);
+  end
+
+  // Each queue entry sits behind a clock gate of its own, since it is written
+  // once per peak and held until the list takes it.
+  for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : gen_queue
+    logic  entry_clk;
+    logic  take_first;
+    logic  take_second;
+    peak_t entry;
+
+    assign take_first = push_first && (write_pointer == 3'(k));
+    assign take_second = push_second && (second_slot == 3'(k));
+
+    slsd_clock_gate u_entry_gate (
+      .clk        (clk),
+      .enable     (take_first | take_second | ~rst_n),
+      .test_enable(clock_test_enable),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= take_first ? emit_first : emit_second;
     end
-    if (push_second) begin
-      queue[slot] <= emit_second;
-      slot = slot + 3'd1;
-    end
+
+    assign queue[k] = entry;
+  end
+
+  // move the pointers
+  always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
       last_done <= 1'b0;
     end else begin
-      write_pointer <= slot;
+      write_pointer <= second_slot + 3'(push_second);
       read_pointer <= read_pointer + 3'(peak_take && peak_valid);
       count <= count + 4'(push_first) + 4'(push_second) - 4'(peak_take && peak_valid);
       last_done <= emit_last;

@@ -256,24 +256,25 @@ module slsd_search
   slsd_pkf #(
     .ENGINES(ENGINES)
   ) u_pkf (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .start           (start),
-    .score_valid     (score_valid),
-    .score_lanes     (score_lanes),
-    .score           (score),
-    .score_lag       (score_lag),
-    .score_hypothesis(score_hypothesis),
-    .score_last      (score_last),
-    .end_lag         (end_lag),
-    .threshold       (threshold_q),
-    .peak_valid      (peak_valid),
-    .peak_lag        (peak_lag),
-    .peak_hypothesis (peak_hypothesis),
-    .peak_score      (peak_score),
-    .peak_take       (peak_take),
-    .last_done       (peak_last_done),
-    .busy            (peak_busy)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .clock_test_enable(clock_test_enable),
+    .start            (start),
+    .score_valid      (score_valid),
+    .score_lanes      (score_lanes),
+    .score            (score),
+    .score_lag        (score_lag),
+    .score_hypothesis (score_hypothesis),
+    .score_last       (score_last),
+    .end_lag          (end_lag),
+    .threshold        (threshold_q),
+    .peak_valid       (peak_valid),
+    .peak_lag         (peak_lag),
+    .peak_hypothesis  (peak_hypothesis),
+    .peak_score       (peak_score),
+    .peak_take        (peak_take),
+    .last_done        (peak_last_done),
+    .busy             (peak_busy)
   );
 
   slsd_cand u_cand (
