@@ -79,7 +79,9 @@ module slsd_cand
   logic                    read;
   logic [4:0]              read_address;
   logic [1:0][45:0]        read_data;
-  logic [1:0][45:0]        read_data_q;
+  logic [1:0][45:0]        read_word;
+  logic [1:0][34:0]        read_data_q;
+  logic [45:0]             candidate_word;
 
   // scan over both banks
   logic       scan_issue;
@@ -163,8 +165,18 @@ module slsd_cand
   );
 
   // register the macro outputs
+  // Only lag, offset and score are kept. The root bit is the bank's, and the
+  // low ten bits are written as zeros, so both are put back as constants.
   always_ff @(posedge clk) begin
-    read_data_q <= read_data;
+    for (int r = 0; r < NUM_ROOTS; r++) begin
+      read_data_q[r] <= {read_data[r][45:35], read_data[r][33:10]};
+    end
+  end
+
+  always_comb begin
+    for (int r = 0; r < NUM_ROOTS; r++) begin
+      read_word[r] = {read_data_q[r][34:24], 1'(r), read_data_q[r][23:0], 10'd0};
+    end
   end
 
   assign read = scan_issue || (access[0]);
@@ -237,7 +249,7 @@ module slsd_cand
       if (state == DELETE_SCAN && scan_return[1]) begin
         for (int r = 0; r < NUM_ROOTS; r++) begin
           logic [LAG_W-1:0] entry_lag;
-          entry_lag = read_data_q[r][45:35];
+          entry_lag = read_word[r][45:35];
           bank_remove_index[r] <= scan_return_index[1];
           bank_remove[r] <= bank_valid[r][scan_return_index[1]]
                             && (entry_lag >= first_lag) && (entry_lag <= last_lag);
@@ -252,15 +264,15 @@ module slsd_cand
         first.valid = bank_valid[0][scan_return_index[1]];
         first.root = 1'b0;
         first.index = scan_return_index[1];
-        first.lag = read_data_q[0][45:35];
-        first.offset = read_data_q[0][33:30];
-        first.metric = read_data_q[0][29:7];
+        first.lag = read_word[0][45:35];
+        first.offset = read_word[0][33:30];
+        first.metric = read_word[0][29:7];
         second.valid = bank_valid[1][scan_return_index[1]];
         second.root = 1'b1;
         second.index = scan_return_index[1];
-        second.lag = read_data_q[1][45:35];
-        second.offset = read_data_q[1][33:30];
-        second.metric = read_data_q[1][29:7];
+        second.lag = read_word[1][45:35];
+        second.offset = read_word[1][33:30];
+        second.metric = read_word[1][29:7];
         if (first.valid && (!second.valid || first.metric >= second.metric)) begin
           pair_best <= first;
         end else begin
@@ -302,16 +314,16 @@ module slsd_cand
       request_q <= 1'b0;
       access <= '0;
       candidate_done <= 1'b0;
-      candidate_data <= '0;
+      candidate_word <= '0;
     end else begin
       request_q <= candidate_request;
       access <= {access[1:0], candidate_request && !request_q};
       candidate_done <= access[2];
       if (access[2]) begin
         if (bank_valid[access_address[5]][access_address[4:0]]) begin
-          candidate_data <= {18'd0, read_data_q[access_address[5]]};
+          candidate_word <= read_word[access_address[5]];
         end else begin
-          candidate_data <= '0;
+          candidate_word <= '0;
         end
       end
     end
@@ -319,5 +331,7 @@ module slsd_cand
       access_address <= candidate_address;
     end
   end
+
+  assign candidate_data = {18'd0, candidate_word};
 
 endmodule

@@ -60,12 +60,34 @@ module slsd_cand_bank
   logic [ENTRIES-1:0]       rank_below_target;
   logic [4:0]               rank_old;
   logic [ENTRIES-1:0][4:0]  rank_view;
+  logic [ENTRIES-1:0][4:0]  inserted;
   logic [ENTRIES-1:0]       valid_view;
 
   // removal stage
   logic [NUM_ROOTS-1:0]              remove_apply;
   logic [NUM_ROOTS-1:0][ENTRIES-1:0] remove_target;
   logic [NUM_ROOTS-1:0][4:0]         remove_rank;
+
+  // compare two scores in a tree of bit pairs
+  // Synthesis builds a plain compare of a wide word as a chain, which is far
+  // too slow beside the root select, so the compare is written as a tree.
+  function automatic logic [1:0] compare_scores(input logic [SCORE_W-4:0] left, input logic [SCORE_W-4:0] right);
+    logic [31:0] greater;
+    logic [31:0] same;
+    greater = '0;
+    same = '1;
+    for (int i = 0; i < SCORE_W - 3; i++) begin
+      greater[i] = left[i] & ~right[i];
+      same[i] = left[i] ~^ right[i];
+    end
+    for (int width = 16; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        greater[i] = greater[2*i+1] | (same[2*i+1] & greater[2*i]);
+        same[i] = same[2*i+1] & same[2*i];
+      end
+    end
+    return {greater[0], same[0]};
+  endfunction
 
   // compare the new peak with every entry of its root
   // The scores of both roots are compared and the root picks the result bit,
@@ -81,8 +103,7 @@ module slsd_cand_bank
       entry_valid = valid[insert_root][j];
       entry_lag = lag[insert_root][j];
       for (int r = 0; r < NUM_ROOTS; r++) begin
-        root_lower[r] = score[r][j] < insert_score[2 * r + j / (ENTRIES / 2)];
-        root_equal[r] = score[r][j] == insert_score[2 * r + j / (ENTRIES / 2)];
+        {root_lower[r], root_equal[r]} = compare_scores(insert_score[2 * r + j / (ENTRIES / 2)], score[r][j]);
       end
       neighbour[j] <= entry_valid && ({1'b0, entry_lag} >= insert_low) && ({1'b0, entry_lag} <= insert_high);
       lower[j] <= root_lower[insert_root];
@@ -222,11 +243,10 @@ module slsd_cand_bank
     end
   end
 
-  // keep the ranks in order after an insertion or a removal
-  always_ff @(posedge clk) begin
+  // find the ranks after an insertion
+  always_comb begin
     logic [5:0] new_rank;
     logic [ENTRIES-1:0] less;
-    logic [ENTRIES-1:0][4:0] inserted;
     new_rank = '0;
     for (int j = 0; j < ENTRIES; j++) begin
       less[j] = rank_lower[j] || (rank_equal[j] && rank_below_target[j]);
@@ -239,15 +259,36 @@ module slsd_cand_bank
         inserted[j] = rank_view[j] - 5'(rank_replaced && (rank_view[j] > rank_old)) + 5'(!less[j]);
       end
     end
-    for (int r = 0; r < NUM_ROOTS; r++) begin
-      if (rank_valid && (rank_root == 1'(r))) begin
-        rank[r] <= inserted;
-      end else if (remove_apply[r]) begin
-        for (int j = 0; j < ENTRIES; j++) begin
-          rank[r][j] <= rank[r][j] - 5'(rank[r][j] > remove_rank[r]);
+  end
+
+  // keep the ranks in order after an insertion or a removal
+  // Each root's ranks change only with an insertion or removal of that root,
+  // so they sit behind a clock gate of their own.
+  for (genvar r = 0; r < NUM_ROOTS; r++) begin : gen_rank
+    logic                    rank_clk;
+    logic                    rank_insert;
+    logic [ENTRIES-1:0][4:0] root_rank;
+
+    assign rank_insert = rank_valid && (rank_root == 1'(r));
+
+    slsd_clock_gate u_rank_gate (
+      .clk        (clk),
+      .enable     (rank_insert | remove_apply[r] | ~rst_n),
+      .test_enable(clock_test_enable),
+      .gated_clk  (rank_clk)
+    );
+
+    always_ff @(posedge rank_clk) begin
+      for (int j = 0; j < ENTRIES; j++) begin
+        if (rank_insert) begin
+          root_rank[j] <= inserted[j];
+        end else begin
+          root_rank[j] <= root_rank[j] - 5'(root_rank[j] > remove_rank[r]);
         end
       end
     end
+
+    assign rank[r] = root_rank;
   end
 
   assign busy = compare_valid | rank_valid | (|remove_apply);
