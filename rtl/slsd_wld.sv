@@ -112,15 +112,13 @@ module slsd_wld
   // decimated group and window registers
   logic [NUM_ANT-1:0][ENGINES-1:0] sign_i;
   logic [NUM_ANT-1:0][ENGINES-1:0] sign_q;
-  logic [NUM_ANT-1:0][ENGINES-1:0] group_i;
+  logic [NUM_ANT-1:0][ENGINES-1:0] group_s;
   logic [NUM_ANT-1:0][ENGINES-1:0] group_q;
-  logic [NUM_ANT-1:0][HALF_WORDS-1:0] stash_i;
-  logic [NUM_ANT-1:0][HALF_WORDS-1:0] stash_q;
-  logic [NUM_ANT-1:0][ENGINES-1:0] fresh_i;
+  logic [NUM_ANT-1:0][ENGINES-1:0] fresh_s;
   logic [NUM_ANT-1:0][ENGINES-1:0] fresh_q;
-  logic [NUM_ANT-1:0][WINDOW_LEN-1:0] next_i;
+  logic [NUM_ANT-1:0][WINDOW_LEN-1:0] next_s;
   logic [NUM_ANT-1:0][WINDOW_LEN-1:0] next_q;
-  logic [NUM_ANT-1:0][WINDOW_LEN-1:0] saved_i;
+  logic [NUM_ANT-1:0][WINDOW_LEN-1:0] saved_s;
   logic [NUM_ANT-1:0][WINDOW_LEN-1:0] saved_q;
 
   // gate the window datapath while the loader is idle
@@ -338,7 +336,9 @@ module slsd_wld
 
   // decimate each word to the signs of its pair sums
   // The words arrive straight from the macros in the cycle after the read, so
-  // the signs are registered twice to meet the token two cycles later.
+  // the signs are registered twice to meet the token two cycles later. The
+  // window keeps the swap bit (I and Q signs differ) and the Q sign of every
+  // sample, so that the engines' code swap starts from a register.
   always_ff @(posedge loader_clk) begin
     for (int a = 0; a < NUM_ANT; a++) begin
       for (int j = 0; j < ENGINES; j++) begin
@@ -350,36 +350,55 @@ module slsd_wld
         sign_q[a][j] <= (sum_q < 0);
       end
     end
-    group_i <= sign_i;
+    group_s <= sign_i ^ sign_q;
     group_q <= sign_q;
   end
 
   // join a split read
-  always_comb begin
-    for (int a = 0; a < NUM_ANT; a++) begin
-      for (int j = 0; j < ENGINES; j++) begin
-        if (token_3.half_high && j < HALF_WORDS) begin
-          fresh_i[a][j] = stash_i[a][j];
-          fresh_q[a][j] = stash_q[a][j];
-        end else if (token_3.half_high) begin
-          fresh_i[a][j] = group_i[a][j-HALF_WORDS];
-          fresh_q[a][j] = group_q[a][j-HALF_WORDS];
-        end else begin
-          fresh_i[a][j] = group_i[a][j];
-          fresh_q[a][j] = group_q[a][j];
+  // Reads are split only above four engines, so the stash exists only there.
+  if (SPLIT_READS) begin : gen_split
+    logic [NUM_ANT-1:0][HALF_WORDS-1:0] stash_s;
+    logic [NUM_ANT-1:0][HALF_WORDS-1:0] stash_q;
+
+    always_comb begin
+      for (int a = 0; a < NUM_ANT; a++) begin
+        for (int j = 0; j < ENGINES; j++) begin
+          if (token_3.half_high && j < HALF_WORDS) begin
+            fresh_s[a][j] = stash_s[a][j];
+            fresh_q[a][j] = stash_q[a][j];
+          end else if (token_3.half_high) begin
+            fresh_s[a][j] = group_s[a][j-HALF_WORDS];
+            fresh_q[a][j] = group_q[a][j-HALF_WORDS];
+          end else begin
+            fresh_s[a][j] = group_s[a][j];
+            fresh_q[a][j] = group_q[a][j];
+          end
         end
       end
     end
+
+    // keep the first half of a split read
+    always_ff @(posedge loader_clk) begin
+      if (token_3.half_low) begin
+        for (int a = 0; a < NUM_ANT; a++) begin
+          stash_s[a] <= group_s[a][HALF_WORDS-1:0];
+          stash_q[a] <= group_q[a][HALF_WORDS-1:0];
+        end
+      end
+    end
+  end else begin : gen_whole
+    assign fresh_s = group_s;
+    assign fresh_q = group_q;
   end
 
   // pick the next window
   always_comb begin
     for (int a = 0; a < NUM_ANT; a++) begin
       if (token_3.restore) begin
-        next_i[a] = saved_i[a];
+        next_s[a] = saved_s[a];
         next_q[a] = saved_q[a];
       end else begin
-        next_i[a] = {fresh_i[a], window_i[a][WINDOW_LEN-1:ENGINES]};
+        next_s[a] = {fresh_s[a], window_swap[a][WINDOW_LEN-1:ENGINES]};
         next_q[a] = {fresh_q[a], window_q[a][WINDOW_LEN-1:ENGINES]};
       end
     end
@@ -398,18 +417,8 @@ module slsd_wld
   );
 
   always_ff @(posedge window_clk) begin
-    window_i <= next_i;
+    window_swap <= next_s;
     window_q <= next_q;
-  end
-
-  // keep the first half of a split read
-  always_ff @(posedge loader_clk) begin
-    if (token_3.half_low) begin
-      for (int a = 0; a < NUM_ANT; a++) begin
-        stash_i[a] <= group_i[a][HALF_WORDS-1:0];
-        stash_q[a] <= group_q[a][HALF_WORDS-1:0];
-      end
-    end
   end
 
   // keep the window of the span's first lag behind a gate of its own
@@ -423,7 +432,7 @@ module slsd_wld
   );
 
   always_ff @(posedge saved_clk) begin
-    saved_i <= next_i;
+    saved_s <= next_s;
     saved_q <= next_q;
   end
 
@@ -435,10 +444,10 @@ module slsd_wld
     end
   end
 
-  // mark the samples whose I and Q signs differ
+  // recover the I signs
   always_comb begin
     for (int a = 0; a < NUM_ANT; a++) begin
-      window_swap[a] = window_i[a] ^ window_q[a];
+      window_i[a] = window_swap[a] ^ window_q[a];
     end
   end
 
