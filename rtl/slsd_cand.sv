@@ -81,7 +81,6 @@ module slsd_cand
   logic [1:0][45:0]        read_data;
   logic [1:0][45:0]        read_word;
   logic [1:0][34:0]        read_data_q;
-  logic [45:0]             candidate_word;
 
   // scan over both banks
   logic       scan_issue;
@@ -314,24 +313,24 @@ module slsd_cand
       request_q <= 1'b0;
       access <= '0;
       candidate_done <= 1'b0;
-      candidate_word <= '0;
     end else begin
       request_q <= candidate_request;
       access <= {access[1:0], candidate_request && !request_q};
       candidate_done <= access[2];
-      if (access[2]) begin
-        if (bank_valid[access_address[5]][access_address[4:0]]) begin
-          candidate_word <= read_word[access_address[5]];
-        end else begin
-          candidate_word <= '0;
-        end
-      end
     end
     if (candidate_request && !request_q) begin
       access_address <= candidate_address;
     end
   end
 
-  assign candidate_data = {18'd0, candidate_word};
+  // The answer goes with the done pulse straight from the registered word,
+  // which holds it then, since neither scans nor insertions run while a
+  // request is served.
+  always_comb begin
+    candidate_data = '0;
+    if (bank_valid[access_address[5]][access_address[4:0]]) begin
+      candidate_data[45:0] = read_word[access_address[5]];
+    end
+  end
 
 endmodule

@@ -82,7 +82,7 @@ module slsd_rbuf
   // The cancel and the detector register the selected word one cycle after the
   // macro, which keeps their data two cycles after the request. The loader's
   // lanes pass the selected macro output on in the cycle after the request,
-  // and the loader registers it once decimated, so only 16 bits cross to it.
+  // and the loader registers it once decimated, so only the signs cross to it.
   logic [BANK_W-1:0] cn_bank_d1;
   logic [1:0]        dt_antenna_d1;
   logic [BANK_W-1:0] dt_bank_d1;

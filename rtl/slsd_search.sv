@@ -311,14 +311,10 @@ module slsd_search
       template_request_q <= 1'b0;
       template_access <= '0;
       template_done <= 1'b0;
-      template_data <= '0;
     end else begin
       template_request_q <= template_request;
       template_access <= {template_access[1:0], template_request && !template_request_q};
       template_done <= template_access[2];
-      if (template_access[2]) begin
-        template_data <= memory_read_q;
-      end
     end
     if (template_request && !template_request_q) begin
       access_write <= mem_write;
@@ -344,5 +340,9 @@ module slsd_search
   always_ff @(posedge clk) begin
     memory_read_q <= memory_read_data;
   end
+
+  // The read word goes with the done pulse straight from the output register,
+  // which holds it then, since no fetch runs while a request is served.
+  assign template_data = memory_read_q;
 
 endmodule
