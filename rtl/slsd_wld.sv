@@ -90,13 +90,17 @@ module slsd_wld
 
   // The read request comes from a register, and the sweep steps on as if every read were
   // granted, because the grant returns late in the same cycle. A refused read is sent again
-  // from a copy of the state before it, at the cost of one idle cycle.
+  // from a copy of the state before it, at the cost of one idle cycle. The refusal is held
+  // in three equal registers, for the request, the state select and the copy, because it
+  // reaches some 200 state bits and its fan-out alone would take most of the cycle.
   token_t pending;
   token_t token_next;
   token_t backup_pending;
   sweep_t backup_sweep;
   sweep_t base;
   logic   refused;
+  logic   refused_state;
+  logic   refused_backup;
   logic   granted;
 
   // token pipeline
@@ -276,6 +280,8 @@ module slsd_wld
       sweep <= '0;
       pending <= '0;
       refused <= 1'b0;
+      refused_state <= 1'b0;
+      refused_backup <= 1'b0;
       span_mode <= 1'b0;
       cancel_active_q <= 1'b0;
     end else if (full_start || span_start) begin
@@ -284,6 +290,8 @@ module slsd_wld
       sweep.prime_left <= 7'(PRIME_GROUPS - 1);
       pending <= '0;
       refused <= 1'b0;
+      refused_state <= 1'b0;
+      refused_backup <= 1'b0;
       span_mode <= span_start;
       if (span_start) begin
         sweep.word <= {2'b00, span_first} + 13'(ENGINES + TEMPLATE_LEN - 1 - PRIME_GROUPS * ENGINES);
@@ -299,20 +307,24 @@ module slsd_wld
         last_lag <= LAG_W'(NUM_LAGS - 1);
         last_limit <= 13'(NUM_LAGS - ENGINES);
       end
-    end else if (refused) begin
+    end else if (refused_state) begin
       sweep <= backup_sweep;
       pending <= backup_pending;
       refused <= 1'b0;
+      refused_state <= 1'b0;
+      refused_backup <= 1'b0;
     end else begin
       sweep <= base;
       pending <= token_next;
       refused <= pending.valid && pending.read && !ld_grant;
+      refused_state <= pending.valid && pending.read && !ld_grant;
+      refused_backup <= pending.valid && pending.read && !ld_grant;
     end
   end
 
   // keep the state before the token on offer
   always_ff @(posedge clk) begin
-    if (!refused) begin
+    if (!refused_backup) begin
       backup_sweep <= sweep;
       backup_pending <= pending;
     end
