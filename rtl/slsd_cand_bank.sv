@@ -69,8 +69,8 @@ module slsd_cand_bank
   logic [NUM_ROOTS-1:0][4:0]         remove_rank;
 
   // compare two scores in a tree of bit pairs
-  // Synthesis builds a plain compare of a wide word as a chain, which is far
-  // too slow beside the root select, so the compare is written as a tree.
+  // Synthesis builds a plain compare of a wide word as a chain, so the
+  // compare is written as a tree.
   function automatic logic [1:0] compare_scores(input logic [SCORE_W-4:0] left, input logic [SCORE_W-4:0] right);
     logic [31:0] greater;
     logic [31:0] same;
