@@ -21,6 +21,11 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 
+# setup repair at the ideal clock
+# The tree comes later, so this pass mends the paths that logic and placement
+# make long, and leaves skew to the clock tree stage.
+repair_timing -setup -max_passes 3
+
 # legal placement
 detailed_placement
 optimize_mirroring
