@@ -15,10 +15,22 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach term [$inst getITerms] {
     if {[$term isClocked] && [$term getNet] ne "NULL"} {
-      lappend memory_clocks $term [$term getNet]
+      lappend memory_clocks $term [[$term getNet] getName]
       $term disconnect
     }
   }
+}
+
+# flops by the clock net they had before the tree
+# A memory may only join a leaf that carries its own clock, and never one
+# behind a clock gate, or its writes would stop while that gate is shut.
+set flops_by_clock [dict create]
+foreach flop [$block getInsts] {
+  if {![string match SDFH* [[$flop getMaster] getName]]} continue
+  if {[string match spare* [$flop getName]]} continue
+  set net [[$flop findITerm CLK] getNet]
+  if {$net eq "NULL"} continue
+  dict lappend flops_by_clock [$net getName] $flop
 }
 
 # core clock trunk
@@ -53,14 +65,14 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L 
 # memories onto the nearest register leaf of their clock
 foreach {term root_net} $memory_clocks {
   set inst [$term getInst]
+  if {![dict exists $flops_by_clock $root_net]} {
+    error "memory [$inst getName] is clocked by $root_net, which clocks no flop"
+  }
   lassign [$inst getLocation] x y
   set best ""
   set best_distance 1e12
-  foreach flop [$block getInsts] {
-    if {![string match SDFH* [[$flop getMaster] getName]]} continue
-    if {[string match spare* [$flop getName]]} continue
+  foreach flop [dict get $flops_by_clock $root_net] {
     set leaf [[$flop findITerm CLK] getNet]
-    if {$leaf eq "NULL"} continue
     lassign [$flop getLocation] fx fy
     set distance [expr {abs($fx - $x) + abs($fy - $y)}]
     if {$distance < $best_distance} {
@@ -69,6 +81,7 @@ foreach {term root_net} $memory_clocks {
     }
   }
   $term connect $best
+  puts "memory clock: [$inst getName] on [$best getName], from $root_net"
 }
 
 # bus clock balance
