@@ -195,3 +195,71 @@ Second review
        follow the synchronized reset, and the minimum reset length includes
        the synchronizer's delay.
      - resets run
+
+Third review
+============
+
+The wider channel smoothing, the repeat check and the clock trunk with its bus
+clock balance changed the plan after the second review, and were reviewed in
+the same way. T1 is fixed in the clock tree script. T2 to T4 are answered
+with a reason and stay open as known weaknesses, and T5 was not a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Each memory's clock pin joined the nearest flop's leaf after the tree.
+       A residual memory beside a cancel lane could join a leaf behind the
+       lane's clock gate and lose every capture write while the cancel is
+       idle, and the template and waveform memories could lose their loads
+       the same way.
+     - high
+     - The clock tree script records each flop's clock net before the tree and
+       joins a memory only to a leaf of the net that the memory had, which
+       for every memory is the ungated ``clk``. It stops if no flop shares
+       that net.
+     - the gate-level bench runs and the equivalence proof of the final
+       netlist
+   * - T2
+     - A dropped repeat stays in the residual. A later re-search span that
+       covers it brings it back, each pop costs a detection and one of the 24
+       iterations, and a weak source in the same lag segment stays hidden.
+     - high
+     - No change yet. Cancelling a repeat without a report was tried in the
+       model, and with 48 iterations the workload still gave 13 of 24 sources,
+       so the residue is not the only limit. The workload stays a listed miss.
+     - workload run (listed miss)
+   * - T3
+     - The repeat radius of 278 lags is twice what a residue needs (at most
+       about 147 lags from the stored lag). A real second source with the
+       same SL-SSID up to 278 lags away is dropped in every window that holds
+       both.
+     - medium
+     - No change yet. The proposed narrower match, within 16 lags of either
+       S-PSS lag of the confirmed block, is left for the next detector change.
+       Two sources with one SL-SSID so close together are rare.
+     - none yet
+   * - T4
+     - The 11-tap window passes a tap 16 samples late at only 0.58, so a
+       two-path channel with paths 16 samples apart leaves a residue about
+       -10.6 dB below the source, against -17.9 dB with seven taps.
+     - medium
+     - No change yet. The 11-tap window found more sources in the committed
+       cases (full_track 74 to 75 of 75, workload 11 to 13 of 24). Centring
+       the window on the channel's delay slope before smoothing is the
+       proposed next step.
+     - full_track and weak_unmask cases
+   * - T5
+     - The bus clock's delay chain was thought to add about 375 ps of hold
+       delay to each AXI4-Lite input.
+     - none
+     - Not a fault. The port delays are referenced to the mean arrival of the
+       built tree, so the chain moves the reference with the registers, and
+       hold at the ports closes with the port buffers alone.
+     - clock tree stage hold report
