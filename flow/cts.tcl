@@ -62,27 +62,73 @@ puts "clock trunk: [llength $trunk_cells] buffers from x [format %.1f $trunk_x] 
 # insertion delay of a deep tree at the slow corner.
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 
-# memories onto the nearest register leaf of their clock
+# memories onto the register tree of their clock
+# Each memory gets a buffer of its own beside its clock pin, fed from two
+# levels above the register leaf nearest to it. Hung straight on that leaf, a
+# memory far from any flop took 86 ps of wire and needed long hold chains; fed
+# this way it is clocked about one buffer ahead of its flops, which its 50 ps
+# input hold asks for, and its outputs have the time to spare.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc upper_clock_net {leaf levels} {
+  set net $leaf
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
+set memory_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set memory_count 0
 foreach {term root_net} $memory_clocks {
   set inst [$term getInst]
   if {![dict exists $flops_by_clock $root_net]} {
     error "memory [$inst getName] is clocked by $root_net, which clocks no flop"
   }
-  lassign [$inst getLocation] x y
+  set pin [$term getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
   set best ""
   set best_distance 1e12
   foreach flop [dict get $flops_by_clock $root_net] {
-    set leaf [[$flop findITerm CLK] getNet]
     lassign [$flop getLocation] fx fy
     set distance [expr {abs($fx - $x) + abs($fy - $y)}]
     if {$distance < $best_distance} {
-      set best $leaf
+      set best [[$flop findITerm CLK] getNet]
       set best_distance $distance
     }
   }
-  $term connect $best
-  puts "memory clock: [$inst getName] on [$best getName], from $root_net"
+  set feed [upper_clock_net $best 2]
+
+  # place the buffer just outside the pin edge
+  incr memory_count
+  set buffer [odb::dbInst_create $block $memory_buffer memory_clock_$memory_count]
+  set net [odb::dbNet_create $block memory_clock_net_$memory_count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $term connect $net
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set bx [expr {[$box xMax] + $dbu}]
+  } else {
+    set bx [expr {[$box xMin] - 2 * $dbu}]
+  }
+  $buffer setLocation $bx $y
+  $buffer setPlacementStatus PLACED
+  puts "memory clock: [$inst getName] from [$feed getName], two levels above [$best getName]"
 }
+global_connect
+detailed_placement
 
 # bus clock balance
 # The bus tree has a hundred registers and comes out far earlier than the core
@@ -129,6 +175,7 @@ repair_timing -setup -max_passes 3
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
+global_connect
 
 write_db $::env(OUT_DB)
 write_def $::env(OUT_DEF)

@@ -54,9 +54,10 @@ initialize_floorplan -die_area $outline -core_area $outline -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-proc instances_matching {pattern} {
+proc memories_matching {pattern} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
     if {[string match $pattern [$inst getName]]} {
       lappend found $inst
     }
@@ -84,7 +85,7 @@ proc place_memory {inst x y orientation} {
 # exactly on the notch.
 set lane_channel [expr {($notch_x - 4 * $ram_width) / 2}]
 set pair_width [expr {2 * $ram_width + $lane_channel}]
-foreach inst [instances_matching *u_rbuf*gen_antenna*gen_bank*u_ram*] {
+foreach inst [memories_matching *u_rbuf*gen_antenna*gen_bank*u_ram*] {
   set name [$inst getName]
   set antenna [index_after $name gen_antenna]
   set bank [index_after $name gen_bank]
@@ -104,12 +105,12 @@ foreach inst [instances_matching *u_rbuf*gen_antenna*gen_bank*u_ram*] {
 # across the detector's channel.
 set detector_channel 30.0
 set slot 1
-foreach inst [instances_matching *u_det*u_recon*] {
+foreach inst [memories_matching *u_det*u_recon*] {
   place_memory $inst $notch_x [expr {$notch_y - $slot * $ram_height}] MY
   incr slot
 }
 set inner_column [expr {$notch_x + $ram_width + $detector_channel}]
-foreach inst [instances_matching *u_det*u_waveform*] {
+foreach inst [memories_matching *u_det*u_waveform*] {
   place_memory $inst $inner_column [expr {$notch_y - $ram_height}] R0
 }
 
@@ -117,7 +118,7 @@ foreach inst [instances_matching *u_det*u_waveform*] {
 # It sits at the west end of the search spine, which runs east along the middle
 # of the south arm, with its pins towards the engines.
 set spine_y [expr {$notch_y / 2}]
-foreach inst [instances_matching *u_search*u_template*] {
+foreach inst [memories_matching *u_search*u_template*] {
   place_memory $inst $inner_column [expr {$spine_y - $ram_height / 2}] MY
 }
 
@@ -127,7 +128,7 @@ foreach inst [instances_matching *u_search*u_template*] {
 set list_width 6.08
 set list_height 16.8
 set list_y 40.0
-foreach inst [instances_matching *u_search*u_list*] {
+foreach inst [memories_matching *u_search*u_list*] {
   place_memory $inst [expr {$die_width - $list_width}] $list_y R0
   set list_y [expr {$list_y + $list_height}]
 }
@@ -137,8 +138,7 @@ foreach inst [instances_matching *u_search*u_list*] {
 set table_width 8.36
 set table_gap 16.0
 set table_x [expr {$notch_x + 60.0}]
-foreach inst [instances_matching *u_trk*u_*] {
-  if {![[$inst getMaster] isBlock]} continue
+foreach inst [memories_matching *u_trk*u_*] {
   place_memory $inst $table_x 0 R0
   set table_x [expr {$table_x + $table_width + $table_gap}]
 }
@@ -172,7 +172,7 @@ foreach inst [$block getInsts] {
 
 # short gap under the reconstruction buffers
 # A strip under the lowest buffer that is too low for tapped rows stays empty.
-foreach inst [instances_matching *u_det*u_recon*] {
+foreach inst [memories_matching *u_det*u_recon*] {
   set box [$inst getBBox]
   set gap [expr {double([$box yMin]) / $dbu}]
   if {$gap > 0 && $gap < 14.0} {
