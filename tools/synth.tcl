@@ -45,7 +45,8 @@ link_design slsd
 
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
-synthesize -effort medium
+# The stages guide the equivalence check and leave the netlist as it is.
+synthesize -effort medium -stages $out_dir/stages
 
 write_netlist -flat -paths $out_dir/synth.v
 report_cell_usage -flat > $out_dir/synth_cells.txt

@@ -17,3 +17,6 @@ run_layout = $(LAYOUT_TOOL) -exit -no_splash -threads $(FLOW_THREADS) -log $(1) 
 
 # picture of a DEF, drawn without a display: $(call run_picture,log file)
 run_picture = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_splash -log $(1) flow/picture.tcl
+
+# repair after detailed routing, with the layout tool's own command
+export ROUTE_REPAIR_HOOK := tools/route_repair.tcl
