@@ -3,18 +3,22 @@
 include flow/config.mk
 include tools/tools.mk
 
-export PLATFORM_DIR DESIGN FLOW_THREADS START_UTILIZATION SPARE_SHARE OUTLINE_ASPECT PLACE_DENSITY
+export PLATFORM_DIR DESIGN FLOW_THREADS START_UTILIZATION SPARE_SHARE OUTLINE_ASPECT PLACE_DENSITY ROUTE_TIME_LIMIT
 export FLOW_DIR := flow
 export FLOW_SDC := constraints/func.sdc
 
 BUILD := build/$(DESIGN)
 STAMPS := $(BUILD)/stamps
 RTL := rtl/slsd_pkg.sv $(filter-out rtl/slsd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-CONSTRAINTS := constraints/func.sdc constraints/shift.sdc
+MODES := func shift
+CORNERS := slow fast
+CONSTRAINTS := $(foreach mode,$(MODES),constraints/$(mode).sdc)
+MEMORIES := fakeram_256x64 fakeregfile_32x46 fakeregfile_64x64
+MEMORY_PATTERN := fake(ram|regfile)_.*
 SETTINGS := flow/config.mk tools/tools.mk
 LAYOUT_COMMON := flow/setup.tcl $(FLOW_SDC) $(SETTINGS)
 
-.PHONY: all synth floorplan place cts bench early check-layout vt-mix spares-check own-checks throughput ci clean FORCE
+.PHONY: all synth floorplan place cts groute route final flow-check gds views bench early check-layout vt-mix spares-check own-checks throughput ci clean FORCE
 all: place
 
 # content stamps
@@ -37,6 +41,17 @@ $(STAMPS)/place: $(BUILD)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow
 	$(call content_stamp,$(PLACE_DENSITY))
 
 $(STAMPS)/cts: $(BUILD)/placed.odb flow/cts.tcl $(LAYOUT_COMMON) FORCE
+	$(call content_stamp,)
+
+$(STAMPS)/groute: $(BUILD)/cts.odb flow/global_route.tcl flow/reports.tcl $(LAYOUT_COMMON) FORCE
+	$(call content_stamp,)
+
+$(STAMPS)/route: $(BUILD)/groute.odb flow/route.tcl flow/reports.tcl $(ROUTE_REPAIR_HOOK) scripts/flow_check.py \
+  $(LAYOUT_COMMON) FORCE
+	$(call content_stamp,$(ROUTE_TIME_LIMIT))
+
+$(STAMPS)/final: $(BUILD)/route.odb flow/final.tcl flow/reports.tcl flow/constraints_check.tcl $(CONSTRAINTS) \
+  $(LAYOUT_COMMON) FORCE
 	$(call content_stamp,)
 
 # synthesis
@@ -68,6 +83,85 @@ $(BUILD)/cts.odb: $(STAMPS)/cts
 	IN_DB=$(BUILD)/placed.odb OUT_DB=$@ OUT_DEF=$(BUILD)/cts.def REPORTS=$(BUILD)/cts_reports \
 	  $(call run_layout,$(BUILD)/cts.log,flow/cts.tcl)
 
+# global routing, timing repair and antennas
+groute: $(BUILD)/groute.odb
+$(BUILD)/groute.odb: $(STAMPS)/groute
+	@echo "global route from $(BUILD)/cts.odb"
+	IN_DB=$(BUILD)/cts.odb OUT_DB=$@ OUT_DEF=$(BUILD)/groute.def REPORTS=$(BUILD)/groute_reports \
+	  $(call run_layout,$(BUILD)/groute.log,flow/global_route.tcl)
+
+# detailed routing, repair and fillers
+route: $(BUILD)/route.odb
+$(BUILD)/route.odb: $(STAMPS)/route
+	python3 scripts/flow_check.py --build $(BUILD) --pending signoff/pending --only flow_check/overflow
+	@echo "detailed route from $(BUILD)/groute.odb"
+	IN_DB=$(BUILD)/groute.odb OUT_DB=$@ OUT_DEF=$(BUILD)/route.def REPORTS=$(BUILD)/route_reports \
+	  $(call run_layout,$(BUILD)/route.log,flow/route.tcl)
+
+# final layout, netlists, parasitics and reports
+final: $(BUILD)/final.def
+$(BUILD)/final.def: $(STAMPS)/final
+	@echo "final layout from $(BUILD)/route.odb"
+	IN_DB=$(BUILD)/route.odb OUT_DIR=$(BUILD) REPORTS=$(BUILD)/final_reports \
+	  $(call run_layout,$(BUILD)/final.log,flow/final.tcl)
+	@for mode in $(MODES); do \
+	  echo "constraint check of mode $$mode"; \
+	  IN_DB=$(BUILD)/route.odb FLOW_SDC=constraints/$$mode.sdc HOLD_TEST_PINS=1 \
+	    OUT_REPORT=$(BUILD)/final_reports/constraints_$$mode.txt \
+	    $(call run_layout,$(BUILD)/final_reports/constraints_$$mode.log,flow/constraints_check.tcl) || exit 1; \
+	done
+	IN_DEF=$@ OUT_IMAGE=$(BUILD)/final.png $(call run_picture,$(BUILD)/final_picture.log)
+
+# flow check for CI
+flow-check: $(BUILD)/final.def
+	python3 scripts/flow_check.py --build $(BUILD) --modes $(MODES) --pending signoff/pending
+
+# GDS merge
+# The kit's memories are abstracts without a layout. They stay empty cells in
+# the GDS, which sign-off takes as black boxes.
+LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)
+GDS_FILES := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+gds: $(BUILD)/final.gds
+$(BUILD)/final.gds: $(BUILD)/final.def scripts/merge_gds.py
+	@echo "GDS merge of $(BUILD)/final.def"
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $< --top $(DESIGN) --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(LEF_FILES)) $(addprefix --gds ,$(GDS_FILES)) --allow-empty '$(MEMORY_PATTERN)' \
+	  --out $@ > $(BUILD)/gds.log 2>&1 || (tail -20 $(BUILD)/gds.log; exit 1)
+	@tail -2 $(BUILD)/gds.log
+
+# hand-off views
+# Each corner's Liberty comes from a run of its own, from constraints without
+# the input drivers, which the model would count into every arc.
+VIEWS := $(BUILD)/views
+VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef \
+  $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(foreach mode,$(MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
+
+views: $(VIEW_FILES)
+
+$(VIEWS)/$(DESIGN).gds: $(BUILD)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef: $(VIEWS)/$(DESIGN).%: $(BUILD)/final.def
+	@mkdir -p $(VIEWS)
+	cp $(BUILD)/final.$* $@
+
+$(VIEWS)/$(DESIGN)_%.sdc: constraints/%.sdc
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(BUILD)/view_model.sdc: $(FLOW_SDC)
+	@mkdir -p $(VIEWS)
+	grep -v set_driving_cell $< > $@
+
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/final.def $(BUILD)/view_model.sdc flow/timing_view.tcl
+	IN_DB=$(BUILD)/final.odb IN_SPEF=$(BUILD)/final.spef FLOW_CORNERS=$* HOLD_TEST_PINS=1 \
+	  FLOW_SDC=$(BUILD)/view_model.sdc OUT_LIB=$@ $(call run_layout,$(BUILD)/view_$*.log,flow/timing_view.tcl)
+
 # own layout check
 check-layout: $(BUILD)/placed.odb
 	python3 scripts/check_layout.py --def $(BUILD)/placed.def --floorplan-def $(BUILD)/floorplan.def \
@@ -81,6 +175,7 @@ early: $(BUILD)/placed.odb
 
 # own checks
 include tools/checks.mk
+include tools/equivalence.mk
 
 vt-mix: $(BUILD)/placed.odb
 	python3 scripts/vt_mix.py $(BUILD)/placed.def --units
@@ -97,19 +192,22 @@ throughput:
 BUILT_ENGINES = $(shell sed -n 's/.*NUM_ENGINES = \([0-9]*\);.*/\1/p' rtl/slsd_pkg.sv)
 
 # continuous integration
-# The function checks and the throughput script run beside the flow; each
-# leaves its log in the build folder and the first failure stops the target.
+# The function checks and the throughput script run beside the flow through
+# the final layout; each leaves its log in the build folder and the first
+# failure stops the target.
 ci:
 	@mkdir -p $(BUILD)
 	@echo "ci: function checks and throughput in the background"
 	( $(MAKE) --no-print-directory bench > $(BUILD)/ci_bench.log 2>&1; echo $$? > $(BUILD)/ci_bench.status ) & \
 	( $(MAKE) --no-print-directory throughput > $(BUILD)/ci_throughput.log 2>&1; echo $$? > $(BUILD)/ci_throughput.status ) & \
-	$(MAKE) --no-print-directory cts; flow_status=$$?; \
+	$(MAKE) --no-print-directory final; flow_status=$$?; \
 	wait; \
 	echo "ci: sign-off function checks"; tail -12 $(BUILD)/ci_bench.log; \
 	echo "ci: throughput"; tail -8 $(BUILD)/ci_throughput.log; \
 	test $$flow_status -eq 0 && test "$$(cat $(BUILD)/ci_bench.status)" = 0 && \
 	  test "$$(cat $(BUILD)/ci_throughput.status)" = 0
+	$(MAKE) --no-print-directory flow-check
+	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory own-checks
 

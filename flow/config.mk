@@ -15,3 +15,8 @@ OUTLINE_ASPECT := 1.296
 
 # placement
 PLACE_DENSITY := 0.62
+
+# routing
+# Detailed routing stops at this wall time in seconds, with any violations
+# left, so that a CI run ends in its slot.
+ROUTE_TIME_LIMIT := 5400

@@ -71,6 +71,8 @@ proc index_after {name label} {
 }
 
 proc place_memory {inst x y orientation} {
+  # Snap to the M4 track pitch, where the router reaches the memories' pins.
+  set y [expr {floor($y / 0.048) * 0.048}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
 }

@@ -16,8 +16,14 @@ foreach memory $memories {
 
 # timing corners
 # The memories have a typical view only, which stands in at both corners.
-define_corners slow fast
+# A run of one corner names it in FLOW_CORNERS.
+set corners {slow fast}
+if {[info exists ::env(FLOW_CORNERS)]} {
+  set corners $::env(FLOW_CORNERS)
+}
+define_corners {*}$corners
 foreach {corner tag} {slow SS fast FF} {
+  if {$corner ni $corners} continue
   foreach vt {RVT LVT SLVT} {
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
@@ -39,8 +45,9 @@ if {[info exists ::env(IN_DB)]} {
 }
 
 # constraints
-# The flow leaves scan_enable free, so that shift paths get hold repair.
-set ::flow_free_test_pins 1
+# The flow leaves scan_enable free, so that shift paths get hold repair. The
+# views and the constraint check hold it as sign-off does (HOLD_TEST_PINS).
+set ::flow_free_test_pins [expr {![info exists ::env(HOLD_TEST_PINS)]}]
 read_sdc $::env(FLOW_SDC)
 
 # parasitics estimates

@@ -1,0 +1,158 @@
+#!/usr/bin/env python3
+"""Flow check of the routed block"""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+SLACK_LINE = re.compile(r"^(\S+).*\s(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+) \((VIOLATED|MET)\)\s*$")
+CONGESTION_TOTAL = re.compile(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$")
+UNMATCHED = re.compile(r"not found|does nothing|matches nothing")
+
+
+class Unreadable(Exception):
+    pass
+
+
+def read(path):
+    if not path.is_file():
+        raise Unreadable(f"{path} is missing")
+    return path.read_text(errors="replace")
+
+
+def first_count(path, label):
+    match = re.search(rf"^{label}: (\d+)$", read(path), re.M)
+    if not match:
+        raise Unreadable(f"{path} has no line '{label}: N'")
+    return int(match.group(1))
+
+
+def overflow(build):
+    path = build / "groute.log"
+    totals = [CONGESTION_TOTAL.match(line) for line in read(path).splitlines()]
+    totals = [int(match.group(1)) for match in totals if match]
+    if not totals:
+        raise Unreadable(f"{path} has no congestion table")
+    return totals[-1], "tracks over the adjusted capacity at the end of global routing"
+
+
+def unrouted(build):
+    count = first_count(build / "route_reports/unrouted.txt", "unrouted nets")
+    return count, "unrouted signal nets"
+
+
+def router_drc(build):
+    path = build / "route_reports/route_drc.rpt"
+    count = sum(1 for line in read(path).splitlines() if line.startswith("violation type:"))
+    return count, "router DRC markers"
+
+
+def slack(build, check, corner):
+    path = build / f"final_reports/{check}_{corner}.txt"
+    text = read(path)
+    if "Slack" not in text:
+        raise Unreadable(f"{path} has no slack table")
+    violated = []
+    for line in text.splitlines():
+        match = SLACK_LINE.match(line)
+        if match and match.group(5) == "VIOLATED":
+            violated.append(float(match.group(4)))
+    if not violated:
+        return 0, f"{check} endpoints under zero slack at the {corner} corner"
+    return len(violated), (f"{check} endpoints under zero slack at the {corner} corner "
+                           f"(WNS {min(violated):.2f} ps, TNS {sum(violated):.1f} ps)")
+
+
+def unconstrained(build, mode):
+    path = build / f"final_reports/constraints_{mode}.txt"
+    read(path)
+    match = re.search(r"There (?:are|is) (\d+) unconstrained endpoints?", read(path))
+    return (int(match.group(1)) if match else 0), f"unconstrained endpoints in mode {mode}"
+
+
+def unmatched(build, mode):
+    path = build / f"final_reports/constraints_{mode}.log"
+    lines = [line for line in read(path).splitlines() if UNMATCHED.search(line)]
+    if "constraints:" not in read(path):
+        raise Unreadable(f"{path} does not show the constraints being read")
+    return len(lines), f"constraints of mode {mode} that match nothing"
+
+
+def macros(build):
+    path = build / "final_reports/macros.txt"
+    lines = read(path).splitlines()
+    if not lines:
+        raise Unreadable(f"{path} lists no macro")
+    illegal = [line for line in lines if line.startswith("illegal")]
+    return len(illegal), f"illegal macros of {len(lines)}"
+
+
+def supply(build):
+    count = first_count(build / "final_reports/supply.txt", "unconnected supply pins")
+    return count, "unconnected supply pins"
+
+
+def load_pending(path):
+    pending = {}
+    for line in read(path).splitlines():
+        if line.strip():
+            key, _, reason = line.partition("  ")
+            pending[key.strip()] = reason.strip()
+    return pending
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", required=True, type=Path)
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
+    parser.add_argument("--pending", required=True, type=Path)
+    parser.add_argument("--only", nargs="+", help="keys that begin with one of these")
+    args = parser.parse_args()
+
+    # items and their keys in the pending list
+    items = [("flow_check/overflow", overflow, ()),
+             ("flow_check/unrouted", unrouted, ()),
+             ("flow_check/router_drc", router_drc, ())]
+    for check in ("setup", "hold"):
+        for corner in args.corners:
+            items.append((f"flow_check/{check}/{corner}", slack, (check, corner)))
+    for mode in args.modes:
+        items.append((f"flow_check/unconstrained/{mode}", unconstrained, (mode,)))
+        items.append((f"flow_check/unmatched/{mode}", unmatched, (mode,)))
+    items += [("flow_check/macros", macros, ()),
+              ("flow_check/supply", supply, ())]
+
+    if args.only:
+        items = [item for item in items if any(item[0].startswith(prefix) for prefix in args.only)]
+        if not items:
+            print(f"flow check: no item begins with {' or '.join(args.only)}")
+            return 1
+
+    pending = load_pending(args.pending)
+    failed = 0
+    for key, check, extra in items:
+        try:
+            count, what = check(args.build, *extra)
+        except Unreadable as error:
+            print(f"FAIL    {key}: {error}")
+            failed += 1
+            continue
+        if count == 0 and key in pending:
+            print(f"FAIL    {key}: 0 {what}, but listed as pending: remove the row")
+            failed += 1
+        elif count == 0:
+            print(f"pass    {key}: 0 {what}")
+        elif key in pending:
+            print(f"pending {key}: {count} {what}; listed: {pending[key]}")
+        else:
+            print(f"FAIL    {key}: {count} {what}")
+            failed += 1
+
+    print(f"flow check: {failed} failed of {len(items)}")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
