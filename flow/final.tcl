@@ -83,10 +83,12 @@ close $report
 puts "unconnected supply pins: [llength $open_pins]"
 
 # parasitics
-# The kit has one set of extraction rules, so one SPEF serves both corners.
+# The kit has one set of extraction rules, so one SPEF serves both corners. The
+# timer sees the extraction only once the SPEF is read back.
 puts "extraction"
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/final.spef
+read_spef $out_dir/final.spef
 
 # timing on extracted wires
 puts "final timing"

@@ -32,6 +32,9 @@ set site_width 0.054
 set row_height 0.27
 set ram_width 16.72
 set ram_height 42.0
+# Stack the memories two M4 tracks apart: abutted, the pin 48 nm above a
+# memory's lower edge broke M4 spacing to the obstruction of the one below.
+set ram_height [expr {$ram_height + 0.096}]
 set aspect $::env(OUTLINE_ASPECT)
 set lowest [expr {8 * $ram_height + 14.5}]
 set die_width [expr {sqrt($l_area / 0.75 / $aspect)}]

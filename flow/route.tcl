@@ -25,10 +25,11 @@ if {[info exists ::env(ROUTE_REPAIR_HOOK)] && $::env(ROUTE_REPAIR_HOOK) ne ""} {
 }
 
 # fillers
-# Only the plain fillers go in after routing. The decap cells carry M1 shapes
-# that routed wires may already pass over.
+# Only the plain fillers go in after routing, in every threshold flavour, since
+# each row segment takes its neighbours' implant. The decap cells carry M1
+# shapes that routed wires may already pass over.
 puts "filler cells"
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose
 
@@ -59,5 +60,5 @@ write_def $::env(OUT_DEF)
 
 # timing on extracted wires
 puts "extraction and timing"
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 write_timing_reports $reports

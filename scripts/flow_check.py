@@ -53,11 +53,14 @@ def slack(build, check, corner):
     text = read(path)
     if "Slack" not in text:
         raise Unreadable(f"{path} has no slack table")
-    violated = []
+    # an endpoint may be listed under several path groups
+    worst = {}
     for line in text.splitlines():
         match = SLACK_LINE.match(line)
         if match and match.group(5) == "VIOLATED":
-            violated.append(float(match.group(4)))
+            endpoint = match.group(1)
+            worst[endpoint] = min(worst.get(endpoint, 0.0), float(match.group(4)))
+    violated = list(worst.values())
     if not violated:
         return 0, f"{check} endpoints under zero slack at the {corner} corner"
     return len(violated), (f"{check} endpoints under zero slack at the {corner} corner "
