@@ -76,7 +76,8 @@ def unconstrained(build, mode):
 
 def unmatched(build, mode):
     path = build / f"final_reports/constraints_{mode}.log"
-    lines = [line for line in read(path).splitlines() if UNMATCHED.search(line)]
+    # the constraints are read twice, before and after the clocks are set up
+    lines = {line for line in read(path).splitlines() if UNMATCHED.search(line)}
     if "constraints:" not in read(path):
         raise Unreadable(f"{path} does not show the constraints being read")
     return len(lines), f"constraints of mode {mode} that match nothing"
