@@ -92,6 +92,8 @@ $(BUILD)/groute.odb: $(STAMPS)/groute
 
 # detailed routing, repair and fillers
 route: $(BUILD)/route.odb
+# Detailed routing does not start while global routing leaves overflow that
+# the pending list does not name.
 $(BUILD)/route.odb: $(STAMPS)/route
 	python3 scripts/flow_check.py --build $(BUILD) --pending signoff/pending --only flow_check/overflow
 	@echo "detailed route from $(BUILD)/groute.odb"
@@ -155,7 +157,6 @@ $(VIEWS)/$(DESIGN)_%.sdc: constraints/%.sdc
 	cp $< $@
 
 $(BUILD)/view_model.sdc: $(FLOW_SDC)
-	@mkdir -p $(VIEWS)
 	grep -v set_driving_cell $< > $@
 
 $(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/final.def $(BUILD)/view_model.sdc flow/timing_view.tcl
