@@ -84,11 +84,15 @@ puts "unconnected supply pins: [llength $open_pins]"
 
 # parasitics
 # The kit has one set of extraction rules, so one SPEF serves both corners. The
-# timer sees the extraction only once the SPEF is read back.
+# timer sees the extraction only once the SPEF is read back. It is read for
+# each corner by name, because a single read can leave the fast corner's hold
+# off against sign-off.
 puts "extraction"
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/final.spef
-read_spef $out_dir/final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/final.spef
+}
 
 # timing on extracted wires
 puts "final timing"
