@@ -32,9 +32,6 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_incremental.rpt -verbose
 check_placement -verbose
 
-write_db $::env(OUT_DB)
-write_def $::env(OUT_DEF)
-
 # antennas
 # The kit's technology LEF has no antenna rules, so both steps are expected to
 # find nothing. They stay in the flow for a kit that has them.

@@ -26,7 +26,7 @@ if {[info exists ::env(ROUTE_REPAIR_HOOK)] && $::env(ROUTE_REPAIR_HOOK) ne ""} {
 
 # fillers
 # Only the plain fillers go in after routing, in every threshold flavour, since
-# each row segment takes its neighbours' implant. The decap cells carry M1
+# a gap beside SLVT cells takes only an SLVT filler. The decap cells carry M1
 # shapes that routed wires may already pass over.
 puts "filler cells"
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
