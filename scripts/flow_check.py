@@ -67,11 +67,40 @@ def slack(build, check, corner):
                            f"(WNS {min(violated):.2f} ps, TNS {sum(violated):.1f} ps)")
 
 
+def unread_inputs(build):
+    # input ports that no cell of the final netlist reads
+    text = read(build / "final.v")
+    inputs = set()
+    for match in re.finditer(r"^\s*input\s+(\[(\d+):(\d+)\]\s+)?(\w+)\s*;", text, re.M):
+        if match.group(1):
+            high, low = int(match.group(2)), int(match.group(3))
+            for bit in range(min(high, low), max(high, low) + 1):
+                inputs.add(f"{match.group(4)}[{bit}]")
+        else:
+            inputs.add(match.group(4))
+    read_bits = set()
+    for match in re.finditer(r"\.\w+\(\s*(\\?[\w\[\]]+)\s*\)", text):
+        read_bits.add(match.group(1).lstrip("\\"))
+    return inputs - read_bits
+
+
 def unconstrained(build, mode):
     path = build / f"final_reports/constraints_{mode}.txt"
-    read(path)
-    match = re.search(r"There (?:are|is) (\d+) unconstrained endpoints?", read(path))
-    return (int(match.group(1)) if match else 0), f"unconstrained endpoints in mode {mode}"
+    text = read(path)
+    match = re.search(r"There (?:are|is) (\d+) unconstrained endpoints?\.?\n((?:  \S+\n)*)", text)
+    if not match:
+        return 0, f"unconstrained endpoints in mode {mode}"
+    listed = [line.strip() for line in match.group(2).splitlines() if line.strip()]
+    if len(listed) != int(match.group(1)):
+        raise Unreadable(f"{path} lists {len(listed)} unconstrained endpoints, not {match.group(1)}")
+    # An input port that no cell reads ends no path, and the timer lists it only
+    # because it has nothing behind it.
+    unread = unread_inputs(build)
+    left = [name for name in listed if name not in unread]
+    note = f"unconstrained endpoints in mode {mode}"
+    if len(left) < len(listed):
+        note += f" ({len(listed) - len(left)} unread input ports left out: {', '.join(sorted(set(listed) - set(left)))})"
+    return len(left), note
 
 
 def unmatched(build, mode):
