@@ -208,7 +208,8 @@ ci:
 	test $$flow_status -eq 0 && test "$$(cat $(BUILD)/ci_bench.status)" = 0 && \
 	  test "$$(cat $(BUILD)/ci_throughput.status)" = 0
 	$(MAKE) --no-print-directory flow-check
-	$(MAKE) --no-print-directory equivalence
+	$(MAKE) --no-print-directory equivalence; echo $$? > $(BUILD)/equivalence.status
+	python3 scripts/flow_check.py --build $(BUILD) --pending signoff/pending --only flow_check/equivalence
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory own-checks
 

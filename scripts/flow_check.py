@@ -126,6 +126,14 @@ def supply(build):
     return count, "unconnected supply pins"
 
 
+def equivalence(build):
+    status = read(build / "equivalence.status").strip()
+    if not status.isdigit():
+        raise Unreadable(f"{build / 'equivalence.status'} holds no exit status")
+    verdict = {"0": "proved equal", "1": "found different", "2": "left undecided"}.get(status, "failed to run")
+    return (0 if status == "0" else 1), f"proofs of the final netlist against the RTL failed ({verdict}, exit {status})"
+
+
 def load_pending(path):
     pending = {}
     for line in read(path).splitlines():
@@ -156,6 +164,9 @@ def main():
         items.append((f"flow_check/unmatched/{mode}", unmatched, (mode,)))
     items += [("flow_check/macros", macros, ()),
               ("flow_check/supply", supply, ())]
+    # The equivalence proof runs after the other items, so it is judged only on request.
+    if args.only and "flow_check/equivalence" in args.only:
+        items.append(("flow_check/equivalence", equivalence, ()))
 
     if args.only:
         items = [item for item in items if any(item[0].startswith(prefix) for prefix in args.only)]
