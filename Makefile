@@ -117,6 +117,7 @@ $(BUILD)/final.def: $(STAMPS)/final
 # flow check for CI
 flow-check: $(BUILD)/final.def
 	python3 scripts/flow_check.py --build $(BUILD) --modes $(MODES) --pending signoff/pending
+	python3 scripts/bump_sources.py $(BUILD)/final.def --toml signoff/$(DESIGN).toml --check
 
 # GDS merge
 # The kit's memories are abstracts without a layout. They stay empty cells in
