@@ -12,10 +12,13 @@ set_propagated_clock [all_clocks]
 
 # routing capacity
 # M2 carries the way into the M1 pins beside the rails, so it keeps back the
-# most. Above M3 the grid's straps already take a share.
+# most. Above M3 the grid's straps already take a share, and M5 to M6 cross
+# the memories' straps, where a further cut left M6 over capacity along the
+# residual columns' pin edges.
 set_global_routing_layer_adjustment M2 0.4
-set_global_routing_layer_adjustment M3 0.2
-set_global_routing_layer_adjustment M4-M7 0.1
+set_global_routing_layer_adjustment M3 0.1
+set_global_routing_layer_adjustment M4 0.05
+set_global_routing_layer_adjustment M5-M7 0.0
 
 # route
 puts "global route"
