@@ -174,9 +174,21 @@ module slsd_rbuf
   end
 
   // register the detector's word
+  // Each antenna registers its own bank's word beside its memories, and the
+  // antenna is chosen behind the registers. Chosen ahead of them, the word of
+  // a memory at the far end of the arm crossed the arm within the cycle of the
+  // memory's read.
+  logic [NUM_ANT-1:0][63:0] dt_words;
+  logic [1:0]               dt_antenna_d2;
+
   always_ff @(posedge clk) begin
-    dt_data <= bank_data[dt_antenna_d1][dt_bank_d1];
+    for (int a = 0; a < NUM_ANT; a++) begin
+      dt_words[a] <= bank_data[a][dt_bank_d1];
+    end
+    dt_antenna_d2 <= dt_antenna_d1;
   end
+
+  assign dt_data = dt_words[dt_antenna_d2];
 
   // request checks
   always_ff @(posedge clk) begin
