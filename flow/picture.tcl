@@ -11,4 +11,8 @@ foreach memory {fakeram_256x64 fakeregfile_32x46 fakeregfile_64x64} {
 read_def $::env(IN_DEF)
 
 # Supply nets are hidden, since the rails would cover the cells at this scale.
-save_image -width 2000 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(OUT_IMAGE)
+set width 2000
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set width $::env(IMAGE_WIDTH)
+}
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(OUT_IMAGE)

@@ -3,8 +3,9 @@ Runs
 
 Every run that decided something is listed here, failed ones too. Times are at
 the slow corner (SS, 0.63 V, 100 C) with the 813.8 ps period, 25 ps of setup
-uncertainty and 5% derates. Routing has not been reached, so overflow and DRC
-counts do not exist yet.
+uncertainty and 5% derates. From r09 on, the setup and hold figures after
+routing come from the flow's extraction; overflow is counted against the
+global router's adjusted capacity and DRC by the router's own check.
 
 .. list-table::
    :header-rows: 1
@@ -98,6 +99,29 @@ counts do not exist yet.
      - 
      - 62,100 placed
 
+   * - r08
+     - working sources, 05:10
+     - 2
+     - synthesis
+     - 140,312
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 49,332
+   * - r09
+     - a1880d4
+     - 2
+     - routed, GDS
+     - 140,542
+     - -62.1 placed, -12.6 after the tree, 0.00 at global route, +7.7 routed (SS)
+     - -1.90 placed, -0.33 after the tree, 0 routed
+     - +12.7 (FF), +31.8 (SS)
+     - 0
+     - 0
+     - 56,007 routed
+
 Records
 -------
 
@@ -106,3 +130,6 @@ Records
   paths by unit.
 - :doc:`r07-path-rework`: the rework of the longest paths and the run that
   continuous integration repeats.
+- :doc:`r08-size`: the cut of the cell count from 202,574 to 140,312 cells.
+- :doc:`r09-routed`: the first routed block, its clock tree rework, and the
+  first whole sign-off run.

@@ -22,6 +22,12 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# byte offsets of the AXI4-Lite addresses
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "every register is a 32-bit word on a word address, and writes select bytes by the strobes, so the slave ignores the two low address bits"
+
 [files]
 synth = "build/slsd/synth.v"
 def = "build/slsd/final.def"
