@@ -12,6 +12,8 @@ from collections import defaultdict
 UTILIZATION_TOLERANCE = 1.0
 CLOCK_PIN_TOLERANCE = 2.0
 MIN_TAPPED_GAP = 14.0
+ROW_HEIGHT = 0.27
+SITE_WIDTH = 0.054
 HOLD_STRIP_DENSITY = 50
 TOP_SIGNAL_LAYER = 7
 SCAN_CHAINS = 16
@@ -290,7 +292,9 @@ def main():
         }
         for side, gap in gaps.items():
             size = gap[2] - gap[0] if side in ("west", "east") else gap[3] - gap[1]
-            if 0.01 < size < MIN_TAPPED_GAP and not any(overlaps(gap, block) for block in hard):
+            # a gap too small for one row or site holds no cell that a tap must reach
+            least = SITE_WIDTH if side in ("west", "east") else ROW_HEIGHT
+            if least <= size < MIN_TAPPED_GAP and not any(overlaps(gap, block) for block in hard):
                 narrow.append((name, side, round(size, 2)))
     report.check("macro gaps", not narrow,
                  f"{len(narrow)} gaps under {MIN_TAPPED_GAP} um beside memories without a blockage {narrow[:12]}")
@@ -341,19 +345,27 @@ def main():
                 for term in terms:
                     net_of[term] = net
 
-            # nets reached from a net through buffers, as repair inserts them
+            # nets reached from a net through buffers and pairs of inverters,
+            # as repair inserts them, with the same polarity
             def through_buffers(net):
-                reached = {net}
-                frontier = [net]
+                reached = {(net, 0)}
+                frontier = [(net, 0)]
                 while frontier:
-                    current = frontier.pop()
+                    current, inverted = frontier.pop()
                     for inst, pin in layout["nets"].get(current, ()):
-                        if inst != "PIN" and pin == "A" and components[inst]["master"].startswith(("BUF", "HB")):
-                            output = net_of.get((inst, "Y"))
-                            if output and output not in reached:
-                                reached.add(output)
-                                frontier.append(output)
-                return reached
+                        if inst == "PIN" or pin != "A":
+                            continue
+                        master = components[inst]["master"]
+                        if master.startswith(("BUF", "HB")):
+                            step = (net_of.get((inst, "Y")), inverted)
+                        elif master.startswith("INV"):
+                            step = (net_of.get((inst, "Y")), 1 - inverted)
+                        else:
+                            continue
+                        if step[0] and step not in reached:
+                            reached.add(step)
+                            frontier.append(step)
+                return {current for current, inverted in reached if not inverted}
 
             broken = []
             for chain, members in chains.items():
