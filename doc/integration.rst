@@ -205,8 +205,10 @@ Hand-off views
 
 Two revisions ship, the base and the metal-only respin, each with the full set
 of views below. They share the outline, the pins and every layer below M1. The
-views are built by make from a clean checkout. The Makefile does not have the
-hand-off target yet, so none of these views has been produced so far.
+views are built by ``make views`` from a clean checkout into
+``build/slsd/views``. The base's views were first built from run r09, which is
+not signed off, so they serve floorplanning and early timing at the top, not a
+tape-out. The respin's views do not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -215,17 +217,22 @@ hand-off target yet, so none of these views has been produced so far.
    * - View
      - Content
    * - GDS
-     - the merged layout, standard cells and macros included
+     - the merged layout of the standard cells; the kit's memories have no
+       layout and stand as empty cells of their own names, to be replaced by
+       the memory layouts at the chip level
    * - LEF
      - the abstract, with the L outline, the pins on the west and south edges
        and obstructions over the block's area on M1 to M9
    * - Liberty
      - one timing view per corner, SS at 0.63 V and 100 C, and FF at 0.77 V
-       and 0 C, in the ``func`` mode
+       and 0 C, in the ``func`` mode, each written in a run with only its own
+       corner loaded and from constraints without the input drivers, which
+       the model would otherwise count into every arc
    * - Netlist
      - the routed Verilog netlist with the scan chains stitched
    * - SPEF
-     - parasitics of the routed block, one file per extraction corner
+     - parasitics of the routed block; the kit has one set of extraction
+       rules, so one file serves both corners
    * - SDC
      - the block's constraints for the ``func`` and ``shift`` modes
 
