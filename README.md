@@ -10,55 +10,54 @@ estimator. The specification is [doc/plan.rst](doc/plan.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), and the chip team's
 notes are in [doc/integration.rst](doc/integration.rst).
 
-![Placed block](runs/placed.png)
+![Routed block](runs/routed.png)
 
-The block is **not signed off**. It is placed with its clock tree built, and the
+The block is **not signed off**. It is routed and merged to GDS, and the
 figures below come from the runs named in the table and recorded in
 [runs/](runs/README.rst).
 
 ## Targets and results
 
-Figures are from run r07 (commit ff62f84, a clean clone as continuous
-integration runs it) unless the table says otherwise.
+Figures are from run r09 (commit a1880d4) unless the table says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C, 813.802 ps, 25 ps uncertainty, 5% OCV | slack at least 0 | -185.1 ps placed; -44.1 ps after the clock tree (TNS -3.2 ns) | r07 |
-| hold at SS and FF, 8 ps uncertainty | slack at least 0 | +1.6 ps at SS after the clock tree; FF not run | r07 |
-| port budgets (stream 366 ps, reports 326 ps, AXI4-Lite 814 ps) | in the SDC, from the mean clock arrival | sdc, constrained and exceptions pass in the early sign-off run | r07 |
-| SLVT share | at most 35% of cells | 7.95% | r07 |
-| starting utilization, spares included | 58% | 58.0% of the L | r07 |
-| signal layers | M1 to M7, M8 and M9 power only | signals set to M2 to M7, grid to M9; not routed yet | r07 |
-| static IR drop | 3% per rail | not run | |
-| spares | at least 1.5% of instances, every cell within 30 um of a group | 2.02% with tie cells (1.80% without), farthest cell 16 um | r07 |
-| size | about 80,000 cells | 202,574 cells at 2 engines | r07 |
-| engines | 2 to 8, nearest 80,000 cells | 2 (every value is above 80,000) | r01 to r03 |
-| window with 24 iterations | at most 614,400 cycles | 225,624 (workload; only 12 of its 24 sources are confirmed) | r07 bench |
-| full search, issue cycles times engines | at most 65,543 | 32,768 x 2 = 65,536 | r07 bench |
-| iteration at 6 engines | at most 8,000 cycles | 7,837 | r07 throughput |
-| testbench | every run passes | 7 of 11 runs pass; workload, backpressure, full_track and weak_unmask fail | r07 bench |
-| scan | 16 chains, shift through every chain | 16 chains pass the shift simulation | r07 |
-| sign-off | SIGNOFF PASS | no whole run yet | |
+| setup at SS 0.63 V 100 C, 813.802 ps, 25 ps uncertainty, 5% OCV | slack at least 0 | +7.7 ps routed, on the flow's extraction (placed -62.1 ps, after the clock tree -12.6 ps) | r09 |
+| hold at SS and FF, 8 ps uncertainty | slack at least 0 | +12.7 ps at FF, +31.8 ps at SS, routed | r09 |
+| port budgets (stream 366 ps, reports 326 ps, AXI4-Lite 814 ps) | in the SDC, from the mean clock arrival | met within the routed setup and hold figures; sdc, constrained and exceptions pass in the early sign-off run | r09 |
+| SLVT share | at most 35% of cells | 10.12% of placed cells | r09 |
+| starting utilization, spares included | 58% | 58.0% of the L (306 x 397 um) | r09 |
+| signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7, grid to M9, 0 router DRC markers, 0 unrouted nets | r09 |
+| static IR drop | 3% per rail | not measured yet: the whole sign-off run had not ended (feed points on the M9 bump pattern are configured) | r09 |
+| spares | at least 1.5% of instances, every cell within 30 um of a group | 2.14% of instances in 374 groups, farthest cell 14.4 um | r09 |
+| size | about 80,000 cells | 140,542 cells at 2 engines | r09 |
+| engines | 2 to 8, nearest 80,000 cells | 2 (every value is above 80,000) | r01 to r03, r08 |
+| window with 24 iterations | at most 614,400 cycles | 243,973 (workload; 13 of its 24 sources are confirmed) | r09 bench |
+| full search, issue cycles times engines | at most 65,543 | 32,768 x 2 = 65,536 | r09 bench |
+| iteration at 6 engines | at most 8,000 cycles | 7,918 | r09 throughput |
+| testbench | every run passes | 9 of 11 runs pass; workload and backpressure miss 11 of 24 sources | r09 bench |
+| scan | 16 chains, shift through every chain | 16 chains pass the shift simulation | r09 |
+| sign-off | SIGNOFF PASS | first whole run not ended; lock, design, size, equiv, lvs, crossings, placement and grid pass, bench open as listed, structure failed on four unread inputs that are now listed | r09 |
 
 ## Status
 
 The RTL, the reference model, the testbench, the constraints and the flow
-through the clock tree are in place at full size. What is open, each with its
-reason in `signoff/pending` or in the run records:
+through routing, GDS and the hand-off views are in place at full size. What is
+open, each with its reason in `signoff/pending` or in the run records:
 
-- Detection quality. The workload window confirms 12 of its 24 sources, and the
-  reference model agrees with the RTL bit for bit, so the fault lies in the
-  detection and reconstruction algorithm: the channel estimate from one S-PSS
-  under overlapping sources leaves residues that are confirmed again.
-- Size. The block is 202,574 cells at the lowest accepted engine count against
-  about 80,000 planned; the detector alone is about 105,000.
-- Timing. Setup misses by 44 ps after the clock tree, and the clk tree has
-  378 ps of skew.
-- Not reached: routing, GDS, the hand-off views, the whole sign-off run, IR
-  drop, equivalence, coverage and mutants (these wait for a passing bench), and
-  the metal-only respin.
-- The bench runs take about 90 s together against the sign-off command's
-  40 s guide.
+- Detection quality. The workload window confirms 13 of its 24 sources, and the
+  reference model agrees with the RTL bit for bit. With about six sync blocks
+  over every sample, the channel estimate from one S-PSS symbol leaves a
+  cancel residue 10 to 16 dB below each source, which buries the weakest ones.
+  Mutants and coverage wait for a passing bench.
+- Size. The block is 140,542 cells at the lowest accepted engine count against
+  about 80,000 planned. Most of the rest is storage that the plan asks for.
+- Sign-off. The first whole run on the routed block had not ended when these
+  figures were written: gate-level simulation, mutants, coverage, DRC,
+  routing, power, IR drop and the sign-off timing checks are still to be read.
+  The flow's own extraction gives +7.7 ps of setup slack at SS and +12.7 ps of
+  hold slack at FF.
+- Not reached: the metal-only respin.
 
 ## Building and testing
 
@@ -74,11 +73,15 @@ make ci
 ```
 
 It runs the sign-off command's lock, design and bench checks, the throughput
-script at 2, 6 and 8 engines and the built count, the flow at full size as far
-as it goes (placement and clock tree now), `signoff run --early` on the placed
-block, and the project's own checks (layout and scan rules, the four-state
-reset check, the scan shift through every chain, the SLVT share and the spare
-cells).
+script at 2, 6 and 8 engines and the built count, the flow at full size
+through detailed routing and the final extraction, the flow check (overflow,
+unrouted nets, router DRC, slack at both corners, unconstrained endpoints,
+constraints that match nothing, illegal macros, unconnected supply pins and
+the bump feed points, each failing unless `signoff/pending` lists it), the
+equivalence proof of the final netlist against the RTL, `signoff run --early`
+on the placed block, and the project's own checks (layout and scan rules, the
+four-state reset check, the scan shift through every chain, the SLVT share and
+the spare cells).
 
 Other targets:
 
@@ -87,7 +90,14 @@ Other targets:
 | `make synth` | the synthesized netlist and its cell counts |
 | `make floorplan` | the L outline, macros, pins, taps, power grid and scan flops |
 | `make place` | global and detailed placement with scan stitching and spare groups |
-| `make cts` | the clock trees and the repairs after them |
+| `make cts` | the clock trunk, the clock trees and the repairs after them |
+| `make groute` | global routing, repair on global routes and antenna repair |
+| `make route` | detailed routing, repair on the routed block and fillers |
+| `make final` | the final DEF, netlists, parasitics, reports and picture |
+| `make gds` | the GDS merge |
+| `make views` | the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode |
+| `make flow-check` | the flow check that CI runs on the routed block |
+| `make equivalence` | the equivalence proof of the final netlist against the RTL |
 | `make bench` | the sign-off command's function checks on the RTL |
 | `make early` | the sign-off command's early checks on the placed block |
 | `make own-checks` | the project's own checks listed above |
@@ -106,9 +116,9 @@ fresh checkout.
 | `model/` | the bit-exact reference model and the stimulus generator |
 | `tests/cases/` | vectors written by the generator (regenerate with `python3 model/scenario.py --all`) |
 | `constraints/` | one SDC for each mode (`func`, `shift`) |
-| `flow/` | the Tcl flow library: setup, floorplan, grid, placement, spares, clock tree |
+| `flow/` | the Tcl flow library: setup, floorplan, grid, placement, spares, clock tree, routing, final layout and views |
 | `tools/` | everything that names a tool: the make include, the synthesis script, tool notes |
-| `scripts/` | the project's own checks and the throughput script |
+| `scripts/` | the project's own checks, the flow check, the GDS merge, the bump feed points and the throughput script |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, review table and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
