@@ -125,7 +125,7 @@ def ssss_sign(id1, root):
     return sequences.ssss_sequence(id1, root).astype(np.int64)
 
 
-# Complex helpers on (re, im) pairs of int64 arrays
+# Complex arithmetic on (re, im) pairs of int64 arrays
 
 def twiddle_multiply(re, im, index):
     wr = TWIDDLE_RE[index]
