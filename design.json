@@ -89,7 +89,8 @@
       "+test=saturation",
       "+test=full_track",
       "+test=noise_only",
-      "+test=weak_unmask"
+      "+test=weak_unmask",
+      "+test=same_lag"
     ],
     "timescale": "1ns/1ps"
   },

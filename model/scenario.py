@@ -440,6 +440,20 @@ def case_weak_unmask():
                     description="a source 28 dB weaker than an overlapping strong one")
 
 
+def case_same_lag():
+    # Sources sending every slot, with windows three slots apart, so that each
+    # comes back at its old lag. The list of confirmed sources is emptied at
+    # every window start, or the second window would drop them all as repeats.
+    period = capture.SLOT_SAMPLES
+    sources = [
+        Source(201, 300.0, 14.0e3, -22.0, period=period),
+        Source(566, 1500.5, -23.0e3, -25.0, period=period),
+        Source(38, 2600.0, 4.0e3, -20.0, period=period),
+    ]
+    return Scenario("same_lag", 808, sources, noise_db=-48.0, windows=2, step=6,
+                    description="sources sending every slot, at the same lags in two windows three slots apart")
+
+
 CASES = {
     "workload": case_workload,
     "second_peak": case_second_peak,
@@ -448,6 +462,7 @@ CASES = {
     "full_track": case_full_track,
     "noise_only": case_noise_only,
     "weak_unmask": case_weak_unmask,
+    "same_lag": case_same_lag,
 }
 
 

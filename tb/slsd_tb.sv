@@ -2235,7 +2235,7 @@ module slsd_tb;
       "backpressure": test_backpressure();
       "full_track": test_full_track();
       "overruns": test_overruns();
-      "second_peak", "edges", "saturation", "noise_only", "weak_unmask": run_case(test_name, 1'b0);
+      "second_peak", "edges", "saturation", "noise_only", "weak_unmask", "same_lag": run_case(test_name, 1'b0);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
