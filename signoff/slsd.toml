@@ -62,3 +62,8 @@ scheme = "reset"
 from = ["rst_n", "axil_rst_n"]
 modes = ["func"]
 reason = "each pin reset is sampled by a three-flop synchronizer of its own clock, which synchronizes assertion and release alike"
+
+# the list of confirmed sources kept across window starts
+[[fault]]
+patch = "tests/faults/history_kept.patch"
+fails = "bench:run/test=same_lag"
