@@ -1,6 +1,10 @@
 include = "signoff/slsd.limits.toml"
 design = "design.json"
 
+# The gate-level run of full_track, which gives the activity for power, takes
+# over the default 40 minutes at this size, so every time-out is tripled.
+patience = 3
+
 # project models of the macros with a plain overwrite
 [[macro]]
 name = "fakeram_256x64"
@@ -40,7 +44,11 @@ stage = "layout"
 reason = "the scan chains are stitched after placement, and the scan outputs are tied low in the RTL"
 
 [power]
-workload = "test=workload"
+# The workload run misses sources for a detection reason (listed in
+# signoff/pending), so its gate-level run fails. The activity comes from the
+# full_track run instead, which keeps the search, detector and cancel busy
+# through five windows back to back.
+workload = "test=full_track"
 # The bumps stand on a 40 um checkerboard over the die, VDD and VSS
 # alternating, each over the nearest M9 strap of its net, and each feeds its
 # strap at three points under a 16 um pad.
