@@ -143,10 +143,61 @@ of simulation for the workload run each time. The checks that had ended:
      - pass
      - 4 of 4 and 7 of 7 items (layout run)
 
-Not finished when this record was written, and so neither passed nor failed
-here: gatesim, mutants, coverage, rtl, macros, routing, power, ir, drc,
-corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions,
-levels, goals, faults, record. The early run of continuous integration passed
-sdc, constrained, exceptions and placement on the placed block of the same
-commit. ``runs/signoff.csv`` is not recorded yet, because no whole run has
-ended.
+The whole run was stopped before its remaining checks ended. Its power, ir,
+coverage and mutants checks had ended in an error, because each needs the
+workload run to pass. The remaining layout, timing and project checks were
+then run on their own (``--only``, ``-j 4``), power and ir with the activity of
+the full_track run, and the fault check with the planted fault of the
+same_lag case, on the same layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Lines from the report
+   * - rtl
+     - pass
+     - 7 of 7 items; 1,747 of 107,899 compare points rest on 20,000 random
+       cycles instead of a proof
+   * - electrical, parasitics, corners, sdc, constrained, exceptions, macros,
+       routing
+     - pass
+     - 13, 3, 11, 21, 19, 3, 15 and 6 items
+   * - slack
+     - fail
+     - hold/shift/SS -26.95 ps and hold/shift/TT -5.50 ps, axil_rst_n to
+       u_crg.u_bus_reset.stage1_n; functional setup and hold pass at every
+       corner (worst setup +13.4 ps)
+   * - clocks
+     - fail
+     - port_skew/func/SS/clk 48.6 ps (at most 40.7 ps), 2 of 392 port
+       registers over, u_cap.gen_antenna[2].beat_sample[30] at 473 ps against
+       a mean of 424 ps
+   * - drc
+     - fail
+     - 13 markers of M7.W.2 (M7 wider than 640 nm) and 7,736 of V6.S.1-2-3 in
+       the grid's via arrays, on 248 of 1,240 windows
+   * - power
+     - pass
+     - 303.2 mW on the full_track activity; the memories' power is only what
+       the limits state, so this is an estimate
+   * - ir
+     - fail
+     - drop/VDD 38.47% (269 mV) at u_trk.u_timing.u_macro (266.1, 13.9),
+       drop/VSS 21.93% (154 mV) at u_search.u_cand.u_list_root0.u_macro
+       (303.4, 47.8)
+   * - faults
+     - pass
+     - 1 of 1: the kept list of confirmed sources fails run/test=same_lag
+   * - goals
+     - error
+     - the bench figures come only from a run that includes the bench
+
+Not run on this layout: gatesim (its whole-run pass had not ended), levels and
+record. ``runs/signoff.csv`` is not recorded yet. Each miss is listed in
+``signoff/pending`` with its figure. The drop is the largest miss: it is
+about thirteen times the limit on VDD. Its worst point is a tracking memory at
+the east end of the south arm, close to a VDD feed point, so the current
+does not get from the M9 straps to the memory's supply pins through enough
+vias and straps. The ir check's per-segment current files were not read yet.

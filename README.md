@@ -28,16 +28,16 @@ Figures are from run r09 (commit a1880d4) unless the table says otherwise.
 | SLVT share | at most 35% of cells | 10.12% of placed cells | r09 |
 | starting utilization, spares included | 58% | 58.0% of the L (306 x 397 um) | r09 |
 | signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7, grid to M9, 0 router DRC markers, 0 unrouted nets | r09 |
-| static IR drop | 3% per rail | not measured yet: the whole sign-off run had not ended (feed points on the M9 bump pattern are configured) | r09 |
+| static IR drop | 3% per rail | 38.5% on VDD, 21.9% on VSS at 303 mW (full_track activity), not met | r09 sign-off |
 | spares | at least 1.5% of instances, every cell within 30 um of a group | 2.14% of instances in 374 groups, farthest cell 14.4 um | r09 |
 | size | about 80,000 cells | 140,542 cells at 2 engines | r09 |
 | engines | 2 to 8, nearest 80,000 cells | 2 (every value is above 80,000) | r01 to r03, r08 |
 | window with 24 iterations | at most 614,400 cycles | 243,973 (workload; 13 of its 24 sources are confirmed) | r09 bench |
 | full search, issue cycles times engines | at most 65,543 | 32,768 x 2 = 65,536 | r09 bench |
 | iteration at 6 engines | at most 8,000 cycles | 7,918 | r09 throughput |
-| testbench | every run passes | 9 of 11 runs pass; workload and backpressure miss 11 of 24 sources | r09 bench |
+| testbench | every run passes | 10 of 12 runs pass; workload and backpressure miss 11 of 24 sources | r09 bench, same_lag added after |
 | scan | 16 chains, shift through every chain | 16 chains pass the shift simulation | r09 |
-| sign-off | SIGNOFF PASS | first whole run not ended; lock, design, size, equiv, lvs, crossings, placement and grid pass, bench open as listed, structure failed on four unread inputs that are now listed | r09 |
+| sign-off | SIGNOFF PASS | not passed; lock, design, size, equiv, rtl, lvs, crossings, placement, grid, macros, routing, parasitics, corners, electrical, sdc, constrained, exceptions, power and faults pass; ir, drc, slack (shift hold), clocks (port skew) fail and gatesim, mutants, coverage wait on the bench, all listed | r09 sign-off |
 
 ## Status
 
@@ -52,11 +52,14 @@ open, each with its reason in `signoff/pending` or in the run records:
   Mutants and coverage wait for a passing bench.
 - Size. The block is 140,542 cells at the lowest accepted engine count against
   about 80,000 planned. Most of the rest is storage that the plan asks for.
-- Sign-off. The first whole run on the routed block had not ended when these
-  figures were written: gate-level simulation, mutants, coverage, DRC,
-  routing, power, IR drop and the sign-off timing checks are still to be read.
-  The flow's own extraction gives +7.7 ps of setup slack at SS and +12.7 ps of
-  hold slack at FF.
+- Sign-off. The sign-off checks on the routed r09 block (runs/r09-routed.rst)
+  leave four misses. The static drop is 38.5% on VDD and 21.9% on VSS against
+  3%, worst at the south arm's east end. The grid's V6 via arrays and a few
+  M7 straps give 7,749 DRC markers. Hold in the shift mode misses by 27 ps on
+  the bus reset pin, which the shift constraints still time for hold. Two
+  capture port registers are 48.6 ps from the mean clock arrival against
+  40.7 ps. The power check takes its activity from the full_track run,
+  because the workload run fails.
 - Not reached: the metal-only respin.
 
 ## Building and testing
