@@ -383,10 +383,11 @@ module slsd_det
   assign even_in_im = channel_phase_select ? channel_late_im : sample_word[2][31:16];
 
   slsd_det_cmul #(
-    .A_W  (16),
-    .B_W  (16),
-    .SHIFT(15),
-    .OUT_W(17)
+    .A_W        (16),
+    .B_W        (16),
+    .SHIFT      (15),
+    .OUT_W      (17),
+    .LATE_STAGES(1)
   ) u_even_rotate (
     .clk   (clk),
     .a_re  (even_in_re),
@@ -398,10 +399,11 @@ module slsd_det
   );
 
   slsd_det_cmul #(
-    .A_W  (16),
-    .B_W  (16),
-    .SHIFT(15),
-    .OUT_W(17)
+    .A_W        (16),
+    .B_W        (16),
+    .SHIFT      (15),
+    .OUT_W      (17),
+    .LATE_STAGES(1)
   ) u_odd_rotate (
     .clk   (clk),
     .a_re  (sample_word[2][47:32]),
@@ -640,10 +642,11 @@ module slsd_det
   // S-SSS times the conjugate channel
   // The products keep 2^-5 of their value and saturate at 16 bits only for sources near full scale.
   slsd_det_cmul #(
-    .A_W  (16),
-    .B_W  (17),
-    .SHIFT(5),
-    .OUT_W(16)
+    .A_W        (16),
+    .B_W        (17),
+    .SHIFT      (5),
+    .OUT_W      (16),
+    .LATE_STAGES(2)
   ) u_product (
     .clk   (clk),
     .a_re  (product_sss_re[1]),

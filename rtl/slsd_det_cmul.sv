@@ -4,7 +4,8 @@ module slsd_det_cmul #(
   parameter int A_W = 18,
   parameter int B_W = 14,
   parameter int SHIFT = 12,
-  parameter int OUT_W = 18
+  parameter int OUT_W = 18,
+  parameter int LATE_STAGES = 0
 ) (
   input  logic                    clk,
   input  logic signed [A_W-1:0]   a_re,
@@ -135,6 +136,41 @@ module slsd_det_cmul #(
   if (!plan_fits(STAGES)) begin : gen_plan_check
     $error("slsd_det_cmul: the Dadda plan does not fit");
   end
+
+  // stages until two rows are left
+  function automatic int tree_depth();
+    int depth;
+    depth = STAGES;
+    for (int stage = STAGES; stage >= 0; stage--) begin
+      bit done;
+      done = 1'b1;
+      for (int c = 0; c < FULL_W; c++) begin
+        done = done && plan_height(stage, c) <= 2;
+      end
+      depth = done ? stage : depth;
+    end
+    return depth;
+  endfunction
+
+  // The last LATE_STAGES stages of the tree run after the product register,
+  // in the cycle of the final add.
+  localparam int EARLY_STAGES = tree_depth() - LATE_STAGES;
+
+  if (LATE_STAGES < 0 || EARLY_STAGES < 0 || EARLY_STAGES >= STAGES) begin : gen_split_check
+    $error("slsd_det_cmul: LATE_STAGES must lie within the tree");
+  end
+
+  // position of each column in the product register
+  function automatic int saved_offset(input int column);
+    int offset_bits;
+    offset_bits = 0;
+    for (int c = 0; c < column; c++) begin
+      offset_bits = offset_bits + plan_height(EARLY_STAGES, c);
+    end
+    return offset_bits;
+  endfunction
+
+  localparam int SAVED_W = saved_offset(FULL_W);
 
   // operand registers
   logic signed [A_W-1:0] ar;
@@ -289,13 +325,19 @@ module slsd_det_cmul #(
   // Dadda stages
   // Each column hands on its waiting bits, then its sums, then the carries
   // of the column below.
+  logic [HEIGHT-1:0] re_saved [FULL_W];
+  logic [HEIGHT-1:0] im_saved [FULL_W];
+
   for (genvar stage = 0; stage < STAGES; stage++) begin : gen_stage
     logic [HEIGHT-1:0] re_in [FULL_W];
     logic [HEIGHT-1:0] im_in [FULL_W];
     logic [HEIGHT-1:0] re_out [FULL_W];
     logic [HEIGHT-1:0] im_out [FULL_W];
 
-    if (stage == 0) begin : gen_first
+    if (stage == EARLY_STAGES) begin : gen_saved
+      assign re_in = re_saved;
+      assign im_in = im_saved;
+    end else if (stage == 0) begin : gen_first
       assign re_in = re_heap;
       assign im_in = im_heap;
     end else begin : gen_next
@@ -343,13 +385,47 @@ module slsd_det_cmul #(
     end
   end
 
-  // two rows and the carry out of the bits below the rounding point
+  // product register
+  // Only the bits that the tree holds at this stage are stored, all columns
+  // included, so that the carry of the low bits is formed after the register.
+  logic [HEIGHT-1:0] re_early [FULL_W];
+  logic [HEIGHT-1:0] im_early [FULL_W];
+  logic [SAVED_W-1:0] re_product;
+  logic [SAVED_W-1:0] im_product;
+
+  if (EARLY_STAGES == 0) begin : gen_save_heap
+    assign re_early = re_heap;
+    assign im_early = im_heap;
+  end else begin : gen_save_tree
+    assign re_early = gen_stage[EARLY_STAGES-1].re_out;
+    assign im_early = gen_stage[EARLY_STAGES-1].im_out;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < FULL_W; c++) begin
+      for (int i = 0; i < plan_height(EARLY_STAGES, c); i++) begin
+        re_product[saved_offset(c)+i] <= re_early[c][i];
+        im_product[saved_offset(c)+i] <= im_early[c][i];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < FULL_W; c++) begin
+      re_saved[c] = '0;
+      im_saved[c] = '0;
+      for (int i = 0; i < plan_height(EARLY_STAGES, c); i++) begin
+        re_saved[c][i] = re_product[saved_offset(c)+i];
+        im_saved[c][i] = im_product[saved_offset(c)+i];
+      end
+    end
+  end
+
+  // add the last two rows
   logic [FULL_W-1:0] re_first_row;
   logic [FULL_W-1:0] re_second_row;
   logic [FULL_W-1:0] im_first_row;
   logic [FULL_W-1:0] im_second_row;
-  logic [FULL_W:0]   re_low;
-  logic [FULL_W:0]   im_low;
 
   always_comb begin
     for (int c = 0; c < FULL_W; c++) begin
@@ -360,49 +436,32 @@ module slsd_det_cmul #(
     end
   end
 
-  assign re_low = add(FULL_W'(re_first_row[SHIFT-1:0]), FULL_W'(re_second_row[SHIFT-1:0]), 1'b0);
-  assign im_low = add(FULL_W'(im_first_row[SHIFT-1:0]), FULL_W'(im_second_row[SHIFT-1:0]), 1'b0);
-
-  // carry-save sums above the rounding point
-  logic [SHIFTED_W-1:0] re_first;
-  logic [SHIFTED_W-1:0] re_second;
-  logic                 re_carry;
-  logic [SHIFTED_W-1:0] im_first;
-  logic [SHIFTED_W-1:0] im_second;
-  logic                 im_carry;
-
-  always_ff @(posedge clk) begin
-    re_first <= re_first_row[FULL_W-1:SHIFT];
-    re_second <= re_second_row[FULL_W-1:SHIFT];
-    re_carry <= re_low[SHIFT];
-    im_first <= im_first_row[FULL_W-1:SHIFT];
-    im_second <= im_second_row[FULL_W-1:SHIFT];
-    im_carry <= im_low[SHIFT];
-  end
-
-  // add, then saturate
   logic signed [SHIFTED_W-1:0] scaled_re;
   logic signed [SHIFTED_W-1:0] scaled_im;
-  logic signed [OUT_W-1:0]     limited_re;
-  logic signed [OUT_W-1:0]     limited_im;
-
-  assign scaled_re = SHIFTED_W'(add(FULL_W'(re_first), FULL_W'(re_second), re_carry));
-  assign scaled_im = SHIFTED_W'(add(FULL_W'(im_first), FULL_W'(im_second), im_carry));
 
   always_ff @(posedge clk) begin
+    scaled_re <= SHIFTED_W'(add(re_first_row, re_second_row, 1'b0) >> SHIFT);
+    scaled_im <= SHIFTED_W'(add(im_first_row, im_second_row, 1'b0) >> SHIFT);
+  end
+
+  // saturate
+  logic signed [OUT_W-1:0] limited_re;
+  logic signed [OUT_W-1:0] limited_im;
+
+  always_comb begin
     if (scaled_re > SHIFTED_W'(OUT_MAX)) begin
-      limited_re <= OUT_MAX;
+      limited_re = OUT_MAX;
     end else if (scaled_re < SHIFTED_W'(OUT_MIN)) begin
-      limited_re <= OUT_MIN;
+      limited_re = OUT_MIN;
     end else begin
-      limited_re <= OUT_W'(scaled_re);
+      limited_re = OUT_W'(scaled_re);
     end
     if (scaled_im > SHIFTED_W'(OUT_MAX)) begin
-      limited_im <= OUT_MAX;
+      limited_im = OUT_MAX;
     end else if (scaled_im < SHIFTED_W'(OUT_MIN)) begin
-      limited_im <= OUT_MIN;
+      limited_im = OUT_MIN;
     end else begin
-      limited_im <= OUT_W'(scaled_im);
+      limited_im = OUT_W'(scaled_im);
     end
   end
 
