@@ -16,18 +16,20 @@ module slsd_eng
   // swap and sign change of the template code pair, so each antenna needs 128 real and
   // 128 imaginary codes. A sum R of 128 codes gives 2(R - 192), and the score is 8 times
   // the sum of (R - 192)^2; the three zero bits are added outside.
-  localparam int GROUP_TERMS = 16;
+  localparam int GROUP_TERMS = 8;
   localparam int GROUPS = TEMPLATE_LEN / GROUP_TERMS;
+  localparam int QUARTERS = 4;
+  localparam int QUARTER_GROUPS = GROUPS / QUARTERS;
   localparam int SUMS = 2 * NUM_ANT;
 
   logic [4*TEMPLATE_LEN-1:0] template_bits;
   logic [SUMS-1:0][TEMPLATE_LEN-1:0][1:0] codes;
-  logic [SUMS-1:0][GROUPS-1:0][5:0] group_sum;
+  logic [SUMS-1:0][GROUPS-1:0][4:0] group_sum;
+  logic [SUMS-1:0][QUARTERS-1:0][6:0] quarter_sum;
   logic [SUMS-1:0][8:0] total;
   logic [SUMS-1:0][7:0] magnitude;
   logic [SUMS-1:0][15:0] square;
   logic [NUM_ANT-1:0][16:0] pair;
-  logic [SCORE_W-4:0] sum;
 
   // take the template of the engine's next hypothesis
   always_ff @(posedge template_clk) begin
@@ -53,27 +55,41 @@ module slsd_eng
     end
   end
 
-  // sum groups of sixteen codes
+  // sum groups of eight codes
   always_ff @(posedge clk) begin
     for (int s = 0; s < SUMS; s++) begin
       for (int g = 0; g < GROUPS; g++) begin
-        logic [5:0] group;
+        logic [4:0] group;
         group = '0;
         for (int t = 0; t < GROUP_TERMS; t++) begin
-          group = group + 6'(codes[s][GROUP_TERMS*g+t]);
+          group = group + 5'(codes[s][GROUP_TERMS*g+t]);
         end
         group_sum[s][g] <= group;
       end
     end
   end
 
-  // add the groups
+  // add the groups of each quarter
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SUMS; s++) begin
+      for (int q = 0; q < QUARTERS; q++) begin
+        logic [6:0] quarter;
+        quarter = '0;
+        for (int g = 0; g < QUARTER_GROUPS; g++) begin
+          quarter = quarter + 7'(group_sum[s][QUARTER_GROUPS*q+g]);
+        end
+        quarter_sum[s][q] <= quarter;
+      end
+    end
+  end
+
+  // add the quarters
   always_ff @(posedge clk) begin
     for (int s = 0; s < SUMS; s++) begin
       logic [8:0] all;
       all = '0;
-      for (int g = 0; g < GROUPS; g++) begin
-        all = all + 9'(group_sum[s][g]);
+      for (int q = 0; q < QUARTERS; q++) begin
+        all = all + 9'(quarter_sum[s][q]);
       end
       total[s] <= all;
     end
@@ -106,12 +122,7 @@ module slsd_eng
 
   // add the antennas
   always_ff @(posedge clk) begin
-    sum <= ((SCORE_W-3)'(pair[0]) + (SCORE_W-3)'(pair[1])) + ((SCORE_W-3)'(pair[2]) + (SCORE_W-3)'(pair[3]));
-  end
-
-  // The sums finish a stage early, and the score keeps the array's latency of seven.
-  always_ff @(posedge clk) begin
-    score <= sum;
+    score <= ((SCORE_W-3)'(pair[0]) + (SCORE_W-3)'(pair[1])) + ((SCORE_W-3)'(pair[2]) + (SCORE_W-3)'(pair[3]));
   end
 
 endmodule
