@@ -20,10 +20,6 @@ module slsd_det_check (
   localparam int OFFSETS = 5;
   localparam int LAST_ELEMENT = 128;
 
-  function automatic logic signed [9:0] signed_term(input logic negative, input logic signed [8:0] value);
-    return negative ? -10'(value) : 10'(value);
-  endfunction
-
   // sign window, and sum and difference of each previous waveform sample's parts
   logic [3:0]        window_re;
   logic [3:0]        window_im;
@@ -73,9 +69,13 @@ module slsd_det_check (
         position = r + d;
         outside = (edge_low && position < 2) || (edge_high && position > 3);
         same = sign_re[position] == sign_im[position];
+        // Negate a part by inverting it and adding the sign as one more
+        // operand of the sum, which keeps the increment out of the path.
         if (rst_n && accumulate && !outside) begin
-          term_re[d] = term_re[d] + 11'(signed_term(sign_re[position], same ? part_sum[r] : part_diff[r]));
-          term_im[d] = term_im[d] + 11'(signed_term(sign_im[position], same ? part_diff[r] : part_sum[r]));
+          term_re[d] = term_re[d] + (11'(same ? part_sum[r] : part_diff[r]) ^ {11{sign_re[position]}})
+                     + 11'(sign_re[position]);
+          term_im[d] = term_im[d] + (11'(same ? part_diff[r] : part_sum[r]) ^ {11{sign_im[position]}})
+                     + 11'(sign_im[position]);
         end
       end
     end
