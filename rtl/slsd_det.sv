@@ -747,10 +747,8 @@ module slsd_det
   end
 
   // products summed and quantized to 4 bits
-  logic signed [17:0] product_sum_re;
-  logic signed [17:0] product_sum_im;
-  logic signed [17:0] z_sum_re;
-  logic signed [17:0] z_sum_im;
+  logic signed [18:0] z_part_re [2];
+  logic signed [18:0] z_part_im [2];
   logic signed [3:0]  z_re;
   logic signed [3:0]  z_im;
   logic               z_valid;
@@ -773,21 +771,26 @@ module slsd_det
 
   assign z_half = z_exponent == 5'd0 ? 19'sd0 : 19'sd1 <<< (z_exponent - 5'd1);
 
-  always_comb begin
-    product_sum_re = '0;
-    product_sum_im = '0;
-    for (int a = 0; a < NUM_ANT; a++) begin
-      product_sum_re = product_sum_re + 18'(signed'(buffer_q[a][15:0]));
-      product_sum_im = product_sum_im + 18'(signed'(buffer_q[a][31:16]));
+  // the transform's input index 0 carries no element
+  // The antennas are added in pairs, the first pair with the rounding half,
+  // and the pairs in the rounding step.
+  always_ff @(posedge clk) begin
+    if (identify_position[1] == 7'd0) begin
+      z_part_re[0] <= z_half;
+      z_part_im[0] <= z_half;
+      z_part_re[1] <= '0;
+      z_part_im[1] <= '0;
+    end else begin
+      z_part_re[0] <= 19'(signed'(buffer_q[0][15:0])) + 19'(signed'(buffer_q[1][15:0])) + z_half;
+      z_part_im[0] <= 19'(signed'(buffer_q[0][31:16])) + 19'(signed'(buffer_q[1][31:16])) + z_half;
+      z_part_re[1] <= 19'(signed'(buffer_q[2][15:0])) + 19'(signed'(buffer_q[3][15:0]));
+      z_part_im[1] <= 19'(signed'(buffer_q[2][31:16])) + 19'(signed'(buffer_q[3][31:16]));
     end
   end
 
-  // the transform's input index 0 carries no element
   always_ff @(posedge clk) begin
-    z_sum_re <= identify_position[1] == 7'd0 ? 18'sd0 : product_sum_re;
-    z_sum_im <= identify_position[1] == 7'd0 ? 18'sd0 : product_sum_im;
-    z_rounded_re <= 19'(z_sum_re) + z_half;
-    z_rounded_im <= 19'(z_sum_im) + z_half;
+    z_rounded_re <= z_part_re[0] + z_part_re[1];
+    z_rounded_im <= z_part_im[0] + z_part_im[1];
     z_re <= quantize(z_rounded_re, z_exponent);
     z_im <= quantize(z_rounded_im, z_exponent);
   end
@@ -913,32 +916,41 @@ module slsd_det
     end
   end
 
-  logic term_valid_q;
-  logic term_slope_q;
+  logic               term_valid_q;
+  logic               term_slope_q;
+  logic               half_valid;
+  logic               half_slope;
+  logic signed [18:0] half_re [2];
+  logic signed [18:0] half_im [2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       term_valid_q <= 1'b0;
+      half_valid <= 1'b0;
       term_sum_valid <= 1'b0;
     end else begin
       term_valid_q <= term_valid;
-      term_sum_valid <= term_valid_q;
+      half_valid <= term_valid_q;
+      term_sum_valid <= half_valid;
     end
     term_slope_q <= term_slope;
+    half_slope <= term_slope_q;
+    term_sum_slope <= half_slope;
+  end
+
+  // add the terms of each antenna pair, then the pairs
+  // The extra step delays the last slope update by a cycle, which the three
+  // idle cycles at the end of the identity reads still cover.
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++) begin
+      half_re[h] <= 19'(term_rr[2*h]) + 19'(term_ii[2*h]) + 19'(term_rr[2*h+1]) + 19'(term_ii[2*h+1]);
+      half_im[h] <= 19'(term_ir[2*h]) - 19'(term_ri[2*h]) + 19'(term_ir[2*h+1]) - 19'(term_ri[2*h+1]);
+    end
   end
 
   always_ff @(posedge clk) begin
-    logic signed [19:0] sum_re;
-    logic signed [19:0] sum_im;
-    sum_re = '0;
-    sum_im = '0;
-    for (int a = 0; a < NUM_ANT; a++) begin
-      sum_re = sum_re + 20'(term_rr[a]) + 20'(term_ii[a]);
-      sum_im = sum_im + 20'(term_ir[a]) - 20'(term_ri[a]);
-    end
-    term_sum_re <= sum_re;
-    term_sum_im <= sum_im;
-    term_sum_slope <= term_slope_q;
+    term_sum_re <= 20'(half_re[0]) + 20'(half_re[1]);
+    term_sum_im <= 20'(half_im[0]) + 20'(half_im[1]);
   end
 
   always_ff @(posedge clk) begin
@@ -1015,7 +1027,8 @@ module slsd_det
   // decisions
 
   logic [2:0]         decide_step;
-  logic signed [29:0] fine_product;
+  logic signed [22:0] fine_high;
+  logic signed [22:0] fine_low;
   logic signed [19:0] fine;
   logic signed [19:0] total;
   logic signed [16:0] delay;
@@ -1023,7 +1036,7 @@ module slsd_det
   logic               match;
   logic               second;
   logic signed [13:0] block;
-  logic [8:0]         lead;
+  logic               lead_long;
   logic [19:0]        phase_start;
   logic [19:0]        phase_product;
 
@@ -1041,14 +1054,17 @@ module slsd_det
     end else begin
       decide_step <= decide_step + 3'd1;
     end
-    fine_product <= 30'(frequency_angle) * 30'sd7654;
-    fine <= 20'((fine_product + 30'sd131072) >>> 18);
+    // Scale the angle by 7654 in two parts (59 * 128 + 51 * 2), which the
+    // rounding step adds.
+    fine_high <= 23'(frequency_angle) * 23'sd59;
+    fine_low <= 23'(frequency_angle) * 23'sd51;
+    fine <= 20'(((30'(fine_high) <<< 7) + (30'(fine_low) <<< 1) + 30'sd131072) >>> 18);
     total <= coarse + fine;
     match <= {energy_other, 2'b00} > {2'b00, energy_here};
     second <= check_before && match;
     block <= 14'({1'b0, lag_q, 1'b0}) - 14'sd18 - (second ? 14'sd274 : 14'sd0);
-    lead <= 9'(18 + (second ? 274 : 0));
-    phase_product <= 20'(29'(unsigned'(total)) * 29'(lead));
+    lead_long <= second;
+    phase_product <= lead_long ? 20'(unsigned'(total)) * 20'd292 : 20'(unsigned'(total)) * 20'd18;
     phase_start <= 20'(phase_product) + 20'(unsigned'(fine) << 7);
   end
 
