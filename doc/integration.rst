@@ -26,8 +26,8 @@ strap of ``slsd``, on any layer, so you can place the channel estimator there
 without a blockage. The block has no pins on its north edge, its east edge or
 the two edges of the notch.
 
-The block routes its signals on M1 to M7 and its power mesh on M8 and M9 over
-its whole area, so chip-level signals cannot cross it. Route them around the
+The block routes its signals on M1 to M7, with power straps on M5 to M7, and its
+power mesh on M8 and M9 over its whole area, so chip-level signals cannot cross it. Route them around the
 L.
 
 

@@ -723,9 +723,12 @@ Power grid
 ==========
 
 Rails run on M1 and M2 along the rows. Straps on M5 and M6 cross the core and
-the macros, and M5 meets the macros' M4 supply pins. A mesh on M8 and M9 is fed
-from a bump pattern on M9 and carries power alone. M7 carries signals, with via
-stacks only where it crosses the mesh connections.
+the macros, and M5 meets the macros' M4 supply pins. M7 straps cross the M6
+straps and the M8 mesh, and a mesh on M8 and M9 is fed from a bump pattern on
+M9 and carries power alone. Each strap layer crosses the one below it: M6 and
+M8 both run horizontally, and joined directly they would meet only where two
+straps happen to overlap. M7 carries signals between its straps, which take
+about a tenth of its tracks.
 
 Each strap and mesh line is a pair of ``VDD`` and ``VSS`` wires repeated at
 the pitch below. The memories get a 1 um halo in the grid.
@@ -754,6 +757,11 @@ the pitch below. The memories get a 1 um halo in the grid.
      - horizontal
      - 0.288
      - 5.4
+   * - M7
+     - straps, M6 to M8
+     - vertical
+     - 0.544
+     - 10.8
    * - M8
      - mesh
      - horizontal
