@@ -53,10 +53,10 @@ set_output_delay {*}$bus_edge -max 4000 [get_ports {scan_out[15]}]
 set_output_delay {*}$bus_edge -min 0 [get_ports {scan_out[15]}]
 
 # functional pins
-# The tester holds every other pin steady while the chains shift, resets
-# included, since the synchronizers are bypassed. Each gets an arrival at the
-# core clock and is bounded to one shift period instead of a port budget.
-set static_inputs [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tuser rpt_ready rst_n axil_rst_n
+# The tester holds every other pin steady while the chains shift. Each gets an
+# arrival at the core clock and is bounded to one shift period instead of a
+# port budget.
+set static_inputs [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tuser rpt_ready
                               s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstrb* s_axil_wvalid
                               s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_rready}]
 set static_outputs [get_ports {s_axis_tready rpt_data* rpt_valid s_axil_awready s_axil_wready
@@ -68,3 +68,19 @@ set_output_delay {*}$core_edge 0 $static_outputs
 set_max_delay 10000 -from $static_inputs
 # static functional outputs, bounded to one shift period
 set_max_delay 10000 -to $static_outputs
+
+# resets
+# The synchronizers are bypassed in this mode, but each pin still reaches the
+# first stage of its synchronizer, which samples it as in the functional mode.
+# The pins are asynchronous, so each is bounded to one shift period without
+# clock latency and has no hold check, as in the functional constraints.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock axil_clk 0 [get_ports axil_rst_n]
+# asynchronous reset, bounded to one shift period at the core synchronizer
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
+# asynchronous reset, sampled by the core synchronizer
+set_false_path -hold -from [get_ports rst_n]
+# asynchronous reset, bounded to one shift period at the bus synchronizer
+set_max_delay 10000 -ignore_clock_latency -from [get_ports axil_rst_n]
+# asynchronous reset, sampled by the bus synchronizer
+set_false_path -hold -from [get_ports axil_rst_n]
