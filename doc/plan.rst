@@ -800,6 +800,12 @@ bus-to-core bit would need that much hold delay. A chain of BUFx4 buffers at
 the ``axil_clk`` pin therefore delays its tree until its mean register arrival
 lies within 15 ps of the core tree's.
 
+The port budgets count from the mean register arrival of each clock, and a
+register on a port path must be clocked within 5% of the period of it
+(40.7 ps). After the tree, a port register more than 20 ps off the mean is
+moved to the nearest leaf of the same clock net (never across a clock gate)
+whose registers lie within 8 ps of the mean.
+
 
 Scan
 ====

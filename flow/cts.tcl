@@ -163,6 +163,89 @@ if {[llength $bus_cells]} {
 puts [format "bus clock balance: %d buffers, mean arrival %.1f ps against the core's %.1f ps" \
   $bus_steps [mean_clock_arrival axil_clk slow] $core_mean]
 
+# port registers near the mean arrival
+# Port budgets count from the mean arrival, and sign-off holds every register
+# on a port path within 5% of the period of it. A port register that the tree
+# clocks further off is moved to the leaf of the nearest register of the same
+# clock net before the tree (so never across a clock gate) whose arrival lies
+# close to the mean.
+proc clock_arrival_at {name} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 6 [get_pins $name/CLK]]
+  if {[regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+    return [list $clock [expr {($early + $late) / 2}]]
+  }
+  error "no clock arrival at $name/CLK"
+}
+
+set test_ports {scan_in* scan_enable test_mode rst_n axil_rst_n}
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  set test 0
+  foreach pattern $test_ports {
+    if {[string match $pattern [get_name $port]]} { set test 1 }
+  }
+  if {!$test} { lappend data_inputs $port }
+}
+set data_outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_out* [get_name $port]]} { lappend data_outputs $port }
+}
+set port_flops {}
+foreach pin [get_fanout -from $data_inputs -endpoints_only -flat] {
+  set inst [$pin instance]
+  if {$inst ne "NULL" && $inst ne ""} { lappend port_flops [get_full_name $inst] }
+}
+foreach pin [get_fanin -to $data_outputs -startpoints_only -flat] {
+  set inst [$pin instance]
+  if {$inst ne "NULL" && $inst ne ""} { lappend port_flops [get_full_name $inst] }
+}
+set port_flops [lsort -unique $port_flops]
+
+set group_of [dict create]
+dict for {net flops} $flops_by_clock {
+  foreach flop $flops { dict set group_of [$flop getName] $net }
+}
+set means [dict create clk [mean_clock_arrival clk slow] axil_clk [mean_clock_arrival axil_clk slow]]
+set moved 0
+foreach name $port_flops {
+  if {![dict exists $group_of $name]} continue
+  lassign [clock_arrival_at $name] clock arrival
+  if {![dict exists $means $clock]} continue
+  set mean [dict get $means $clock]
+  if {abs($arrival - $mean) <= 20.0} continue
+
+  # nearest leaf of the same net near the mean
+  set flop [$block findInst $name]
+  set clock_net [[$flop findITerm CLK] getNet]
+  lassign [$flop getLocation] x y
+  set ranked {}
+  foreach other [dict get $flops_by_clock [dict get $group_of $name]] {
+    if {[[$other findITerm CLK] getNet] eq $clock_net} continue
+    lassign [$other getLocation] ox oy
+    lappend ranked [list [expr {abs($ox - $x) + abs($oy - $y)}] [$other getName]]
+  }
+  set best ""
+  foreach entry [lrange [lsort -integer -index 0 $ranked] 0 199] {
+    lassign $entry distance other
+    if {abs([lindex [clock_arrival_at $other] 1] - $mean) <= 8.0} {
+      set best [[[$block findInst $other] findITerm CLK] getNet]
+      break
+    }
+  }
+  if {$best eq ""} {
+    puts [format "port register %s at %.1f ps, mean %.1f ps: no leaf near the mean" $name $arrival $mean]
+    continue
+  }
+  set term [$flop findITerm CLK]
+  $term disconnect
+  $term connect $best
+  incr moved
+  estimate_parasitics -placement
+  puts [format "port register %s: %.1f ps against the mean %.1f ps, moved to %s (%.1f um away)" $name $arrival \
+    $mean [$best getName] [expr {double($distance) / $dbu}]]
+}
+puts "port registers: [llength $port_flops], $moved moved to another leaf"
+
 # timing after the tree
 # Port budgets count from the mean arrival of the built tree, so the
 # constraints are read again now.
