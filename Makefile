@@ -18,7 +18,7 @@ MEMORY_PATTERN := fake(ram|regfile)_.*
 SETTINGS := flow/config.mk tools/tools.mk
 LAYOUT_COMMON := flow/setup.tcl $(FLOW_SDC) $(SETTINGS)
 
-.PHONY: all synth floorplan place cts groute route final flow-check gds views bench early check-layout vt-mix spares-check own-checks throughput ci clean FORCE
+.PHONY: all synth floorplan place cts groute route final flow-check gds views bench early signoff check-layout vt-mix spares-check own-checks throughput ci clean FORCE
 all: place
 
 # content stamps
@@ -174,6 +174,14 @@ bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(BUILD)/bench
 early: $(BUILD)/placed.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def --out $(BUILD)/early
+
+# whole sign-off
+# Builds the block to GDS from this checkout, then runs every check of the
+# sign-off command and the project's own checks. It takes hours and is not part
+# of continuous integration.
+signoff: $(BUILD)/final.gds
+	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff; status=$$?; \
+	  $(MAKE) --no-print-directory own-checks && exit $$status
 
 # own checks
 include tools/checks.mk
