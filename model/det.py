@@ -258,6 +258,19 @@ def cordic_angle(x, y):
 CORDIC_ATAN = [int(np.floor(np.arctan(2.0 ** -i) / (2 * np.pi) * 65536 + 0.5)) for i in range(CORDIC_ITERATIONS)]
 
 
+def smooth(re, im):
+    """Weighted window across subcarriers, the edge elements repeated beyond the band."""
+    element = np.arange(SEQ)
+    sum_re = np.zeros(SEQ, dtype=np.int64)
+    sum_im = np.zeros(SEQ, dtype=np.int64)
+    for j, tap in enumerate(SMOOTHING_TAPS):
+        source = np.clip(element + j - SMOOTHING_HALF, 0, SEQ - 1)
+        sum_re += tap * np.asarray(re, dtype=np.int64)[source]
+        sum_im += tap * np.asarray(im, dtype=np.int64)[source]
+    half = 1 << (SMOOTHING_SHIFT - 1)
+    return (sum_re + half) >> SMOOTHING_SHIFT, (sum_im + half) >> SMOOTHING_SHIFT
+
+
 class Result:
     def __init__(self):
         self.confirmed = 0
@@ -388,9 +401,10 @@ def detect(residual_i, residual_q, lag, root, offset, threshold, waveform_words,
         s_re, s_im = sss[antenna]
         h_re = saturate(p_re * pss_sign, 16)
         h_im = saturate(p_im * pss_sign, 16)
+        g_re, g_im = smooth(h_re, h_im)
         half = 1 << (PRODUCT_SHIFT - 1)
-        prod_re = saturate((s_re * h_re + s_im * h_im + half) >> PRODUCT_SHIFT, 16)
-        prod_im = saturate((s_im * h_re - s_re * h_im + half) >> PRODUCT_SHIFT, 16)
+        prod_re = saturate((s_re * g_re + s_im * g_im + half) >> PRODUCT_SHIFT, 16)
+        prod_im = saturate((s_im * g_re - s_re * g_im + half) >> PRODUCT_SHIFT, 16)
         channel.append((h_re, h_im, prod_re, prod_im))
     z_re = sum(c[2] for c in channel)
     z_im = sum(c[3] for c in channel)
@@ -475,15 +489,7 @@ def detect(residual_i, residual_q, lag, root, offset, threshold, waveform_words,
     for antenna in range(NUM_ANTENNAS):
         h_re, h_im = channel[antenna][0], channel[antenna][1]
         c_re, c_im = rotate(h_re, h_im, phase)
-        smooth_re = np.zeros(SEQ, dtype=np.int64)
-        smooth_im = np.zeros(SEQ, dtype=np.int64)
-        for j, tap in enumerate(SMOOTHING_TAPS):
-            source = np.clip(element + j - SMOOTHING_HALF, 0, SEQ - 1)
-            smooth_re += tap * c_re[source]
-            smooth_im += tap * c_im[source]
-        half = 1 << (SMOOTHING_SHIFT - 1)
-        smooth_re = (smooth_re + half) >> SMOOTHING_SHIFT
-        smooth_im = (smooth_im + half) >> SMOOTHING_SHIFT
+        smooth_re, smooth_im = smooth(c_re, c_im)
         words = [0] * N
         for half_index, sign in enumerate((pss_sign, sss_sign)):
             u_re = np.zeros(N, dtype=np.int64)
