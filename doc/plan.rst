@@ -256,8 +256,8 @@ The detector transforms the symbols at samples 2L and 2L + 548 of every
 antenna, with the prefix removed and the candidate's frequency offset taken
 out. The second of them is an S-SSS in both cases. A candidate above lag 1,646
 would need samples past the window's end, so it is dropped without a read. The
-S-SSS search combines the antennas coherently, with the S-PSS as channel
-reference, and scores the 336 identities of the candidate's root in three
+S-SSS search combines the antennas coherently, with the S-PSS channel estimate
+as reference, and scores the 336 identities of the candidate's root in three
 passes of 112 cyclic shifts. Because the second S-SSS sequence is an
 m-sequence, each pass is one 128-point Walsh-Hadamard transform. The metric is \|C\|^2 / (127 sum \|Z\|^2) in units of
 1/65,536, where Z are the combined products quantized to 4 bits and C their
@@ -289,9 +289,13 @@ it is reported and never moves the block start. A block fits when its start
 lies from 0 to 3,000, so that all 1,096 samples lie inside the window. A
 candidate that does not fit is dropped without a reconstruction.
 
-A confirmed source that fits gets a channel estimate per antenna and
-subcarrier, restricted to delays within the cyclic prefix by smoothing across
-eleven subcarriers with the weights 1, 2, 3, 4, 4, 4, 4, 4, 3, 2, 1 over 32.
+The channel estimate of every antenna is restricted to delays within the
+cyclic prefix by smoothing across eleven subcarriers with the weights 1, 2, 3,
+4, 4, 4, 4, 4, 3, 2, 1 over 32, the edge subcarriers repeated beyond the band.
+The identity products use the smoothed estimate, which lets a crowded window
+confirm more of its weaker sources, while the slope and the power use the
+estimate as it is. A confirmed source that fits has its estimate rotated to the
+frame start and smoothed again for the reconstruction.
 Without that restriction the estimate of a strong source also takes in a weak
 source that overlaps it, and the cancel removes half of the weak one. The
 window is wider than the prefix alone asks for, because a residual frequency
@@ -400,7 +404,11 @@ to score, because its last 127 lags wait for the last cancelled word. Each other
 hypothesis takes ceil(675 / N) cycles.
 
 As built, the transform's latency is 157 cycles, drain included, so a transform
-step takes 1,024 + 156 = 1,180 cycles. The cancel takes 1,110 cycles from start
+step takes 1,024 + 156 = 1,180 cycles. The detector smooths each antenna's
+channel estimate in one pass over the reconstruction buffers between the S-PSS
+and the S-SSS transforms, and it holds its residual reads for 16 cycles ahead
+of the last S-SSS symbol to leave the buffers to those passes, so the forward
+step takes 16 cycles more. The cancel takes 1,110 cycles from start
 to done, and 1,112 with an odd block start.
 
 .. list-table:: Iteration budget in cycles
@@ -417,11 +425,11 @@ to done, and 1,112 with an odd block start.
      - 50
      - 50
      - 50
-   * - Forward transforms (8)
-     - 1,192
-     - 1,192
-     - 1,192
-     - 1,192
+   * - Forward transforms (8), channel smoothing
+     - 1,208
+     - 1,208
+     - 1,208
+     - 1,208
    * - S-SSS search, S-PSS check in parallel
      - 450
      - 450
@@ -453,12 +461,12 @@ to done, and 1,112 with an odd block start.
      - 20
      - 20
    * - Iteration
-     - 14,552
-     - 9,281
-     - 7,535
-     - 6,661
+     - 14,568
+     - 9,297
+     - 7,551
+     - 6,677
 
-At N = 6 the iteration has 465 cycles (5.8%) in hand against 8,000. If the
+At N = 6 the iteration has 449 cycles (5.6%) in hand against 8,000. If the
 re-search had to refill its window register between hypotheses it would lose
 about 31 x 21 = 650 cycles and miss, which the saved window register avoids.
 
@@ -482,20 +490,20 @@ about 31 x 21 = 650 cycles and miss, which the saved window register avoids.
      - 65,538
      - 65,536
    * - 24 iterations
-     - 349,248
-     - 222,744
-     - 180,840
-     - 159,864
+     - 349,632
+     - 223,128
+     - 181,224
+     - 160,248
    * - Window
-     - 382,016
-     - 239,128
-     - 191,763
-     - 168,056
+     - 382,400
+     - 239,512
+     - 192,147
+     - 168,440
    * - Margin against 614,400
-     - 232,384
-     - 375,272
-     - 422,637
-     - 446,344
+     - 232,000
+     - 374,888
+     - 422,253
+     - 445,960
    * - Largest iteration that still fits
      - 24,234
      - 24,917
@@ -504,7 +512,7 @@ about 31 x 21 = 650 cycles and miss, which the saved window register avoids.
 
 The window figures leave out the search's pipeline latency and the closing
 report, a few tens of cycles. A dropped candidate costs the pop and the
-detection, 1,692 cycles, and counts as an iteration. Issue cycles times N stay
+detection, 1,708 cycles, and counts as an iteration. Issue cycles times N stay
 at most 65,543 for every N from 2 to 8, because the last cycle leaves at most
 N - 1 engines idle.
 
@@ -872,10 +880,10 @@ Sizes and margins
      - 10,923 cycles
      - ceil(65,536 / 6)
    * - Iteration at N = 6
-     - 7,535 cycles
-     - 5.8% under 8,000
+     - 7,551 cycles
+     - 5.6% under 8,000
    * - Window at N = 2
-     - 382,016 cycles
+     - 382,400 cycles
      - 37.8% under one slot
    * - Macro area
      - 27,591.6 um2

@@ -166,6 +166,8 @@ module slsd_det
   logic [19:0]        read_phase;
   logic [WORD_W-1:0]  next_base;
   logic               read_fire;
+  logic               read_hold;
+  logic [4:0]         pause_count;
 
   // word 128 of every symbol only closes the check's correlation
   always_comb begin
@@ -204,8 +206,27 @@ module slsd_det
     end
   end
 
-  assign rd_read = read_active;
-  assign read_fire = read_active && rd_grant;
+  assign rd_read = read_active && !read_hold;
+  assign read_fire = rd_read && rd_grant;
+
+  // hold the reads ahead of word 4 of the last S-SSS symbol
+  // The pause leaves the buffers to the channel smoothing between the last
+  // S-PSS transform and the third S-SSS product.
+  localparam int PAUSE_CYCLES = 16;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || state == SETUP) begin
+      read_hold <= 1'b0;
+      pause_count <= '0;
+    end else if (read_hold) begin
+      pause_count <= pause_count + 5'd1;
+      if (pause_count == 5'(PAUSE_CYCLES - 1)) begin
+        read_hold <= 1'b0;
+      end
+    end else if (read_fire && next_symbol == 4'd7 && next_element == 8'd4) begin
+      read_hold <= 1'b1;
+    end
+  end
 
   // even-sample phase of the next read
   logic [19:0] next_symbol_phase;
@@ -546,7 +567,8 @@ module slsd_det
   assign out_bin = {<<{out_position}};
 
   // forward outputs
-  // S-PSS spectra go to their own antenna's buffer, S-SSS products to the buffer two antennas on.
+  // S-PSS spectra go to a spare lower half until they are smoothed, S-SSS products to the
+  // lower half of the buffer one antenna below.
 
   logic               spectrum_used;
   logic [6:0]         spectrum_element;
@@ -615,31 +637,23 @@ module slsd_det
     end
   end
 
-  // channel reference from the S-PSS
-  logic [31:0] reference_word;
+  // channel and smoothed channel from the S-PSS
+  logic [63:0] reference_word;
 
-  assign reference_word = buffer_q[product_antenna[1]][31:0];
-
-  always_comb begin
-    if (spss_negative(root_q, product_element[1])) begin
-      reference_re = clamp16(-19'(signed'(reference_word[15:0])));
-      reference_im = clamp16(-19'(signed'(reference_word[31:16])));
-    end else begin
-      reference_re = reference_word[15:0];
-      reference_im = reference_word[31:16];
-    end
-  end
+  assign reference_word = buffer_q[product_antenna[1]];
+  assign reference_re = reference_word[47:32];
+  assign reference_im = reference_word[63:48];
 
   always_ff @(posedge clk) begin
-    channel_re[2] <= reference_re;
-    channel_im[2] <= reference_im;
+    channel_re[2] <= reference_word[15:0];
+    channel_im[2] <= reference_word[31:16];
     for (int s = 3; s <= PRODUCT_DEPTH; s++) begin
       channel_re[s] <= channel_re[s-1];
       channel_im[s] <= channel_im[s-1];
     end
   end
 
-  // S-SSS times the conjugate channel
+  // S-SSS times the conjugate smoothed channel
   // The products keep 2^-5 of their value and saturate at 16 bits only for sources near full scale.
   slsd_det_cmul #(
     .A_W        (16),
@@ -661,7 +675,7 @@ module slsd_det
   logic [1:0] product_buffer;
 
   assign product_write = product_valid[PRODUCT_DEPTH - 1];
-  assign product_buffer = product_antenna[PRODUCT_DEPTH - 1] + 2'd2;
+  assign product_buffer = product_antenna[PRODUCT_DEPTH - 1] - 2'd1;
 
   // quantizer step from the mean product size
   logic [25:0] product_level;
@@ -1153,18 +1167,124 @@ module slsd_det
   assign recon_word = buffer_q[chan_transform[1][1:0]][31:0];
 
   always_ff @(posedge clk) begin
-    if (spss_negative(root_q, chan_element[1])) begin
-      channel_in_re <= clamp16(-19'(signed'(recon_word[15:0])));
-      channel_in_im <= clamp16(-19'(signed'(recon_word[31:16])));
-    end else begin
-      channel_in_re <= recon_word[15:0];
-      channel_in_im <= recon_word[31:16];
-    end
+    channel_in_re <= recon_word[15:0];
+    channel_in_im <= recon_word[31:16];
     channel_mid_re <= channel_in_re;
     channel_mid_im <= channel_in_im;
     channel_late_re <= channel_mid_re;
     channel_late_im <= channel_mid_im;
   end
+
+  // channel smoothing for the identity search
+  // The S-PSS spectra land in a spare lower half, and one pass per antenna
+  // reads them in element order through the reconstruction's smoothing
+  // window and writes the smoothed and the plain channel to the antenna's
+  // upper half. The passes start on fixed cycles counted from the first
+  // forward step, between the transform's own buffer accesses. A refused
+  // residual read would shift the transform against them, and none is
+  // refused during a detection because the cancel and the capture are idle.
+  localparam int SMOOTH_ADVANCES = ELEMENTS + 5;
+  localparam int SMOOTH_DEPTH = 10;
+
+  function automatic logic [1:0] spectrum_home(input logic [1:0] antenna);
+    case (antenna)
+      2'd0: return 2'd2;
+      2'd1: return 2'd3;
+      2'd2: return 2'd1;
+      default: return 2'd2;
+    endcase
+  endfunction
+
+  function automatic logic [10:0] smooth_start(input logic [1:0] antenna);
+    case (antenna)
+      2'd0: return 11'd280;
+      2'd1: return 11'd524;
+      2'd2: return 11'd667;
+      default: return 11'd812;
+    endcase
+  endfunction
+
+  logic [10:0]        forward_cycle;
+  logic               smooth_active;
+  logic [1:0]         smooth_antenna;
+  logic [7:0]         smooth_count;
+  logic               smooth_read;
+  logic               smooth_tag_valid [1:SMOOTH_DEPTH];
+  logic [7:0]         smooth_tag_count [1:SMOOTH_DEPTH];
+  logic [1:0]         smooth_tag_antenna [1:SMOOTH_DEPTH];
+  logic [31:0]        smooth_word;
+  logic signed [15:0] smooth_in_re;
+  logic signed [15:0] smooth_in_im;
+  logic               smooth_fill;
+  logic               smooth_shift;
+  logic               smooth_repeat;
+
+  // count cycles from the first forward step
+  always_ff @(posedge clk) begin
+    if (state == SETUP) begin
+      forward_cycle <= '0;
+    end else if (state == FORWARD && (fft_step || forward_cycle != 11'd0)) begin
+      forward_cycle <= forward_cycle + 11'd1;
+    end
+  end
+
+  // start each antenna's pass on its cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n || state == SETUP) begin
+      smooth_active <= 1'b0;
+      smooth_antenna <= '0;
+      smooth_count <= '0;
+    end else if (smooth_active) begin
+      if (smooth_count == 8'(SMOOTH_ADVANCES - 1)) begin
+        smooth_active <= 1'b0;
+        smooth_antenna <= smooth_antenna + 2'd1;
+      end
+      smooth_count <= smooth_count + 8'd1;
+    end else if (state == FORWARD && forward_cycle == smooth_start(smooth_antenna)) begin
+      smooth_active <= 1'b1;
+      smooth_count <= '0;
+    end
+  end
+
+  assign smooth_read = smooth_active && smooth_count < 8'(ELEMENTS);
+
+  // tags of the pass
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 1; s <= SMOOTH_DEPTH; s++) begin
+        smooth_tag_valid[s] <= 1'b0;
+      end
+    end else begin
+      smooth_tag_valid[1] <= smooth_active;
+      for (int s = 2; s <= SMOOTH_DEPTH; s++) begin
+        smooth_tag_valid[s] <= smooth_tag_valid[s-1];
+      end
+    end
+    smooth_tag_count[1] <= smooth_count;
+    smooth_tag_antenna[1] <= smooth_antenna;
+    for (int s = 2; s <= SMOOTH_DEPTH; s++) begin
+      smooth_tag_count[s] <= smooth_tag_count[s-1];
+      smooth_tag_antenna[s] <= smooth_tag_antenna[s-1];
+    end
+  end
+
+  // apply the S-PSS sign
+  assign smooth_word = buffer_q[spectrum_home(smooth_tag_antenna[2])][31:0];
+
+  always_ff @(posedge clk) begin
+    if (spss_negative(root_q, smooth_tag_count[2][6:0])) begin
+      smooth_in_re <= clamp16(-19'(signed'(smooth_word[15:0])));
+      smooth_in_im <= clamp16(-19'(signed'(smooth_word[31:16])));
+    end else begin
+      smooth_in_re <= smooth_word[15:0];
+      smooth_in_im <= smooth_word[31:16];
+    end
+  end
+
+  // The first element fills the window and the last one repeats, as the band edges are held.
+  assign smooth_fill = smooth_tag_valid[3] && smooth_tag_count[3] == 8'd0;
+  assign smooth_shift = smooth_tag_valid[3];
+  assign smooth_repeat = smooth_tag_count[3] >= 8'(ELEMENTS);
 
   // eleven-tap smoothing across subcarriers
   // Weights 1 2 3 4 4 4 4 4 3 2 1 over 32. Synthesis maps additions to slow
@@ -1254,6 +1374,20 @@ module slsd_det
         tap_re[j] <= tap_re[j-1];
         tap_im[j] <= tap_im[j-1];
       end
+    end else if (smooth_fill) begin
+      for (int j = 0; j < 11; j++) begin
+        tap_re[j] <= 17'(smooth_in_re);
+        tap_im[j] <= 17'(smooth_in_im);
+      end
+    end else if (smooth_shift) begin
+      if (!smooth_repeat) begin
+        tap_re[0] <= 17'(smooth_in_re);
+        tap_im[0] <= 17'(smooth_in_im);
+      end
+      for (int j = 1; j < 11; j++) begin
+        tap_re[j] <= tap_re[j-1];
+        tap_im[j] <= tap_im[j-1];
+      end
     end
 
     // compress the weighted taps
@@ -1283,6 +1417,35 @@ module slsd_det
     // add bits 21 to 14
     smooth_re <= {second_sum_re + second_carry_re + 8'(second_re[9]), second_re[8:0]};
     smooth_im <= {second_sum_im + second_carry_im + 8'(second_im[9]), second_im[8:0]};
+  end
+
+  // smoothed channel write-back
+  // The plain channel follows the window centre for six stages to meet the smoothed value.
+  logic signed [15:0] centre_re [6];
+  logic signed [15:0] centre_im [6];
+  logic               smooth_write;
+  logic [1:0]         smooth_write_antenna;
+  logic [6:0]         smooth_write_element;
+  logic [63:0]        smooth_write_data;
+
+  always_ff @(posedge clk) begin
+    centre_re[0] <= tap_re[5][15:0];
+    centre_im[0] <= tap_im[5][15:0];
+    for (int s = 1; s < 6; s++) begin
+      centre_re[s] <= centre_re[s-1];
+      centre_im[s] <= centre_im[s-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      smooth_write <= 1'b0;
+    end else begin
+      smooth_write <= smooth_tag_valid[SMOOTH_DEPTH] && smooth_tag_count[SMOOTH_DEPTH] >= 8'd5;
+    end
+    smooth_write_antenna <= smooth_tag_antenna[SMOOTH_DEPTH];
+    smooth_write_element <= 7'(smooth_tag_count[SMOOTH_DEPTH] - 8'd5);
+    smooth_write_data <= {smooth_im[15:0], smooth_re[15:0], centre_im[5], centre_re[5]};
   end
 
   // negate ahead of the sign
@@ -1511,22 +1674,33 @@ module slsd_det
     for (int a = 0; a < NUM_ANT; a++) begin
       logic pss_hit;
       logic sss_hit;
+      logic smooth_read_hit;
+      logic smooth_write_hit;
       logic product_hit;
       logic identify_hit;
       logic chan_hit;
       logic out_hit;
-      pss_hit = pss_write && forward_antenna == 2'(a);
+      pss_hit = pss_write && spectrum_home(forward_antenna) == 2'(a);
       sss_hit = sss_read && forward_antenna == 2'(a);
+      smooth_read_hit = smooth_read && spectrum_home(smooth_antenna) == 2'(a);
+      smooth_write_hit = smooth_write && smooth_write_antenna == 2'(a);
       product_hit = product_write && product_buffer == 2'(a);
       identify_hit = identify_reading;
       chan_hit = recon_reading && recon_transform[1:0] == 2'(a);
       out_hit = recon_write && recon_write_antenna == 2'(a);
-      buffer_users[a] = 3'(pss_hit) + 3'(sss_hit) + 3'(product_hit) + 3'(identify_hit) + 3'(chan_hit) + 3'(out_hit);
-      buffer_enable[a] = pss_hit || sss_hit || product_hit || identify_hit || chan_hit || out_hit ||
-                         (state == IDLE && rc_read);
-      buffer_write[a] = pss_hit || product_hit || out_hit;
-      if (pss_hit || sss_hit) begin
+      buffer_users[a] = 3'(pss_hit) + 3'(sss_hit) + 3'(smooth_read_hit) + 3'(smooth_write_hit) + 3'(product_hit) +
+                        3'(identify_hit) + 3'(chan_hit) + 3'(out_hit);
+      buffer_enable[a] = pss_hit || sss_hit || smooth_read_hit || smooth_write_hit || product_hit || identify_hit ||
+                         chan_hit || out_hit || (state == IDLE && rc_read);
+      buffer_write[a] = pss_hit || smooth_write_hit || product_hit || out_hit;
+      if (pss_hit) begin
+        buffer_address[a] = {1'b0, spectrum_element};
+      end else if (sss_hit) begin
         buffer_address[a] = {1'b1, spectrum_element};
+      end else if (smooth_read_hit) begin
+        buffer_address[a] = {1'b0, smooth_count[6:0]};
+      end else if (smooth_write_hit) begin
+        buffer_address[a] = {1'b1, smooth_write_element};
       end else if (product_hit) begin
         buffer_address[a] = {1'b0, product_element[PRODUCT_DEPTH - 1]};
       end else if (identify_hit) begin
@@ -1540,6 +1714,8 @@ module slsd_det
       end
       if (pss_hit) begin
         buffer_write_data[a] = {32'd0, spectrum_im, spectrum_re};
+      end else if (smooth_write_hit) begin
+        buffer_write_data[a] = smooth_write_data;
       end else if (product_hit) begin
         buffer_write_data[a] = {channel_im[PRODUCT_DEPTH - 1], channel_re[PRODUCT_DEPTH - 1], product_im, product_re};
       end else begin
