@@ -226,3 +226,5 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+include eco/eco.mk

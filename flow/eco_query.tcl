@@ -1,0 +1,180 @@
+# Respin queries and edits
+
+# Return what must not change of a cell.
+proc cell_record {inst} {
+  list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]
+}
+
+# Return the instances whose names match the pattern, and fail unless there
+# are exactly as many as expected.
+proc find_insts {pattern expected} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != $expected} {
+    error "eco: [llength $found] instances match $pattern, $expected expected"
+  }
+  return $found
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {a b} {
+  expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1])}
+}
+
+proc mean_point {points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+}
+
+proc driver_of {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return $term
+    }
+  }
+  return NULL
+}
+
+proc signal_loads {net} {
+  set terms {}
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal]} {
+      lappend terms $term
+    }
+  }
+  return $terms
+}
+
+# Move a pin onto a net, or off its net with NULL, and note both nets as
+# touched. Spare gates are dont_touch, which also bars their pins from a new
+# net, so the flag is lifted for the edit and set again.
+proc move_pin {inst pin net} {
+  global touched_nets
+  set term [$inst findITerm $pin]
+  if {$term eq "NULL"} {
+    error "eco: [$inst getName] has no pin $pin"
+  }
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set old [$term getNet]
+  if {$old ne "NULL"} {
+    lappend touched_nets $old
+    $term disconnect
+  }
+  if {$net ne "NULL"} {
+    $term connect $net
+    lappend touched_nets $net
+  }
+  $inst setDoNotTouch $kept
+}
+
+proc new_net {name} {
+  set block [ord::get_db_block]
+  if {[$block findNet $name] ne "NULL"} {
+    error "eco: net $name is already in the design"
+  }
+  odb::dbNet_create $block $name
+}
+
+# Return the clock port that a clock net comes from through buffers,
+# inverters and clock gates, and whether a clock gate lies on the way.
+proc clock_source {net} {
+  set gated 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] $gated]
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} break
+    set input NULL
+    foreach pin {CLK A} {
+      set input [[$driver getInst] findITerm $pin]
+      if {$input ne "NULL"} break
+    }
+    if {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set gated 1
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+    set net [$input getNet]
+  }
+  return {none 0}
+}
+
+# Return the nearest group that still has every role asked for.
+proc nearest_group {point roles} {
+  global spare groups used
+  set best {}
+  set best_distance 1e30
+  foreach group $groups {
+    set free 1
+    foreach role $roles {
+      if {![info exists spare($group,$role)] || "$group,$role" in $used} {
+        set free 0
+      }
+    }
+    if {!$free} continue
+    set gap [distance $point [centre $spare($group,tie)]]
+    if {$gap < $best_distance} {
+      set best $group
+      set best_distance $gap
+    }
+  }
+  if {$best eq {}} {
+    error "eco: no spare group has $roles free"
+  }
+  foreach role $roles {
+    lappend used $best,$role
+  }
+  return $best
+}
+
+# Return the nets that carry a flop's own value, from inverters on its QN.
+proc true_outputs {pattern} {
+  set flop [find_insts $pattern 1]
+  set nets {}
+  foreach term [signal_loads [[$flop findITerm QN] getNet]] {
+    if {[string match INV* [[[$term getInst] getMaster] getName]]} {
+      lappend nets [[[$term getInst] findITerm Y] getNet]
+    }
+  }
+  return $nets
+}
+
+# Fail where a cell of the base is missing, added, moved, turned, resized or
+# has another placement status.
+proc check_cells {step} {
+  global base_cells base_count
+  set faults {}
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    incr count
+    set name [$inst getName]
+    if {![info exists base_cells($name)]} {
+      lappend faults "$name added"
+    } elseif {[cell_record $inst] ne $base_cells($name)} {
+      lappend faults "$name changed from {$base_cells($name)} to {[cell_record $inst]}"
+    }
+  }
+  if {$count != $base_count} {
+    lappend faults "$count cells against $base_count in the base"
+  }
+  if {[llength $faults]} {
+    error "eco: cells changed $step: [join [lrange $faults 0 19] {; }]"
+  }
+  puts "eco: $count cells as in the base $step"
+}
