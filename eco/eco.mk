@@ -11,7 +11,7 @@ RESPIN_RTL := $(patsubst rtl/%,$(RESPIN)/rtl/%,$(RTL))
 $(STAMPS)/eco_rtl: $(RTL) eco/rtl.patch FORCE
 	$(call content_stamp,)
 
-$(STAMPS)/eco: $(BUILD)/final.def flow/eco.tcl flow/reports.tcl $(LAYOUT_COMMON) FORCE
+$(STAMPS)/eco: $(BUILD)/final.def flow/eco.tcl flow/eco_query.tcl flow/reports.tcl $(LAYOUT_COMMON) FORCE
 	$(call content_stamp,$(ROUTE_TIME_LIMIT))
 
 # patched RTL copy
