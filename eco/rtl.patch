@@ -1,6 +1,6 @@
 --- a/rtl/slsd_cncl_lane.sv
 +++ b/rtl/slsd_cncl_lane.sv
-@@ -12,12 +12,10 @@
+@@ -12,10 +12,10 @@
    output logic               saturated
  );
  
@@ -9,12 +9,10 @@
    logic round_enable;
  
 -  slsd_tie_low u_round_tie (
--    .value(round_enable)
--  );
-+  assign round_enable = 1'b1;
++  slsd_tie_high u_round_tie (
+     .value(round_enable)
+   );
  
-   // The product rows left the constant 0x55560000 behind, which is added here
-   // from bit 14 up, together with the rounding term on bit 14.
 --- a/rtl/slsd_csr.sv
 +++ b/rtl/slsd_csr.sv
 @@ -119,21 +119,25 @@
@@ -61,3 +59,17 @@
        REG_SEARCH_THRESHOLD: read_value = 32'(search_threshold_q);
        REG_DETECT_THRESHOLD: read_value = detect_threshold_q;
        REG_ITERATION_LIMIT: read_value = {27'd0, iteration_limit_q};
+--- /dev/null
++++ b/rtl/slsd_tie_high.sv
+@@ -0,0 +1,11 @@
++// Tie-high wrapper
++
++module slsd_tie_high (
++  output logic value
++);
++
++  TIEHIx1_ASAP7_75t_R u_cell (
++    .H(value)
++  );
++
++endmodule
