@@ -859,6 +859,149 @@ base.
 
 The base and the respin are XOR-clean below M1.
 
+Building the respin
+-------------------
+
+The base's RTL, constraints and flow scripts stay as they are, so make still
+rebuilds the base database. The respin's RTL change is ``eco/rtl.patch``, and
+``make eco-rtl`` applies it to a copy in ``build/slsd/respin/rtl``. The layout
+change is ``flow/eco.tcl``, which ``make eco`` runs on the base's
+``final.odb``. It writes the respin's database, DEF, netlists, SPEF and timing
+reports at both corners to ``build/slsd/respin``, and ``reports/eco.txt`` there
+lists the spare cells it used and the nets it touched.
+
+.. list-table:: Respin targets
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Target
+     - Result
+   * - ``eco-rtl``
+     - patched RTL copy
+   * - ``eco-design``
+     - design description of the copy, for sign-off
+   * - ``eco-synth``
+     - synthesized netlist of the copy
+   * - ``eco``
+     - respin layout from the base's final database
+   * - ``eco-gds``
+     - respin GDS
+   * - ``eco-equivalence``
+     - respin netlist against the patched RTL
+   * - ``eco-frozen``
+     - sign-off's ``frozen`` check of the respin against the base
+
+The script finds every object by its name or by its connections, never by
+coordinates. Every edit moves a pin from one net to another. Before routing
+and again after fill, the script compares every cell with the base (master,
+location, orientation and placement status) and stops on any difference.
+
+The rounding enable of each lane is the net of its tie cell
+(``u_lane_i.u_round_tie.u_cell`` and ``u_lane_q``), which has one load. The
+tie cell's output is taken off that net, and the nearest free spare inverter
+(``inv`` or ``mux_inv``) drives it instead. The inverter's input stays on its
+group's tie-low net, so the enable is high. The tie cell stays in place with no
+load.
+
+The sticky bit takes five cells of one group, the one nearest to the read mux
+of ``STATUS`` bit 8 and its decode gates. The flop holds the bit in its own
+polarity and gives its complement on QN.
+
+.. list-table:: Sticky bit cells
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Cell
+     - Inputs
+     - Output
+   * - ``aoi21``
+     - register write (A1), ``STATUS`` decode (A2), flop QN (B)
+     - bit held, unless ``STATUS`` is written
+   * - ``mux_inv``
+     - QN of ``cancel_saturation_seen``
+     - OR of the lane flags
+   * - ``ao22``
+     - core reset and OR of the flags (A), core reset and held bit (B)
+     - next state
+   * - ``flop0``
+     - next state (D), ``clk`` leaf (CLK), scan chain (SI, SE)
+     - QN
+   * - ``inv``
+     - flop QN
+     - ``STATUS`` bit 8, in place of the status tie
+
+The ``STATUS`` decode is the other input of the read mux's AND term that the
+status tie drove. The register write is the AND3 gate whose inputs come from
+``access_write`` and ``hit_register`` through inverters, and whose third input
+is the execute state. The core reset comes from the net of the core reset's
+buffer tree whose driver lies nearest the flop. The flop's clock is the
+nearest leaf of ``clk`` whose buffers lead to the clock pin without a clock
+gate. In the scan chain the flop follows the nearest ``clk`` scan flop. It
+takes that flop's QN on SI and its scan enable, and drives the SI that the
+flop drove before (or the chain's output buffer). The chain grows by one flop
+and one inversion, so the chain list of the placement reports no longer
+describes the respin.
+
+The router's incremental session opens before the first edit. The wires of
+every touched net are removed, the session closes and detailed routing
+finishes the nets. Fill then runs as in the base and must find no gap.
+
+You check the respin with ``make eco-equivalence``, which runs the base's
+equivalence job on the respin's netlist against the patched RTL, and with
+``signoff/slsd_respin.toml``, whose ``[frozen]`` table holds every cell, the
+ports, the pins, the outline and the M8 and M9 mesh with their vias (V7, V8).
+
+Respin results
+--------------
+
+On the base of this revision the script used 13 spare cells: the sticky bit
+in ``spare_g360``, about 5 um from the read mux and 169 um from the kept
+register, and eight inverters within 6 um of the lanes' rounding loads. It
+touched 21 nets. Detailed routing left 2 violations after its first pass and
+none after the second, with no antenna violation and no unrouted net. Fill
+found no gap.
+
+.. list-table:: Timing on extracted wires, ps
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Check
+     - Corner
+     - Base
+     - Respin
+   * - ``clk`` setup
+     - slow
+     - 10.63
+     - 10.63
+   * - ``axil_clk`` setup
+     - slow
+     - 255.09
+     - 255.04
+   * - ``clk`` hold
+     - fast
+     - 12.33
+     - 12.33
+   * - ``axil_clk`` hold
+     - fast
+     - 13.85
+     - 13.85
+   * - sticky bit setup (from the kept register)
+     - slow
+     -
+     - 272.73
+   * - sticky bit hold (its own loop)
+     - fast
+     -
+     - 53.60
+
+Sign-off's ``frozen`` check passed all ten items, with 0 cells added, moved or
+resized. Its figure of 9 removed cells counts the eight rounding tie cells and
+the status tie, which stay in place but lose their only connection, so they
+drop out of the netlist that sign-off writes. Its placement and base layer
+items show no change. Sign-off's ``slack`` check passed all 36 items in both
+modes, with a worst setup slack of 16.7 ps and a worst hold slack of 11.6 ps.
+Its DRC and LVS decks were not run on the respin.
+
 
 Sizes and margins
 =================
