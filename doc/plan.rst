@@ -1002,6 +1002,13 @@ items show no change. Sign-off's ``slack`` check passed all 36 items in both
 modes, with a worst setup slack of 16.7 ps and a worst hold slack of 11.6 ps.
 Its DRC and LVS decks were not run on the respin.
 
+The equivalence check of the respin's netlist against the patched RTL has not
+passed. With the base's stages, with the stages of a new synthesis of the
+patched copy and with the base's stages edited as ``make eco-equivalence`` does,
+it ended with no answer (exit 2), because its search found no relation between
+the registers within its budget (973 registers without a partner). The respin
+is therefore not yet proven equal to its RTL, and this check stays open.
+
 
 Sizes and margins
 =================
