@@ -954,7 +954,7 @@ ports, the pins, the outline and the M8 and M9 mesh with their vias (V7, V8).
 Respin results
 --------------
 
-On the base of this revision the script used 13 spare cells: the sticky bit
+On the r10 base (commit 6034e6c) the script used 13 spare cells: the sticky bit
 in ``spare_g360``, about 5 um from the read mux and 169 um from the kept
 register, and eight inverters within 6 um of the lanes' rounding loads. It
 touched 21 nets. Detailed routing left 2 violations after its first pass and

@@ -121,6 +121,17 @@ global router's adjusted capacity and DRC by the router's own check.
      - 0
      - 0
      - 56,007 routed
+   * - r10
+     - 6034e6c
+     - 2
+     - routed, GDS
+     - 143,544
+     - -22.4 placed, -10.8 after the tree, +10.0 at global route, +10.6 routed, +16.7 sign-off (SS)
+     - -0.03 placed, -0.11 after the tree, 0 routed
+     - +12.3 (FF), +30.8 (SS); +11.6 sign-off
+     - 0
+     - 0
+     - 56,680 routed
 
 Records
 -------
@@ -133,3 +144,5 @@ Records
 - :doc:`r08-size`: the cut of the cell count from 202,574 to 140,312 cells.
 - :doc:`r09-routed`: the first routed block, its clock tree rework, and the
   first whole sign-off run.
+- :doc:`r10-grid-timing`: the grid's M7 straps, the retimed netlist, the shift
+  mode's reset timing, and the sign-off checks that r09 failed.

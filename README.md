@@ -18,26 +18,28 @@ figures below come from the runs named in the table and recorded in
 
 ## Targets and results
 
-Figures are from run r09 (commit a1880d4) unless the table says otherwise.
+Layout figures are from run r10 (commit 6034e6c) and its sign-off checks. The
+detector's identity search changed after r10 (the smoothed channel estimate),
+so the bench and throughput figures are from the current RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C, 813.802 ps, 25 ps uncertainty, 5% OCV | slack at least 0 | +7.7 ps routed, on the flow's extraction (placed -62.1 ps, after the clock tree -12.6 ps) | r09 |
-| hold at SS and FF, 8 ps uncertainty | slack at least 0 | +12.7 ps at FF, +31.8 ps at SS, routed | r09 |
-| port budgets (stream 366 ps, reports 326 ps, AXI4-Lite 814 ps) | in the SDC, from the mean clock arrival | met within the routed setup and hold figures; sdc, constrained and exceptions pass in the early sign-off run | r09 |
-| SLVT share | at most 35% of cells | 10.12% of placed cells | r09 |
-| starting utilization, spares included | 58% | 58.0% of the L (306 x 397 um) | r09 |
-| signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7, grid to M9, 0 router DRC markers, 0 unrouted nets | r09 |
-| static IR drop | 3% per rail | 38.5% on VDD, 21.9% on VSS at 303 mW (full_track activity), not met | r09 sign-off |
-| spares | at least 1.5% of instances, every cell within 30 um of a group | 2.14% of instances in 374 groups, farthest cell 14.4 um | r09 |
-| size | about 80,000 cells | 140,542 cells at 2 engines | r09 |
+| setup at SS 0.63 V 100 C, 813.802 ps, 25 ps uncertainty, 5% OCV | slack at least 0 | +16.7 ps in sign-off, both modes, every corner (placed -22.4 ps, after the clock tree -10.8 ps) | r10 sign-off |
+| hold at SS and FF, 8 ps uncertainty | slack at least 0 | +11.6 ps in sign-off, both modes, every corner | r10 sign-off |
+| port budgets (stream 366 ps, reports 326 ps, AXI4-Lite 814 ps) | in the SDC, from the mean clock arrival | met within the routed setup and hold figures; sdc, constrained and exceptions pass | r10 sign-off |
+| SLVT share | at most 35% of cells | 7.99% of placed cells | r10 |
+| starting utilization, spares included | 58% | 57.9% of the L (308 x 400 um) | r10 |
+| signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7, grid to M9, 0 router DRC markers, 0 unrouted nets, routing check passes | r10 sign-off |
+| static IR drop | 3% per rail | 6.35% on VDD at the full_track activity, not met; VSS not measured (the run was stopped by the machine's memory limit) | r10 sign-off |
+| spares | at least 1.5% of instances, every cell within 30 um of a group | 2.17% of instances in 383 groups, farthest cell 16.2 um | r10 |
+| size | about 80,000 cells | 143,544 cells at 2 engines (144,691 with the current detector) | r10 |
 | engines | 2 to 8, nearest 80,000 cells | 2 (every value is above 80,000) | r01 to r03, r08 |
-| window with 24 iterations | at most 614,400 cycles | 243,973 (workload; 13 of its 24 sources are confirmed) | r09 bench |
-| full search, issue cycles times engines | at most 65,543 | 32,768 x 2 = 65,536 | r09 bench |
-| iteration at 6 engines | at most 8,000 cycles | 7,918 | r09 throughput |
-| testbench | every run passes | 10 of 12 runs pass; workload and backpressure miss 11 of 24 sources | r09 bench, same_lag added after |
-| scan | 16 chains, shift through every chain | 16 chains pass the shift simulation | r09 |
-| sign-off | SIGNOFF PASS | not passed; lock, design, size, equiv, rtl, lvs, crossings, placement, grid, macros, routing, parasitics, corners, electrical, sdc, constrained, exceptions, power and faults pass; ir, drc, slack (shift hold), clocks (port skew) fail and gatesim, mutants, coverage wait on the bench, all listed | r09 sign-off |
+| window with 24 iterations | at most 614,400 cycles | 283,693 (workload; 16 of its 24 sources are confirmed) | bench, current RTL |
+| full search, issue cycles times engines | at most 65,543 | 32,768 x 2 = 65,536 | bench, current RTL |
+| iteration at 6 engines | at most 8,000 cycles | 7,934 | throughput, current RTL |
+| testbench | every run passes | 10 of 12 runs pass; workload and backpressure miss 8 of 24 sources | bench, current RTL |
+| scan | 16 chains, shift through every chain | 16 chains pass the shift simulation | r10 |
+| sign-off | SIGNOFF PASS | not passed; on r10 slack, electrical, parasitics, corners, sdc, constrained, exceptions, grid, macros, routing and power pass; ir and clocks (port skew) fail, drc was still running when this was written; on r09 lock, design, size, equiv, rtl, lvs, crossings, placement and faults passed; gatesim, mutants, coverage wait on the bench, all listed | r10 and r09 sign-off |
 
 ## Status
 
@@ -45,22 +47,27 @@ The RTL, the reference model, the testbench, the constraints and the flow
 through routing, GDS and the hand-off views are in place at full size. What is
 open, each with its reason in `signoff/pending` or in the run records:
 
-- Detection quality. The workload window confirms 13 of its 24 sources, and the
+- Detection quality. The workload window confirms 16 of its 24 sources, and the
   reference model agrees with the RTL bit for bit. With about six sync blocks
   over every sample, the channel estimate from one S-PSS symbol leaves a
   cancel residue 10 to 16 dB below each source, which buries the weakest ones.
   Mutants and coverage wait for a passing bench.
-- Size. The block is 140,542 cells at the lowest accepted engine count against
-  about 80,000 planned. Most of the rest is storage that the plan asks for.
-- Sign-off. The sign-off checks on the routed r09 block (runs/r09-routed.rst)
-  leave four misses. The static drop is 38.5% on VDD and 21.9% on VSS against
-  3%, worst at the south arm's east end. The grid's V6 via arrays and a few
-  M7 straps give 7,749 DRC markers. Hold in the shift mode misses by 27 ps on
-  the bus reset pin, which the shift constraints still time for hold. Two
-  capture port registers are 48.6 ps from the mean clock arrival against
-  40.7 ps. The power check takes its activity from the full_track run,
-  because the workload run fails.
-- Not reached: the metal-only respin.
+- Size. The block is about 144,000 cells at the lowest accepted engine count
+  against about 80,000 planned. Most of the rest is storage that the plan asks for.
+- Sign-off. On r10 (runs/r10-grid-timing.rst) setup and hold pass in both modes
+  at every corner. The static drop is 6.35% on VDD against 3%, worst at the
+  small two-port memories of the south arm, whose supply pins meet only one
+  or two M5 straps. Port register skew is 51.5 ps against 40.7 ps on 57 of
+  the capture's port registers. The power check takes its activity from the
+  full_track run, because the workload run fails.
+- Respin. The metal-only respin (rounding in the cancel lanes and a sticky
+  saturation bit in ``STATUS``) is a script on the base's routed database
+  (`make eco`, described in the plan's respin section) with its own sign-off
+  configuration, `signoff/slsd_respin.toml`. On the r10 base it uses 13 spare
+  cells, routes clean, keeps timing and passes the sign-off command's frozen
+  and slack checks. Its equivalence proof against the patched RTL has ended
+  without an answer in every run so far, and its bench, DRC and LVS were not
+  run, so it is not signed off.
 
 ## Building and testing
 
@@ -104,6 +111,8 @@ Other targets:
 | `make bench` | the sign-off command's function checks on the RTL |
 | `make early` | the sign-off command's early checks on the placed block |
 | `make own-checks` | the project's own checks listed above |
+| `make signoff` | the block to GDS, then every sign-off check and the own checks (hours) |
+| `make eco` | the metal-only respin on the base's final database (also `eco-gds`, `eco-equivalence`, `eco-frozen`) |
 | `make throughput` | the workload at 2, 6 and 8 engines |
 
 A stage reruns only when the content of its inputs changes. `build/` holds
