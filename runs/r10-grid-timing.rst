@@ -108,6 +108,11 @@ so drc was started again on its own (``-j 6``).
      - pass
      - 7, 15, 6 and 4 items; power on the full_track activity, an estimate
        because the memories' power is only what the limits state
+   * - drc
+     - pass (run of its own)
+     - 3 of 4 items and the pending row to remove; the deck ran on 255 of the
+       die's 1,271 windows, with no V6.S.1-2-3 or M7.W.2 marker (r09: 7,749);
+       156,371 markers in 16 rules that stock blocks break too are not judged
    * - ir
      - fail, VDD only
      - VDD 6.35% (44.5 mV) at u_trk.u_identity.u_macro (242.8, 13.9);

@@ -39,7 +39,7 @@ so the bench and throughput figures are from the current RTL.
 | iteration at 6 engines | at most 8,000 cycles | 7,934 | throughput, current RTL |
 | testbench | every run passes | 10 of 12 runs pass; workload and backpressure miss 8 of 24 sources | bench, current RTL |
 | scan | 16 chains, shift through every chain | 16 chains pass the shift simulation | r10 |
-| sign-off | SIGNOFF PASS | not passed; on r10 slack, electrical, parasitics, corners, sdc, constrained, exceptions, grid, macros, routing and power pass; ir and clocks (port skew) fail, drc was still running when this was written; on r09 lock, design, size, equiv, rtl, lvs, crossings, placement and faults passed; gatesim, mutants, coverage wait on the bench, all listed | r10 and r09 sign-off |
+| sign-off | SIGNOFF PASS | not passed; on r10 slack, electrical, parasitics, corners, sdc, constrained, exceptions, grid, macros, routing and power pass; drc passes on 255 of 1,271 windows; ir and clocks (port skew) fail; on r09 lock, design, size, equiv, rtl, lvs, crossings, placement and faults passed; gatesim, mutants, coverage wait on the bench, all listed | r10 and r09 sign-off |
 
 ## Status
 
