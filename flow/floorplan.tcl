@@ -128,14 +128,18 @@ foreach inst [memories_matching *u_search*u_template*] {
 }
 
 # candidate lists
-# Both lists stand flush with the east edge, between the peak finder at the
-# east end of the spine and the sequencer along the south edge.
+# Both lists stand near the east edge, between the peak finder at the east end
+# of the spine and the sequencer along the south edge. They draw as much as a
+# track table each on a smaller area, so they stand apart and away from the
+# edge, with grid and tapped rows all round them.
 set list_width 6.08
 set list_height 16.8
+set list_gap 10.8
+set list_x [expr {$die_width - $list_width - $list_gap}]
 set list_y 40.0
 foreach inst [memories_matching *u_search*u_list*] {
-  place_memory $inst [expr {$die_width - $list_width}] $list_y R0
-  set list_y [expr {$list_y + $list_height}]
+  place_memory $inst $list_x $list_y R0
+  set list_y [expr {$list_y + $list_height + $list_gap}]
 }
 
 # track table
