@@ -188,12 +188,12 @@ Power
 The block has one supply, ``VDD`` and ``VSS``, at 0.63 V at the slow corner.
 Rails run on M1 and M2, straps on M5 and M6, and a mesh on M8 and M9 that
 carries power alone. The block's supply pins are its vertical M9 lines, a
-``VDD`` and a ``VSS`` line of 1.6 um every 20 um. The chip feeds the mesh through
+``VDD`` and a ``VSS`` line of 2.0 um every 10 um. The chip feeds the mesh through
 a bump pattern on M9 over the block, so place your bumps, or your M9
 connections, on those lines.
 
-The block's static drop is held within 3% of 0.63 V, which is 18.9 mV on each
-rail, measured from its own M9. That is the block's share of the drop alone,
+The block's static drop is held within 3% of the supply on each rail, measured
+from its own M9 at the typical corner (21 mV at 0.7 V). That is the block's share of the drop alone,
 because the drops of the levels add, so the chip's own grid needs a budget of
 its own above it. The drop analysis takes 2.0 mW for each of the 38 single-port
 macros and 1.2 mW for each of the 5 register files, 82 mW in all, and the

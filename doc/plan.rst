@@ -662,7 +662,9 @@ The search array is an east-west spine of window and template registers with
 engines on both sides. The template memory is at its western end, nearest the
 loaders. The detector, the S-PSS waveform memory and the four reconstruction
 buffers are at the arm's western end, next to the southern antennas' lanes. The
-candidate list lies between the peak finder and the sequencer. The track table,
+candidate list lies between the peak finder and the sequencer, its two banks
+10.8 um in from the east edge and 10.8 um apart, so that the grid reaches them
+from every side. The track table,
 sequencer, report output, register file and AXI4-Lite slave are along the south
 edge under their pins.
 
@@ -736,7 +738,14 @@ straps and the M8 mesh, and a mesh on M8 and M9 is fed from a bump pattern on
 M9 and carries power alone. Each strap layer crosses the one below it: M6 and
 M8 both run horizontally, and joined directly they would meet only where two
 straps happen to overlap. M7 carries signals between its straps, which take
-about a tenth of its tracks.
+about a fifth of its tracks, and M6 gives its straps about a quarter.
+
+The bumps stand 40 um apart, so most of the drop builds up laterally in the
+upper layers. M8 takes the widest strap that the technology allows, and the
+mesh runs at half the bump pitch. The register files draw as much as a 256x64
+memory on a third of its width, so they get M5 straps of their own at a tenth
+of the core pitch, and the two candidate lists stand apart and away from the
+east edge, with grid on every side.
 
 Each strap and mesh line is a pair of ``VDD`` and ``VSS`` wires repeated at
 the pitch below. The memories get a 1 um halo in the grid.
@@ -760,30 +769,37 @@ the pitch below. The memories get a 1 um halo in the grid.
      - vertical
      - 0.12
      - 5.4
+   * - M5 over register files
+     - straps, to their M4 pins
+     - vertical
+     - 0.12
+     - 0.54
    * - M6
      - straps
      - horizontal
      - 0.288
-     - 5.4
+     - 2.7
    * - M7
      - straps, M6 to M8
      - vertical
      - 0.544
-     - 10.8
+     - 5.4
    * - M8
      - mesh
      - horizontal
-     - 1.6
-     - 20
+     - 2.0
+     - 10
    * - M9
      - mesh and supply pins
      - vertical
-     - 1.6
-     - 20
+     - 2.0
+     - 10
 
-The static drop must stay within 3% of 0.63 V, which is 18.9 mV on each rail.
-The macros draw 38 x 2.0 + 5 x 1.2 = 82 mW, or 130 mA at 0.63 V. The cells'
-share comes from the workload's activity.
+The static drop must stay within 3% of the supply on each rail. Sign-off takes
+the power at the typical corner, 0.7 V, so the limit there is 21 mV. The macros
+draw 38 x 2.0 + 5 x 1.2 = 82 mW on top of their own Liberty power, which puts a
+register file at about 8 mW in the workload. The cells' share comes from the
+workload's activity.
 
 
 Clock tree
