@@ -16,6 +16,9 @@ set_thread_count $::env(FLOW_THREADS)
 puts "detailed route on $::env(FLOW_THREADS) threads"
 detailed_route -output_drc $reports/route_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
 
+# port registers
+source $::env(FLOW_DIR)/port_clock.tcl
+
 # repair on routed wires
 # The stock commands have no repair of a routed block, so the repair that the
 # tool offers comes in through a hook, where there is one.
