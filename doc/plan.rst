@@ -830,6 +830,15 @@ register on a port path must be clocked within 5% of the period of it
 moved to the nearest leaf of the same clock net (never across a clock gate)
 whose registers lie within 8 ps of the mean.
 
+That estimate misses the west arm, whose upper clock nets span 100 um and more
+and come out up to 50 ps late once routed, with every leaf near the capture's
+registers as late. So after detailed routing the block is extracted and each
+register's arrival measured again. The buffers of the three levels above a
+port register more than 20 ps late that drive nets longer than 40 um are sized
+up one step a round, for up to four rounds, and only the nets of the sized and
+legalized cells are routed again. The levels further up feed most of the block
+and are left alone.
+
 
 Scan
 ====
