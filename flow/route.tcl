@@ -27,6 +27,60 @@ if {[info exists ::env(ROUTE_REPAIR_HOOK)] && $::env(ROUTE_REPAIR_HOOK) ne ""} {
   source $::env(ROUTE_REPAIR_HOOK)
 }
 
+# markers left after repair
+# A marker that survives the repair is cleared by routing its signal nets once
+# more, with the metal on both sides of the marker's layer blocked over its
+# box for that route alone, since the router would otherwise repeat the same
+# wire from the same guides.
+set dbu [$block getDefUnits]
+set tech [ord::get_db_tech]
+set marker_nets {}
+set marker_boxes {}
+set report [open $reports/route_drc.rpt]
+foreach line [split [read $report] "\n"] {
+  if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    foreach source $sources {
+      if {[string match net:* $source]} {
+        lappend marker_nets [string range $source 4 end]
+      }
+    }
+  }
+  if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
+    lappend marker_boxes [list $x1 $y1 $x2 $y2 $layer]
+  }
+}
+close $report
+set marker_nets [lsort -unique $marker_nets]
+if {[llength $marker_nets]} {
+  puts "router markers left on [llength $marker_nets] nets: [join $marker_nets { }]"
+  set blocks {}
+  foreach box $marker_boxes {
+    lassign $box x1 y1 x2 y2 name
+    set layer [$tech findLayer $name]
+    set levels [list [$layer getRoutingLevel]]
+    if {[$layer getType] eq "CUT"} {
+      set levels [list [[$layer getLowerLayer] getRoutingLevel] [[$layer getUpperLayer] getRoutingLevel]]
+    }
+    foreach level $levels {
+      set metal [$tech findRoutingLayer $level]
+      lappend blocks [odb::dbObstruction_create $block $metal [expr {int(($x1 - 0.1) * $dbu)}] \
+        [expr {int(($y1 - 0.1) * $dbu)}] [expr {int(($x2 + 0.1) * $dbu)}] [expr {int(($y2 + 0.1) * $dbu)}]]
+    }
+  }
+  global_route -start_incremental
+  foreach name $marker_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/route_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
+  foreach obstruction $blocks {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+
 # fillers
 # Only the plain fillers go in after routing, in every threshold flavour, since
 # a gap beside SLVT cells takes only an SLVT filler. The decap cells carry M1
