@@ -669,8 +669,10 @@ sequencer, report output, register file and AXI4-Lite slave are along the south
 edge under their pins.
 
 Macros are placed flush with the core's edge or with a gap that still takes
-taps (rows under 14 um beside a macro get none), and keep halos for the hold
-buffers that their inputs need.
+taps, and keep halos for the hold buffers that their inputs need. The end cap
+of every row is a tap cell, so a row segment between two memories, or between
+a memory and the edge, holds a tap at each end however short it is. The layout
+check asks for a tap in every row of every gap beside a memory.
 
 Pins
 ----

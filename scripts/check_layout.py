@@ -11,7 +11,8 @@ from collections import defaultdict
 # floorplan targets
 UTILIZATION_TOLERANCE = 1.0
 CLOCK_PIN_TOLERANCE = 2.0
-MIN_TAPPED_GAP = 14.0
+TAP_DISTANCE = 25.0
+TAP_MASTER = "TAPCELL_"
 ROW_HEIGHT = 0.27
 SITE_WIDTH = 0.054
 HOLD_STRIP_DENSITY = 50
@@ -277,7 +278,13 @@ def main():
                 not any(overlaps(pin_edge(name)[1], block["box"]) for block in strips)]
     report.check("hold strips", not no_strip, f"{len(no_strip)} memories without a hold-buffer strip {no_strip[:3]}")
 
-    narrow = []
+    # Every row in a gap beside a memory must hold a tap cell of its own, unless
+    # a hard blockage keeps cells out of the gap.
+    taps = defaultdict(list)
+    for record in components.values():
+        if record["master"].startswith(TAP_MASTER) and "y" in record:
+            taps[round(record["y"] / ROW_HEIGHT)].append(record["x"])
+    untapped = []
     hard = [block["box"] for block in layout["blockages"]
             if block["kind"] == "placement" and not block["soft"] and block["density"] >= 100]
     for name, (x0, y0, x1, y1) in macros.items():
@@ -294,10 +301,22 @@ def main():
             size = gap[2] - gap[0] if side in ("west", "east") else gap[3] - gap[1]
             # a gap too small for one row or site holds no cell that a tap must reach
             least = SITE_WIDTH if side in ("west", "east") else ROW_HEIGHT
-            if least <= size < MIN_TAPPED_GAP and not any(overlaps(gap, block) for block in hard):
-                narrow.append((name, side, round(size, 2)))
-    report.check("macro gaps", not narrow,
-                 f"{len(narrow)} gaps under {MIN_TAPPED_GAP} um beside memories without a blockage {narrow[:12]}")
+            if size < least or any(overlaps(gap, block) for block in hard):
+                continue
+            # A row beside the memory ends at it, so its tap must lie in the gap;
+            # a row that runs past the memory may take one within the tap distance.
+            if side in ("west", "east"):
+                low, high = gap[0], gap[2]
+            else:
+                low, high = gap[0] - TAP_DISTANCE, gap[2] + TAP_DISTANCE
+            first = int(-(-round(gap[1], 3) // ROW_HEIGHT))
+            last = int(round(gap[3], 3) // ROW_HEIGHT)
+            bare = [row for row in range(first, last)
+                    if not any(low - 1e-6 <= x < high for x in taps.get(row, []))]
+            if bare:
+                untapped.append((name, side, round(size, 2), len(bare)))
+    report.check("macro gaps", not untapped,
+                 f"{len(untapped)} gaps beside memories with rows that hold no tap cell {untapped[:12]}")
 
     # routing layers
     setup = open(args.setup).read()
