@@ -68,13 +68,14 @@ set status_decode [lindex $decode_nets 0]
 set seen_n [[$kept findITerm QN] getNet]
 
 # core reset: the input of the kept register's gate that comes through
-# buffers from the reset block
+# buffers and inverters from the reset block (the routed repair splits long
+# nets with inverter pairs, and a unit may share an inverted copy)
 set reset_net NULL
 foreach term [[[driver_of [[$kept findITerm D] getNet]] getInst] getITerms] {
   if {[$term isOutputSignal] || [$term getNet] eq "NULL" || [$term getSigType] in {POWER GROUND}} continue
   set net [$term getNet]
   set root [driver_of $net]
-  while {$root ne "NULL" && [string match BUF* [[[$root getInst] getMaster] getName]]} {
+  while {$root ne "NULL" && [regexp {^(BUF|INV)} [[[$root getInst] getMaster] getName]]} {
     set root [driver_of [[[$root getInst] findITerm A] getNet]]
   }
   if {$root ne "NULL" && [string match u_crg.* [[$root getInst] getName]]} {
