@@ -981,12 +981,13 @@ ports, the pins, the outline and the M8 and M9 mesh with their vias (V7, V8).
 Respin results
 --------------
 
-On the r10 base (commit 6034e6c) the script used 13 spare cells: the sticky bit
-in ``spare_g360``, about 5 um from the read mux and 169 um from the kept
-register, and eight inverters within 6 um of the lanes' rounding loads. It
-touched 21 nets. Detailed routing left 2 violations after its first pass and
-none after the second, with no antenna violation and no unrouted net. Fill
-found no gap.
+On the r11 base (commit 75f5fc7) the script used 13 spare cells: the sticky bit
+in ``spare_g081``, 2.5 to 5.7 um from the gates it joins and 161 um from the
+kept register, and eight inverters within 7.3 um of the lanes' rounding loads.
+It touched 21 nets. Detailed routing left no violation, antenna violation or
+unrouted net. The core reset that the sticky bit takes reaches the kept
+register's gate through inverter pairs of the routed repair, which the script
+follows.
 
 .. list-table:: Timing on extracted wires, ps
    :header-rows: 1
@@ -998,36 +999,36 @@ found no gap.
      - Respin
    * - ``clk`` setup
      - slow
-     - 10.63
-     - 10.63
+     - 0.57
+     - 0.52
    * - ``axil_clk`` setup
      - slow
-     - 255.09
-     - 255.04
+     - 256.01
+     - 255.91
    * - ``clk`` hold
      - fast
-     - 12.33
-     - 12.33
+     - 13.09
+     - 13.09
    * - ``axil_clk`` hold
      - fast
-     - 13.85
-     - 13.85
+     - 14.49
+     - 14.49
    * - sticky bit setup (from the kept register)
      - slow
      -
-     - 272.73
+     - 271.00
    * - sticky bit hold (its own loop)
      - fast
      -
-     - 53.60
+     - 49.01
 
-Sign-off's ``frozen`` check passed all ten items, with 0 cells added, moved or
-resized. Its figure of 9 removed cells counts the eight rounding tie cells and
-the status tie, which stay in place but lose their only connection, so they
-drop out of the netlist that sign-off writes. Its placement and base layer
-items show no change. Sign-off's ``slack`` check passed all 36 items in both
-modes, with a worst setup slack of 16.7 ps and a worst hold slack of 11.6 ps.
-Its DRC and LVS decks were not run on the respin.
+Sign-off's ``frozen`` check passed all ten items on this base, with 0 cells
+added, moved or resized. Its count of removed cells holds the eight rounding
+tie cells and the status tie, which stay in place but lose their only
+connection, so they drop out of the netlist that sign-off writes. On the r10
+base, sign-off's ``slack`` check of the respin passed all 36 items; on r11 it
+was not run, and the base itself misses one setup endpoint by 4.7 ps. The DRC
+and LVS decks were not run on the respin.
 
 The equivalence check of the respin's netlist against the patched RTL has not
 passed. With the base's stages, with the stages of a new synthesis of the
@@ -1084,8 +1085,8 @@ Sizes and margins
      - 788.6 ps
      - 1,627.6 - 814 - 25
    * - Static IR drop
-     - 18.9 mV a rail
-     - 3% of 0.63 V
+     - 21 mV a rail
+     - 3% of 0.7 V, the typical corner of the power check
    * - Spare groups
      - 153 or more
      - 1.5% of 80,000 instances

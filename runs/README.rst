@@ -132,6 +132,17 @@ global router's adjusted capacity and DRC by the router's own check.
      - 0
      - 0
      - 56,680 routed
+   * - r11
+     - 75f5fc7
+     - 2
+     - routed, GDS
+     - 144,691
+     - -1.1 placed, -12.9 after the tree, -2.2 at global route, +0.6 routed, -4.7 sign-off (SS, 1 endpoint)
+     - -0.001 placed, -0.47 after the tree, 0 routed
+     - +13.1 (FF); +12.7 sign-off
+     - 0
+     - 0
+     - 56,897 routed
 
 Records
 -------
@@ -146,3 +157,6 @@ Records
   first whole sign-off run.
 - :doc:`r10-grid-timing`: the grid's M7 straps, the retimed netlist, the shift
   mode's reset timing, and the sign-off checks that r09 failed.
+- :doc:`r11-grid-port-clocks`: the denser upper grid and the candidate lists'
+  new place that bring the static drop to 2.0%, and the sizing of the clock
+  buffers above late port registers that brings port skew to 28.7 ps.
