@@ -132,10 +132,11 @@ Sign-off checks
 ---------------
 
 The layout and timing checks were run on this layout in three runs of their
-own (``--only``, ``-j 4``, ``-j 3`` and ``-j 4``), side by side. The function
-and logic checks (lock, design, bench, size, structure, equiv, rtl,
-crossings, faults, levels, goals), gatesim, mutants, coverage and record were
-not run on r11. Continuous integration ran the bench, the flow check, the
+own (``--only``, ``-j 4``, ``-j 3`` and ``-j 4``), side by side. A fourth run
+of the logic checks passed lock (2 items), design (14), size (2), structure (7)
+and equiv (6 items, the final netlist against the RTL), and was stopped while
+rtl ran, ahead of faults, levels and goals, to end the session. bench,
+crossings, gatesim, mutants, coverage and record were not run on r11. Continuous integration ran the bench, the flow check, the
 equivalence proof of the final netlist, the early run and the own checks on
 the same sources.
 

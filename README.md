@@ -39,7 +39,7 @@ checks; the function checks on r11 come from continuous integration.
 | iteration at 6 engines | at most 8,000 cycles | 7,934 | throughput, current RTL |
 | testbench | every run passes | 10 of 12 runs pass; workload and backpressure miss 8 of 24 sources | bench, current RTL |
 | scan | 16 chains, shift through every chain | 16 chains pass the shift simulation | r11 |
-| sign-off | SIGNOFF PASS | not passed; on r11 ir, clocks, electrical, parasitics, corners, sdc, constrained, exceptions, placement, grid, macros, routing, lvs, power and drc (255 of 1,271 windows) pass, slack fails on one endpoint; lock, design, size, equiv, rtl, crossings and faults last ran on r09; gatesim, mutants, coverage wait on the bench, all listed | r11 and r09 sign-off |
+| sign-off | SIGNOFF PASS | not passed; on r11 ir, clocks, electrical, parasitics, corners, sdc, constrained, exceptions, placement, grid, macros, routing, lvs, power, drc (255 of 1,271 windows), lock, design, size, structure and equiv pass, slack fails on one endpoint; rtl, crossings and faults last ran on r09; gatesim, mutants, coverage wait on the bench, all listed | r11 and r09 sign-off |
 
 ## Status
 
