@@ -292,6 +292,25 @@ def read_manifest(path):
     return manifest
 
 
+def write_track(path, words):
+    # An entry never written since reset is all x, which the bench does not compare
+    with open(path, "w") as handle:
+        for word in words:
+            handle.write("x" * 16 + "\n" if word is None else f"{word:016x}\n")
+
+
+def respin_expectations(scenario, result):
+    # One model run with rounding in the cancel
+    import slsd_model
+    settings = slsd_model.Settings(scenario.search_threshold, scenario.detect_threshold, scenario.iteration_limit,
+                                   scenario.step, scenario.track_age_limit, rounding=True)
+    records, state = slsd_model.run_stream(result["stream_i"], result["stream_q"], result["tuser"], settings,
+                                           sequences.template_image(), sequences.waveform_image(),
+                                           lambda line: None)
+    candidate_words = records[-1].candidate_words if records else []
+    return slsd_model.report_words(records), candidate_words, slsd_model.track_words(state["sequencer"].table)
+
+
 def write_case(scenario, directory, expected=None):
     os.makedirs(directory, exist_ok=True)
     result = build(scenario)
@@ -316,15 +335,17 @@ def write_case(scenario, directory, expected=None):
             files.append(("reports", "reports.hex", len(reports)))
             sequences.write_hex(os.path.join(directory, "candidates.hex"), result["candidate_words"])
             files.append(("candidates", "candidates.hex", len(result["candidate_words"])))
-            with open(os.path.join(directory, "track.hex"), "w") as handle:
-                for word in result["track_words"]:
-                    handle.write("x" * 16 + "\n" if word is None else f"{word:016x}\n")
+            write_track(os.path.join(directory, "track.hex"), result["track_words"])
             files.append(("track", "track.hex", len(result["track_words"])))
 
-            # Reports of the respin, which rounds in the cancel
-            respin = expected(scenario, result, rounding=True)
-            sequences.write_hex(os.path.join(directory, "reports_respin.hex"), respin)
-            files.append(("reports_respin", "reports_respin.hex", len(respin)))
+            # Reports, candidates and track table of the respin, which rounds in the cancel
+            respin_reports, respin_candidates, respin_track = respin_expectations(scenario, result)
+            sequences.write_hex(os.path.join(directory, "reports_respin.hex"), respin_reports)
+            files.append(("reports_respin", "reports_respin.hex", len(respin_reports)))
+            sequences.write_hex(os.path.join(directory, "candidates_respin.hex"), respin_candidates)
+            files.append(("candidates_respin", "candidates_respin.hex", len(respin_candidates)))
+            write_track(os.path.join(directory, "track_respin.hex"), respin_track)
+            files.append(("track_respin", "track_respin.hex", len(respin_track)))
 
     write_manifest(os.path.join(directory, "manifest.txt"), scenario, result, files)
     size = sum(os.path.getsize(os.path.join(directory, name)) for name in os.listdir(directory))
