@@ -6,10 +6,15 @@
 RESPIN := $(BUILD)/respin
 RESPIN_NEW_RTL := $(filter-out $(RTL),$(shell sed -n 's|^+++ b/||p' eco/rtl.patch))
 RESPIN_RTL := $(patsubst rtl/%,$(RESPIN)/rtl/%,$(RTL) $(RESPIN_NEW_RTL))
+RESPIN_TB_SOURCES := $(sort $(wildcard tb/*.sv))
+RESPIN_TB := $(patsubst tb/%,$(RESPIN)/tb/%,$(RESPIN_TB_SOURCES))
 
-.PHONY: eco eco-rtl eco-design eco-synth eco-gds eco-equivalence eco-frozen
+.PHONY: eco eco-rtl eco-tb eco-design eco-synth eco-gds eco-equivalence eco-frozen
 
 $(STAMPS)/eco_rtl: $(RTL) eco/rtl.patch FORCE
+	$(call content_stamp,)
+
+$(STAMPS)/eco_tb: $(RESPIN_TB_SOURCES) eco/tb.patch FORCE
 	$(call content_stamp,)
 
 $(STAMPS)/eco: $(BUILD)/final.def flow/eco.tcl flow/eco_query.tcl flow/reports.tcl $(LAYOUT_COMMON) FORCE
@@ -24,11 +29,23 @@ $(RESPIN_RTL) &: $(STAMPS)/eco_rtl
 	patch -s -p1 -d $(RESPIN) < eco/rtl.patch
 	@echo "eco-rtl: eco/rtl.patch applied to $(RESPIN)/rtl"
 
-# design description of the patched copy, for sign-off
+# patched testbench copy
+# The bench of the base expects the base's reports and a STATUS bit 8 that
+# reads 0, so the respin runs its own copy with the respin's expectations.
+eco-tb: $(RESPIN_TB)
+$(RESPIN_TB) &: $(STAMPS)/eco_tb
+	rm -rf $(RESPIN)/tb
+	mkdir -p $(RESPIN)/tb
+	cp $(RESPIN_TB_SOURCES) $(RESPIN)/tb
+	patch -s -p1 -d $(RESPIN) < eco/tb.patch
+	@echo "eco-tb: eco/tb.patch applied to $(RESPIN)/tb"
+
+# design description of the patched copies, for sign-off
 eco-design: $(RESPIN)/design.json
-$(RESPIN)/design.json: design.json $(RESPIN_RTL)
-	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); design["files"] = sys.argv[2:]; \
-	  print(json.dumps(design, indent=2))' $< $(RESPIN_RTL) > $@
+$(RESPIN)/design.json: design.json $(RESPIN_RTL) $(RESPIN_TB)
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); design["files"] = sys.argv[3:]; \
+	  bench = design["bench"]; bench["files"] = [sys.argv[2] + name[2:] if name.startswith("tb/") else name \
+	  for name in bench["files"]]; print(json.dumps(design, indent=2))' $< $(RESPIN)/tb $(RESPIN_RTL) > $@
 
 # synthesis of the patched copy, for the sign-off netlist comparison
 eco-synth: $(RESPIN)/synth/synth.v
