@@ -842,6 +842,19 @@ legalized cells are routed again. The levels further up feed most of the block
 and are left alone.
 
 
+Routing and timing repair
+=========================
+
+Signals are routed on M2 to M7 and clocks on M4 to M7. Once detailed routing
+and the port register step are done, the block is extracted and repaired at
+both corners on its routed wires, for up to two rounds, and only the nets of
+changed cells are routed again. Setup and hold are each repaired to 10 ps of
+slack. The setup margin covers the difference between the repair's own
+extraction, which prices only the nets that can decide timing exactly, and
+sign-off's full extraction. On r11, with no setup margin, the flow read +0.6 ps
+where sign-off read -4.7 ps on one endpoint.
+
+
 Scan
 ====
 
@@ -905,6 +918,8 @@ lists the spare cells it used and the nets it touched.
      - Result
    * - ``eco-rtl``
      - patched RTL copy
+   * - ``eco-tb``
+     - patched testbench copy, with the respin's expectations
    * - ``eco-design``
      - design description of the copy, for sign-off
    * - ``eco-synth``
@@ -977,6 +992,16 @@ You check the respin with ``make eco-equivalence``, which runs the base's
 equivalence job on the respin's netlist against the patched RTL, and with
 ``signoff/slsd_respin.toml``, whose ``[frozen]`` table holds every cell, the
 ports, the pins, the outline and the M8 and M9 mesh with their vias (V7, V8).
+
+The respin's bench is the base's with ``eco/tb.patch`` applied, which
+``make eco-tb`` writes to ``build/slsd/respin/tb``. It compares the reports,
+candidate list and track table with the reference model run with rounding
+(``reports_respin.hex``, ``candidates_respin.hex`` and ``track_respin.hex`` in
+each case folder), and it checks ``STATUS`` bit 8 in every run. The bit must
+read 0 before a window and after a window that does not saturate. In the
+saturation run it must read 1 after the saturating window and on a second
+read, 0 after a write of 0, 1 again after a core reset and a second pass of
+the window, and 0 after a further core reset.
 
 Respin results
 --------------
