@@ -17,7 +17,7 @@ $(STAMPS)/eco_rtl: $(RTL) eco/rtl.patch FORCE
 $(STAMPS)/eco_tb: $(RESPIN_TB_SOURCES) eco/tb.patch FORCE
 	$(call content_stamp,)
 
-$(STAMPS)/eco: $(BUILD)/final.def flow/eco.tcl flow/eco_query.tcl flow/reports.tcl $(LAYOUT_COMMON) FORCE
+$(STAMPS)/eco: $(BUILD)/final.def $(BUILD)/synth.v flow/eco.tcl flow/eco_query.tcl flow/reports.tcl $(LAYOUT_COMMON) FORCE
 	$(call content_stamp,$(ROUTE_TIME_LIMIT))
 
 # patched RTL copy
@@ -61,7 +61,7 @@ eco: $(RESPIN)/final.def
 $(RESPIN)/final.def: $(STAMPS)/eco
 	@mkdir -p $(RESPIN)
 	@echo "respin from $(BUILD)/final.odb"
-	IN_DB=$(BUILD)/final.odb OUT_DIR=$(RESPIN) REPORTS=$(RESPIN)/reports \
+	IN_DB=$(BUILD)/final.odb SYNTH_NETLIST=$(BUILD)/synth.v OUT_DIR=$(RESPIN) REPORTS=$(RESPIN)/reports \
 	  $(call run_layout,$(RESPIN)/eco.log,flow/eco.tcl)
 	@cat $(RESPIN)/reports/timing.txt
 

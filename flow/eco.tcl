@@ -243,10 +243,43 @@ move_pin $flop SE [[$previous findITerm SE] getNet]
 move_pin $next_inst $next_pin $sticky_n
 puts "eco: scan chain [$previous getName] -> $sticky_group -> [$next_inst getName]/$next_pin"
 
+# rounding enable loads
+# Placement repair gives each further load of a tie cell a tie cell of its own,
+# so a lane's enable can reach only one of the pins that it drove in the
+# synthesized netlist. Those pins are moved back from their own tie cells,
+# which then stay in place with no load.
+set lanes [find_insts u_cncl.*u_lane_?.u_round_tie.u_cell 8]
+set lane_names [lmap tie $lanes {string map {\\ {}} [$tie getName]}]
+set synthesis [synthesis_loads $::env(SYNTH_NETLIST) $lane_names L]
+set split_ties {}
+foreach tie $lanes name $lane_names {
+  set net [[$tie findITerm L] getNet]
+  set pins [dict get $synthesis $name]
+  if {![llength $pins]} {
+    error "eco: [$tie getName] drives nothing in the synthesized netlist"
+  }
+  foreach pair $pins {
+    lassign $pair load_name pin
+    set load [$block findInst $load_name]
+    if {$load eq "NULL" || [$load findITerm $pin] eq "NULL"} {
+      error "eco: $load_name/$pin, a load of [$tie getName] in the synthesized netlist, is not in the base"
+    }
+    set load_net [[$load findITerm $pin] getNet]
+    if {$load_net eq $net} continue
+    set driver [driver_of $load_net]
+    if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]
+        || [llength [signal_loads $load_net]] != 1} {
+      error "eco: $load_name/$pin, a load of [$tie getName] in the synthesized netlist, is not on a tie cell of its own"
+    }
+    move_pin $load $pin $net
+    lappend split_ties [[$driver getInst] getName]
+  }
+  puts "eco: [$tie getName] drives [llength $pins] pins as in the synthesized netlist"
+}
+
 # rounding enable
 # Each lane's tie cell gives way to the nearest free spare inverter, whose
 # input stays on its group's tie-low net, so the enable is high.
-set lanes [find_insts u_cncl.*u_lane_?.u_round_tie.u_cell 8]
 foreach tie $lanes {
   set net [[$tie findITerm L] getNet]
   set points {}
@@ -292,6 +325,10 @@ puts $report "sticky group $sticky_group"
 puts $report "spare cells used [llength $used]"
 foreach key [lsort $used] {
   puts $report "  [string map {, _} $key]"
+}
+puts $report "tie cells left without a load [llength $split_ties]"
+foreach name [lsort $split_ties] {
+  puts $report "  $name"
 }
 puts $report "nets touched [llength $touched]"
 foreach net $touched {

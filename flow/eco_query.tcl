@@ -178,3 +178,37 @@ proc check_cells {step} {
   }
   puts "eco: $count cells as in the base $step"
 }
+
+# Return the load pins that the named instances' output pin drives in the
+# synthesized netlist, as {instance pin} pairs with the database's names.
+proc synthesis_loads {netlist drivers pin} {
+  set nets {}
+  set result {}
+  foreach pass {drivers loads} {
+    set handle [open $netlist]
+    set inst ""
+    while {[gets $handle line] >= 0} {
+      if {[regexp {^\s*(\S+)\s+\\?(\S+)\s+\($} $line -> master name]} {
+        set inst $name
+        continue
+      }
+      if {![regexp {^\s*\.(\w+)\((.*)\),?$} $line -> term net]} continue
+      set net [string trim $net]
+      if {$pass eq "drivers"} {
+        if {$term eq $pin && $inst in $drivers} {
+          dict set nets $net $inst
+          dict set result $inst {}
+        }
+      } elseif {[dict exists $nets $net] && !($term eq $pin && $inst eq [dict get $nets $net])} {
+        dict lappend result [dict get $nets $net] [list [string map {[ \\[ ] \\]} $inst] $term]
+      }
+    }
+    close $handle
+  }
+  foreach driver $drivers {
+    if {![dict exists $result $driver]} {
+      error "eco: $driver is not in $netlist"
+    }
+  }
+  return $result
+}
