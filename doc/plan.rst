@@ -939,11 +939,16 @@ and again after fill, the script compares every cell with the base (master,
 location, orientation and placement status) and stops on any difference.
 
 The rounding enable of each lane is the net of its tie cell
-(``u_lane_i.u_round_tie.u_cell`` and ``u_lane_q``), which has one load. The
-tie cell's output is taken off that net, and the nearest free spare inverter
-(``inv`` or ``mux_inv``) drives it instead. The inverter's input stays on its
-group's tie-low net, so the enable is high. The tie cell stays in place with no
-load.
+(``u_lane_i.u_round_tie.u_cell`` and ``u_lane_q``). In the synthesized netlist
+that tie drives three pins, but placement repair gives every further load of a
+tie cell a tie cell of its own, so in the base's database it may drive only
+one. The script therefore reads the tie's loads from the synthesized netlist
+(``build/slsd/synth.v``) and moves each load that sits on a tie cell of its own
+back onto the enable, and it stops if a load is missing or sits on anything
+else. The tie cell's output is then taken off the net, and the nearest free
+spare inverter (``inv`` or ``mux_inv``) drives it instead. The inverter's input
+stays on its group's tie-low net, so the enable is high. The lane's tie cell
+and the tie cells that lost their load stay in place with no load.
 
 The sticky bit takes five cells of one group, the one nearest to the read mux
 of ``STATUS`` bit 8 and its decode gates. The flop holds the bit in its own
