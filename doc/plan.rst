@@ -1011,13 +1011,14 @@ the window, and 0 after a further core reset.
 Respin results
 --------------
 
-On the r11 base (commit 75f5fc7) the script used 13 spare cells: the sticky bit
+On the r12 base (commit 3cffe82) the script used 13 spare cells: the sticky bit
 in ``spare_g081``, 2.5 to 5.7 um from the gates it joins and 161 um from the
-kept register, and eight inverters within 7.3 um of the lanes' rounding loads.
-It touched 21 nets. Detailed routing left no violation, antenna violation or
-unrouted net. The core reset that the sticky bit takes reaches the kept
-register's gate through inverter pairs of the routed repair, which the script
-follows.
+kept register, and eight inverters within 7.2 um of the lanes' rounding loads.
+It moved 16 rounding loads back from the tie cells that placement repair had
+given them, and touched 37 nets. Detailed routing left no violation, antenna
+violation or unrouted net. The core reset that the sticky bit takes reaches the
+kept register's gate through inverter pairs of the routed repair, which the
+script follows.
 
 .. list-table:: Timing on extracted wires, ps
    :header-rows: 1
@@ -1029,8 +1030,8 @@ follows.
      - Respin
    * - ``clk`` setup
      - slow
-     - 0.57
-     - 0.52
+     - 10.44
+     - 10.38
    * - ``axil_clk`` setup
      - slow
      - 256.01
@@ -1052,21 +1053,24 @@ follows.
      -
      - 49.01
 
-Sign-off's ``frozen`` check passed all ten items on this base, with 0 cells
-added, moved or resized. Its count of removed cells holds the eight rounding
-tie cells and the status tie, which stay in place but lose their only
-connection, so they drop out of the netlist that sign-off writes. On the r10
-base, sign-off's ``slack`` check of the respin passed all 36 items; on r11 it
-was not run, and the base itself misses one setup endpoint by 4.7 ps. The DRC
-and LVS decks were not run on the respin.
+Before the script moved the split rounding loads, sign-off's comparison of the
+respin's final netlist with the synthesized netlist of the patched RTL found
+136 cancel registers (``rotated`` of all eight lanes) whose next states
+differ, and the gate-level bench of that respin reported wrong reports in the
+workload run. With the loads moved, the comparison passes all six items.
 
-The equivalence check of the respin's netlist against the patched RTL has not
-passed. With the base's stages, with the stages of a new synthesis of the
-patched copy and with the base's stages edited as ``make eco-equivalence`` does,
-it ended with no answer (exit 2), because its search found no relation between
-the registers within its budget (973 registers without a partner). The respin
-is therefore not yet proven equal to its RTL, and this check stays open.
+Sign-off's ``frozen`` check passes all ten items on this respin, with 0 cells
+added, moved or resized and 39 nets routed again. It counts 9 removed cells,
+the eight lane tie cells and the status tie, which stay in place but lose their
+only connection, so they drop out of the netlist that sign-off writes.
 
+The project's own equivalence proof of the respin's netlist against the
+patched RTL (``make eco-equivalence``) has not passed. It ends with no answer
+(exit 2), because its search finds no relation between the registers within
+its budget (959 registers without a partner). Sign-off's ``lvs`` check passes
+all seven items on the final respin. Its ``rtl`` check, the timing checks, the
+DRC deck, power, drop and the gate-level bench were not run on the final
+respin, so the respin is not signed off.
 
 Sizes and margins
 =================

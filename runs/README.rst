@@ -143,6 +143,17 @@ global router's adjusted capacity and DRC by the router's own check.
      - 0
      - 0
      - 56,897 routed
+   * - r12
+     - 3cffe82
+     - 2
+     - routed, GDS, whole sign-off run
+     - 144,691
+     - +10.4 routed, +5.6 sign-off (func, SS)
+     - 0 routed
+     - +13.1 (FF); +12.7 sign-off
+     - 0
+     - 0
+     - 56,896 routed
 
 Records
 -------
@@ -160,3 +171,6 @@ Records
 - :doc:`r11-grid-port-clocks`: the denser upper grid and the candidate lists'
   new place that bring the static drop to 2.0%, and the sizing of the clock
   buffers above late port registers that brings port skew to 28.7 ps.
+- :doc:`r12-whole-run`: the routed repair's setup margin that closes the last
+  setup endpoint, the first whole sign-off run to reach its verdict, and the
+  respin's rounding loads that placement repair had split off.

@@ -1,0 +1,14 @@
+name,figure,value
+slsd,cell_area_um2,28960
+slsd,core_area_um2,123892
+slsd,die_area_um2,123892
+slsd,excepted_endpoints,4230
+slsd,exceptions,16
+slsd,hold_slack_ns,0.012663
+slsd,max_delays_ns,12.4414
+slsd,period_ns,0.813802
+slsd,power_mw,306.002
+slsd,setup_slack_ns,0.0056
+slsd,synth_cells,144648
+slsd,timed_endpoints,153176
+slsd,wire_length_um,1.3068e+06

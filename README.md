@@ -18,28 +18,27 @@ figures below come from the runs named in the table and recorded in
 
 ## Targets and results
 
-Layout figures are from run r11 (commit 75f5fc7, the current RTL) and its
-sign-off checks, which were run as three separate runs of the layout and timing
-checks; the function checks on r11 come from continuous integration.
+Layout figures are from run r12 (commit 3cffe82, the current RTL and flow) and
+its whole sign-off run, recorded in [runs/r12-whole-run.rst](runs/r12-whole-run.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C, 813.802 ps, 25 ps uncertainty, 5% OCV | slack at least 0 | -4.7 ps in sign-off on 1 of 76,466 endpoints (cancel write into a residual memory), every other item met (flow: +0.6 ps routed) | r11 sign-off |
-| hold at SS and FF, 8 ps uncertainty | slack at least 0 | +12.7 ps in sign-off, both modes, every corner | r11 sign-off |
-| port budgets (stream 366 ps, reports 326 ps, AXI4-Lite 814 ps) | in the SDC, from the mean clock arrival | sdc, constrained and exceptions pass; port register skew 28.7 ps against 40.7 ps | r11 sign-off |
-| SLVT share | at most 35% of cells | 5.95% of placed cells | r11 |
-| starting utilization, spares included | 58% | 58.0% of the L | r11 |
-| signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7, grid to M9, 0 router DRC markers, 0 unrouted nets, routing check passes | r11 sign-off |
-| static IR drop | 3% per rail | VDD 2.00%, VSS 2.03% at the full_track activity (estimate: memory power from Liberty and the limits) | r11 sign-off |
-| spares | at least 1.5% of instances, every cell within 30 um of a group | 2.11% of instances in 376 groups, farthest cell 15.2 um | r11 |
-| size | about 80,000 cells | 144,691 cells at 2 engines | r11 |
+| setup at SS 0.63 V 100 C, 813.802 ps, 25 ps uncertainty, 5% OCV | slack at least 0 | +5.6 ps in sign-off (func, SS), every slack item met (flow: +10.4 ps routed) | r12 sign-off |
+| hold at SS and FF, 8 ps uncertainty | slack at least 0 | +12.7 ps in sign-off, both modes, every corner | r12 sign-off |
+| port budgets (stream 366 ps, reports 326 ps, AXI4-Lite 814 ps) | in the SDC, from the mean clock arrival | sdc, constrained and clocks pass (port register skew within 40.7 ps) | r12 sign-off |
+| SLVT share | at most 35% of cells | 5.95% of placed cells | r12 |
+| starting utilization, spares included | 58% | 58.0% of the L | r12 |
+| signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7, grid to M9, 0 router DRC markers, 0 unrouted nets | r12 |
+| static IR drop | 3% per rail | VDD 2.00%, VSS 2.03% at the full_track activity, 306 mW (estimate: memory power from Liberty and the limits) | r12 sign-off |
+| spares | at least 1.5% of instances, every cell within 30 um of a group | 2.11% of instances in 376 groups, farthest cell 15.2 um | r12 |
+| size | about 80,000 cells | 144,691 cells at 2 engines | r12 |
 | engines | 2 to 8, nearest 80,000 cells | 2 (every value is above 80,000) | r01 to r03, r08 |
 | window with 24 iterations | at most 614,400 cycles | 283,693 (workload; 16 of its 24 sources are confirmed) | bench, current RTL |
 | full search, issue cycles times engines | at most 65,543 | 32,768 x 2 = 65,536 | bench, current RTL |
 | iteration at 6 engines | at most 8,000 cycles | 7,934 | throughput, current RTL |
 | testbench | every run passes | 10 of 12 runs pass; workload and backpressure miss 8 of 24 sources | bench, current RTL |
-| scan | 16 chains, shift through every chain | 16 chains pass the shift simulation | r11 |
-| sign-off | SIGNOFF PASS | not passed; on r11 ir, clocks, electrical, parasitics, corners, sdc, constrained, exceptions, placement, grid, macros, routing, lvs, power, drc (255 of 1,271 windows), lock, design, size, structure and equiv pass, slack fails on one endpoint; rtl, crossings and faults last ran on r09; gatesim, mutants, coverage wait on the bench, all listed | r11 and r09 sign-off |
+| scan | 16 chains, shift through every chain | 16 chains pass the shift simulation | r12 |
+| sign-off | SIGNOFF PASS | not passed; the whole run on r12 passes lock, design, size, structure, equiv, rtl, crossings, placement, grid, macros, routing, power, ir, drc, lvs, electrical, parasitics, corners, sdc, constrained, exceptions and clocks; bench, gatesim, mutants, coverage and goals stay open for the workload's detection miss, all listed; slack failed only on a stale pending row, since removed | r12 sign-off |
 
 ## Status
 
@@ -54,22 +53,29 @@ open, each with its reason in `signoff/pending` or in the run records:
   Mutants and coverage wait for a passing bench.
 - Size. The block is about 144,000 cells at the lowest accepted engine count
   against about 80,000 planned. Most of the rest is storage that the plan asks for.
-- Sign-off. On r11 (runs/r11-grid-port-clocks.rst) the static drop is 2.0%
-  on each rail after the upper mesh was widened and the candidate lists moved
-  off the east edge, and port register skew is 28.7 ps after the clock buffers
-  above the capture's registers were sized up on the routed block. One setup
-  endpoint misses by 4.7 ps at the slow corner, a cancel write into a residual
-  memory whose path carries eight hold buffers. No whole sign-off run was made
-  on r11, and `runs/signoff.csv` is not recorded. The power check takes its
-  activity from the full_track run, because the workload run fails.
+- Sign-off. The whole run on r12 (runs/r12-whole-run.rst) reached its verdict
+  in about four hours. Every layout, timing and logic check passes, with setup
+  at +5.6 ps and hold at +12.7 ps in sign-off after the routed repair was given
+  10 ps of setup in hand. The verdict was SIGNOFF FAIL only because the pending
+  list still held the r11 slack row, which nothing failed under and which has
+  been removed, and because the goals check found no bench figures, which it
+  takes only from a passing bench (now listed). With those two rows changed
+  the open items are the listed ones. `runs/signoff.csv` holds the run's
+  figures. The power check takes its activity from the full_track run, because
+  the workload run fails.
 - Respin. The metal-only respin (rounding in the cancel lanes and a sticky
   saturation bit in ``STATUS``) is a script on the base's routed database
   (`make eco`, described in the plan's respin section) with its own sign-off
-  configuration, `signoff/slsd_respin.toml`. On the r11 base it uses 13 spare
-  cells, routes clean, keeps the flow's timing and passes the sign-off
-  command's frozen check (the slack check passed on the r10 base). Its equivalence proof against the patched RTL has ended
-  without an answer in every run so far, and its bench, DRC and LVS were not
-  run, so it is not signed off.
+  configuration, `signoff/slsd_respin.toml`, and its own bench, patched from
+  the base's by `eco/tb.patch`. Sign-off's netlist comparison found that the
+  respin's rounding reached one of the three loads of each lane's enable,
+  because placement repair had given the other two tie cells of their own. The
+  script now moves them back, and on the r12 base the respin passes sign-off's
+  equiv (6 items), frozen (10) and lvs (7) checks, and its bench on the patched
+  RTL passes 10 of 12 runs (workload and backpressure miss the same sources
+  as the base). The project's own equivalence proof of the respin ends without
+  an answer, and rtl, gatesim, timing and drc were not run on the final
+  respin, so it is not signed off.
 
 ## Building and testing
 
