@@ -18,7 +18,7 @@ MEMORY_PATTERN := fake(ram|regfile)_.*
 SETTINGS := flow/config.mk tools/tools.mk
 LAYOUT_COMMON := flow/setup.tcl $(FLOW_SDC) $(SETTINGS)
 
-.PHONY: all synth floorplan place cts groute route final flow-check gds views bench early signoff check-layout vt-mix spares-check own-checks throughput ci clean FORCE
+.PHONY: all synth floorplan place cts groute route final flow-check gds views handoff bench early signoff check-layout vt-mix spares-check own-checks throughput ci clean FORCE
 all: place
 
 # content stamps
@@ -176,19 +176,34 @@ early: $(BUILD)/placed.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def --out $(BUILD)/early
 
 # whole sign-off
-# Builds the block to GDS from this checkout, then runs every check of the
-# sign-off command and the project's own checks. It takes hours and is not part
-# of continuous integration.
+# Builds the block and its respin to GDS from this checkout, then runs every
+# check of the sign-off command on each and the project's own checks. It takes
+# hours and is not part of continuous integration.
 signoff: $(BUILD)/final.gds
-	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff; status=$$?; \
-	  $(MAKE) --no-print-directory own-checks && exit $$status
+	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff; base_status=$$?; \
+	  $(MAKE) --no-print-directory eco-signoff; respin_status=$$?; \
+	  $(MAKE) --no-print-directory own-checks && test $$base_status -eq 0 && test $$respin_status -eq 0
+
+# hand-off of both revisions
+# Needs the whole sign-off run of each, whose timing and IR figures go into the
+# summaries beside the threshold mix of the layout.
+HANDOFF := $(BUILD)/handoff
+handoff: views eco-views
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/base $(HANDOFF)/respin
+	cp $(VIEW_FILES) $(HANDOFF)/base
+	cp $(RESPIN_VIEW_FILES) flow/eco.tcl flow/eco_query.tcl eco/rtl.patch $(HANDOFF)/respin
+	python3 scripts/handoff_summary.py --revision base --report $(BUILD)/signoff/report.json \
+	  --def $(BUILD)/final.def --out $(HANDOFF)/base/summary.txt
+	python3 scripts/handoff_summary.py --revision respin --report $(RESPIN)/signoff/report.json \
+	  --def $(RESPIN)/final.def --out $(HANDOFF)/respin/summary.txt
 
 # own checks
 include tools/checks.mk
 include tools/equivalence.mk
 
-vt-mix: $(BUILD)/placed.odb
-	python3 scripts/vt_mix.py $(BUILD)/placed.def --units
+vt-mix: $(BUILD)/final.def
+	python3 scripts/vt_mix.py $(BUILD)/final.def --units
 
 spares-check: $(BUILD)/placed.odb
 	python3 scripts/spares_check.py $(BUILD)/placed.def --platform $(PLATFORM_DIR)

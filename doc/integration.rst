@@ -205,10 +205,14 @@ Hand-off views
 
 Two revisions ship, the base and the metal-only respin, each with the full set
 of views below. They share the outline, the pins and every layer below M1. The
-views are built by ``make views`` from a clean checkout into
-``build/slsd/views``. The base's views were first built from run r09, which is
-not signed off, so they serve floorplanning and early timing at the top, not a
-tape-out. The respin's views do not exist yet.
+base's views are built by ``make views`` into ``build/slsd/views`` and the
+respin's by ``make eco-views`` into ``build/slsd/respin/views``. The respin
+keeps the base's constraints, and its abstract differs from the base's only if
+the frozen outline, pins or occupied layers did. ``make handoff`` gathers both
+sets into ``build/slsd/handoff``, with the respin script, the RTL patch and a
+summary of each revision's timing, static IR drop and threshold mix taken from
+the runs of ``make signoff``. Neither revision is signed off (see the README),
+so the views serve floorplanning and timing at the top, not a tape-out.
 
 .. list-table::
    :header-rows: 1

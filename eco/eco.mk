@@ -9,7 +9,7 @@ RESPIN_RTL := $(patsubst rtl/%,$(RESPIN)/rtl/%,$(RTL) $(RESPIN_NEW_RTL))
 RESPIN_TB_SOURCES := $(sort $(wildcard tb/*.sv))
 RESPIN_TB := $(patsubst tb/%,$(RESPIN)/tb/%,$(RESPIN_TB_SOURCES))
 
-.PHONY: eco eco-rtl eco-tb eco-design eco-synth eco-gds eco-equivalence eco-frozen
+.PHONY: eco eco-rtl eco-tb eco-design eco-synth eco-gds eco-equivalence eco-frozen eco-views eco-signoff
 
 $(STAMPS)/eco_rtl: $(RTL) eco/rtl.patch FORCE
 	$(call content_stamp,)
@@ -118,3 +118,38 @@ eco-equivalence: $(RESPIN)/final.def $(RESPIN_RTL) $(RESPIN)/hints/hints.lec
 # layers and cells against the base
 eco-frozen: $(RESPIN)/final.def $(RESPIN)/design.json
 	signoff run signoff/slsd_respin.toml --only frozen --out build/respin_frozen
+
+# hand-off views of the respin
+# The outline, pins and constraints are frozen, so the respin's SDC are the
+# base's; its netlist, parasitics, abstract and Liberty come from its own layout.
+RESPIN_VIEWS := $(RESPIN)/views
+RESPIN_VIEW_FILES := $(RESPIN_VIEWS)/$(DESIGN).gds $(RESPIN_VIEWS)/$(DESIGN).lef $(RESPIN_VIEWS)/$(DESIGN).v \
+  $(RESPIN_VIEWS)/$(DESIGN).spef $(foreach corner,$(CORNERS),$(RESPIN_VIEWS)/$(DESIGN)_$(corner).lib) \
+  $(foreach mode,$(MODES),$(RESPIN_VIEWS)/$(DESIGN)_$(mode).sdc)
+
+eco-views: $(RESPIN_VIEW_FILES)
+
+$(RESPIN_VIEWS)/$(DESIGN).gds: $(RESPIN)/final.gds
+	@mkdir -p $(RESPIN_VIEWS)
+	cp $< $@
+
+$(RESPIN_VIEWS)/$(DESIGN).v $(RESPIN_VIEWS)/$(DESIGN).spef: $(RESPIN_VIEWS)/$(DESIGN).%: $(RESPIN)/final.def
+	@mkdir -p $(RESPIN_VIEWS)
+	cp $(RESPIN)/final.$* $@
+
+$(RESPIN_VIEWS)/$(DESIGN).lef: $(RESPIN)/final.def flow/abstract.tcl
+	@mkdir -p $(RESPIN_VIEWS)
+	IN_DB=$(RESPIN)/final.odb OUT_LEF=$@ $(call run_layout,$(RESPIN)/view_lef.log,flow/abstract.tcl)
+
+$(RESPIN_VIEWS)/$(DESIGN)_%.sdc: constraints/%.sdc
+	@mkdir -p $(RESPIN_VIEWS)
+	cp $< $@
+
+$(RESPIN_VIEWS)/$(DESIGN)_%.lib: $(RESPIN)/final.def $(BUILD)/view_model.sdc flow/timing_view.tcl
+	@mkdir -p $(RESPIN_VIEWS)
+	IN_DB=$(RESPIN)/final.odb IN_SPEF=$(RESPIN)/final.spef FLOW_CORNERS=$* HOLD_TEST_PINS=1 \
+	  FLOW_SDC=$(BUILD)/view_model.sdc OUT_LIB=$@ $(call run_layout,$(RESPIN)/view_$*.log,flow/timing_view.tcl)
+
+# whole sign-off of the respin
+eco-signoff: $(RESPIN)/final.gds $(RESPIN)/synth/synth.v $(RESPIN)/design.json
+	signoff run signoff/slsd_respin.toml --out $(RESPIN)/signoff

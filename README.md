@@ -26,7 +26,7 @@ its whole sign-off run, recorded in [runs/r12-whole-run.rst](runs/r12-whole-run.
 | setup at SS 0.63 V 100 C, 813.802 ps, 25 ps uncertainty, 5% OCV | slack at least 0 | +5.6 ps in sign-off (func, SS), every slack item met (flow: +10.4 ps routed) | r12 sign-off |
 | hold at SS and FF, 8 ps uncertainty | slack at least 0 | +12.7 ps in sign-off, both modes, every corner | r12 sign-off |
 | port budgets (stream 366 ps, reports 326 ps, AXI4-Lite 814 ps) | in the SDC, from the mean clock arrival | sdc, constrained and clocks pass (port register skew within 40.7 ps) | r12 sign-off |
-| SLVT share | at most 35% of cells | 5.95% of placed cells | r12 |
+| SLVT share | at most 35% of cells | 10.19% of the final layout's cells (5.95% after placement, before the repairs on the tree and the routes) | r12 |
 | starting utilization, spares included | 58% | 58.0% of the L | r12 |
 | signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7, grid to M9, 0 router DRC markers, 0 unrouted nets | r12 |
 | static IR drop | 3% per rail | VDD 2.00%, VSS 2.03% at the full_track activity, 306 mW (estimate: memory power from Liberty and the limits) | r12 sign-off |
@@ -119,8 +119,9 @@ Other targets:
 | `make bench` | the sign-off command's function checks on the RTL |
 | `make early` | the sign-off command's early checks on the placed block |
 | `make own-checks` | the project's own checks listed above |
-| `make signoff` | the block to GDS, then every sign-off check and the own checks (hours) |
-| `make eco` | the metal-only respin on the base's final database (also `eco-gds`, `eco-equivalence`, `eco-frozen`) |
+| `make signoff` | the block and its respin to GDS, then every sign-off check of both and the own checks (hours) |
+| `make handoff` | both revisions' views, the respin script and RTL patch, and a timing, IR and threshold-mix summary of each, from the runs of `make signoff` |
+| `make eco` | the metal-only respin on the base's final database (also `eco-gds`, `eco-views`, `eco-equivalence`, `eco-frozen`, `eco-signoff`) |
 | `make throughput` | the workload at 2, 6 and 8 engines |
 
 A stage reruns only when the content of its inputs changes. `build/` holds
