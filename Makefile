@@ -188,14 +188,16 @@ signoff: $(BUILD)/final.gds
 # Needs the whole sign-off run of each, whose timing and IR figures go into the
 # summaries beside the threshold mix of the layout.
 HANDOFF := $(BUILD)/handoff
+BASE_REPORT ?= $(BUILD)/signoff/report.json
+RESPIN_REPORT ?= $(BUILD)/respin/signoff/report.json
 handoff: views eco-views
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/base $(HANDOFF)/respin
 	cp $(VIEW_FILES) $(HANDOFF)/base
 	cp $(RESPIN_VIEW_FILES) flow/eco.tcl flow/eco_query.tcl eco/rtl.patch $(HANDOFF)/respin
-	python3 scripts/handoff_summary.py --revision base --report $(BUILD)/signoff/report.json \
+	python3 scripts/handoff_summary.py --revision base --report $(BASE_REPORT) \
 	  --def $(BUILD)/final.def --out $(HANDOFF)/base/summary.txt
-	python3 scripts/handoff_summary.py --revision respin --report $(RESPIN)/signoff/report.json \
+	python3 scripts/handoff_summary.py --revision respin --report $(RESPIN_REPORT) \
 	  --def $(RESPIN)/final.def --out $(HANDOFF)/respin/summary.txt
 
 # own checks
