@@ -73,47 +73,14 @@ $(RESPIN)/final.gds: $(RESPIN)/final.def scripts/merge_gds.py
 	  --out $@ > $(RESPIN)/gds.log 2>&1 || (tail -20 $(RESPIN)/gds.log; exit 1)
 	@tail -2 $(RESPIN)/gds.log
 
-# hints for the respin's equivalence
-# The checker climbs from the RTL to the netlist through synthesis's inner
-# stages. A new synthesis of the patched copy renames the inner nets, so the
-# base's stages are copied with the respin's two changes written into them:
-# the rounding tie cells become tie-high cells, and the status tie gives way to
-# the sticky register in plain assignments of the stages' own form. Nothing in
-# the stages is believed, so an error here can only cost time.
-define respin_hint_edit
-import re, sys
-for path in sys.argv[1:]:
-    text = open(path).read()
-    tie = re.search(r"^\s*TIELOx1_ASAP7_75t_R \\u_csr/u_status_tie\.u_cell\s+\(\.L\(([^)]*)\)\);\n", text, re.M)
-    wires = ["\\u_csr/respin_%d " % index for index in range(12)]
-    state = "\\u_csr/state "
-    index = "\\u_csr/register_index "
-    sticky = "\\u_csr/cancel_saturation_sticky "
-    terms = [state + "[1]&~" + state + "[0]", wires[0] + "&~" + state + "[2]", wires[1] + "&\\u_csr/hit_register ",
-             wires[2] + "&\\u_csr/access_write ", index + "[0]&" + index + "[1]", wires[4] + "&~" + index + "[2]",
-             wires[5] + "&~" + index + "[3]", wires[6] + "&~" + index + "[4]", wires[3] + "&" + wires[7],
-             sticky + "&~" + wires[8], "\\u_csr/cancel_saturation_seen |" + wires[9], "\\u_csr/rst_n &" + wires[10]]
-    lines = ["  wire %s;" % wire for wire in wires + [sticky]]
-    lines += ["assign %s=%s;" % pair for pair in zip(wires, terms)]
-    lines.append("  \\$$dff  #(.CLK_POLARITY(1'h1),.WIDTH(32'd1)) _respin_sticky_ (.CLK(\\u_csr/clk ),.D(%s),.Q(%s));"
-                 % (wires[11], sticky))
-    lines.append("assign %s=%s;" % (tie.group(1), sticky))
-    open(path, "w").write(text[:tie.start()] + "\n".join(lines) + "\n" + text[tie.end():])
-endef
-export respin_hint_edit
-
-$(RESPIN)/hints/hints.lec: $(BUILD)/synth.v eco/eco.mk
-	rm -rf $(RESPIN)/hints
-	cp -r $(BUILD)/stages $(RESPIN)/hints
-	sed -i -E 's/^(\s*)TIELOx1_ASAP7_75t_R (\\u_cncl\/gen_antenna\[[0-9]\]\.u_lane_[iq]\.u_round_tie\.u_cell\s+)\(\.L\(/\1TIEHIx1_ASAP7_75t_R \2(.H(/' \
-	  $(foreach stage,cells adders mapped,$(RESPIN)/hints/$(stage).v)
-	python3 -c "$$respin_hint_edit" $(foreach stage,cells adders mapped,$(RESPIN)/hints/$(stage).v)
-	touch $@
-
 # respin netlist against the patched RTL
-eco-equivalence: $(RESPIN)/final.def $(RESPIN_RTL) $(RESPIN)/hints/hints.lec
+# The checker climbs from the RTL to the netlist through the inner stages of
+# the patched copy's own synthesis. The base's stages with the respin's edits
+# written in left 959 registers without a partner, because the reference read
+# from the patched RTL is numbered apart from them.
+eco-equivalence: $(RESPIN)/final.def $(RESPIN_RTL) $(RESPIN)/synth/synth.v
 	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(RESPIN)/final.v EQUIV_RTL="$(RESPIN_RTL)" \
-	  EQUIV_STAGES=$(RESPIN)/hints EQUIV_DIR=$(realpath $(RESPIN))/equivalence EQUIV_THREADS=$(FLOW_THREADS)
+	  EQUIV_STAGES=$(RESPIN)/synth/stages EQUIV_DIR=$(realpath $(RESPIN))/equivalence EQUIV_THREADS=$(FLOW_THREADS)
 
 # layers and cells against the base
 eco-frozen: $(RESPIN)/final.def $(RESPIN)/design.json
