@@ -111,8 +111,8 @@ puts "eco: STATUS decode [$status_decode getName], register write [$register_wri
   core reset [$reset_net getName], kept register QN [$seen_n getName]"
 
 # sticky group
-# The group nearest to the read mux and the decode gates takes the bit, and the
-# kept register's QN is one long wire to it.
+# The group nearest to the read mux and the decode gates takes the bit. The
+# kept register can lie far from it.
 set ends [list $read_gate [[driver_of $status_decode] getInst] [[driver_of $register_write] getInst]]
 set sticky_group [nearest_group [mean_point [lmap inst $ends {centre $inst}]] {flop0 aoi21 ao22 inv mux_inv}]
 set flop $spare($sticky_group,flop0)
@@ -168,7 +168,33 @@ move_pin $spare($sticky_group,aoi21) A2 $status_decode
 move_pin $spare($sticky_group,aoi21) B $sticky_n
 move_pin $spare($sticky_group,aoi21) Y $hold
 
-move_pin $spare($sticky_group,mux_inv) A $seen_n
+# repeaters on the kept register's wire
+# The kept register's QN is a weak driver, and over 160 um its slew reached
+# 0.53 ns at the slow corner against the 0.32 ns limit. Spare inverters near
+# the line between the two, in pairs to keep the polarity, cut the wire into
+# segments of at most 60 um.
+set segment_limit [expr {60.0 * [$block getDefUnits]}]
+set seen_start [centre $kept]
+set seen_end [centre $spare($sticky_group,mux_inv)]
+set seen_length [distance $seen_start $seen_end]
+set repeaters [expr {2 * int(ceil(($seen_length / $segment_limit - 1.0) / 2.0))}]
+set seen_far $seen_n
+for {set index 1} {$index <= $repeaters} {incr index} {
+  set fraction [expr {double($index) / ($repeaters + 1)}]
+  set point [list [expr {[lindex $seen_start 0] + $fraction * ([lindex $seen_end 0] - [lindex $seen_start 0])}] \
+    [expr {[lindex $seen_start 1] + $fraction * ([lindex $seen_end 1] - [lindex $seen_start 1])}]]
+  set repeater [nearest_inverter $point]
+  set repeater_net [new_net eco_cancel_saturation_seen_$index]
+  move_pin $repeater A $seen_far
+  move_pin $repeater Y $repeater_net
+  set seen_far $repeater_net
+  puts [format "eco: repeater %d of %d is %s, %.1f um off the line" $index $repeaters [$repeater getName] \
+    [expr {[distance $point [centre $repeater]] / double([$block getDefUnits])}]]
+}
+puts [format "eco: kept register %.1f um from the sticky group, %d repeaters" \
+  [expr {$seen_length / double([$block getDefUnits])}] $repeaters]
+
+move_pin $spare($sticky_group,mux_inv) A $seen_far
 move_pin $spare($sticky_group,mux_inv) Y $seen
 
 move_pin $spare($sticky_group,ao22) A1 $reset_net
@@ -290,26 +316,7 @@ foreach tie $lanes {
     error "eco: [$tie getName] drives nothing"
   }
   set point [mean_point $points]
-  set inverter NULL
-  set inverter_distance 1e30
-  foreach group $groups {
-    foreach role {inv mux_inv} {
-      if {![info exists spare($group,$role)] || "$group,$role" in $used} continue
-      set gap [distance $point [centre $spare($group,$role)]]
-      if {$gap < $inverter_distance} {
-        set inverter $spare($group,$role)
-        set inverter_key $group,$role
-        set inverter_distance $gap
-      }
-    }
-  }
-  if {$inverter eq "NULL"} {
-    error "eco: no free spare inverter for [$tie getName]"
-  }
-  lappend used $inverter_key
-  if {[[$inverter findITerm Y] getNet] ne "NULL"} {
-    error "eco: [$inverter getName] already drives a net"
-  }
+  set inverter [nearest_inverter $point]
   move_pin $tie L NULL
   move_pin $inverter Y $net
   puts [format "eco: rounding enable of %s from %s, %.1f um away" [$tie getName] [$inverter getName] \

@@ -143,6 +143,32 @@ proc nearest_group {point roles} {
   return $best
 }
 
+# Return the free spare inverter nearest to a point and mark it used.
+proc nearest_inverter {point} {
+  global spare groups used
+  set best NULL
+  set best_distance 1e30
+  foreach group $groups {
+    foreach role {inv mux_inv} {
+      if {![info exists spare($group,$role)] || "$group,$role" in $used} continue
+      set gap [distance $point [centre $spare($group,$role)]]
+      if {$gap < $best_distance} {
+        set best $spare($group,$role)
+        set best_key $group,$role
+        set best_distance $gap
+      }
+    }
+  }
+  if {$best eq "NULL"} {
+    error "eco: no free spare inverter left"
+  }
+  if {[[$best findITerm Y] getNet] ne "NULL"} {
+    error "eco: [$best getName] already drives a net"
+  }
+  lappend used $best_key
+  return $best
+}
+
 # Return the nets that carry a flop's own value, from inverters on its QN.
 proc true_outputs {pattern} {
   set flop [find_insts $pattern 1]
