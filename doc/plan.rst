@@ -932,6 +932,10 @@ lists the spare cells it used and the nets it touched.
      - respin netlist against the patched RTL
    * - ``eco-frozen``
      - sign-off's ``frozen`` check of the respin against the base
+   * - ``eco-views``
+     - the respin's hand-off views
+   * - ``eco-signoff``
+     - every check of ``signoff/slsd_respin.toml`` on the respin
 
 The script finds every object by its name or by its connections, never by
 coordinates. Every edit moves a pin from one net to another. Before routing
@@ -994,9 +998,11 @@ every touched net are removed, the session closes and detailed routing
 finishes the nets. Fill then runs as in the base and must find no gap.
 
 You check the respin with ``make eco-equivalence``, which runs the base's
-equivalence job on the respin's netlist against the patched RTL, and with
+equivalence job on the respin's netlist against the patched RTL, guided by the
+inner stages of the patched copy's own synthesis, and with
 ``signoff/slsd_respin.toml``, whose ``[frozen]`` table holds every cell, the
 ports, the pins, the outline and the M8 and M9 mesh with their vias (V7, V8).
+Its power table is the base's, with the same bump feed points and activity.
 
 The respin's bench is the base's with ``eco/tb.patch`` applied, which
 ``make eco-tb`` writes to ``build/slsd/respin/tb``. It compares the reports,
