@@ -956,7 +956,10 @@ and the tie cells that lost their load stay in place with no load.
 
 The sticky bit takes five cells of one group, the one nearest to the read mux
 of ``STATUS`` bit 8 and its decode gates. The flop holds the bit in its own
-polarity and gives its complement on QN.
+polarity and gives its complement on QN. The kept register's QN is a weak
+driver and may lie far from that group, so pairs of the free spare inverters
+nearest to the line between them repeat it, and no segment of its wire is
+longer than 60 um.
 
 .. list-table:: Sticky bit cells
    :header-rows: 1
@@ -1017,14 +1020,16 @@ the window, and 0 after a further core reset.
 Respin results
 --------------
 
-On the r12 base (commit 3cffe82) the script used 13 spare cells: the sticky bit
+On the r12 base (commit 3cffe82) the script uses 15 spare cells: the sticky bit
 in ``spare_g081``, 2.5 to 5.7 um from the gates it joins and 161 um from the
-kept register, and eight inverters within 7.2 um of the lanes' rounding loads.
-It moved 16 rounding loads back from the tie cells that placement repair had
-given them, and touched 37 nets. Detailed routing left no violation, antenna
-violation or unrouted net. The core reset that the sticky bit takes reaches the
-kept register's gate through inverter pairs of the routed repair, which the
-script follows.
+kept register, two inverters that repeat the kept register's wire
+(``spare_g181_mux_inv`` and ``spare_g128_inv``), and eight inverters within
+7.2 um of the lanes' rounding loads. It moves 16 rounding loads back from the
+tie cells that placement repair had given them, and touches 41 nets. Detailed
+routing leaves no violation, antenna violation or unrouted net, and the flow
+reads no slew, capacitance or fanout violation. The core reset that the sticky
+bit takes reaches the kept register's gate through inverter pairs of the
+routed repair, which the script follows.
 
 .. list-table:: Timing on extracted wires, ps
    :header-rows: 1
@@ -1037,11 +1042,11 @@ script follows.
    * - ``clk`` setup
      - slow
      - 10.44
-     - 10.38
+     - 10.44
    * - ``axil_clk`` setup
      - slow
      - 256.01
-     - 255.91
+     - 255.95
    * - ``clk`` hold
      - fast
      - 13.09
@@ -1053,11 +1058,11 @@ script follows.
    * - sticky bit setup (from the kept register)
      - slow
      -
-     - 271.00
+     - 175.25
    * - sticky bit hold (its own loop)
      - fast
      -
-     - 49.01
+     - 48.39
 
 Before the script moved the split rounding loads, sign-off's comparison of the
 respin's final netlist with the synthesized netlist of the patched RTL found
@@ -1065,18 +1070,20 @@ respin's final netlist with the synthesized netlist of the patched RTL found
 differ, and the gate-level bench of that respin reported wrong reports in the
 workload run. With the loads moved, the comparison passes all six items.
 
-Sign-off's ``frozen`` check passes all ten items on this respin, with 0 cells
-added, moved or resized and 39 nets routed again. It counts 9 removed cells,
-the eight lane tie cells and the status tie, which stay in place but lose their
-only connection, so they drop out of the netlist that sign-off writes.
+The whole sign-off run of the respin built before the repeaters were added
+(its run record is "Whole sign-off run of the respin, and the sticky bit's slew") passed every check except electrical and the
+items that the base's detection miss keeps open: equiv, rtl, frozen (0 cells
+added, moved or resized, 39 nets routed again, 9 removed cells that are the
+eight lane tie cells and the status tie, which stay in place but lose their
+only connection), lvs, drc, slack, clocks, power and the static drop (2.00% on
+VDD). Its electrical check found the sticky bit's input wire over the slew
+limit, which the repeaters now mend, and it has not been run again in full on
+the repeated respin.
 
 The project's own equivalence proof of the respin's netlist against the
 patched RTL (``make eco-equivalence``) has not passed. It ends with no answer
-(exit 2), because its search finds no relation between the registers within
-its budget (959 registers without a partner). Sign-off's ``lvs`` check passes
-all seven items on the final respin. Its ``rtl`` check, the timing checks, the
-DRC deck, power, drop and the gate-level bench were not run on the final
-respin, so the respin is not signed off.
+(exit 2), with one compare point undecided, bit 8 of the register file's read
+data, which sign-off's equiv and rtl checks prove.
 
 Sizes and margins
 =================

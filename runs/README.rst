@@ -154,6 +154,17 @@ global router's adjusted capacity and DRC by the router's own check.
      - 0
      - 0
      - 56,896 routed
+   * - r12 respin
+     - f34e801 script, 5ec088d script
+     - 2
+     - respin routed, GDS, whole sign-off run (f34e801); respin rebuilt with repeaters (5ec088d)
+     - 144,691
+     - +10.38 routed, +2.4 sign-off (func, SS); +10.44 routed with repeaters
+     - 0 routed
+     - +13.09 (FF); +12.7 sign-off
+     - 0
+     - 0
+     - 56,896 routed
 
 Records
 -------
@@ -174,3 +185,6 @@ Records
 - :doc:`r12-whole-run`: the routed repair's setup margin that closes the last
   setup endpoint, the first whole sign-off run to reach its verdict, and the
   respin's rounding loads that placement repair had split off.
+- :doc:`r12-respin-run`: the respin's whole sign-off run, the slew on the
+  sticky bit's input wire and the spare inverters that now repeat it, and the
+  respin's equivalence proof guided by its own synthesis.

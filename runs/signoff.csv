@@ -12,3 +12,16 @@ slsd,setup_slack_ns,0.0056
 slsd,synth_cells,144648
 slsd,timed_endpoints,153176
 slsd,wire_length_um,1.3068e+06
+slsd_respin,cell_area_um2,28960
+slsd_respin,core_area_um2,123892
+slsd_respin,die_area_um2,123892
+slsd_respin,excepted_endpoints,4232
+slsd_respin,exceptions,16
+slsd_respin,hold_slack_ns,0.012663
+slsd_respin,max_delays_ns,12.4414
+slsd_respin,period_ns,0.813802
+slsd_respin,power_mw,306.026
+slsd_respin,setup_slack_ns,0.002362
+slsd_respin,synth_cells,145040
+slsd_respin,timed_endpoints,153180
+slsd_respin,wire_length_um,1.30714e+06

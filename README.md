@@ -39,6 +39,7 @@ its whole sign-off run, recorded in [runs/r12-whole-run.rst](runs/r12-whole-run.
 | testbench | every run passes | 10 of 12 runs pass; workload and backpressure miss 8 of 24 sources | bench, current RTL |
 | scan | 16 chains, shift through every chain | 16 chains pass the shift simulation | r12 |
 | sign-off | SIGNOFF PASS | not passed; the whole run on r12 passes lock, design, size, structure, equiv, rtl, crossings, placement, grid, macros, routing, power, ir, drc, lvs, electrical, parasitics, corners, sdc, constrained, exceptions and clocks; bench, gatesim, mutants, coverage and goals stay open for the workload's detection miss, all listed; slack failed only on a stale pending row, since removed | r12 sign-off |
+| respin | signed off with the same limits, metal-only | not passed; the whole run of the respin on r12 fails electrical (slew on the sticky bit's input wire, since repeated in the script and listed) and keeps the base's listed detection items open; frozen, equiv, rtl and lvs pass | r12 respin sign-off |
 
 ## Status
 
@@ -67,15 +68,25 @@ open, each with its reason in `signoff/pending` or in the run records:
   saturation bit in ``STATUS``) is a script on the base's routed database
   (`make eco`, described in the plan's respin section) with its own sign-off
   configuration, `signoff/slsd_respin.toml`, and its own bench, patched from
-  the base's by `eco/tb.patch`. Sign-off's netlist comparison found that the
-  respin's rounding reached one of the three loads of each lane's enable,
-  because placement repair had given the other two tie cells of their own. The
-  script now moves them back, and on the r12 base the respin passes sign-off's
-  equiv (6 items), frozen (10) and lvs (7) checks, and its bench on the patched
-  RTL passes 10 of 12 runs (workload and backpressure miss the same sources
-  as the base). The project's own equivalence proof of the respin ends without
-  an answer, and rtl, gatesim, timing and drc were not run on the final
-  respin, so it is not signed off.
+  the base's by `eco/tb.patch`. The whole sign-off run of the respin on r12
+  (runs/r12-respin-run.rst) passes equiv, rtl, frozen, lvs, drc, ir, slack,
+  clocks and the other layout and timing checks, and its gate-level runs show
+  only the base's detection miss. It failed one check of its own: the sticky
+  bit's input wire, 161 um long and driven by the kept register, was over the
+  slew limit (0.527 ns against 0.32 ns). The script now repeats that wire with
+  two spare inverters, and the rebuilt respin reads no slew violation in the
+  flow, but sign-off's electrical check has not been run on it, so the miss
+  stays listed. The project's own equivalence proof of the respin ends with
+  one undecided point (the sticky bit), which sign-off's equiv and rtl checks
+  prove. The respin is not signed off.
+- Hand-off. `make handoff` gathers both revisions' views, the respin script
+  and its RTL patch, and a summary of each revision's timing, static drop and
+  threshold mix from the whole sign-off runs.
+
+The RTL stands at commit 7d30d01: 144,691 cells after synthesis with
+`NUM_ENGINES` = 2, and after placement (r12) 27,607 um2 of standard cells and
+27,592 um2 of macros. Later RTL changes need a reason from a report, a review
+or a failing test.
 
 ## Building and testing
 
