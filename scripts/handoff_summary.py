@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import hashlib
 import json
 import os
 import sys
@@ -40,6 +41,14 @@ def main():
         sys.exit(f"handoff summary: FAIL, no sign-off report ({error}); run make signoff first")
     if report["not_run"]:
         sys.exit(f"handoff summary: FAIL, the run left out {', '.join(report['not_run'])}; a whole run is needed")
+
+    # check that the run judged this layout
+    digest = hashlib.sha256()
+    with open(args.def_file, "rb") as layout:
+        for block in iter(lambda: layout.read(1 << 20), b""):
+            digest.update(block)
+    if digest.hexdigest() not in report["inputs"].values():
+        sys.exit(f"handoff summary: FAIL, {args.def_file} is not the layout that the sign-off run judged")
     lines = [f"{args.revision}: sign-off verdict {report['verdict']} ({report['name']}, signoff {report['version']})",
              ""]
 
