@@ -81,7 +81,9 @@ open, each with its reason in `signoff/pending` or in the run records:
   prove. The respin is not signed off.
 - Hand-off. `make handoff` gathers both revisions' views, the respin script
   and its RTL patch, and a summary of each revision's timing, static drop and
-  threshold mix from the whole sign-off runs.
+  threshold mix from the whole sign-off runs. A summary refuses a run that
+  judged another layout, so the repeated respin's hand-off waits for its own
+  whole run. The base's views and summary were built from r12 and its run.
 
 The RTL stands at commit 7d30d01: 144,691 cells after synthesis with
 `NUM_ENGINES` = 2, and after placement (r12) 27,607 um2 of standard cells and
