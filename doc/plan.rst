@@ -1077,8 +1077,8 @@ added, moved or resized, 39 nets routed again, 9 removed cells that are the
 eight lane tie cells and the status tie, which stay in place but lose their
 only connection), lvs, drc, slack, clocks, power and the static drop (2.00% on
 VDD). Its electrical check found the sticky bit's input wire over the slew
-limit, which the repeaters now mend, and it has not been run again in full on
-the repeated respin.
+limit. On the repeated respin the electrical, equiv, frozen and lvs checks
+pass, and no whole run of it has been made yet.
 
 The project's own equivalence proof of the respin's netlist against the
 patched RTL (``make eco-equivalence``) has not passed. It ends with no answer

@@ -150,8 +150,19 @@ cells instead of 13.
      - 15
 
 The rebuilt respin routed with no violation and no unrouted net. Sign-off's
-checks have not been run on it yet, so the electrical miss stays listed under
-``slsd_respin:electrical`` with the figures of this run.
+equiv (6 items), frozen (10), lvs (7) and electrical checks were then run on
+it alone (``--only``). Every electrical item passes, the worst slew at SS being
+the base's own (hold29325/Y, 0.264 ns), and the check failed only on the
+pending row, which has since been removed:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 4555 s
+           fail pending/*: nothing fails under the pending row slsd_respin:electrical: remove the row
+
+A whole sign-off run of the repeated respin has not been made, so its other
+checks rest on the run above, whose respin touched four nets fewer and used
+two spare inverters fewer.
 
 Equivalence proof of the respin
 -------------------------------

@@ -39,7 +39,7 @@ its whole sign-off run, recorded in [runs/r12-whole-run.rst](runs/r12-whole-run.
 | testbench | every run passes | 10 of 12 runs pass; workload and backpressure miss 8 of 24 sources | bench, current RTL |
 | scan | 16 chains, shift through every chain | 16 chains pass the shift simulation | r12 |
 | sign-off | SIGNOFF PASS | not passed; the whole run on r12 passes lock, design, size, structure, equiv, rtl, crossings, placement, grid, macros, routing, power, ir, drc, lvs, electrical, parasitics, corners, sdc, constrained, exceptions and clocks; bench, gatesim, mutants, coverage and goals stay open for the workload's detection miss, all listed; slack failed only on a stale pending row, since removed | r12 sign-off |
-| respin | signed off with the same limits, metal-only | not passed; the whole run of the respin on r12 fails electrical (slew on the sticky bit's input wire, since repeated in the script and listed) and keeps the base's listed detection items open; frozen, equiv, rtl and lvs pass | r12 respin sign-off |
+| respin | signed off with the same limits, metal-only | not passed; the whole run of the respin on r12 failed only electrical (slew on the sticky bit's input wire) and keeps the base's listed detection items open; the script now repeats that wire, and on the repeated respin electrical, equiv, frozen and lvs pass (no whole run yet) | r12 respin sign-off |
 
 ## Status
 
@@ -74,9 +74,8 @@ open, each with its reason in `signoff/pending` or in the run records:
   only the base's detection miss. It failed one check of its own: the sticky
   bit's input wire, 161 um long and driven by the kept register, was over the
   slew limit (0.527 ns against 0.32 ns). The script now repeats that wire with
-  two spare inverters, and the rebuilt respin reads no slew violation in the
-  flow, but sign-off's electrical check has not been run on it, so the miss
-  stays listed. The project's own equivalence proof of the respin ends with
+  two spare inverters. On the rebuilt respin sign-off's electrical, equiv,
+  frozen and lvs checks pass, but its whole run has not been made. The project's own equivalence proof of the respin ends with
   one undecided point (the sticky bit), which sign-off's equiv and rtl checks
   prove. The respin is not signed off.
 - Hand-off. `make handoff` gathers both revisions' views, the respin script
