@@ -9,7 +9,7 @@ RESPIN_RTL := $(patsubst rtl/%,$(RESPIN)/rtl/%,$(RTL) $(RESPIN_NEW_RTL))
 RESPIN_TB_SOURCES := $(sort $(wildcard tb/*.sv))
 RESPIN_TB := $(patsubst tb/%,$(RESPIN)/tb/%,$(RESPIN_TB_SOURCES))
 
-.PHONY: eco eco-rtl eco-tb eco-design eco-synth eco-gds eco-equivalence eco-frozen eco-views eco-signoff
+.PHONY: eco eco-rtl eco-tb eco-design eco-synth eco-gds eco-check eco-equivalence eco-frozen eco-views eco-signoff
 
 $(STAMPS)/eco_rtl: $(RTL) eco/rtl.patch FORCE
 	$(call content_stamp,)
@@ -73,6 +73,10 @@ $(RESPIN)/final.gds: $(RESPIN)/final.def scripts/merge_gds.py
 	  --out $@ > $(RESPIN)/gds.log 2>&1 || (tail -20 $(RESPIN)/gds.log; exit 1)
 	@tail -2 $(RESPIN)/gds.log
 
+# wires, timing and limits of the respin's own reports
+eco-check: $(RESPIN)/final.def
+	python3 scripts/flow_check.py --build $(RESPIN) --respin --pending signoff/pending
+
 # respin netlist against the patched RTL
 # The checker climbs from the RTL to the netlist through the inner stages of
 # the patched copy's own synthesis. The base's stages with the respin's edits
@@ -119,4 +123,5 @@ $(RESPIN_VIEWS)/$(DESIGN)_%.lib: $(RESPIN)/final.def $(BUILD)/view_model.sdc flo
 
 # whole sign-off of the respin
 eco-signoff: $(RESPIN)/final.gds $(RESPIN)/synth/synth.v $(RESPIN)/design.json
+	$(MAKE) --no-print-directory eco-check
 	signoff run signoff/slsd_respin.toml --out $(RESPIN)/signoff

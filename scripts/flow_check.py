@@ -37,19 +37,24 @@ def overflow(build):
     return totals[-1], "tracks over the adjusted capacity at the end of global routing"
 
 
+# The respin's script writes every report of its one stage to one folder.
+ROUTE_REPORTS = "route_reports"
+FINAL_REPORTS = "final_reports"
+
+
 def unrouted(build):
-    count = first_count(build / "route_reports/unrouted.txt", "unrouted nets")
+    count = first_count(build / ROUTE_REPORTS / "unrouted.txt", "unrouted nets")
     return count, "unrouted signal nets"
 
 
 def router_drc(build):
-    path = build / "route_reports/route_drc.rpt"
+    path = build / ROUTE_REPORTS / "route_drc.rpt"
     count = sum(1 for line in read(path).splitlines() if line.startswith("violation type:"))
     return count, "router DRC markers"
 
 
 def slack(build, check, corner):
-    path = build / f"final_reports/{check}_{corner}.txt"
+    path = build / FINAL_REPORTS / f"{check}_{corner}.txt"
     text = read(path)
     if "Slack" not in text:
         raise Unreadable(f"{path} has no slack table")
@@ -65,6 +70,19 @@ def slack(build, check, corner):
         return 0, f"{check} endpoints under zero slack at the {corner} corner"
     return len(violated), (f"{check} endpoints under zero slack at the {corner} corner "
                            f"(WNS {min(violated):.2f} ps, TNS {sum(violated):.1f} ps)")
+
+
+def limits(build):
+    # The timer writes nothing here when no pin is over its limit.
+    path = build / FINAL_REPORTS / "limits.txt"
+    lines = read(path).splitlines()
+    violated = [line for line in lines if "(VIOLATED)" in line]
+    headers = [line for line in lines if re.match(r"^max (slew|capacitance|fanout)", line)]
+    if lines and not headers:
+        raise Unreadable(f"{path} has lines but no limit table")
+    kinds = sorted({line.split()[1] for line in headers})
+    return len(violated), "pins over their slew, capacitance or fanout limit" + (
+        f" ({', '.join(kinds)})" if kinds else "")
 
 
 def unread_inputs(build):
@@ -150,7 +168,23 @@ def main():
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
     parser.add_argument("--pending", required=True, type=Path)
     parser.add_argument("--only", nargs="+", help="keys that begin with one of these")
+    parser.add_argument("--respin", action="store_true",
+                        help="read the respin's layout, which has no global route and keeps the base's constraints")
     args = parser.parse_args()
+
+    # respin items
+    # The respin adds no cell and changes no constraint, so only its wires,
+    # timing and electrical limits are read again.
+    global ROUTE_REPORTS, FINAL_REPORTS
+    if args.respin:
+        ROUTE_REPORTS = FINAL_REPORTS = "reports"
+        items = [("flow_check/respin/unrouted", unrouted, ()),
+                 ("flow_check/respin/router_drc", router_drc, ())]
+        for check in ("setup", "hold"):
+            for corner in args.corners:
+                items.append((f"flow_check/respin/{check}/{corner}", slack, (check, corner)))
+        items.append(("flow_check/respin/limits", limits, ()))
+        return judge(items, args)
 
     # items and their keys in the pending list
     items = [("flow_check/overflow", overflow, ()),
@@ -159,6 +193,7 @@ def main():
     for check in ("setup", "hold"):
         for corner in args.corners:
             items.append((f"flow_check/{check}/{corner}", slack, (check, corner)))
+    items.append(("flow_check/limits", limits, ()))
     for mode in args.modes:
         items.append((f"flow_check/unconstrained/{mode}", unconstrained, (mode,)))
         items.append((f"flow_check/unmatched/{mode}", unmatched, (mode,)))
@@ -168,6 +203,10 @@ def main():
     if args.only and "flow_check/equivalence" in args.only:
         items.append(("flow_check/equivalence", equivalence, ()))
 
+    return judge(items, args)
+
+
+def judge(items, args):
     if args.only:
         items = [item for item in items if any(item[0].startswith(prefix) for prefix in args.only)]
         if not items:

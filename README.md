@@ -105,8 +105,8 @@ make ci
 It runs the sign-off command's lock, design and bench checks, the throughput
 script at 2, 6 and 8 engines and the built count, the flow at full size
 through detailed routing and the final extraction, the flow check (overflow,
-unrouted nets, router DRC, slack at both corners, unconstrained endpoints,
-constraints that match nothing, illegal macros, unconnected supply pins and
+unrouted nets, router DRC, slack at both corners, pins over their slew,
+capacitance or fanout limit, unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supply pins and
 the bump feed points, each failing unless `signoff/pending` lists it), the
 equivalence proof of the final netlist against the RTL, `signoff run --early`
 on the placed block, and the project's own checks (layout and scan rules, the
@@ -133,7 +133,8 @@ Other targets:
 | `make own-checks` | the project's own checks listed above |
 | `make signoff` | the block and its respin to GDS, then every sign-off check of both and the own checks (hours) |
 | `make handoff` | both revisions' views, the respin script and RTL patch, and a timing, IR and threshold-mix summary of each, from the runs of `make signoff` |
-| `make eco` | the metal-only respin on the base's final database (also `eco-gds`, `eco-views`, `eco-equivalence`, `eco-frozen`, `eco-signoff`) |
+| `make eco` | the metal-only respin on the base's final database (also `eco-gds`, `eco-views`, `eco-check`, `eco-equivalence`, `eco-frozen`, `eco-signoff`) |
+| `make eco-check` | the flow check's items that the respin can change (wires, slack, slew, capacitance and fanout), on the respin's own reports; `eco-signoff` runs it first |
 | `make throughput` | the workload at 2, 6 and 8 engines |
 
 A stage reruns only when the content of its inputs changes. `build/` holds
