@@ -9,7 +9,7 @@ RESPIN_RTL := $(patsubst rtl/%,$(RESPIN)/rtl/%,$(RTL) $(RESPIN_NEW_RTL))
 RESPIN_TB_SOURCES := $(sort $(wildcard tb/*.sv))
 RESPIN_TB := $(patsubst tb/%,$(RESPIN)/tb/%,$(RESPIN_TB_SOURCES))
 
-.PHONY: eco eco-rtl eco-tb eco-design eco-synth eco-gds eco-check eco-equivalence eco-frozen eco-views eco-signoff
+.PHONY: eco eco-rtl eco-tb eco-design eco-synth eco-gds eco-check eco-sticky eco-equivalence eco-frozen eco-views eco-signoff
 
 $(STAMPS)/eco_rtl: $(RTL) eco/rtl.patch FORCE
 	$(call content_stamp,)
@@ -77,6 +77,15 @@ $(RESPIN)/final.gds: $(RESPIN)/final.def scripts/merge_gds.py
 eco-check: $(RESPIN)/final.def
 	python3 scripts/flow_check.py --build $(RESPIN) --respin --pending signoff/pending
 
+# sticky bit against a clearing write in every nearby cycle
+# The workload cannot place a saturation in the cycle of a STATUS write, so
+# the register file of the patched copy gets a bench of its own.
+eco-sticky: $(RESPIN_RTL) $(RESPIN_TB)
+	@echo "sticky bit: $(RESPIN)/rtl/slsd_csr.sv"
+	$(SIM_RUN) $(RESPIN)/rtl/slsd_pkg.sv $(RESPIN)/rtl/slsd_csr.sv $(RESPIN)/tb/slsd_sticky_tb.sv \
+	  --top slsd_sticky_tb > $(RESPIN)/sticky.log 2>&1; status=$$?; grep '^sticky: \|^ERROR' $(RESPIN)/sticky.log; \
+	  test $$status -eq 0 && test "$$(tail -1 $(RESPIN)/sticky.log)" = "STICKY PASS"
+
 # respin netlist against the patched RTL
 # The checker climbs from the RTL to the netlist through the inner stages of
 # the patched copy's own synthesis. The base's stages with the respin's edits
@@ -123,5 +132,5 @@ $(RESPIN_VIEWS)/$(DESIGN)_%.lib: $(RESPIN)/final.def $(BUILD)/view_model.sdc flo
 
 # whole sign-off of the respin
 eco-signoff: $(RESPIN)/final.gds $(RESPIN)/synth/synth.v $(RESPIN)/design.json
-	$(MAKE) --no-print-directory eco-check
+	$(MAKE) --no-print-directory eco-check eco-sticky
 	signoff run signoff/slsd_respin.toml --out $(RESPIN)/signoff
