@@ -1017,6 +1017,15 @@ saturation run it must read 1 after the saturating window and on a second
 read, 0 after a write of 0, 1 again after a core reset and a second pass of
 the window, and 0 after a further core reset.
 
+The workload cannot place a saturation in the cycle of a ``STATUS`` write, so
+the patched register file also has a bench of its own (``make eco-sticky``,
+``tb/slsd_sticky_tb.sv`` in the patched copy). It sets the bit from every
+lane, clears it with a write that has no strobes, and places one saturation 0
+to 9 cycles after the request of a clearing write. The bit must read 1 when
+the registered flag comes in the cycle of the write or later, and 0 when it
+comes earlier. The bench fails when no delay hits the write's cycle. It was
+seen to fail on a register file that clears the bit in that cycle.
+
 Respin results
 --------------
 

@@ -133,7 +133,8 @@ Other targets:
 | `make own-checks` | the project's own checks listed above |
 | `make signoff` | the block and its respin to GDS, then every sign-off check of both and the own checks (hours) |
 | `make handoff` | both revisions' views, the respin script and RTL patch, and a timing, IR and threshold-mix summary of each, from the runs of `make signoff` |
-| `make eco` | the metal-only respin on the base's final database (also `eco-gds`, `eco-views`, `eco-check`, `eco-equivalence`, `eco-frozen`, `eco-signoff`) |
+| `make eco` | the metal-only respin on the base's final database (also `eco-gds`, `eco-views`, `eco-check`, `eco-sticky`, `eco-equivalence`, `eco-frozen`, `eco-signoff`) |
+| `make eco-sticky` | the bench of the respin's sticky bit against a clearing write in every nearby cycle; `eco-signoff` runs it first |
 | `make eco-check` | the flow check's items that the respin can change (wires, slack, slew, capacitance and fanout), on the respin's own reports; `eco-signoff` runs it first |
 | `make throughput` | the workload at 2, 6 and 8 engines |
 
