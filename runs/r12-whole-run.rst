@@ -118,8 +118,23 @@ as it must, so faults passed its one item. The run ended:
    mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, record
 
 Its 13 figures were recorded in ``runs/signoff.csv``. The pending list now lists
-goals and no longer lists slack, so the next whole run on this layout should
-end with SIGNOFF OPEN; that run has not been made.
+goals and no longer lists slack.
+
+The two checks that failed were then run again alone on the same layout (the
+same DEF, by its SHA-256 among the report's inputs) with the pending list of
+commit 3540934 (``--only slack,goals``, ``-j 2``). slack passed all 36 items
+with the same worst figures (+5.6 ps setup at SS, +12.7 ps hold at FF), and
+goals was open under its row:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 4381 s
+   OPEN  goals        0 of 2 items passed, 0 s
+   SIGNOFF PARTIAL slsd (not signed off): 1 passed; open: goals; not run: lock, design, ...
+
+Every other check of the whole run above either passed or was open under its
+row, so a whole run on this layout would end with SIGNOFF OPEN. Such a whole
+run has not been made.
 
 The respin's rounding loads
 ---------------------------

@@ -38,7 +38,7 @@ its whole sign-off run, recorded in [runs/r12-whole-run.rst](runs/r12-whole-run.
 | iteration at 6 engines | at most 8,000 cycles | 7,934 | throughput, current RTL |
 | testbench | every run passes | 10 of 12 runs pass; workload and backpressure miss 8 of 24 sources | bench, current RTL |
 | scan | 16 chains, shift through every chain | 16 chains pass the shift simulation | r12 |
-| sign-off | SIGNOFF PASS | not passed; the whole run on r12 passes lock, design, size, structure, equiv, rtl, crossings, placement, grid, macros, routing, power, ir, drc, lvs, electrical, parasitics, corners, sdc, constrained, exceptions and clocks; bench, gatesim, mutants, coverage and goals stay open for the workload's detection miss, all listed; slack failed only on a stale pending row, since removed | r12 sign-off |
+| sign-off | SIGNOFF PASS | not passed; the whole run on r12 passes lock, design, size, structure, equiv, rtl, crossings, placement, grid, macros, routing, power, ir, drc, lvs, electrical, parasitics, corners, sdc, constrained, exceptions and clocks; bench, gatesim, mutants, coverage and goals stay open for the workload's detection miss, all listed; slack failed only on a stale pending row, since removed, and passes all 36 items when run again alone with goals, which is then open under its row | r12 sign-off |
 | respin | signed off with the same limits, metal-only | not passed; the whole run of the respin on r12 failed only electrical (slew on the sticky bit's input wire) and keeps the base's listed detection items open; the script now repeats that wire, and on the repeated respin electrical, equiv, frozen and lvs pass (no whole run yet) | r12 respin sign-off |
 
 ## Status
@@ -61,7 +61,8 @@ open, each with its reason in `signoff/pending` or in the run records:
   list still held the r11 slack row, which nothing failed under and which has
   been removed, and because the goals check found no bench figures, which it
   takes only from a passing bench (now listed). With those two rows changed
-  the open items are the listed ones. `runs/signoff.csv` holds the run's
+  the open items are the listed ones: slack and goals, run again alone on the
+  same layout, pass and stay open under goals' row. `runs/signoff.csv` holds the run's
   figures. The power check takes its activity from the full_track run, because
   the workload run fails.
 - Respin. The metal-only respin (rounding in the cancel lanes and a sticky
