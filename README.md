@@ -61,8 +61,8 @@ open, each with its reason in `signoff/pending` or in the run records:
   list still held the r11 slack row, which nothing failed under and which has
   been removed, and because the goals check found no bench figures, which it
   takes only from a passing bench (now listed). With those two rows changed
-  the open items are the listed ones: slack and goals, run again alone on the
-  same layout, pass and stay open under goals' row. `runs/signoff.csv` holds the run's
+  the open items are the listed ones. Run again alone on the same layout,
+  slack passes and goals is open under its row. `runs/signoff.csv` holds the run's
   figures. The power check takes its activity from the full_track run, because
   the workload run fails.
 - Respin. The metal-only respin (rounding in the cancel lanes and a sticky
