@@ -54,6 +54,13 @@ open, each with its reason in `signoff/pending` or in the run records:
   Mutants and coverage wait for a passing bench.
 - Size. The block is about 144,000 cells at the lowest accepted engine count
   against about 80,000 planned. Most of the rest is storage that the plan asks for.
+- Bench time. The twelve bench runs take about 800 s of simulation together
+  (797 s in the r12 sign-off run), against the 40 s that the sign-off command
+  advises, so each gate-level repeat of the bench takes over an hour. The
+  full_track run alone takes about 420 s, because it needs five windows to
+  fill the track table. The simulator runs 3,000 to 4,000 clock cycles a
+  second on this RTL, and a profile of the workload run shows no function
+  above 5% of the time, so no single model or loop is to blame.
 - Sign-off. The whole run on r12 (runs/r12-whole-run.rst) reached its verdict
   in about four hours. Every layout, timing and logic check passes, with setup
   at +5.6 ps and hold at +12.7 ps in sign-off after the routed repair was given
