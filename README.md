@@ -59,7 +59,7 @@ open, each with its reason in `signoff/pending` or in the run records:
   advises, so each gate-level repeat of the bench takes over an hour. The
   full_track run alone takes about 420 s, because it needs five windows to
   fill the track table. The simulator runs 3,000 to 4,000 clock cycles a
-  second on this RTL, and a profile of the workload run shows no function
+  second on this RTL, and a profile of the workload run's first minute shows no function
   above 5% of the time, so no single model or loop is to blame.
 - Sign-off. The whole run on r12 (runs/r12-whole-run.rst) reached its verdict
   in about four hours. Every layout, timing and logic check passes, with setup
