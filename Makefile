@@ -46,7 +46,7 @@ $(STAMPS)/cts: $(BUILD)/placed.odb flow/cts.tcl $(LAYOUT_COMMON) FORCE
 $(STAMPS)/groute: $(BUILD)/cts.odb flow/global_route.tcl flow/reports.tcl $(LAYOUT_COMMON) FORCE
 	$(call content_stamp,)
 
-$(STAMPS)/route: $(BUILD)/groute.odb flow/route.tcl flow/port_clock.tcl flow/reports.tcl $(ROUTE_REPAIR_HOOK) scripts/flow_check.py \
+$(STAMPS)/route: $(BUILD)/groute.odb flow/route.tcl flow/port_clock.tcl flow/reports.tcl $(ROUTE_REPAIR_HOOK) \
   $(LAYOUT_COMMON) FORCE
 	$(call content_stamp,$(ROUTE_TIME_LIMIT))
 
