@@ -238,6 +238,7 @@ ci:
 	python3 scripts/flow_check.py --build $(BUILD) --pending signoff/pending --only flow_check/equivalence
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory eco-sticky
 
 clean:
 	rm -rf $(BUILD)

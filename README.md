@@ -119,7 +119,7 @@ the bump feed points, each failing unless `signoff/pending` lists it), the
 equivalence proof of the final netlist against the RTL, `signoff run --early`
 on the placed block, and the project's own checks (layout and scan rules, the
 four-state reset check, the scan shift through every chain, the SLVT share and
-the spare cells).
+the spare cells), and the bench of the respin's sticky bit on the patched RTL.
 
 Other targets:
 
