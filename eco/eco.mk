@@ -88,11 +88,17 @@ eco-sticky: $(RESPIN_RTL) $(RESPIN_TB)
 
 # respin netlist against the patched RTL
 # The checker climbs from the RTL to the netlist through the inner stages of
-# the patched copy's own synthesis. The base's stages with the respin's edits
-# written in left 959 registers without a partner, because the reference read
-# from the patched RTL is numbered apart from them.
-eco-equivalence: $(RESPIN)/final.def $(RESPIN_RTL) $(RESPIN)/synth/synth.v
-	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(RESPIN)/final.v EQUIV_RTL="$(RESPIN_RTL)" \
+# the patched copy's own synthesis. The sticky bit sits in a spare flop that
+# keeps its spare's name, and under that name the checker found no partner for
+# it and left the bit's read data undecided. The copy of the netlist that the
+# proof reads gives that flop the name that synthesis gives the RTL register.
+# A name only guides the search, and the flop's next state is still proved.
+$(RESPIN)/final_named.v: $(RESPIN)/final.def $(RESPIN)/synth/synth.v scripts/name_spare_flop.py
+	python3 scripts/name_spare_flop.py $(RESPIN)/final.v --eco-report $(RESPIN)/reports/eco.txt \
+	  --synth $(RESPIN)/synth/synth.v --register u_csr.cancel_saturation_sticky --out $@
+
+eco-equivalence: $(RESPIN)/final_named.v $(RESPIN_RTL) $(RESPIN)/synth/synth.v
+	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(RESPIN)/final_named.v EQUIV_RTL="$(RESPIN_RTL)" \
 	  EQUIV_STAGES=$(RESPIN)/synth/stages EQUIV_DIR=$(realpath $(RESPIN))/equivalence EQUIV_THREADS=$(FLOW_THREADS)
 
 # layers and cells against the base
