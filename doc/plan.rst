@@ -1002,7 +1002,10 @@ finishes the nets. Fill then runs as in the base and must find no gap.
 
 You check the respin with ``make eco-equivalence``, which runs the base's
 equivalence job on the respin's netlist against the patched RTL, guided by the
-inner stages of the patched copy's own synthesis, and with
+inner stages of the patched copy's own synthesis. The netlist copy that the
+proof reads gives the sticky bit's spare flop the name that synthesis gives
+the RTL register, because under its spare name the proof found no partner for
+it and left the bit's read data undecided. You also check it with
 ``signoff/slsd_respin.toml``, whose ``[frozen]`` table holds every cell, the
 ports, the pins, the outline and the M8 and M9 mesh with their vias (V7, V8).
 Its power table is the base's, with the same bump feed points and activity.
@@ -1090,9 +1093,11 @@ limit. On the repeated respin the electrical, equiv, frozen and lvs checks
 pass, and no whole run of it has been made yet.
 
 The project's own equivalence proof of the respin's netlist against the
-patched RTL (``make eco-equivalence``) has not passed. It ends with no answer
-(exit 2), with one compare point undecided, bit 8 of the register file's read
-data, which sign-off's equiv and rtl checks prove.
+patched RTL (``make eco-equivalence``) passes (exit 0) in about two minutes,
+with the sticky bit's flop under its register's name. Under the spare's name it
+ended with no answer (exit 2) on bit 8 of the register file's read data. On a
+copy whose sticky flop takes its hold term as next state, the proof ends with
+no answer after its hour, which counts as a failure.
 
 Sizes and margins
 =================

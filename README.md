@@ -83,9 +83,9 @@ open, each with its reason in `signoff/pending` or in the run records:
   bit's input wire, 161 um long and driven by the kept register, was over the
   slew limit (0.527 ns against 0.32 ns). The script now repeats that wire with
   two spare inverters. On the rebuilt respin sign-off's electrical, equiv,
-  frozen and lvs checks pass, but its whole run has not been made. The project's own equivalence proof of the respin ends with
-  one undecided point (the sticky bit), which sign-off's equiv and rtl checks
-  prove. The respin is not signed off.
+  frozen and lvs checks pass, but its whole run has not been made. The project's own equivalence proof of the respin passes
+  since it reads the sticky bit's spare flop under the RTL register's name
+  (under the spare's name it ended undecided on that bit). The respin is not signed off.
 - Hand-off. `make handoff` gathers both revisions' views, the respin script
   and its RTL patch, and a summary of each revision's timing, static drop and
   threshold mix from the whole sign-off runs. A summary refuses a run that
