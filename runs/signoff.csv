@@ -21,7 +21,7 @@ slsd_respin,hold_slack_ns,0.012663
 slsd_respin,max_delays_ns,12.4414
 slsd_respin,period_ns,0.813802
 slsd_respin,power_mw,306.026
-slsd_respin,setup_slack_ns,0.002362
+slsd_respin,setup_slack_ns,0.00237
 slsd_respin,synth_cells,145040
 slsd_respin,timed_endpoints,153180
 slsd_respin,wire_length_um,1.30714e+06
