@@ -165,6 +165,17 @@ global router's adjusted capacity and DRC by the router's own check.
      - 0
      - 0
      - 56,896 routed
+   * - r13 respin
+     - 5ec088d script
+     - 2
+     - respin with repeaters, whole sign-off run (SIGNOFF OPEN), hand-off
+     - 144,691
+     - +10.44 routed, +2.4 sign-off (func, SS)
+     - 0 routed
+     - +13.09 (FF); +12.7 sign-off
+     - 0
+     - 0
+     - 56,896 routed
 
 Records
 -------
@@ -188,3 +199,6 @@ Records
 - :doc:`r12-respin-run`: the respin's whole sign-off run, the slew on the
   sticky bit's input wire and the spare inverters that now repeat it, and the
   respin's equivalence proof guided by its own synthesis.
+- :doc:`r13-respin-run`: the repeated respin's whole sign-off run (SIGNOFF OPEN
+  on the listed detection items only), its equivalence proof passing with the
+  sticky flop under its register's name, and the hand-off of both revisions.

@@ -39,7 +39,7 @@ its whole sign-off run, recorded in [runs/r12-whole-run.rst](runs/r12-whole-run.
 | testbench | every run passes | 10 of 12 runs pass; workload and backpressure miss 8 of 24 sources | bench, current RTL |
 | scan | 16 chains, shift through every chain | 16 chains pass the shift simulation | r12 |
 | sign-off | SIGNOFF PASS | not passed; the whole run on r12 passes lock, design, size, structure, equiv, rtl, crossings, placement, grid, macros, routing, power, ir, drc, lvs, electrical, parasitics, corners, sdc, constrained, exceptions and clocks; bench, gatesim, mutants, coverage and goals stay open for the workload's detection miss, all listed; slack failed only on a stale pending row, since removed, and passes all 36 items when run again alone with goals, which is then open under its row | r12 sign-off |
-| respin | signed off with the same limits, metal-only | not passed; the whole run of the respin on r12 failed only electrical (slew on the sticky bit's input wire) and keeps the base's listed detection items open; the script now repeats that wire, and on the repeated respin electrical, equiv, frozen and lvs pass (no whole run yet) | r12 respin sign-off |
+| respin | signed off with the same limits, metal-only | not passed; the whole run of the repeated respin gives SIGNOFF OPEN: 24 checks pass (among them equiv, rtl, frozen, electrical, slack, ir, drc and lvs) and only the base's listed detection items stay open | r13 respin sign-off |
 
 ## Status
 
@@ -76,21 +76,23 @@ open, each with its reason in `signoff/pending` or in the run records:
   saturation bit in ``STATUS``) is a script on the base's routed database
   (`make eco`, described in the plan's respin section) with its own sign-off
   configuration, `signoff/slsd_respin.toml`, and its own bench, patched from
-  the base's by `eco/tb.patch`. The whole sign-off run of the respin on r12
-  (runs/r12-respin-run.rst) passes equiv, rtl, frozen, lvs, drc, ir, slack,
-  clocks and the other layout and timing checks, and its gate-level runs show
-  only the base's detection miss. It failed one check of its own: the sticky
-  bit's input wire, 161 um long and driven by the kept register, was over the
-  slew limit (0.527 ns against 0.32 ns). The script now repeats that wire with
-  two spare inverters. On the rebuilt respin sign-off's electrical, equiv,
-  frozen and lvs checks pass, but its whole run has not been made. The project's own equivalence proof of the respin passes
-  since it reads the sticky bit's spare flop under the RTL register's name
-  (under the spare's name it ended undecided on that bit). The respin is not signed off.
+  the base's by `eco/tb.patch`. Its first whole run (runs/r12-respin-run.rst)
+  found the sticky bit's input wire over the slew limit (0.527 ns against
+  0.32 ns), and the script now repeats that wire with two spare inverters. The
+  whole run of the repeated respin (runs/r13-respin-run.rst) ends with SIGNOFF
+  OPEN: 24 checks pass, setup +2.4 ps and hold +12.7 ps, static drop 2.00% and
+  2.03%, and only bench, gatesim, mutants, coverage and goals stay open, for
+  the base's detection miss. The project's own equivalence proof of the respin
+  passes since it reads the sticky bit's spare flop under the RTL register's
+  name (under the spare's name it ended undecided on that bit). The sticky
+  bit's own bench checks a saturation in every cycle around a clearing write.
+  The respin is not signed off, for the base's reason only.
 - Hand-off. `make handoff` gathers both revisions' views, the respin script
   and its RTL patch, and a summary of each revision's timing, static drop and
   threshold mix from the whole sign-off runs. A summary refuses a run that
-  judged another layout, so the repeated respin's hand-off waits for its own
-  whole run. The base's views and summary were built from r12 and its run.
+  judged another layout. It was built from the r12 base run and the r13
+  respin run. The base's summary still carries the r12 run's FAIL verdict
+  (the stale slack row), since no whole base run has been made since.
 
 The RTL stands at commit 7d30d01: 144,691 cells after synthesis with
 `NUM_ENGINES` = 2, and after placement (r12) 27,607 um2 of standard cells and
