@@ -1089,8 +1089,10 @@ added, moved or resized, 39 nets routed again, 9 removed cells that are the
 eight lane tie cells and the status tie, which stay in place but lose their
 only connection), lvs, drc, slack, clocks, power and the static drop (2.00% on
 VDD). Its electrical check found the sticky bit's input wire over the slew
-limit. On the repeated respin the electrical, equiv, frozen and lvs checks
-pass, and no whole run of it has been made yet.
+limit. The whole run of the repeated respin (run record "Whole sign-off run of
+the repeated respin, its equivalence proof and hand-off") passes 24 checks,
+electrical among them (worst slew 0.264 ns), and ends with SIGNOFF OPEN on the
+base's listed detection items only.
 
 The project's own equivalence proof of the respin's netlist against the
 patched RTL (``make eco-equivalence``) passes (exit 0) in about two minutes,
