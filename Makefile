@@ -18,7 +18,7 @@ MEMORY_PATTERN := fake(ram|regfile)_.*
 SETTINGS := flow/config.mk tools/tools.mk
 LAYOUT_COMMON := flow/setup.tcl $(FLOW_SDC) $(SETTINGS)
 
-.PHONY: all synth floorplan place cts groute route final flow-check gds views handoff bench early signoff check-layout vt-mix spares-check own-checks throughput ci clean FORCE
+.PHONY: all synth floorplan place cts groute route final flow-check gds views handoff handoff-check bench early signoff check-layout vt-mix spares-check own-checks throughput ci clean FORCE
 all: place
 
 # content stamps
@@ -199,6 +199,18 @@ handoff: views eco-views
 	  --def $(BUILD)/final.def --out $(HANDOFF)/base/summary.txt
 	python3 scripts/handoff_summary.py --revision respin --report $(RESPIN_REPORT) \
 	  --def $(RESPIN)/final.def --out $(HANDOFF)/respin/summary.txt
+
+# read-back of the hand-off views
+# Reads each revision's views as the chip will: ports, outline, the Liberty
+# model at a top level and the same interfaces timed flat. It takes about
+# ten minutes a revision and is not part of continuous integration.
+HANDOFF_DIR ?= $(HANDOFF)
+HANDOFF_REVISIONS ?= base respin
+handoff-check:
+	$(KLAYOUT_PYTHON) scripts/handoff_check.py --views $(HANDOFF_DIR) --revisions $(HANDOFF_REVISIONS) \
+	  --out $(BUILD)/handoff_check/$(notdir $(HANDOFF_DIR)) --flat-cache $(BUILD)/handoff_check/flat \
+	  --top $(DESIGN) --platform $(PLATFORM_DIR) \
+	  --rtl $(RTL) --models $(sort $(wildcard tb/macros/*.sv))
 
 # own checks
 include tools/checks.mk

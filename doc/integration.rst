@@ -242,3 +242,18 @@ so the views serve floorplanning and timing at the top, not a tape-out.
 
 The macros have a typical timing view only, so the block's timing figures that
 rest on them are estimates with a 10% derate.
+
+You can read both revisions back as the chip will with ``make handoff-check``,
+after ``make handoff``. It requires the same ports, directions and bus widths in
+the RTL top, the netlist, the LEF and both Liberty files, a shape on every LEF
+pin, and a LEF ``SIZE`` equal to the extent of the GDS top cell. It then places
+each corner's Liberty model in a generated top with ideal clocks, applies the
+``func`` constraints less the memories' derate, since the memories are inside
+the model, and requires a timing check or arc and a constrained path on every
+port. The exceptions are ``test_mode`` and ``scan_enable``, which the mode holds
+at 0, and bits 1 and 0 of ``s_axil_awaddr`` and ``s_axil_araddr``, which nothing
+reads. The worst slack of each interface, in and out, must agree within 5 ps
+with the same interface timed flat from the netlist and SPEF, for setup and hold
+at the slow corner and for hold at the fast corner. The check prints one line
+for each revision and fails unless both pass. Set ``HANDOFF_DIR`` to check
+another copy of the views.
