@@ -34,11 +34,17 @@ L.
 Ports and timing budgets
 ========================
 
-The block's constraints give each interface the external delay below, measured
-from the rising edge of its clock at the block's pins. Your logic outside the
-block must fit in that external delay, and the block fits its own path in what
-is left of the period after the clock uncertainty of 25 ps for setup. Hold is
-checked with an external delay of 0 and an uncertainty of 8 ps.
+The block's constraints give each interface the external delay below. Your
+logic outside the block must fit in that external delay, and the block fits its
+own path in what is left of the period after the clock uncertainty of 25 ps for
+setup. Hold is checked with an external delay of 0 and an uncertainty of 8 ps.
+
+The external delays are not measured from the clock edge at the block's pins.
+They count from the clock's arrival at one register of the block's tree, the one
+nearest the tree's mean insertion delay, taking its late arrival for the maximum
+delays and its early arrival for the minimum ones. Balance your clock tree so
+that the registers on these interfaces see the clock at that instant. The
+insertion delays of the delivered layouts are in the table below the budgets.
 
 .. list-table::
    :header-rows: 1
@@ -79,6 +85,30 @@ checked with an external delay of 0 and an uncertainty of 8 ps.
      - 10,000
      - 4,000
      - 5,975
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Corner
+     - ``clk`` early (ps)
+     - ``clk`` late (ps)
+     - ``axil_clk`` early (ps)
+     - ``axil_clk`` late (ps)
+   * - SS, 0.63 V, 100 C
+     - 398.4
+     - 464.0
+     - 423.5
+     - 478.9
+   * - FF, 0.77 V, 0 C
+     - 237.4
+     - 273.5
+     - 226.6
+     - 255.5
+
+These are the arrivals at the reference registers of the base revision's layout
+(run r12), read from its netlist and SPEF by ``make handoff-check``. The respin
+changes no cell, and its reference arrivals differ from these by at most 0.6 ps.
 
 The stream's external delay covers the front end's register and the wire across
 the die. The constraints assume that each input is driven by a BUFx2 cell and
@@ -246,14 +276,24 @@ rest on them are estimates with a 10% derate.
 You can read both revisions back as the chip will with ``make handoff-check``,
 after ``make handoff``. It requires the same ports, directions and bus widths in
 the RTL top, the netlist, the LEF and both Liberty files, a shape on every LEF
-pin, and a LEF ``SIZE`` equal to the extent of the GDS top cell. It then places
-each corner's Liberty model in a generated top with ideal clocks, applies the
-``func`` constraints less the memories' derate, since the memories are inside
-the model, and requires a timing check or arc and a constrained path on every
-port. The exceptions are ``test_mode`` and ``scan_enable``, which the mode holds
-at 0, and bits 1 and 0 of ``s_axil_awaddr`` and ``s_axil_araddr``, which nothing
-reads. The worst slack of each interface, in and out, must agree within 5 ps
-with the same interface timed flat from the netlist and SPEF, for setup and hold
-at the slow corner and for hold at the fast corner. The check prints one line
-for each revision and fails unless both pass. Set ``HANDOFF_DIR`` to check
-another copy of the views.
+pin, and a LEF ``SIZE`` equal to the extent of the GDS top cell, labels left out.
+It times each corner's Liberty model in a generated top with the ``func``
+constraints, less the memories' derate since the memories are inside the model.
+The clocks are propagated, and the external delays count from virtual clocks
+whose latencies are the reference registers' arrivals, which the check reads
+from the flat netlist and SPEF first. Every port must have a timing check or arc
+and a constrained path, except ``test_mode`` and ``scan_enable``, which the mode
+holds at 0, and bits 1 and 0 of ``s_axil_awaddr`` and ``s_axil_araddr``, which
+nothing reads. The worst slack of each interface, in and out, must agree within
+5 ps with the same interface timed flat, for setup and hold at the slow corner
+and for hold at the fast corner. The check prints one line for each revision and
+fails unless both pass. Set ``HANDOFF_DIR`` to check another copy of the views.
+
+On the delivered views the ports, the arcs and the timing agree (within 1.7 ps
+on every interface), and the outline does not. The GDS extends up to 23 nm
+beyond the LEF box on the north and south edges: 23 nm where the grid's M5
+straps end, and 5 to 22 nm on the device layers, M1 to M4, their vias and M9,
+where the kit's cells in the first and last rows and the grid's edge shapes
+reach past the outline. The west and east edges and the notch are clean. Keep
+shapes of the chip at least 23 nm clear of the north and south edges, or bloat
+the abstract by that much.

@@ -119,12 +119,18 @@ def gds_extent(path, top):
         return None, {}, layout.dbu
     cell = layout.cell(top)
     layers = {}
+    box = klayout.db.Box()
+    # Texts are left out, since a label is a point that draws nothing (one of
+    # the kit's cells puts its VSS label below its own outline).
     for index in layout.layer_indexes():
-        box = cell.bbox_per_layer(index)
-        if not box.empty():
+        shapes = klayout.db.Shapes.SPolygons | klayout.db.Shapes.SBoxes | klayout.db.Shapes.SPaths
+        iterator = cell.begin_shapes_rec(index)
+        iterator.shape_flags = shapes
+        layer_box = klayout.db.Region(iterator).bbox()
+        if not layer_box.empty():
             info = layout.get_info(index)
-            layers[f"{info.layer}/{info.datatype}"] = (box.left, box.bottom, box.right, box.top)
-    box = cell.bbox()
+            layers[f"{info.layer}/{info.datatype}"] = (layer_box.left, layer_box.bottom, layer_box.right, layer_box.top)
+            box += layer_box
     return (box.left, box.bottom, box.right, box.top), layers, layout.dbu
 
 
@@ -154,12 +160,7 @@ def check_revision(revision, args, rtl, environment):
     common = {"HANDOFF_DIR": views, "CHECK_DIR": out_dir, **environment}
     tcl = os.path.join(os.path.dirname(os.path.abspath(__file__)), "handoff_check.tcl")
 
-    # models at a top level and the LEF abstract
-    for corner in ("slow", "fast"):
-        say(f"{revision}: {corner} model at a top level")
-        run(["sta", "-no_init", "-no_splash", "-threads", "2", "-exit", tcl],
-            os.path.join(out_dir, f"abstract_{corner}.log"),
-            {**common, "CHECK_STEP": "abstract", "CHECK_CORNER": corner})
+    # LEF abstract
     say(f"{revision}: LEF abstract")
     run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", tcl],
         os.path.join(out_dir, "lef.log"), {**common, "CHECK_STEP": "lef"})
@@ -191,6 +192,20 @@ def check_revision(revision, args, rtl, environment):
         elif read_results(result) is not None:
             os.makedirs(args.flat_cache, exist_ok=True)
             shutil.copyfile(result, kept)
+
+    # models at a top level, on the flat run's reference registers
+    for corner in ("slow", "fast"):
+        flat = read_results(os.path.join(out_dir, f"flat_{corner}.txt")) or []
+        reference = {line[1]: line[2:4] + line[5:6] for line in flat if line[0] == "reference"}
+        if set(reference) != {"clk", "axil_clk"}:
+            say(f"{revision}: no reference registers from the flat run at the {corner} corner, "
+                "so its model is not timed at the top")
+            continue
+        say(f"{revision}: {corner} model at a top level")
+        run(["sta", "-no_init", "-no_splash", "-threads", "2", "-exit", tcl],
+            os.path.join(out_dir, f"abstract_{corner}.log"),
+            {**common, "CHECK_STEP": "abstract", "CHECK_CORNER": corner,
+             "CHECK_REFERENCE": " ".join(f"{clock} {' '.join(reference[clock])}" for clock in ("clk", "axil_clk"))})
 
     results = {}
     for step in ("abstract_slow", "abstract_fast", "lef", "flat_slow", "flat_fast"):
@@ -295,6 +310,10 @@ def check_revision(revision, args, rtl, environment):
                 problems.append(f"{corner} {delay} {group}")
     if problems:
         rows.append(f"over {TOLERANCE_PS:.0f} ps or missing: {', '.join(problems)}")
+    for corner in ("slow", "fast"):
+        for line in results[f"flat_{corner}"] or []:
+            if line[0] == "reference":
+                rows.append(f"{corner} budgets of {line[1]} from {line[4]}, early {line[2]} ps, late {line[3]} ps")
     items["agreement"] = (not problems, rows)
 
     items["steps"] = (not unfinished, [f"did not finish: {' '.join(unfinished)}"] if unfinished

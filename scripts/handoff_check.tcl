@@ -187,19 +187,49 @@ if {$step eq "abstract"} {
       incr dropped
       continue
     }
+
+    # count the budgets from the block's reference registers
+    # Inside the block the SDC measures every budget from the clock at one
+    # register of the tree. At the top that register is inside the model, so
+    # each clock gets a virtual twin whose latency is that register's
+    # arrival from the flat run: late for maximum delays and early for
+    # minimum ones. The outputs' twin has the two swapped, because a virtual
+    # clock that captures takes its minimum latency for setup.
+    if {[regexp {^\s*source .*sdc\.tcl} $line]} {
+      puts $copy "# replaced at the top: $line"
+      continue
+    }
+    if {[regexp {^\s*set (core|bus)_edge } $line -> domain]} {
+      set clock [dict get {core clk bus axil_clk} $domain]
+      puts $copy "set ${domain}_edge {-clock ${clock}_reference}"
+      puts $copy "set ${domain}_edge_out {-clock ${clock}_reference_out}"
+      continue
+    }
+    if {[regexp {^\s*set_output_delay} $line]} {
+      set line [string map {{$core_edge} {$core_edge_out} {$bus_edge} {$bus_edge_out}} $line]
+    }
     puts $copy $line
+    if {[regexp {^\s*create_generated_clock} $line]} {
+      foreach {clock early late period} $::env(CHECK_REFERENCE) {
+        puts $copy "create_clock -name ${clock}_reference -period $period"
+        puts $copy "set_clock_latency -min $early \[get_clocks ${clock}_reference\]"
+        puts $copy "set_clock_latency -max $late \[get_clocks ${clock}_reference\]"
+        puts $copy "create_clock -name ${clock}_reference_out -period $period"
+        puts $copy "set_clock_latency -min $late \[get_clocks ${clock}_reference_out\]"
+        puts $copy "set_clock_latency -max $early \[get_clocks ${clock}_reference_out\]"
+      }
+    }
   }
   close $source
   close $copy
   note "abstract $corner: constraints $sdc_file, $dropped lines of the memories' derate dropped"
 
-  # read them with ideal clocks
-  # The clocks stay ideal, because the top has no tree of its own, and the
-  # registers that set the mean clock arrival are inside the model. OpenSTA
-  # then takes the model's min or max clock tree path out of each check and
-  # output arc, where the flat run counts from that mean arrival.
+  # read them with the block's clocks propagated
+  # The top has no tree, so the clocks reach the model's pins at their edges,
+  # and the model's own clock tree paths then enter each check and arc.
   set ::flow_free_test_pins 0
   read_sdc $sdc_file
+  set_propagated_clock [get_clocks {clk axil_clk}]
 
   # find ports without a check or an arc
   # Ports that the SDC holds by case analysis need none in this mode, and
@@ -277,6 +307,27 @@ if {$step eq "flat"} {
   set_propagated_clock [all_clocks]
   note "flat $corner: mean clock arrival clk [format %.1f [mean_clock_arrival clk]] ps,\
     axil_clk [format %.1f [mean_clock_arrival axil_clk]] ps"
+
+  # record the reference register of each clock
+  # The budgets count from the clock at the register that the SDC picks as
+  # nearest the tree's mean, its late arrival for maximum delays and its
+  # early one for minimum delays. The top needs both figures.
+  foreach clock {clk axil_clk} {
+    set edge [at_mean_arrival $clock]
+    set index [lsearch $edge -reference_pin]
+    if {$index < 0} {
+      record check flat_$corner fail "no reference register for $clock"
+      continue
+    }
+    set pin [lindex $edge [expr {$index + 1}]]
+    with_output_to_variable text [list report_arrival -digits 3 $pin]
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      record check flat_$corner fail "no rising arrival at [get_full_name $pin]: [string map {\n { }} $text]"
+      continue
+    }
+    record reference $clock $early $late [get_full_name $pin] [get_property [get_clocks $clock] period]
+    note "flat $corner: $clock budgets from [get_full_name $pin], early $early ps, late $late ps"
+  }
 
   # time each interface
   group_slacks flat $corner $delays
