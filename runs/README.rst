@@ -146,7 +146,7 @@ global router's adjusted capacity and DRC by the router's own check.
    * - r12
      - 3cffe82
      - 2
-     - routed, GDS, whole sign-off run
+     - routed, GDS, two whole sign-off runs (FAIL on a stale pending row, then OPEN)
      - 144,691
      - +10.4 routed, +5.6 sign-off (func, SS)
      - 0 routed
@@ -196,6 +196,11 @@ Records
 - :doc:`r12-whole-run`: the routed repair's setup margin that closes the last
   setup endpoint, the first whole sign-off run to reach its verdict, and the
   respin's rounding loads that placement repair had split off.
+- :doc:`r12-second-run`: the second whole sign-off run of the base (SIGNOFF
+  OPEN on the listed detection items only), the hand-off rebuilt from it, and
+  the read-back of both revisions' views, which corrected the reference of the
+  port budgets in the integration notes and found the GDS 23 nm past the LEF
+  outline.
 - :doc:`r12-respin-run`: the respin's whole sign-off run, the slew on the
   sticky bit's input wire and the spare inverters that now repeat it, and the
   respin's equivalence proof guided by its own synthesis.

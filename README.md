@@ -19,7 +19,8 @@ figures below come from the runs named in the table and recorded in
 ## Targets and results
 
 Layout figures are from run r12 (commit 3cffe82, the current RTL and flow) and
-its whole sign-off run, recorded in [runs/r12-whole-run.rst](runs/r12-whole-run.rst).
+its two whole sign-off runs, recorded in [runs/r12-whole-run.rst](runs/r12-whole-run.rst)
+and [runs/r12-second-run.rst](runs/r12-second-run.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -38,8 +39,9 @@ its whole sign-off run, recorded in [runs/r12-whole-run.rst](runs/r12-whole-run.
 | iteration at 6 engines | at most 8,000 cycles | 7,934 | throughput, current RTL |
 | testbench | every run passes | 10 of 12 runs pass; workload and backpressure miss 8 of 24 sources | bench, current RTL |
 | scan | 16 chains, shift through every chain | 16 chains pass the shift simulation | r12 |
-| sign-off | SIGNOFF PASS | not passed; the whole run on r12 passes lock, design, size, structure, equiv, rtl, crossings, placement, grid, macros, routing, power, ir, drc, lvs, electrical, parasitics, corners, sdc, constrained, exceptions and clocks; bench, gatesim, mutants, coverage and goals stay open for the workload's detection miss, all listed; slack failed only on a stale pending row, since removed, and passes all 36 items when run again alone with goals, which is then open under its row | r12 sign-off |
+| sign-off | SIGNOFF PASS | not passed; the second whole run on r12 gives SIGNOFF OPEN: 24 checks pass (lock, size, design, structure, equiv, rtl, placement, crossings, lvs, grid, drc, power, macros, electrical, parasitics, slack, corners, ir, exceptions, clocks, constrained, sdc, routing, faults), and bench, gatesim, mutants, coverage and goals stay open for the workload's detection miss, all listed | r12 second sign-off run |
 | respin | signed off with the same limits, metal-only | not passed; the whole run of the repeated respin gives SIGNOFF OPEN: 24 checks pass (among them equiv, rtl, frozen, electrical, slack, ir, drc and lvs) and only the base's listed detection items stay open | r13 respin sign-off |
+| hand-off views | both revisions' GDS, LEF, Liberty, netlist, SPEF, SDC | built; read back, ports and Liberty timing agree with flat timing within 1.7 ps, the GDS reaches 23 nm past the LEF outline on the north and south edges (open) | r12 second run, r13 respin |
 
 ## Status
 
@@ -61,17 +63,16 @@ open, each with its reason in `signoff/pending` or in the run records:
   fill the track table. The simulator runs 3,000 to 4,000 clock cycles a
   second on this RTL, and a profile of the workload run's first minute shows no function
   above 5% of the time, so no single model or loop is to blame.
-- Sign-off. The whole run on r12 (runs/r12-whole-run.rst) reached its verdict
-  in about four hours. Every layout, timing and logic check passes, with setup
-  at +5.6 ps and hold at +12.7 ps in sign-off after the routed repair was given
-  10 ps of setup in hand. The verdict was SIGNOFF FAIL only because the pending
-  list still held the r11 slack row, which nothing failed under and which has
-  been removed, and because the goals check found no bench figures, which it
-  takes only from a passing bench (now listed). With those two rows changed
-  the open items are the listed ones. Run again alone on the same layout,
-  slack passes and goals is open under its row. `runs/signoff.csv` holds the run's
-  figures. The power check takes its activity from the full_track run, because
-  the workload run fails.
+- Sign-off. The second whole run on r12 (runs/r12-second-run.rst) ends with
+  SIGNOFF OPEN in 3 h 35 min. Every layout, timing and logic check passes, with
+  setup at +5.6 ps and hold at +12.7 ps in sign-off after the routed repair was
+  given 10 ps of setup in hand, and the open checks are the listed detection
+  miss and the four checks that wait for a passing bench. The first whole run
+  on the same layout (runs/r12-whole-run.rst) had failed only on a stale
+  pending row and an unlisted goals check, both since corrected.
+  `runs/signoff.csv` holds the figures, which both runs gave alike. The power
+  check takes its activity from the full_track run, because the workload run
+  fails.
 - Respin. The metal-only respin (rounding in the cancel lanes and a sticky
   saturation bit in ``STATUS``) is a script on the base's routed database
   (`make eco`, described in the plan's respin section) with its own sign-off
@@ -90,9 +91,15 @@ open, each with its reason in `signoff/pending` or in the run records:
 - Hand-off. `make handoff` gathers both revisions' views, the respin script
   and its RTL patch, and a summary of each revision's timing, static drop and
   threshold mix from the whole sign-off runs. A summary refuses a run that
-  judged another layout. It was built from the r12 base run and the r13
-  respin run. The base's summary still carries the r12 run's FAIL verdict
-  (the stale slack row), since no whole base run has been made since.
+  judged another layout. It was built from the second r12 base run and the
+  r13 respin run, both SIGNOFF OPEN. `make handoff-check` reads the views
+  back: the ports agree across the RTL, netlist, LEF and Liberty files, and
+  each Liberty model timed in a top agrees with flat timing within 1.7 ps once
+  the external delays count from the block's reference registers, as the
+  integration notes now say. The outline item fails on both revisions and is
+  open: the GDS reaches 23 nm past the LEF box on the north and south edges (M5
+  strap ends and the edge rows' cells), which the integration notes give as a
+  clearance.
 
 The RTL stands at commit 7d30d01: 144,691 cells after synthesis with
 `NUM_ENGINES` = 2, and after placement (r12) 27,607 um2 of standard cells and
@@ -143,6 +150,7 @@ Other targets:
 | `make own-checks` | the project's own checks listed above |
 | `make signoff` | the block and its respin to GDS, then every sign-off check of both and the own checks (hours) |
 | `make handoff` | both revisions' views, the respin script and RTL patch, and a timing, IR and threshold-mix summary of each, from the runs of `make signoff` |
+| `make handoff-check` | reads both revisions' views back: ports of the RTL, netlist, LEF and Liberty alike, the LEF outline against the GDS, and each Liberty model timed in a top against the flat netlist and SPEF |
 | `make eco` | the metal-only respin on the base's final database (also `eco-gds`, `eco-views`, `eco-check`, `eco-sticky`, `eco-equivalence`, `eco-frozen`, `eco-signoff`) |
 | `make eco-sticky` | the bench of the respin's sticky bit against a clearing write in every nearby cycle; `eco-signoff` runs it first |
 | `make eco-check` | the flow check's items that the respin can change (wires, slack, slew, capacitance and fanout), on the respin's own reports; `eco-signoff` runs it first |
