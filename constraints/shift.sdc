@@ -25,10 +25,13 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The memories have only a typical view, so they carry a wider derate.
+# The memories have only a typical view, so their delays carry a wider
+# derate and their setup and hold checks grow by the same 10% on both sides.
 set macros [get_lib_cells {*/fakeram_256x64 */fakeregfile_32x46 */fakeregfile_64x64}]
 set_timing_derate -early -cell_delay 0.90 $macros
 set_timing_derate -late -cell_delay 1.10 $macros
+set_timing_derate -early -cell_check 1.10 $macros
+set_timing_derate -late -cell_check 1.10 $macros
 
 # tester timing
 # The tester applies and strobes the scan pins 4 ns from the mean clock
