@@ -52,12 +52,12 @@ def schedule(tuser, enable_beat=0, step=STEP_DEFAULT, busy_beats=0):
     slot, sample = slot_positions(tuser)
     boundaries = [beat for beat in range(enable_beat, len(tuser))
                   if sample[beat] == 0 or sample[beat] == HALF_SLOT_SAMPLES]
-    first = next((index for index, beat in enumerate(boundaries) if tuser[beat]), None)
+    first = next((index for index, beat in enumerate(boundaries) if sample[beat] == 0), None)
     windows = []
     if first is None:
         return windows
 
-    # First window at the first slot start, later ones every step boundaries while the buffer is free
+    # First window at the first slot start of either kind, later ones every step boundaries while the buffer is free
     index = first
     overruns = 0
     while index < len(boundaries):

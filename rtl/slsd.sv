@@ -48,7 +48,9 @@ module slsd
 
   // resets and test enables
   logic core_rst_n;
+  logic core_rst_early_n;
   logic bus_rst_n;
+  logic bus_rst_early_n;
   logic clock_test_enable;
 
   // capture to sequencer
@@ -197,7 +199,9 @@ module slsd
     .test_mode        (test_mode),
     .scan_enable      (scan_enable),
     .core_rst_n       (core_rst_n),
+    .core_rst_early_n (core_rst_early_n),
     .bus_rst_n        (bus_rst_n),
+    .bus_rst_early_n  (bus_rst_early_n),
     .clock_test_enable(clock_test_enable)
   );
 
@@ -496,7 +500,9 @@ module slsd
   slsd_axil u_axil (
     .axil_clk        (axil_clk),
     .rst_n           (bus_rst_n),
+    .rst_early_n     (bus_rst_early_n),
     .core_rst_n      (core_rst_n),
+    .core_rst_early_n(core_rst_early_n),
     .s_axil_awaddr   (s_axil_awaddr),
     .s_axil_awvalid  (s_axil_awvalid),
     .s_axil_awready  (s_axil_awready),

@@ -3,7 +3,9 @@
 module slsd_axil (
   input  logic        axil_clk,
   input  logic        rst_n,
+  input  logic        rst_early_n,
   input  logic        core_rst_n,
+  input  logic        core_rst_early_n,
 
   input  logic [15:0] s_axil_awaddr,
   input  logic        s_axil_awvalid,
@@ -49,6 +51,12 @@ module slsd_axil (
   logic   read_pending;
   logic   take_write;
   logic   prefer_read;
+  logic   core_active;
+
+  // The early copies of the resets fall at least one bus cycle before the
+  // resets, so a ready or valid raised at one edge is never seen at an edge
+  // where the logic behind it is in reset.
+  assign core_active = core_rst_early_n & core_rst_n;
 
   // Every port input reaches only flops, because the port budgets take half the
   // bus period on each side and leave no time for a path from input to output.
@@ -64,7 +72,7 @@ module slsd_axil (
 
     case (state)
       IDLE: begin
-        if (core_rst_n && (write_pending || read_pending)) begin
+        if (core_active && rst_early_n && (write_pending || read_pending)) begin
           state <= ACCEPT;
           bus_write <= take_write;
           s_axil_awready <= take_write;
@@ -84,7 +92,7 @@ module slsd_axil (
 
       // An acknowledge left over from a bus reset must fall before a new request.
       ISSUE: begin
-        if (!core_rst_n) begin
+        if (!core_active) begin
           s_axil_bresp <= RESP_SLVERR;
           s_axil_rresp <= RESP_SLVERR;
           s_axil_rdata <= '0;
@@ -98,7 +106,7 @@ module slsd_axil (
       end
 
       WAIT: begin
-        if (!core_rst_n) begin
+        if (!core_active) begin
           bus_request <= 1'b0;
           s_axil_bresp <= RESP_SLVERR;
           s_axil_rresp <= RESP_SLVERR;
@@ -132,6 +140,12 @@ module slsd_axil (
         state <= IDLE;
       end
     endcase
+
+    // withdraw a response ahead of the slave's own reset
+    if (!rst_early_n) begin
+      s_axil_bvalid <= 1'b0;
+      s_axil_rvalid <= 1'b0;
+    end
 
     if (!rst_n) begin
       state <= IDLE;

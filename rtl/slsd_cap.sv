@@ -109,7 +109,7 @@ module slsd_cap
     start_here   = 1'b0;
     overrun_here = 1'b0;
     if (boundary) begin
-      if (schedule_state == SCHEDULE_ARMED && beat_first) begin
+      if (schedule_state == SCHEDULE_ARMED && (beat_first | slot_wrap)) begin
         start_here   = window_free;
         overrun_here = ~window_free;
       end

@@ -8,24 +8,34 @@ module slsd_crg (
   input  logic test_mode,
   input  logic scan_enable,
   output logic core_rst_n,
+  output logic core_rst_early_n,
   output logic bus_rst_n,
+  output logic bus_rst_early_n,
   output logic clock_test_enable
 );
 
   // synchronize the core reset
-  slsd_reset_sync u_core_reset (
-    .clk        (clk),
-    .reset_in_n (rst_n),
-    .test_mode  (test_mode),
-    .reset_out_n(core_rst_n)
+  // The bus slave samples the early copy at axil_clk edges, which can fall
+  // one clk cycle after a clk edge, so the core waits two cycles for it.
+  slsd_reset_sync #(
+    .DELAY_STAGES(2)
+  ) u_core_reset (
+    .clk          (clk),
+    .reset_in_n   (rst_n),
+    .test_mode    (test_mode),
+    .reset_early_n(core_rst_early_n),
+    .reset_out_n  (core_rst_n)
   );
 
   // synchronize the bus reset
-  slsd_reset_sync u_bus_reset (
-    .clk        (axil_clk),
-    .reset_in_n (axil_rst_n),
-    .test_mode  (test_mode),
-    .reset_out_n(bus_rst_n)
+  slsd_reset_sync #(
+    .DELAY_STAGES(1)
+  ) u_bus_reset (
+    .clk          (axil_clk),
+    .reset_in_n   (axil_rst_n),
+    .test_mode    (test_mode),
+    .reset_early_n(bus_rst_early_n),
+    .reset_out_n  (bus_rst_n)
   );
 
   // open every clock gate in test
