@@ -455,7 +455,7 @@ CONTROL (0x008)
      - capture windows
 
 Setting ENABLE arms the capture, and the first window starts at the next
-slot-start beat. Clearing it stops further window starts. A window that is
+slot start, of either kind that the sample stream section gives. Clearing it stops further window starts. A window that is
 already being captured or processed runs to its closing report.
 
 STATUS (0x00C)
@@ -749,16 +749,39 @@ Resets
 
 Each domain has its own reset pin, which can be asserted and released at any
 time. Both the assertion and the release pass a three-flop synchronizer on the
-domain's own clock, and the ports follow the synchronized reset. A port
-therefore stops accepting transfers 3 clock edges after its reset pin falls (4
-when the first flop resolves late) and starts again 3 or 4 edges after the pin
-rises.
+domain's own clock and then a short delay line, 2 ``clk`` flops for the core
+reset and 1 ``axil_clk`` flop for the bus reset. The AXI4-Lite slave takes
+both synchronizer outputs ahead of their delay lines, so it withdraws its
+readies and responses a whole bus cycle before the logic behind them enters
+reset.
 
-No port accepts a transfer while the logic behind it is in reset. The
-AXI4-Lite slave runs on ``axil_clk`` and sees the core's synchronized reset at
-its own clock edges, so its readies fall at the first ``axil_clk`` edge after
-the core reset asserts. A handshake that completes in that one bus cycle is
-answered with SLVERR (read data 0) and never reaches the register file.
+Counting the edges of each domain's own clock from the edge after the pin
+falls, the table gives when each reset takes effect. When the first flop
+resolves late, every count is one higher. The release follows the same
+counts after the pin rises.
+
+.. list-table:: Reset timing in edges of the domain's own clock
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Event
+     - ``rst_n``, ``clk`` edges
+     - ``axil_rst_n``, ``axil_clk`` edges
+   * - synchronizer output falls at edge
+     - 3
+     - 3
+   * - ports of the domain low after edge
+     - 5 (``s_axis_tready``, ``rpt_valid``)
+     - 4 (readies, ``s_axil_bvalid``, ``s_axil_rvalid``)
+   * - logic of the domain in reset from edge
+     - 6
+     - 5
+
+The slave samples the core's synchronizer output at ``axil_clk`` edges. Its
+readies are therefore low at every ``axil_clk`` edge at which the core logic
+is in reset, and a transaction presented then waits until the reset ends, as
+an access in the first cycle after a reset does. No port accepts a transfer
+while the logic behind it is in reset.
 
 .. list-table:: Ports in reset
    :header-rows: 1
@@ -823,16 +846,16 @@ Minimum length
      - 5
      - synchronizer 4, held 1 (in ``axil_clk`` cycles)
 
-Each pin must stay low until its synchronizer has asserted the reset, which
-takes 3 edges and one more when the first flop resolves late, and then for as
-long as the reset must be held.
+Each pin must stay low until its synchronizer output has fallen, which takes
+3 edges and one more when the first flop resolves late, and then for as long
+as the reset must be held. The delay lines carry the reset on by themselves.
 
 * ``rst_n`` is held for 2 ``clk`` cycles. The clock gates are forced open by
   the reset itself and pass its first edge, and every control and valid flop of
   the core takes its reset value at that edge, so gated groups and pipelines
-  need one cycle. The AXI4-Lite slave samples the core reset only at
-  ``axil_clk`` edges and must see it once to withdraw a request to the register
-  file, which needs a whole ``axil_clk`` cycle.
+  need one cycle. The AXI4-Lite slave samples the core's synchronizer output
+  only at ``axil_clk`` edges and must see it once to withdraw a request to the
+  register file, which needs a whole ``axil_clk`` cycle.
 * ``axil_rst_n`` is held for 1 ``axil_clk`` cycle. The slave takes its reset
   values at the first edge and withdraws its request. The register file sees
   the withdrawal within that cycle and answers no more. After the reset the

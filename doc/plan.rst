@@ -44,8 +44,9 @@ Window schedule
 ---------------
 
 Window starts lie on half-slot boundaries (1,920 samples). When
-``CONTROL.ENABLE`` is set, the first window starts at the next slot-start beat
-at which the residual buffer is free. Every later window starts
+``CONTROL.ENABLE`` is set, the first window starts at the next slot start at
+which the residual buffer is free, whether the slot start is a
+``s_axis_tuser`` beat or comes 3,840 beats after the previous one. Every later window starts
 ``CAPTURE_STEP`` half-slots after the previous start (7 by default). Each time
 the buffer is still in use at the boundary due, the capture counts an overrun
 and tries again at the next slot start (for the first window) or
@@ -556,8 +557,11 @@ Each domain has its own reset pin. Both assertion and release pass a
 three-flop synchronizer in the domain, because the kit's scan flops have no
 reset pin and registers are reset through D. An unsynchronized assertion could
 reach the two ends of a transfer between the clocks in different cycles and
-tear it. While a synchronized reset is held, every clock gate of its domain is
-forced open so that gated groups are reset. What each reset does at the ports,
+tear it. A short delay line after each synchronizer (2 ``clk`` flops for the
+core, 1 ``axil_clk`` flop for the bus) lets the AXI4-Lite slave, which takes the
+synchronizer outputs ahead of it, withdraw its readies before either reset
+reaches its logic. While a synchronized reset is held, every clock gate of its
+domain is forced open so that gated groups are reset. What each reset does at the ports,
 and its minimum length, are given in :doc:`interface`.
 
 .. list-table:: Modes
