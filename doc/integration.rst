@@ -271,7 +271,8 @@ so the views serve floorplanning and timing at the top, not a tape-out.
      - the block's constraints for the ``func`` and ``shift`` modes
 
 The macros have a typical timing view only, so the block's timing figures that
-rest on them are estimates with a 10% derate.
+rest on them are estimates, with a 10% derate on the macros' delays and on their
+setup and hold checks.
 
 You can read both revisions back as the chip will with ``make handoff-check``,
 after ``make handoff``. It requires the same ports, directions and bus widths in

@@ -136,7 +136,8 @@ All macros are the kit's ``fakeram_256x64`` (single port) and
 port), each behind a wrapper. Their simulation models are the project's own,
 with a plain overwrite, because the kit's single-port model ORs a write into the
 old word. The macros have a typical timing view only, so every figure that rests
-on their timing is an estimate and carries a 10% derate.
+on their timing is an estimate. Both modes' constraints derate the macros'
+delays by 10% and raise their setup and hold checks by 10% at every corner.
 
 .. list-table:: Memories
    :header-rows: 1
