@@ -172,6 +172,13 @@ two's complement. ``s_axis_tuser`` is set on the beat that holds the first
 sample of a slot (3,840 samples). Beats may arrive at any rate up to one a
 cycle, with gaps, nominally one every 160 cycles.
 
+The block expects element n (0 to 126) of the S-PSS and of the S-SSS on bin
+n - 63 (mod 256) of the symbol's 256-point transform, so subcarrier 65 of the
+S-SS/PSBCH block must lie at the stream's DC. That is 30 kHz below the
+frequency location that ``sl-AbsoluteFrequencySSB`` gives, which is subcarrier
+66 (TS 38.213, section 16.1). Reported frequencies are offsets from the
+stream's DC.
+
 Out of reset, ``s_axis_tready`` is always high, and every beat is accepted. A
 beat that no window captures is dropped and counted in ``BEATS_DROPPED``.
 
@@ -376,8 +383,8 @@ decodes 16 address bits and ignores bits 1:0.
 
 Any other address gets SLVERR, and a read of it returns 0. A write of a
 read-only register is answered OKAY and changes nothing. Reserved bits read 0
-and ignore writes. Byte strobes are honoured, so a write changes only the bytes
-whose strobe is set.
+and ignore writes. A register write changes only the bytes whose strobe is
+set.
 
 Every setting that a running window reads (``SEARCH_THRESHOLD``,
 ``DETECT_THRESHOLD``, ``ITERATION_LIMIT``, ``CAPTURE_STEP`` and
@@ -572,7 +579,7 @@ by a write. A read in the cycle that a counter changes returns either value.
    * - ``ITERATION_CYCLES``
      - 15:0
      - 0
-     - longest iteration of the last completed window
+     - longest iteration of the last completed window, saturating
    * - ``BEATS_DROPPED``
      - 31:0
      - 0
@@ -596,8 +603,10 @@ Each memory window holds 64-bit words. Word n lies at the window's base plus
   and the holding register as the low half.
 
 Write every word low half first. The holding register is shared by the
-template and waveform windows and is not reset. For a partial write, the bytes
-whose strobe is low keep the value of that half's previous write.
+template and waveform windows and is not reset. In a partial write of either
+half, the bytes whose strobe is low take the data of the previous write of that
+half to either window, whatever its word, and not the old bytes of the memory
+word.
 
 Software can reach the memory windows only while ``CONTROL.ENABLE`` and
 ``STATUS.BUSY`` are both 0. At any other time an access of a memory window,
@@ -619,7 +628,8 @@ S-PSS waveform memory
 
 Word 128r + n div 2 holds samples n and n + 1 (n even) of the time-domain S-PSS
 symbol of root r without its prefix, sample n in bits 31:0 and sample n + 1 in
-bits 63:32. Each sample has I in its low 16 bits and Q in its high 16 bits.
+bits 63:32. Each sample has I in its low 16 bits and Q in its high 16 bits. The
+symbol has its elements on the bins that the sample stream section gives.
 
 Both images are written by ``model/sequences.py``, and software loads them
 after every power-up. A reset leaves the memories' contents as they are.
@@ -738,7 +748,9 @@ Requests that meet
        starts
    * - ``rpt_ready`` held low while reports are due
      - processing waits once four reports are held, the stream is still
-       accepted, and later window starts count overruns
+       accepted, and later window starts count overruns. The residual buffer
+       stays in use and ``STATUS.BUSY`` reads 1 until the window's closing
+       report is taken.
    * - ``s_axis_tuser`` inside a window
      - the slot advances and its sample count restarts, and the window goes on
        to its 4,096th beat
