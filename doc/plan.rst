@@ -208,7 +208,8 @@ score is at most 4 x 2 x 768^2 = 4,718,592, below 2^23, and is exact in 23
 unsigned bits. Every term of Re and Im is a sum of two odd products, so both are
 even and the score is a multiple of 4. The peak finder therefore carries
 score / 4 in 21 bits. Lags from 1,921 to 2,047 wrap past the window's end and
-are never candidates.
+are masked before the segment maximum is taken, so the last segment of the
+full search holds lag 1,920 alone.
 
 Sweep
 -----
@@ -383,9 +384,9 @@ updated with a gain of 1/4 (each estimate moves by the arithmetic shift right by
 source without an entry takes the lowest free index and is reported as a new
 track. When the table is full the source is reported as untracked.
 
-At the end of every window, each valid entry that was not updated in that window
-ages by one, and an entry whose age reaches ``TRACK_AGE_LIMIT`` is freed, so
-the age never passes 255. A limit of 0 acts as 1.
+At the end of every window, each valid entry that was neither updated nor taken
+in that window ages by one, and an entry whose age reaches ``TRACK_AGE_LIMIT``
+is freed, so the age never passes 255. A limit of 0 acts as 1.
 
 
 Iteration schedule and cycle budget
