@@ -313,9 +313,23 @@ The list is emptied when a window starts, because a periodic source comes back
 at its old lag in a later window and must be found there. Fine frequency comes
 from the phase between the S-PSS and S-SSS, which are 548 samples apart, and
 the reported frequency is the candidate's offset plus the fine estimate. The
-reported power is the sum of the squared channel over antennas and subcarriers,
-scaled down and saturated to 16 bits. The inverse transforms of the channel
-times the S-PSS and times the S-SSS go to the reconstruction buffers.
+inverse transforms of the channel times the S-PSS and times the S-SSS go to
+the reconstruction buffers.
+
+The reported power is the sum of the squared channel over the four antennas and
+127 subcarriers, shifted right by 14 bits and saturated to 65,535. The channel
+of a subcarrier is its bin times the S-PSS element, in the stream's LSB,
+because the forward transform divides its sum by 256. Before squaring, each
+component is truncated by an arithmetic shift right of s bits and limited to
+the range -127 to 127, and the sum is shifted left by 2s ahead of the shift
+right by 14. Here s = max(e div 2 - 2, 0), where 2^e is the quantization step
+of Z, and for one source the cut keeps about five bits of the channel. The
+power is therefore close to the mean \|x\|^2 of the S-PSS symbol summed over
+the antennas and divided by 2^14, which is A^2 / 2,048 when I and Q each have
+an RMS of A LSB on every antenna. A noiseless source with A = 800 reads 293 to
+328 over its carrier phase and frequency, 312 on average against 312.5 from
+the formula, and always gives power code 16. The power saturates near
+A = 11,600.
 
 The fixed-point detail of the detector is given by its reference model
 (``model/det.py``).
