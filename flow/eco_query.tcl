@@ -169,13 +169,31 @@ proc nearest_inverter {point} {
   return $best
 }
 
-# Return the nets that carry a flop's own value, from inverters on its QN.
+# Return the nets that carry a flop's own value. Repair can put buffers and
+# inverter pairs after its QN, so the walk goes through both and keeps every
+# net an odd number of inversions away.
 proc true_outputs {pattern} {
   set flop [find_insts $pattern 1]
   set nets {}
-  foreach term [signal_loads [[$flop findITerm QN] getNet]] {
-    if {[string match INV* [[[$term getInst] getMaster] getName]]} {
-      lappend nets [[[$term getInst] findITerm Y] getNet]
+  set queue [list [list [[$flop findITerm QN] getNet] 1]]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net inverted
+    foreach term [signal_loads $net] {
+      set master [[[$term getInst] getMaster] getName]
+      if {[regexp {^(BUF|HB)} $master]} {
+        set parity $inverted
+      } elseif {[string match INV* $master]} {
+        set parity [expr {!$inverted}]
+      } else {
+        continue
+      }
+      set next [[[$term getInst] findITerm Y] getNet]
+      if {$next eq "NULL" || $next in $nets} continue
+      if {!$parity} {
+        lappend nets $next
+      }
+      lappend queue [list $next $parity]
     }
   }
   return $nets
