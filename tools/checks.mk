@@ -50,31 +50,35 @@ reset-check-short: $(CHECKS)/reset_rtl.f
 	  python3 scripts/reset_check.py judge $(CHECKS)/reset_short.log --status $$? --expect-failure
 
 # scan shift
-SCAN_DB ?= $(BUILD)/placed.odb
+# The final netlist is shifted with the placement's chain list, since no later
+# stage reorders a chain. Make knows a stage by the DEF that it writes beside
+# its database, so the netlist depends on that DEF.
+SCAN_DB ?= $(BUILD)/final.odb
 SCAN_CHAINS ?= $(BUILD)/place_reports/scan_chains.txt
+SCAN_OUT ?= $(CHECKS)/scan
 SCAN_CUT_CHAIN := 3
 
-$(CHECKS)/scan/netlist.v: $(SCAN_DB) scripts/scan_shift.tcl
-	@mkdir -p $(CHECKS)/scan
+$(SCAN_OUT)/netlist.v: $(SCAN_DB:.odb=.def) scripts/scan_shift.tcl
+	@mkdir -p $(SCAN_OUT)
 	@echo "scan shift: netlist from $(SCAN_DB)"
 	IN_DB=$(SCAN_DB) OUT_NETLIST=$@ $(LAYOUT_TOOL) -exit -no_splash -threads $(CHECK_THREADS) \
-	  -log $(CHECKS)/scan/netlist.log scripts/scan_shift.tcl > /dev/null
+	  -log $(SCAN_OUT)/netlist.log scripts/scan_shift.tcl > /dev/null
 
-scan-shift: $(CHECKS)/scan/netlist.v $(SCAN_CHAINS) tb/slsd_scan_tb.sv scripts/scan_shift.py
+scan-shift: $(SCAN_OUT)/netlist.v $(SCAN_CHAINS) tb/slsd_scan_tb.sv scripts/scan_shift.py
 	python3 scripts/scan_shift.py prepare --netlist $< --chains $(SCAN_CHAINS) --platform $(PLATFORM_DIR) \
-	  --out $(CHECKS)/scan
-	@echo "scan shift: shifting every chain"
-	$(SIM_RUN) -nospecify -f $(CHECKS)/scan/scan.f --top slsd_scan_tb +chains=$(CHECKS)/scan/chains.hex \
-	  > $(CHECKS)/scan/shift.log 2>&1; \
-	  python3 scripts/scan_shift.py judge $(CHECKS)/scan/shift.log --status $$?
+	  --out $(SCAN_OUT)
+	@echo "scan shift: shifting every chain of $(SCAN_DB)"
+	$(SIM_RUN) -nospecify -f $(SCAN_OUT)/scan.f --top slsd_scan_tb +chains=$(SCAN_OUT)/chains.hex \
+	  > $(SCAN_OUT)/shift.log 2>&1; \
+	  python3 scripts/scan_shift.py judge $(SCAN_OUT)/shift.log --status $$?
 
 # One chain is cut in a copy of the netlist, so the shift must fail on that
 # chain alone. The target passes when it does.
-scan-shift-cut: $(CHECKS)/scan/netlist.v $(SCAN_CHAINS) tb/slsd_scan_tb.sv scripts/scan_shift.py
+scan-shift-cut: $(SCAN_OUT)/netlist.v $(SCAN_CHAINS) tb/slsd_scan_tb.sv scripts/scan_shift.py
 	python3 scripts/scan_shift.py prepare --netlist $< --chains $(SCAN_CHAINS) --platform $(PLATFORM_DIR) \
-	  --out $(CHECKS)/scan_cut --cut $(SCAN_CUT_CHAIN)
-	@echo "scan shift: chain $(SCAN_CUT_CHAIN) cut, expected to fail"
-	$(SIM_RUN) -nospecify -f $(CHECKS)/scan_cut/scan.f --top slsd_scan_tb +chains=$(CHECKS)/scan_cut/chains.hex \
-	  > $(CHECKS)/scan_cut/shift.log 2>&1; \
-	  python3 scripts/scan_shift.py judge $(CHECKS)/scan_cut/shift.log --status $$? \
+	  --out $(SCAN_OUT)_cut --cut $(SCAN_CUT_CHAIN)
+	@echo "scan shift: chain $(SCAN_CUT_CHAIN) of $(SCAN_DB) cut, expected to fail"
+	$(SIM_RUN) -nospecify -f $(SCAN_OUT)_cut/scan.f --top slsd_scan_tb +chains=$(SCAN_OUT)_cut/chains.hex \
+	  > $(SCAN_OUT)_cut/shift.log 2>&1; \
+	  python3 scripts/scan_shift.py judge $(SCAN_OUT)_cut/shift.log --status $$? \
 	    --expect-failure $(SCAN_CUT_CHAIN)
