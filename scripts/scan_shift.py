@@ -12,6 +12,7 @@ from reset_check import kit_cell_models, macro_models  # noqa: E402
 
 CHAINS = 16
 SCAN_FLOP = re.compile(r"^\s*(SDF[HL]x\d+_ASAP7_75t_\w+)\s+(\\\S+|\S+)\s*\(")
+PIN = re.compile(r"\.(CLK|D|SE|SI)\(([^()]*)\)")
 
 
 def read_chains(path):
@@ -39,13 +40,22 @@ def read_chains(path):
 
 
 def scan_flops(netlist):
-    names = set()
+    """Return each scan flop's input nets by pin."""
+    flops = {}
+    name = None
     with open(netlist) as text:
         for line in text:
             match = SCAN_FLOP.match(line)
             if match:
-                names.add(match.group(2).lstrip("\\"))
-    return names
+                name = match.group(2).lstrip("\\")
+                flops[name] = {}
+            if name is None:
+                continue
+            for pin, net in PIN.findall(line):
+                flops[name][pin] = net.strip()
+            if ");" in line:
+                name = None
+    return flops
 
 
 def cut_chain(netlist, copy, flop):
@@ -71,12 +81,21 @@ def prepare(args):
     os.makedirs(args.out, exist_ok=True)
 
     # every scan flop on exactly one chain
-    # spare flops are scan cells with their clocks tied low, kept out of the chains
-    flops = {name for name in scan_flops(args.netlist) if not name.startswith("spare")}
+    # An idle spare flop has its clock, data and scan pins on its group's
+    # tie-low net and stays off the chains. A spare flop that a respin put to
+    # use must be on a chain like any other.
+    pins = scan_flops(args.netlist)
+    idle = {name for name, nets in pins.items() if name.startswith("spare") and "CLK" in nets
+            and all(nets.get(pin) == nets["CLK"] for pin in ("D", "SE", "SI"))}
+    flops = set(pins) - idle
     listed = [name for chain in chains.values() for name in chain["flops"]]
     missing = [name for name in listed if name not in flops]
     unchained = flops - set(listed)
-    print(f"scan shift: {len(flops)} scan flops in {args.netlist}, {len(listed)} on the chains")
+    in_use = sorted(name for name in flops if name.startswith("spare"))
+    print(f"scan shift: {len(flops)} scan flops in {args.netlist}, {len(listed)} on the chains, "
+          f"{len(idle)} idle spare flops left out")
+    for name in in_use:
+        print(f"scan shift: spare flop {name} is in use")
     if missing or unchained or len(set(listed)) != len(listed):
         for name in missing[:5]:
             print(f"  listed but not a scan flop: {name}")

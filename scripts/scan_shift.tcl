@@ -1,4 +1,4 @@
-# Scan netlist from the placed database
+# Scan netlist from a layout database
 
 read_db $::env(IN_DB)
 write_verilog $::env(OUT_NETLIST)
