@@ -9,7 +9,7 @@ RESPIN_RTL := $(patsubst rtl/%,$(RESPIN)/rtl/%,$(RTL) $(RESPIN_NEW_RTL))
 RESPIN_TB_SOURCES := $(sort $(wildcard tb/*.sv))
 RESPIN_TB := $(patsubst tb/%,$(RESPIN)/tb/%,$(RESPIN_TB_SOURCES))
 
-.PHONY: eco eco-rtl eco-tb eco-design eco-synth eco-gds eco-check eco-sticky eco-equivalence eco-frozen eco-views eco-signoff
+.PHONY: eco eco-rtl eco-tb eco-design eco-synth eco-gds eco-check eco-sticky eco-scan-shift eco-equivalence eco-frozen eco-views eco-signoff
 
 $(STAMPS)/eco_rtl: $(RTL) eco/rtl.patch FORCE
 	$(call content_stamp,)
@@ -17,7 +17,8 @@ $(STAMPS)/eco_rtl: $(RTL) eco/rtl.patch FORCE
 $(STAMPS)/eco_tb: $(RESPIN_TB_SOURCES) eco/tb.patch FORCE
 	$(call content_stamp,)
 
-$(STAMPS)/eco: $(BUILD)/final.def $(BUILD)/synth.v flow/eco.tcl flow/eco_query.tcl flow/reports.tcl $(LAYOUT_COMMON) FORCE
+$(STAMPS)/eco: $(BUILD)/final.def $(BUILD)/synth.v $(BUILD)/place_reports/scan_chains.txt flow/eco.tcl \
+  flow/eco_query.tcl flow/reports.tcl $(LAYOUT_COMMON) FORCE
 	$(call content_stamp,$(ROUTE_TIME_LIMIT))
 
 # patched RTL copy
@@ -56,12 +57,14 @@ $(RESPIN)/synth/synth.v: $(RESPIN_RTL) tools/synth.tcl $(FLOW_SDC) $(SETTINGS)
 
 # respin layout from the base
 # The base's final database is edited in place of a copy, and the respin's
-# layout, netlists, parasitics and timing reports go to their own folder.
+# layout, netlists, parasitics, chain list and timing reports go to their own
+# folder.
 eco: $(RESPIN)/final.def
 $(RESPIN)/final.def: $(STAMPS)/eco
 	@mkdir -p $(RESPIN)
 	@echo "respin from $(BUILD)/final.odb"
-	IN_DB=$(BUILD)/final.odb SYNTH_NETLIST=$(BUILD)/synth.v OUT_DIR=$(RESPIN) REPORTS=$(RESPIN)/reports \
+	IN_DB=$(BUILD)/final.odb SYNTH_NETLIST=$(BUILD)/synth.v BASE_CHAINS=$(BUILD)/place_reports/scan_chains.txt \
+	  OUT_DIR=$(RESPIN) REPORTS=$(RESPIN)/reports \
 	  $(call run_layout,$(RESPIN)/eco.log,flow/eco.tcl)
 	@cat $(RESPIN)/reports/timing.txt
 
@@ -76,6 +79,11 @@ $(RESPIN)/final.gds: $(RESPIN)/final.def scripts/merge_gds.py
 # wires, timing and limits of the respin's own reports
 eco-check: $(RESPIN)/final.def
 	python3 scripts/flow_check.py --build $(RESPIN) --respin --pending signoff/pending
+
+# scan shift through every chain of the respin's final netlist
+eco-scan-shift: $(RESPIN)/final.def
+	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(RESPIN)/final.odb SCAN_CHAINS=$(RESPIN)/scan_chains.txt \
+	  SCAN_OUT=$(RESPIN)/scan_shift
 
 # sticky bit against a clearing write in every nearby cycle
 # The workload cannot place a saturation in the cycle of a STATUS write, so
@@ -138,5 +146,5 @@ $(RESPIN_VIEWS)/$(DESIGN)_%.lib: $(RESPIN)/final.def $(BUILD)/view_model.sdc flo
 
 # whole sign-off of the respin
 eco-signoff: $(RESPIN)/final.gds $(RESPIN)/synth/synth.v $(RESPIN)/design.json
-	$(MAKE) --no-print-directory eco-check eco-sticky
+	$(MAKE) --no-print-directory eco-scan-shift eco-check eco-sticky
 	signoff run signoff/slsd_respin.toml --out $(RESPIN)/signoff

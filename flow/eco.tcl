@@ -325,6 +325,27 @@ foreach tie $lanes {
 
 check_cells "after the edits"
 
+# chain list of the respin
+# The spare flop joins the base's list after the flop that it follows, and the
+# whole list is traced through the edited connections before it is written.
+set chains [read_chains $::env(BASE_CHAINS)]
+set spare_chain NULL
+dict for {chain entry} $chains {
+  lassign $entry clock members
+  set index [lsearch -exact $members [$previous getName]]
+  if {$index < 0} continue
+  set spare_chain $chain
+  set members [linsert $members [expr {$index + 1}] [$flop getName]]
+  dict set chains $chain [list $clock $members]
+  break
+}
+if {$spare_chain eq "NULL"} {
+  error "eco: [$previous getName] is on no chain of $::env(BASE_CHAINS)"
+}
+check_chains $chains
+write_chains $out_dir/scan_chains.txt $chains
+puts "eco: [$flop getName] is flop [expr {$index + 2}] of [llength $members] in scan chain $spare_chain"
+
 # wires of the touched nets
 set touched [lsort -unique $touched_nets]
 set report [open $reports/eco.txt w]

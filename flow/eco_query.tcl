@@ -238,3 +238,105 @@ proc synthesis_loads {netlist drivers pin} {
   }
   return $result
 }
+
+# Return a chain list as a dict of chain number to {clock flops}.
+proc read_chains {path} {
+  set chains {}
+  set handle [open $path]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^chain ([0-9]+) clock (\S+) length ([0-9]+)$} $line -> chain clock length]} {
+      dict set chains $chain [list $clock {}]
+      dict set lengths $chain $length
+    } elseif {[regexp {^  (\S+)$} $line -> name] && [info exists chain]} {
+      dict update chains $chain entry {
+        lset entry 1 [concat [lindex $entry 1] [list $name]]
+      }
+    } elseif {[string trim $line] ne ""} {
+      error "eco: $path: line not understood: $line"
+    }
+  }
+  close $handle
+  dict for {chain entry} $chains {
+    if {[llength [lindex $entry 1]] != [dict get $lengths $chain]} {
+      error "eco: $path: chain $chain lists [llength [lindex $entry 1]] flops, length [dict get $lengths $chain]"
+    }
+  }
+  return $chains
+}
+
+proc write_chains {path chains} {
+  set handle [open $path w]
+  foreach chain [lsort -integer [dict keys $chains]] {
+    lassign [dict get $chains $chain] clock flops
+    puts $handle "chain $chain clock $clock length [llength $flops]"
+    foreach name $flops {
+      puts $handle "  $name"
+    }
+  }
+  close $handle
+}
+
+# Return the scan flop or input port that drives a net through buffers and
+# inverters, and the number of inversions on the way.
+proc scan_source {net} {
+  set inversions 0
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] $inversions]
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+      return [list [$inst getName] $inversions]
+    }
+    if {![regexp {^(BUF|HB|INV)} $master]} break
+    if {[string match INV* $master]} {
+      incr inversions
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [list NULL $inversions]
+}
+
+# Fail unless every chain runs from its scan input through its flops in the
+# listed order to its scan output, each link through buffers or pairs of
+# inverters, and every flop is clocked by the chain's clock.
+proc check_chains {chains} {
+  set block [ord::get_db_block]
+  set links 0
+  dict for {chain entry} $chains {
+    lassign $entry clock flops
+    set source "scan_in\[$chain\]"
+    foreach name $flops {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "eco: chain $chain lists $name, which is not in the design"
+      }
+      lassign [scan_source [[$inst findITerm SI] getNet]] found inversions
+      if {$found ne $source || $inversions % 2} {
+        error "eco: chain $chain: the SI of $name comes from $found through $inversions inverters, not from $source"
+      }
+      set clock_net [[$inst findITerm CLK] getNet]
+      if {$clock_net eq "NULL"} {
+        error "eco: chain $chain: $name has no clock"
+      }
+      if {![info exists clock_of($clock_net)]} {
+        set clock_of($clock_net) [lindex [clock_source $clock_net] 0]
+      }
+      if {$clock_of($clock_net) ne $clock} {
+        error "eco: chain $chain of $clock: $name is clocked by $clock_of($clock_net)"
+      }
+      set source $name
+      incr links
+    }
+    lassign [scan_source [[$block findBTerm "scan_out\[$chain\]"] getNet]] found inversions
+    if {$found ne $source || $inversions % 2} {
+      error "eco: chain $chain: scan_out\[$chain\] comes from $found through $inversions inverters, not from $source"
+    }
+  }
+  puts "eco: [dict size $chains] chains with $links flops match the connections"
+}
