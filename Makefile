@@ -194,7 +194,9 @@ handoff: views eco-views
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/base $(HANDOFF)/respin
 	cp $(VIEW_FILES) $(HANDOFF)/base
+	cp $(BUILD)/place_reports/scan_chains.txt $(HANDOFF)/base/$(DESIGN)_scan_chains.txt
 	cp $(RESPIN_VIEW_FILES) flow/eco.tcl flow/eco_query.tcl eco/rtl.patch $(HANDOFF)/respin
+	cp $(RESPIN)/scan_chains.txt $(HANDOFF)/respin/$(DESIGN)_scan_chains.txt
 	python3 scripts/handoff_summary.py --revision base --report $(BASE_REPORT) \
 	  --def $(BUILD)/final.def --out $(HANDOFF)/base/summary.txt
 	python3 scripts/handoff_summary.py --revision respin --report $(RESPIN_REPORT) \
