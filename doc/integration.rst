@@ -264,6 +264,10 @@ so the views serve floorplanning and timing at the top, not a tape-out.
        the model would otherwise count into every arc
    * - Netlist
      - the routed Verilog netlist with the scan chains stitched
+   * - Scan chains
+     - the chain list (``slsd_scan_chains.txt``), with the clock, the length
+       and the flops of each of the 16 chains from scan input to scan output;
+       the respin's list has the sticky bit's spare flop in its ``clk`` chain
    * - SPEF
      - parasitics of the routed block; the kit has one set of extraction
        rules, so one file serves both corners

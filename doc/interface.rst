@@ -852,7 +852,9 @@ Scan
 The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``. Every
 flip-flop is on a chain except the reset synchronizers and the spare flops.
 Chains 0 to 14 hold the ``clk`` flops and chain 15 the ``axil_clk`` flops, so
-no chain crosses between the clocks.
+no chain crosses between the clocks. The respin's ``STATUS`` bit 8 is held in a
+spare flop that joins one ``clk`` chain, so that chain is one flop longer in
+the respin. Each revision's chain list is handed off with its views.
 
 ``test_mode`` is held at 1 throughout a scan test and at 0 in functional use.
 It bypasses the reset synchronizers, so the reset pins act directly, and it

@@ -864,6 +864,15 @@ Chains 0 to 14 hold the ``clk`` flops and chain 15 the ``axil_clk`` flops, so
 no chain needs a lockup latch. Until the chains are
 stitched, ``scan_out`` is tied low in the RTL.
 
+The stitching writes the chain list, with the clock, the length and the flops
+of each chain in shift order, to ``build/slsd/place_reports/scan_chains.txt``.
+The clock tree, hold repair and the routed repair put buffers and inverter
+pairs between a flop and the next but reorder no chain, so the list also
+describes the final netlist. ``make scan-shift`` shifts a pattern through every
+chain of the final netlist in zero-delay simulation and compares what leaves
+each chain with its length from the list. ``make scan-shift-cut`` ties one SI
+low in the middle of chain 3 and passes only when that chain alone fails.
+
 
 Spares and the metal-only respin
 ================================
@@ -928,6 +937,9 @@ lists the spare cells it used and the nets it touched.
      - respin layout from the base's final database
    * - ``eco-gds``
      - respin GDS
+   * - ``eco-scan-shift``
+     - scan shift through every chain of the respin's final netlist, with the
+       respin's chain list
    * - ``eco-equivalence``
      - respin netlist against the patched RTL
    * - ``eco-frozen``
@@ -993,8 +1005,12 @@ nearest leaf of ``clk`` whose buffers lead to the clock pin without a clock
 gate. In the scan chain the flop follows the nearest ``clk`` scan flop. It
 takes that flop's QN on SI and its scan enable, and drives the SI that the
 flop drove before (or the chain's output buffer). The chain grows by one flop
-and one inversion, so the chain list of the placement reports no longer
-describes the respin.
+and one inversion. The script writes the respin's own chain list to
+``build/slsd/respin/scan_chains.txt``, which is the base's list with the spare
+flop after the flop that it follows. Before routing, it traces every chain of
+that list from its scan input through its flops in order to its scan output,
+through buffers and inverter pairs only, with every flop on the chain's clock,
+and it stops on any difference.
 
 The router's incremental session opens before the first edit. The wires of
 every touched net are removed, the session closes and detailed routing

@@ -127,7 +127,7 @@ capacitance or fanout limit, unconstrained endpoints, constraints that match not
 the bump feed points, each failing unless `signoff/pending` lists it), the
 equivalence proof of the final netlist against the RTL, `signoff run --early`
 on the placed block, and the project's own checks (layout and scan rules, the
-four-state reset check, the scan shift through every chain, the SLVT share and
+four-state reset check, the scan shift through every chain of the final netlist, the SLVT share and
 the spare cells), and the bench of the respin's sticky bit on the patched RTL.
 
 Other targets:
@@ -149,9 +149,10 @@ Other targets:
 | `make early` | the sign-off command's early checks on the placed block |
 | `make own-checks` | the project's own checks listed above |
 | `make signoff` | the block and its respin to GDS, then every sign-off check of both and the own checks (hours) |
-| `make handoff` | both revisions' views, the respin script and RTL patch, and a timing, IR and threshold-mix summary of each, from the runs of `make signoff` |
+| `make handoff` | both revisions' views and scan chain lists, the respin script and RTL patch, and a timing, IR and threshold-mix summary of each, from the runs of `make signoff` |
 | `make handoff-check` | reads both revisions' views back: ports of the RTL, netlist, LEF and Liberty alike, the LEF outline against the GDS, and each Liberty model timed in a top against the flat netlist and SPEF |
-| `make eco` | the metal-only respin on the base's final database (also `eco-gds`, `eco-views`, `eco-check`, `eco-sticky`, `eco-equivalence`, `eco-frozen`, `eco-signoff`) |
+| `make eco` | the metal-only respin on the base's final database and its own scan chain list (also `eco-gds`, `eco-views`, `eco-check`, `eco-scan-shift`, `eco-sticky`, `eco-equivalence`, `eco-frozen`, `eco-signoff`) |
+| `make eco-scan-shift` | the scan shift through every chain of the respin's final netlist, with the respin's chain list; `eco-signoff` runs it first |
 | `make eco-sticky` | the bench of the respin's sticky bit against a clearing write in every nearby cycle; `eco-signoff` runs it first |
 | `make eco-check` | the flow check's items that the respin can change (wires, slack, slew, capacitance and fanout), on the respin's own reports; `eco-signoff` runs it first |
 | `make throughput` | the workload at 2, 6 and 8 engines |
