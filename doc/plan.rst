@@ -1068,16 +1068,17 @@ seen to fail on a register file that clears the bit in that cycle.
 Respin results
 --------------
 
-On the r12 base (commit 3cffe82) the script uses 15 spare cells: the sticky bit
-in ``spare_g081``, 2.5 to 5.7 um from the gates it joins and 161 um from the
-kept register, two inverters that repeat the kept register's wire
-(``spare_g181_mux_inv`` and ``spare_g128_inv``), and eight inverters within
-7.2 um of the lanes' rounding loads. It moves 16 rounding loads back from the
-tie cells that placement repair had given them, and touches 41 nets. Detailed
-routing leaves no violation, antenna violation or unrouted net, and the flow
-reads no slew, capacitance or fanout violation. The core reset that the sticky
-bit takes reaches the kept register's gate through inverter pairs of the
-routed repair, which the script follows.
+On the r14 base the script uses 15 spare cells: the sticky bit in
+``spare_g360``, 3.2 to 7.4 um from the gates it joins and 147 um from the kept
+register, two inverters that repeat the kept register's wire
+(``spare_g183_mux_inv`` and ``spare_g142_inv``), and eight inverters within
+5.4 um of the lanes' rounding loads. It moves 16 rounding loads back from the
+tie cells that placement repair had given them, and touches 41 nets. The spare
+flop is flop 434 of 2,443 in scan chain 10. Detailed routing leaves no
+violation, antenna violation or unrouted net, and the flow reads no slew,
+capacitance or fanout violation. The core reset that the sticky bit takes
+reaches the kept register's gate through inverter pairs of the routed repair,
+which the script follows.
 
 .. list-table:: Timing on extracted wires, ps
    :header-rows: 1
@@ -1089,28 +1090,34 @@ routed repair, which the script follows.
      - Respin
    * - ``clk`` setup
      - slow
-     - 10.44
-     - 10.44
+     - 11.15
+     - 11.15
    * - ``axil_clk`` setup
      - slow
-     - 256.01
-     - 255.95
+     - 241.42
+     - 241.40
    * - ``clk`` hold
      - fast
-     - 13.09
-     - 13.09
+     - 12.73
+     - 12.73
    * - ``axil_clk`` hold
      - fast
-     - 14.49
-     - 14.49
+     - 14.68
+     - 14.68
    * - sticky bit setup (from the kept register)
      - slow
      -
-     - 175.25
+     - 178.73
    * - sticky bit hold (its own loop)
      - fast
      -
-     - 48.39
+     - 53.59
+
+The sticky bit's setup rests on where placement puts the kept register. On the
+trial layout r14t (the runs table), whose netlist differs from r14's only by
+the capture and reset changes, the kept register lay 220 um from the sticky
+group, the script took four repeaters and the path missed setup by 11.46 ps,
+which the respin's flow check reports.
 
 Before the script moved the split rounding loads, sign-off's comparison of the
 respin's final netlist with the synthesized netlist of the patched RTL found
