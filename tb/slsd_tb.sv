@@ -35,6 +35,10 @@ module slsd_tb;
   localparam int BOTH_RESET_CYCLES = 10;
   localparam int RESET_SYNC_EDGES = 4;
 
+  // edges of each domain's own clock from a pin to the ports, the logic following at the next edge
+  localparam int CORE_PORT_EDGES = 5;
+  localparam int BUS_PORT_EDGES = 4;
+
   // time limits
   localparam int BUS_TIMEOUT = 200;
   localparam longint WATCHDOG_CYCLES = 4_000_000;
@@ -224,57 +228,55 @@ module slsd_tb;
     end while (axil_clk);
   endtask
 
-  // reset state seen at the ports
-  int core_reset_age = 0;
-  int core_run_age = 0;
-  int bus_reset_age = 0;
+  // reset state at the ports
+  // Each pin is kept as sampled at the last edges of its own clock. The oldest sample gives the reset of the ports
+  // now and of the logic at the coming edge. In simulation the first synchronizer flop never resolves late.
+  logic [CORE_PORT_EDGES-1:0] core_pin_history = '0;
+  logic [BUS_PORT_EDGES-1:0]  bus_pin_history = '0;
+  int                         core_pin_edges = 0;
 
-  always @(negedge clk) begin
-    if (!rst_n) begin
-      core_reset_age <= core_reset_age + 1;
-      core_run_age <= 0;
-    end else begin
-      core_reset_age <= 0;
-      core_run_age <= core_run_age + 1;
-    end
+  always @(posedge clk) begin
+    core_pin_history <= {core_pin_history[CORE_PORT_EDGES-2:0], rst_n};
+    core_pin_edges <= rst_n != core_pin_history[0] ? 1 : core_pin_edges + 1;
   end
 
-  always @(negedge clk) begin
-    if (!axil_clk) begin
-      bus_reset_age <= axil_rst_n ? 0 : bus_reset_age + 1;
-    end
+  always @(posedge axil_clk) begin
+    bus_pin_history <= {bus_pin_history[BUS_PORT_EDGES-2:0], axil_rst_n};
   end
 
-  // Judge the ports only after the synchronizer's latency, because both edges of a reset pass three or four flops.
-  wire core_held = !test_mode && core_reset_age >= RESET_SYNC_EDGES;
-  wire core_held_for_bus = core_reset_age >= RESET_SYNC_EDGES + 2;
-  wire bus_held = bus_reset_age >= RESET_SYNC_EDGES;
-  wire core_running = rst_n && core_run_age >= RESET_SYNC_EDGES;
+  // Judge nothing before the first reset has reached the ports, and nothing of the core in test mode, which
+  // bypasses the synchronizers.
+  wire core_judged = !test_mode && cycle >= CORE_PORT_EDGES;
+  wire bus_judged = cycle >= 2 * BUS_PORT_EDGES;
+  wire core_in_reset = !core_pin_history[CORE_PORT_EDGES-1];
+  wire bus_in_reset = !bus_pin_history[BUS_PORT_EDGES-1];
 
   // stream and report port rules
   logic [63:0] last_rpt_data = '0;
   logic        last_rpt_stalled = 1'b0;
 
   always @(negedge clk) begin
-    if (core_held && s_axis_tready) begin
-      fail("s_axis_tready is high while rst_n is held");
+    if (core_judged && s_axis_tready !== !core_in_reset) begin
+      fail($sformatf("s_axis_tready is %b after clk edge %0d since rst_n %s", s_axis_tready, core_pin_edges,
+                     rst_n ? "rose" : "fell"));
     end
-    if (core_held && rpt_valid) begin
-      fail("rpt_valid is high while rst_n is held");
+    if (core_judged && core_in_reset && rpt_valid) begin
+      fail($sformatf("rpt_valid is high after clk edge %0d since rst_n %s", core_pin_edges, rst_n ? "rose" : "fell"));
     end
-    if (core_running && !s_axis_tready) begin
-      fail("s_axis_tready is low out of reset");
-    end
-    if (rst_n && last_rpt_stalled) begin
+    if (core_judged && !core_in_reset && last_rpt_stalled) begin
       if (!rpt_valid) begin
         fail("rpt_valid fell before the report was taken");
       end else if (rpt_data !== last_rpt_data) begin
         fail("rpt_data changed while the report was stalled");
       end
     end
-    last_rpt_stalled <= rst_n && rpt_valid && !rpt_ready;
+    last_rpt_stalled <= core_judged && !core_in_reset && rpt_valid && !rpt_ready;
     last_rpt_data <= rpt_data;
   end
+
+  function automatic string transfer_kind(input bit write);
+    return write ? "write" : "read";
+  endfunction
 
   // AXI4-Lite slave rules, once a bus cycle
   bit write_outstanding = 1'b0;
@@ -288,11 +290,20 @@ module slsd_tb;
 
   always @(negedge clk) begin
     if (!axil_clk) begin
-      if ((bus_held || core_held_for_bus) && (s_axil_awready || s_axil_wready || s_axil_arready)) begin
-        fail("the AXI4-Lite slave is ready while a reset is held");
+      if (core_judged && core_in_reset && (s_axil_awready || s_axil_wready || s_axil_arready)) begin
+        fail("the AXI4-Lite slave is ready at an axil_clk edge at which the core logic is in reset");
       end
-      if (bus_held && (s_axil_bvalid || s_axil_rvalid)) begin
-        fail("the AXI4-Lite slave has a response while axil_rst_n is held");
+      if (core_judged && !s_axis_tready && ((s_axil_arvalid && s_axil_arready) || (s_axil_awvalid && s_axil_awready) ||
+                                            (s_axil_wvalid && s_axil_wready))) begin
+        fail($sformatf("the AXI4-Lite slave takes a %s at clk edge %0d since rst_n %s, with s_axis_tready low",
+                       transfer_kind(!(s_axil_arvalid && s_axil_arready)), core_pin_edges + 1,
+                       rst_n ? "rose" : "fell"));
+      end
+      if (bus_judged && bus_in_reset && (s_axil_awready || s_axil_wready || s_axil_arready)) begin
+        fail($sformatf("the AXI4-Lite slave is ready after axil_clk edge %0d of axil_rst_n", BUS_PORT_EDGES));
+      end
+      if (bus_judged && bus_in_reset && (s_axil_bvalid || s_axil_rvalid)) begin
+        fail($sformatf("the AXI4-Lite slave has a response after axil_clk edge %0d of axil_rst_n", BUS_PORT_EDGES));
       end
       if (axil_rst_n && s_axil_bvalid && !write_outstanding) begin
         fail("the AXI4-Lite slave answers a write that it never accepted");
@@ -300,19 +311,19 @@ module slsd_tb;
       if (axil_rst_n && s_axil_rvalid && !read_outstanding) begin
         fail("the AXI4-Lite slave answers a read that it never accepted");
       end
-      if (axil_rst_n && last_b_stalled) begin
+      if (bus_judged && !bus_in_reset && last_b_stalled) begin
         if (!s_axil_bvalid || s_axil_bresp !== last_bresp) begin
           fail("the write response changed before it was taken");
         end
       end
-      if (axil_rst_n && last_r_stalled) begin
+      if (bus_judged && !bus_in_reset && last_r_stalled) begin
         if (!s_axil_rvalid || s_axil_rdata !== last_rdata || s_axil_rresp !== last_rresp) begin
           fail("the read response changed before it was taken");
         end
       end
-      last_b_stalled <= axil_rst_n && s_axil_bvalid && !s_axil_bready;
+      last_b_stalled <= bus_judged && !bus_in_reset && s_axil_bvalid && !s_axil_bready;
       last_bresp <= s_axil_bresp;
-      last_r_stalled <= axil_rst_n && s_axil_rvalid && !s_axil_rready;
+      last_r_stalled <= bus_judged && !bus_in_reset && s_axil_rvalid && !s_axil_rready;
       last_rdata <= s_axil_rdata;
       last_rresp <= s_axil_rresp;
     end
@@ -733,7 +744,7 @@ module slsd_tb;
   // A report is taken at the rising edge that follows a falling edge with valid and ready both high. Nothing is
   // judged before the first reset has acted, because a netlist starts from a random state.
   always @(negedge clk) begin
-    if (rst_n && core_run_age > 0 && rpt_valid && rpt_ready) begin
+    if (core_judged && !core_in_reset && rpt_valid && rpt_ready) begin
       reports.push_back('{data: rpt_data, cycle: cycle + 1});
       case (rpt_data[63:62])
         2'b01, 2'b11: begin
@@ -1301,6 +1312,272 @@ module slsd_tb;
                     32'd24);
   endtask
 
+  // A master on the ports that keeps its request up until it is taken, whatever the resets do, so that the slave's
+  // readies are tried at every edge. It gives up an accepted request once the slave is in its own reset, because
+  // the bus reset drops it without a response.
+  longint      port_accept_edge;
+  bit          port_answered;
+  bit          port_dropped;
+  logic [1:0]  port_response;
+  logic [31:0] port_data;
+
+  task automatic port_transfer(input bit write, input logic [31:0] value);
+    string kind = transfer_kind(write);
+    bit address_done = 1'b0;
+    bit data_done = 1'b0;
+    bit address_fire;
+    bit data_fire;
+    bit response_fire;
+    bit slave_reset;
+    longint edge_number;
+    int waited = 0;
+    port_accept_edge = -1;
+    port_answered = 1'b0;
+    port_dropped = 1'b0;
+    port_response = 2'b11;
+    port_data = '0;
+    if (write) begin
+      s_axil_awaddr = REG_TRACK_AGE_LIMIT;
+      s_axil_wdata = value;
+      s_axil_wstrb = 4'hF;
+      s_axil_awvalid = 1'b1;
+      s_axil_wvalid = 1'b1;
+      s_axil_bready = 1'b1;
+    end else begin
+      s_axil_araddr = REG_ID;
+      s_axil_arvalid = 1'b1;
+      s_axil_rready = 1'b1;
+    end
+    forever begin
+      bus_sample();
+      address_fire = write ? s_axil_awvalid && s_axil_awready : s_axil_arvalid && s_axil_arready;
+      data_fire = write ? s_axil_wvalid && s_axil_wready : address_fire;
+      response_fire = write ? s_axil_bvalid && s_axil_bready : s_axil_rvalid && s_axil_rready;
+      port_response = write ? s_axil_bresp : s_axil_rresp;
+      port_data = s_axil_rdata;
+      slave_reset = bus_judged && bus_in_reset;
+      edge_number = cycle + 1;
+      bus_drive();
+      if (address_fire) begin
+        address_done = 1'b1;
+        s_axil_awvalid = 1'b0;
+        s_axil_arvalid = 1'b0;
+      end
+      if (data_fire) begin
+        data_done = 1'b1;
+        s_axil_wvalid = 1'b0;
+      end
+      if ((address_fire || data_fire) && address_done && data_done) begin
+        port_accept_edge = edge_number;
+      end
+      if (response_fire) begin
+        port_answered = 1'b1;
+        break;
+      end
+      if (address_done && data_done && slave_reset) begin
+        port_dropped = 1'b1;
+        break;
+      end
+      write_outstanding = write && address_done && data_done;
+      read_outstanding = !write && address_done;
+      waited = waited + 1;
+      if (waited > BUS_TIMEOUT) begin
+        fail($sformatf("a %s on the ports got no response in %0d bus cycles", kind, BUS_TIMEOUT));
+        break;
+      end
+    end
+    write_outstanding = 1'b0;
+    read_outstanding = 1'b0;
+    bus_idle();
+  endtask
+
+  // Let a reset pin fall offset clk cycles before a request is presented on the ports (after it, when negative).
+  // The pin falls just before an axil_clk edge or just before the clk edge between two of them.
+  longint transfer_fall_edge;
+  longint transfer_rise_edge;
+
+  task automatic transfer_in_reset(input string which, input bit write, input bit fall_at_bus_edge, input int offset,
+                                   input logic [31:0] value);
+    int lead;
+    lead = offset < 0 ? -offset : 0;
+    bus_align();
+    if (((lead % 2) == 1) != fall_at_bus_edge) begin
+      wait_cycles(1);
+    end
+    fork
+      begin
+        wait_cycles(lead);
+        transfer_fall_edge = cycle;
+        if (which == "rst_n") begin
+          rst_n = 1'b0;
+          wait_cycles(CORE_RESET_CYCLES);
+        end else begin
+          axil_rst_n = 1'b0;
+          wait_cycles(2 * BUS_RESET_CYCLES);
+        end
+        transfer_rise_edge = cycle;
+        rst_n = 1'b1;
+        axil_rst_n = 1'b1;
+      end
+      begin
+        wait_cycles(lead + offset);
+        port_transfer(write, value);
+      end
+    join
+    wait_out_of_reset();
+  endtask
+
+  // A request taken before the core logic enters reset may be answered with SLVERR, and its write may be undone by
+  // the reset. One taken after the reset must complete normally. The monitors hold the readies to the reset edges.
+  task automatic sweep_core_reset(input bit write, input bit fall_at_bus_edge);
+    string kind = transfer_kind(write);
+    logic [31:0] value;
+    logic [31:0] data;
+    longint first_reset_edge;
+    longint last_reset_edge;
+    string outcome;
+    int taken_before = 0;
+    int taken_after = 0;
+    for (int offset = -8; offset <= 16; offset++) begin
+      value = 32'(64 + offset + 32 * fall_at_bus_edge);
+      transfer_in_reset("rst_n", write, fall_at_bus_edge, offset, value);
+      first_reset_edge = transfer_fall_edge + CORE_PORT_EDGES + 1;
+      last_reset_edge = transfer_rise_edge + CORE_PORT_EDGES;
+      read_register(REG_TRACK_AGE_LIMIT, data);
+      outcome = $sformatf("a %s presented %0d cycles after rst_n fell, taken at clk edge %0d: %0b, 0x%08h, limit %0d", kind,
+                          offset, port_accept_edge - transfer_fall_edge, port_response, port_data, data);
+      if (!port_answered) begin
+        fail($sformatf("a %s presented %0d cycles after rst_n fell got no response", kind, offset));
+      end else if (port_accept_edge > last_reset_edge) begin
+        taken_after = taken_after + 1;
+        if (port_response !== RESP_OKAY || (!write && port_data !== ID_VALUE) || (write && data !== value)) begin
+          fail(outcome);
+        end
+      end else if (port_accept_edge < first_reset_edge) begin
+        taken_before = taken_before + 1;
+        if (!(port_response === RESP_OKAY && (write || port_data === ID_VALUE)) &&
+            !(port_response === RESP_SLVERR && (write || port_data === '0))) begin
+          fail(outcome);
+        end
+        if (write && data !== 16 && data !== value) begin
+          fail(outcome);
+        end
+      end else begin
+        fail($sformatf("%s, taken in the core reset", outcome));
+      end
+    end
+    $display("slsd_tb: %0d %ss taken before the core reset and %0d after it", taken_before, kind, taken_after);
+    if (taken_before == 0 || taken_after == 0) begin
+      fail($sformatf("the %ss do not reach both sides of the core reset", kind));
+    end
+    write_register(REG_TRACK_AGE_LIMIT, 32'd16);
+  endtask
+
+  // The bus reset leaves the core's registers alone. A response is the normal one, and a request that the reset
+  // dropped must go through when presented again.
+  task automatic sweep_bus_reset(input bit write, input bit fall_at_bus_edge);
+    string kind = transfer_kind(write);
+    logic [31:0] value;
+    int answered = 0;
+    int dropped = 0;
+    for (int offset = -8; offset <= 16; offset++) begin
+      value = 32'(64 + offset + 32 * fall_at_bus_edge);
+      transfer_in_reset("axil_rst_n", write, fall_at_bus_edge, offset, value);
+      if (port_answered) begin
+        answered = answered + 1;
+        if (port_response !== RESP_OKAY || (!write && port_data !== ID_VALUE)) begin
+          fail($sformatf("a %s presented %0d cycles after axil_rst_n fell got response %0b, data 0x%08h",
+                         kind, offset, port_response, port_data));
+        end
+      end else if (port_dropped) begin
+        dropped = dropped + 1;
+        if (write) begin
+          write_register(REG_TRACK_AGE_LIMIT, value);
+        end else begin
+          expect_register($sformatf("ID read again after a read presented %0d cycles after axil_rst_n fell", offset),
+                          REG_ID, ID_VALUE);
+        end
+      end else begin
+        fail($sformatf("a %s presented %0d cycles after axil_rst_n fell got no response", kind, offset));
+      end
+      if (write) begin
+        expect_register($sformatf("TRACK_AGE_LIMIT after a write presented %0d cycles after axil_rst_n fell",
+                                  offset), REG_TRACK_AGE_LIMIT, value);
+      end
+    end
+    $display("slsd_tb: %0d %ss answered across the bus reset and %0d dropped by it", answered, kind, dropped);
+    write_register(REG_TRACK_AGE_LIMIT, 32'd16);
+  endtask
+
+  // Hold a response by its ready while a reset pin falls. The core reset leaves it standing, and the bus reset
+  // withdraws it at the edge that the monitors expect.
+  task automatic response_held_in_reset(input string which, input bit write, input bit fall_at_bus_edge);
+    string kind = transfer_kind(write);
+    bit held = 1'b0;
+    bit address_fire;
+    bit data_fire;
+    int waited = 0;
+    bus_align();
+    if (write) begin
+      s_axil_awaddr = REG_TRACK_AGE_LIMIT;
+      s_axil_wdata = 32'd16;
+      s_axil_wstrb = 4'hF;
+      s_axil_awvalid = 1'b1;
+      s_axil_wvalid = 1'b1;
+    end else begin
+      s_axil_araddr = REG_ID;
+      s_axil_arvalid = 1'b1;
+    end
+    while (!held && waited < BUS_TIMEOUT) begin
+      bus_sample();
+      address_fire = (s_axil_awvalid && s_axil_awready) || (s_axil_arvalid && s_axil_arready);
+      data_fire = s_axil_wvalid && s_axil_wready;
+      held = write ? s_axil_bvalid : s_axil_rvalid;
+      bus_drive();
+      if (address_fire) begin
+        s_axil_awvalid = 1'b0;
+        s_axil_arvalid = 1'b0;
+      end
+      if (data_fire) begin
+        s_axil_wvalid = 1'b0;
+      end
+      write_outstanding = write && !s_axil_awvalid && !s_axil_wvalid;
+      read_outstanding = !write && !s_axil_arvalid;
+      waited = waited + 1;
+    end
+    if (waited >= BUS_TIMEOUT) begin
+      fail($sformatf("a %s on the ports got no response to hold", kind));
+    end
+    if (fall_at_bus_edge) begin
+      wait_cycles(1);
+    end
+    if (which == "rst_n") begin
+      rst_n = 1'b0;
+      wait_cycles(CORE_RESET_CYCLES);
+      rst_n = 1'b1;
+      wait_out_of_reset();
+      bus_align();
+      s_axil_bready = write;
+      s_axil_rready = !write;
+      bus_sample();
+      if (write ? {s_axil_bvalid, s_axil_bresp} !== {1'b1, RESP_OKAY} :
+                  {s_axil_rvalid, s_axil_rresp, s_axil_rdata} !== {1'b1, RESP_OKAY, ID_VALUE}) begin
+        fail($sformatf("a %s response held over rst_n is lost or changed", kind));
+      end
+      bus_drive();
+    end else begin
+      axil_rst_n = 1'b0;
+      write_outstanding = 1'b0;
+      read_outstanding = 1'b0;
+      wait_cycles(2 * BUS_RESET_CYCLES);
+      axil_rst_n = 1'b1;
+      wait_out_of_reset();
+    end
+    write_outstanding = 1'b0;
+    read_outstanding = 1'b0;
+    bus_idle();
+  endtask
+
   task automatic test_resets();
     // both resets at their minimum length from the random start
     $display("slsd_tb: reset values after both resets from the start state");
@@ -1369,6 +1646,21 @@ module slsd_tb;
       reset_in_transfer("both", delay);
       read_in_core_reset(delay);
       read_in_bus_reset(delay);
+    end
+
+    // readies and responses around each reset pin
+    $display("slsd_tb: a reset pin falling from 8 cycles after to 16 cycles before a request on the ports");
+    for (int phase = 0; phase < 2; phase++) begin
+      string place = phase ? "an axil_clk edge" : "a clk edge between axil_clk edges";
+      $display("slsd_tb: pins falling before %s", place);
+      sweep_core_reset(1'b0, phase);
+      sweep_core_reset(1'b1, phase);
+      sweep_bus_reset(1'b0, phase);
+      sweep_bus_reset(1'b1, phase);
+      response_held_in_reset("rst_n", 1'b0, phase);
+      response_held_in_reset("rst_n", 1'b1, phase);
+      response_held_in_reset("axil_rst_n", 1'b0, phase);
+      response_held_in_reset("axil_rst_n", 1'b1, phase);
     end
 
     // both at minimum length once more, from the state that traffic left
