@@ -2472,6 +2472,88 @@ module slsd_tb;
     expect_register("BEATS_DROPPED", REG_BEATS_DROPPED, beats_sent - 2 * WINDOW_SAMPLES);
     write_register(REG_CONTROL, 32'h0);
     check_full_lists();
+
+    test_arming_without_tuser();
+  endtask
+
+  // zero beats up to a given beat, with tuser on beat 0 alone
+  task automatic stream_without_tuser(inout int beat, input int last);
+    for (; beat <= last; beat++) begin
+      send_beat('0, beat == 0);
+    end
+  endtask
+
+  task automatic expect_capture(input string when, input logic [1:0] expected);
+    logic [31:0] status;
+    read_register(REG_STATUS, status);
+    check_equal($sformatf("STATUS.CAPTURING and BUSY %s", when), status[1:0], expected);
+  endtask
+
+  // After the first beat every slot starts by the 3,840-beat count alone. Setting ENABLE at sample 1,160 of slot 1
+  // must start a window at slot 2 (beat 7,680). Re-arming while that window is processed must count an overrun at
+  // slots 4 and 5 and start the next window at slot 6, and not at the half-slot boundary of slot 5.
+  task automatic test_arming_without_tuser();
+    logic [31:0] value;
+    int beat = 0;
+    int closed;
+    int started;
+
+    $display("slsd_tb: rst_n, then a stream with tuser on its first beat only, at cycle %0d", cycle);
+    rst_n = 1'b0;
+    wait_cycles(CORE_RESET_CYCLES);
+    rst_n = 1'b1;
+    wait_out_of_reset();
+    write_register(REG_SEARCH_THRESHOLD, 32'h007F_FFFF);
+    ready_percent = 0;
+    closed = closing_reports;
+    started = reports.size();
+
+    // ENABLE set between beats 4,999 and 5,000
+    stream_without_tuser(beat, 4999);
+    write_register(REG_CONTROL, 32'h1);
+    stream_without_tuser(beat, 2 * SLOT_SAMPLES - 1);
+    expect_capture("before slot 2", 2'b00);
+    stream_without_tuser(beat, 2 * SLOT_SAMPLES + 15);
+    expect_capture("at the start of slot 2", 2'b11);
+    stream_without_tuser(beat, 2 * SLOT_SAMPLES + WINDOW_SAMPLES - 1);
+    expect_capture("after the window's last beat", 2'b01);
+
+    // re-arm while the window is processed and its closing report is held
+    $display("slsd_tb: ENABLE cleared and set again while the window is processed, at cycle %0d", cycle);
+    write_register(REG_CONTROL, 32'h0);
+    write_register(REG_CONTROL, 32'h1);
+    stream_without_tuser(beat, 4 * SLOT_SAMPLES + 7);
+    expect_register("CAPTURE_OVERRUNS after slot 4 starts", REG_CAPTURE_OVERRUNS, 1);
+    stream_without_tuser(beat, 5 * SLOT_SAMPLES + 7);
+    expect_register("CAPTURE_OVERRUNS after slot 5 starts", REG_CAPTURE_OVERRUNS, 2);
+    expect_capture("with the closing report held", 2'b01);
+
+    // The closing report can only come if the window started.
+    read_register(REG_STATUS, value);
+    ready_percent = 100;
+    if (value[0]) begin
+      wait_for_closing(closed + 1);
+    end else begin
+      fail("no window started in slot 2");
+    end
+    if (reports.size() == started + 1) begin
+      check_equal("closing report number", reports[started].data[61:46], 0);
+      check_equal("closing report slot", reports[started].data[45:37], 2);
+      check_equal("closing report half", reports[started].data[36], 0);
+      check_equal("closing report sources, iterations and dropped", reports[started].data[35:18], 0);
+    end else begin
+      fail($sformatf("%0d reports, expected one closing report", reports.size() - started));
+    end
+    expect_register("WINDOW_COUNT", REG_WINDOW_COUNT, 1);
+    expect_register("BEATS_DROPPED", REG_BEATS_DROPPED, beat - WINDOW_SAMPLES);
+
+    $display("slsd_tb: streaming to slot 6 with the buffer free at cycle %0d", cycle);
+    stream_without_tuser(beat, 6 * SLOT_SAMPLES - 1);
+    expect_capture("before slot 6", 2'b00);
+    stream_without_tuser(beat, 6 * SLOT_SAMPLES + 15);
+    expect_capture("at the start of slot 6", 2'b11);
+    expect_register("CAPTURE_OVERRUNS at the start of slot 6", REG_CAPTURE_OVERRUNS, 2);
+    write_register(REG_CONTROL, 32'h0);
   endtask
 
   // Check that both lists filled to 32 entries and that the single pop took one of them.
