@@ -1,6 +1,6 @@
 --- a/tb/slsd_tb.sv
 +++ b/tb/slsd_tb.sv
-@@ -1529,11 +1529,11 @@
+@@ -1821,11 +1821,11 @@
            count = $sscanf(line, "%s %s %s %d", key, kind, file_name, values[0]);
            if (count != 4) begin
              fail($sformatf("case %s: unread file line: %s", name, line));
@@ -15,7 +15,7 @@
              have_track = values[0] == 192;
            end
          end
-@@ -1562,14 +1562,14 @@
+@@ -1854,14 +1854,14 @@
      $readmemh({directory, "template.hex"}, template_memory);
      $readmemh({directory, "waveform.hex"}, waveform_memory);
      have_expected = case_report_count > 0 && case_report_count <= MAX_ROWS &&
@@ -33,7 +33,7 @@
        foreach (image[i]) begin
          expected_candidates[i] = image[i];
        end
-@@ -1577,12 +1577,15 @@
+@@ -1869,12 +1869,15 @@
      if (have_track) begin
        logic [63:0] image[];
        bit known[];
@@ -50,7 +50,7 @@
      $display("slsd_tb: case %s, %0d beats, %0d windows, %0d truth rows, %0d model reports", name, case_beats,
               case_windows.size(), case_truth.size(), have_expected ? case_report_count : 0);
      loaded = 1'b1;
-@@ -2044,6 +2047,8 @@
+@@ -2336,6 +2339,8 @@
      write_register(REG_TRACK_AGE_LIMIT, case_track_age_limit);
    endtask
  
@@ -59,7 +59,7 @@
    // one case from set-up to read-back
    task automatic run_case(input string name, input bit print_figures);
      bit loaded;
-@@ -2052,6 +2057,8 @@
+@@ -2344,6 +2349,8 @@
      if (!loaded) begin
        return;
      end
@@ -68,7 +68,7 @@
      write_register(REG_CONTROL, 32'h1);
      $display("slsd_tb: streaming %0d beats from cycle %0d", case_beats, cycle);
      stream_case();
-@@ -2061,7 +2068,13 @@
+@@ -2353,7 +2360,13 @@
      check_cycle_counts(print_figures);
      check_counters();
      read_register(REG_STATUS, status);
@@ -83,7 +83,7 @@
      read_back_after_run();
    endtask
  
-@@ -2214,6 +2227,45 @@
+@@ -2588,6 +2601,45 @@
      end
    endtask
  
@@ -129,7 +129,7 @@
    // main sequence
  
    initial begin
-@@ -2235,7 +2287,8 @@
+@@ -2609,7 +2661,8 @@
        "backpressure": test_backpressure();
        "full_track": test_full_track();
        "overruns": test_overruns();
