@@ -2588,6 +2588,16 @@ module slsd_tb;
     end
   endtask
 
+  // power-up
+  // The design starts in any state and is out of reset until the pin reset has
+  // passed the synchronizer and its delay line, so its own assertions are
+  // judged only from the edge at which the core logic is in reset.
+  initial begin
+    $assertoff;
+    repeat (CORE_PORT_EDGES + 1) @(posedge clk);
+    $asserton;
+  end
+
   // main sequence
 
   initial begin
