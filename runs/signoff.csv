@@ -1,17 +1,17 @@
 name,figure,value
-slsd,cell_area_um2,28960
-slsd,core_area_um2,123892
-slsd,die_area_um2,123892
-slsd,excepted_endpoints,4230
+slsd,cell_area_um2,28871.2
+slsd,core_area_um2,124102
+slsd,die_area_um2,124102
+slsd,excepted_endpoints,4236
 slsd,exceptions,16
-slsd,hold_slack_ns,0.012663
+slsd,hold_slack_ns,0.011815
 slsd,max_delays_ns,12.4414
 slsd,period_ns,0.813802
-slsd,power_mw,306.002
-slsd,setup_slack_ns,0.0056
-slsd,synth_cells,144648
-slsd,timed_endpoints,153176
-slsd,wire_length_um,1.3068e+06
+slsd,power_mw,306.478
+slsd,setup_slack_ns,0.014816
+slsd,synth_cells,145178
+slsd,timed_endpoints,153184
+slsd,wire_length_um,1.31818e+06
 slsd_respin,cell_area_um2,28960
 slsd_respin,core_area_um2,123892
 slsd_respin,die_area_um2,123892
