@@ -176,6 +176,28 @@ global router's adjusted capacity and DRC by the router's own check.
      - 0
      - 0
      - 56,896 routed
+   * - r14t
+     - a8ea7fb
+     - 2
+     - routed, GDS, respin (trial of the memory check derate on the earlier RTL)
+     - 145,533
+     - +11.55 routed; respin -11.46 (sticky bit, 220 um from the kept register)
+     - 0 routed; respin -0.011
+     - +12.64 (FF)
+     - 0
+     - 0
+     - 56,992 routed
+   * - r14
+     - 0ce4d21
+     - 2
+     - routed, GDS, whole sign-off run (SIGNOFF OPEN); respin and its checks run alone
+     - 145,221
+     - +11.15 routed, +14.8 sign-off (func, SS)
+     - 0 routed
+     - +12.73 (FF); +11.8 sign-off
+     - 0
+     - 0
+     - 56,808 routed
 
 Records
 -------
@@ -207,3 +229,7 @@ Records
 - :doc:`r13-respin-run`: the repeated respin's whole sign-off run (SIGNOFF OPEN
   on the listed detection items only), its equivalence proof passing with the
   sticky flop under its register's name, and the hand-off of both revisions.
+- :doc:`r14-reset-derate`: the capture's arming at either slot start, the
+  AXI4-Lite readies withdrawn ahead of a reset, the memories' check derate, the
+  scan shift of the final netlists and the gate-level pending rows, built
+  again as r14 after the trial layout r14t.

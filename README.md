@@ -18,30 +18,29 @@ figures below come from the runs named in the table and recorded in
 
 ## Targets and results
 
-Layout figures are from run r12 (commit 3cffe82, the current RTL and flow) and
-its two whole sign-off runs, recorded in [runs/r12-whole-run.rst](runs/r12-whole-run.rst)
-and [runs/r12-second-run.rst](runs/r12-second-run.rst).
+Layout figures are from run r14 (commit 0ce4d21, the current RTL and flow) and
+its sign-off checks, recorded in [runs/r14-reset-derate.rst](runs/r14-reset-derate.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C, 813.802 ps, 25 ps uncertainty, 5% OCV | slack at least 0 | +5.6 ps in sign-off (func, SS), every slack item met (flow: +10.4 ps routed) | r12 sign-off |
-| hold at SS and FF, 8 ps uncertainty | slack at least 0 | +12.7 ps in sign-off, both modes, every corner | r12 sign-off |
-| port budgets (stream 366 ps, reports 326 ps, AXI4-Lite 814 ps) | in the SDC, from the mean clock arrival | sdc, constrained and clocks pass (port register skew within 40.7 ps) | r12 sign-off |
-| SLVT share | at most 35% of cells | 10.19% of the final layout's cells (5.95% after placement, before the repairs on the tree and the routes) | r12 |
-| starting utilization, spares included | 58% | 58.0% of the L | r12 |
-| signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7, grid to M9, 0 router DRC markers, 0 unrouted nets | r12 |
-| static IR drop | 3% per rail | VDD 2.00%, VSS 2.03% at the full_track activity, 306 mW (estimate: memory power from Liberty and the limits) | r12 sign-off |
-| spares | at least 1.5% of instances, every cell within 30 um of a group | 2.11% of instances in 376 groups, farthest cell 15.2 um | r12 |
-| size | about 80,000 cells | 144,691 cells at 2 engines | r12 |
+| setup at SS 0.63 V 100 C, 813.802 ps, 25 ps uncertainty, 5% OCV, memories 10% on delays and checks | slack at least 0 | +14.8 ps in sign-off (func, SS), every slack item met (flow: +11.15 ps routed) | r14 sign-off |
+| hold at SS and FF, 8 ps uncertainty | slack at least 0 | +11.8 ps in sign-off, both modes, every corner | r14 sign-off |
+| port budgets (stream 366 ps, reports 326 ps, AXI4-Lite 814 ps) | in the SDC, from the mean clock arrival | sdc, constrained and clocks pass (port register skew 26.8 ps on clk, at most 40.7 ps) | r14 sign-off |
+| SLVT share | at most 35% of cells | 12.00% of the final layout's cells | r14 |
+| starting utilization, spares included | 58% | 57.9% of the L | r14 |
+| signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7, grid to M9, 0 router DRC markers, 0 unrouted nets | r14 |
+| static IR drop | 3% per rail | VDD 2.06%, VSS 2.15% at the full_track activity, 306.5 mW (estimate: memory power from Liberty and the limits) | r14 sign-off |
+| spares | at least 1.5% of instances, every cell within 30 um of a group | 2.14% of instances in 381 groups, farthest cell 15.4 um | r14 |
+| size | about 80,000 cells | 145,221 cells at 2 engines | r14 |
 | engines | 2 to 8, nearest 80,000 cells | 2 (every value is above 80,000) | r01 to r03, r08 |
 | window with 24 iterations | at most 614,400 cycles | 283,693 (workload; 16 of its 24 sources are confirmed) | bench, current RTL |
 | full search, issue cycles times engines | at most 65,543 | 32,768 x 2 = 65,536 | bench, current RTL |
 | iteration at 6 engines | at most 8,000 cycles | 7,934 | throughput, current RTL |
-| testbench | every run passes | 10 of 12 runs pass; workload and backpressure miss 8 of 24 sources | bench, current RTL |
-| scan | 16 chains, shift through every chain | 16 chains pass the shift simulation | r12 |
-| sign-off | SIGNOFF PASS | not passed; the second whole run on r12 gives SIGNOFF OPEN: 24 checks pass (lock, size, design, structure, equiv, rtl, placement, crossings, lvs, grid, drc, power, macros, electrical, parasitics, slack, corners, ir, exceptions, clocks, constrained, sdc, routing, faults), and bench, gatesim, mutants, coverage and goals stay open for the workload's detection miss, all listed | r12 second sign-off run |
-| respin | signed off with the same limits, metal-only | not passed; the whole run of the repeated respin gives SIGNOFF OPEN: 24 checks pass (among them equiv, rtl, frozen, electrical, slack, ir, drc and lvs) and only the base's listed detection items stay open | r13 respin sign-off |
-| hand-off views | both revisions' GDS, LEF, Liberty, netlist, SPEF, SDC | built; read back, ports and Liberty timing agree with flat timing within 1.7 ps, the GDS reaches 23 nm past the LEF outline on the north and south edges (open) | r12 second run, r13 respin |
+| testbench | every run passes | 10 of 12 runs pass; workload and backpressure miss 8 of 24 sources | r14 sign-off |
+| scan | 16 chains, shift through every chain | 16 chains pass the shift simulation of each revision's final netlist | r14 |
+| sign-off | SIGNOFF PASS | not passed; the whole run on r14 gives SIGNOFF OPEN: 24 checks pass (lock, size, design, structure, equiv, crossings, placement, lvs, drc, rtl, power, electrical, parasitics, slack, corners, grid, exceptions, constrained, clocks, sdc, ir, macros, routing, faults), and bench, gatesim, mutants, coverage and goals stay open for the workload's detection miss, all listed | r14 sign-off |
+| respin | signed off with the same limits, metal-only | not passed; no whole run on r14. Alone, lock, size, design, structure, equiv, crossings, placement, macros, grid, electrical, parasitics, slack (setup +13.9 ps, hold +11.8 ps), corners, frozen, lvs and drc pass, and its bench is open on the base's two listed runs; gatesim, mutants, coverage, rtl, routing, power, ir, goals and faults were not run, and clocks, sdc, constrained and exceptions did not end | r14 respin checks |
+| hand-off views | both revisions' GDS, LEF, Liberty, netlist, SPEF, SDC, scan chains | not rebuilt for r14 (the hand-off needs the respin's whole run); on r12 and r13 the views read back with ports alike and Liberty timing within 1.7 ps of flat timing, and the GDS 23 nm past the LEF outline on the north and south edges (open) | r12 second run, r13 respin |
 
 ## Status
 
@@ -54,57 +53,43 @@ open, each with its reason in `signoff/pending` or in the run records:
   over every sample, the channel estimate from one S-PSS symbol leaves a
   cancel residue 10 to 16 dB below each source, which buries the weakest ones.
   Mutants and coverage wait for a passing bench.
-- Size. The block is about 144,000 cells at the lowest accepted engine count
+- Size. The block is about 145,000 cells at the lowest accepted engine count
   against about 80,000 planned. Most of the rest is storage that the plan asks for.
-- Bench time. The twelve bench runs take about 800 s of simulation together
-  (797 s in the r12 sign-off run), against the 40 s that the sign-off command
-  advises, so each gate-level repeat of the bench takes over an hour. The
-  full_track run alone takes about 420 s, because it needs five windows to
-  fill the track table. The simulator runs 3,000 to 4,000 clock cycles a
-  second on this RTL, and a profile of the workload run's first minute shows no function
-  above 5% of the time, so no single model or loop is to blame.
-- Sign-off. The second whole run on r12 (runs/r12-second-run.rst) ends with
-  SIGNOFF OPEN in 3 h 35 min. Every layout, timing and logic check passes, with
-  setup at +5.6 ps and hold at +12.7 ps in sign-off after the routed repair was
-  given 10 ps of setup in hand, and the open checks are the listed detection
-  miss and the four checks that wait for a passing bench. The first whole run
-  on the same layout (runs/r12-whole-run.rst) had failed only on a stale
-  pending row and an unlisted goals check, both since corrected.
-  `runs/signoff.csv` holds the figures, which both runs gave alike. The power
-  check takes its activity from the full_track run, because the workload run
-  fails.
+- Bench time. The twelve bench runs take about 530 s of simulation together
+  (534 s in the r14 sign-off run), against the 40 s that the sign-off command
+  advises, so each gate-level repeat of the bench takes a long time. The
+  full_track run alone takes 254 s, because it needs five windows to fill the
+  track table.
+- Sign-off of the base. The whole run on r14 (runs/r14-reset-derate.rst) ends
+  with SIGNOFF OPEN in 2 h 44 min. Every layout, timing and logic check
+  passes, with setup at +14.8 ps and hold at +11.8 ps after the memories'
+  setup and hold checks were raised by their 10% derate, and the open checks
+  are the listed detection miss and the four checks that wait for a passing
+  bench. `runs/signoff.csv` holds its figures. The power check takes its
+  activity from the full_track run, because the workload run fails.
 - Respin. The metal-only respin (rounding in the cancel lanes and a sticky
   saturation bit in ``STATUS``) is a script on the base's routed database
   (`make eco`, described in the plan's respin section) with its own sign-off
   configuration, `signoff/slsd_respin.toml`, and its own bench, patched from
-  the base's by `eco/tb.patch`. Its first whole run (runs/r12-respin-run.rst)
-  found the sticky bit's input wire over the slew limit (0.527 ns against
-  0.32 ns), and the script now repeats that wire with two spare inverters. The
-  whole run of the repeated respin (runs/r13-respin-run.rst) ends with SIGNOFF
-  OPEN: 24 checks pass, setup +2.4 ps and hold +12.7 ps, static drop 2.00% and
-  2.03%, and only bench, gatesim, mutants, coverage and goals stay open, for
-  the base's detection miss. The project's own equivalence proof of the respin
-  passes since it reads the sticky bit's spare flop under the RTL register's
-  name (under the spare's name it ended undecided on that bit). The sticky
-  bit's own bench checks a saturation in every cycle around a clearing write.
-  The respin is not signed off, for the base's reason only.
-- Hand-off. `make handoff` gathers both revisions' views, the respin script
-  and its RTL patch, and a summary of each revision's timing, static drop and
-  threshold mix from the whole sign-off runs. A summary refuses a run that
-  judged another layout. It was built from the second r12 base run and the
-  r13 respin run, both SIGNOFF OPEN. `make handoff-check` reads the views
-  back: the ports agree across the RTL, netlist, LEF and Liberty files, and
-  each Liberty model timed in a top agrees with flat timing within 1.7 ps once
-  the external delays count from the block's reference registers, as the
-  integration notes now say. The outline item fails on both revisions and is
-  open: the GDS reaches 23 nm past the LEF box on the north and south edges (M5
-  strap ends and the edge rows' cells), which the integration notes give as a
-  clearance.
+  the base's by `eco/tb.patch`. On r14 it uses 15 spare cells, routes cleanly,
+  keeps the base's flow timing (sticky bit setup +178.7 ps), shifts all 16
+  chains with the chain list that it writes, and passes its own equivalence
+  proof against the patched RTL. No whole sign-off run of the respin was made
+  on r14. Its checks that were run alone pass, and the rest are listed in the
+  table above and in the run record. The respin is not signed off.
+- Hand-off. `make handoff` gathers both revisions' views, their scan chain
+  lists, the respin script and its RTL patch, and a summary of each revision's
+  timing, static drop and threshold mix from the whole sign-off runs. A summary
+  refuses a run that judged another layout, so the hand-off of r14 waits for
+  the respin's whole run. On r12 and r13, `make handoff-check` found the ports
+  of the RTL, netlist, LEF and Liberty files alike and each Liberty model
+  within 1.7 ps of flat timing, and found the GDS 23 nm past the LEF box on the
+  north and south edges (M5 strap ends and the edge rows' cells), which the
+  integration notes give as a clearance. It has not been run on r14.
 
-The RTL stands at commit 7d30d01: 144,691 cells after synthesis with
-`NUM_ENGINES` = 2, and after placement (r12) 27,607 um2 of standard cells and
-27,592 um2 of macros. Later RTL changes need a reason from a report, a review
-or a failing test.
+The RTL stands at commit 0ce4d21: 145,221 cells after synthesis with
+`NUM_ENGINES` = 2. Later RTL changes need a reason from a report, a review or a
+failing test.
 
 ## Building and testing
 
