@@ -384,7 +384,8 @@ decodes 16 address bits and ignores bits 1:0.
 Any other address gets SLVERR, and a read of it returns 0. A write of a
 read-only register is answered OKAY and changes nothing. Reserved bits read 0
 and ignore writes. A register write changes only the bytes whose strobe is
-set.
+set. The one exception is the respin's ``STATUS`` bit 8, which any write of
+``STATUS`` clears.
 
 Every setting that a running window reads (``SEARCH_THRESHOLD``,
 ``DETECT_THRESHOLD``, ``ITERATION_LIMIT``, ``CAPTURE_STEP`` and
