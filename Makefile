@@ -24,11 +24,12 @@ all: place
 # content stamps
 # A stamp is rewritten only when the content of its inputs changes, so a stage
 # reruns after a real change and not after a mere touch or an identical rebuild.
+# Each make writes its own temporary file, so that two makes in one build
+# folder never compare a stamp that the other is still writing.
 define content_stamp
 @mkdir -p $(STAMPS)
-@sha256sum $(filter-out FORCE,$^) | sed 's/ .*//' > $@.new
-@echo '$(1)' >> $@.new
-@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+@new=$@.new.$$$$; { sha256sum $(filter-out FORCE,$^) | sed 's/ .*//'; echo '$(1)'; } > $$new; \
+  if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; fi
 endef
 
 $(STAMPS)/synth: $(RTL) tools/synth.tcl $(FLOW_SDC) $(SETTINGS) FORCE
