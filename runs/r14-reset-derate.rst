@@ -178,8 +178,9 @@ No whole run of the respin was made on r14. Run alone on it, these sign-off
 checks pass: lock, size, design, structure, equiv, crossings, placement,
 macros, grid, electrical, parasitics, slack (setup +13.9 ps at SS, hold
 +11.8 ps at FF), corners, frozen, lvs and drc; its bench is open on the same two listed runs as the base (14 of
-16 items). Not run on the respin: gatesim, mutants, coverage, rtl, routing,
-power, ir, goals and faults. Its clocks, sdc, constrained and exceptions
+16 items), and so is its gatesim (20 of 24 items, the four keyed rows of the
+respin). Not run to their end on the respin: mutants, coverage, rtl,
+routing, power, ir, goals and faults. Its clocks, sdc, constrained and exceptions
 checks had not ended at the time of this record. Two of these subset runs were stopped by the
 machine's memory limit beside the base's whole run, the second after it had
 passed placement, grid and macros.

@@ -39,7 +39,7 @@ its sign-off checks, recorded in [runs/r14-reset-derate.rst](runs/r14-reset-dera
 | testbench | every run passes | 10 of 12 runs pass; workload and backpressure miss 8 of 24 sources | r14 sign-off |
 | scan | 16 chains, shift through every chain | 16 chains pass the shift simulation of each revision's final netlist | r14 |
 | sign-off | SIGNOFF PASS | not passed; the whole run on r14 gives SIGNOFF OPEN: 24 checks pass (lock, size, design, structure, equiv, crossings, placement, lvs, drc, rtl, power, electrical, parasitics, slack, corners, grid, exceptions, constrained, clocks, sdc, ir, macros, routing, faults), and bench, gatesim, mutants, coverage and goals stay open for the workload's detection miss, all listed | r14 sign-off |
-| respin | signed off with the same limits, metal-only | not passed; no whole run on r14. Alone, lock, size, design, structure, equiv, crossings, placement, macros, grid, electrical, parasitics, slack (setup +13.9 ps, hold +11.8 ps), corners, frozen, lvs and drc pass, and its bench is open on the base's two listed runs; gatesim, mutants, coverage, rtl, routing, power, ir, goals and faults were not run, and clocks, sdc, constrained and exceptions did not end | r14 respin checks |
+| respin | signed off with the same limits, metal-only | not passed; no whole run on r14. Alone, lock, size, design, structure, equiv, crossings, placement, macros, grid, electrical, parasitics, slack (setup +13.9 ps, hold +11.8 ps), corners, frozen, lvs and drc pass, and its bench and gatesim are open on the base's two listed runs (gatesim 20 of 24 items, the four keyed rows); mutants, coverage, rtl, routing, power, ir, goals and faults were not run to their end, and clocks, sdc, constrained and exceptions did not end | r14 respin checks |
 | hand-off views | both revisions' GDS, LEF, Liberty, netlist, SPEF, SDC, scan chains | not rebuilt for r14 (the hand-off needs the respin's whole run); on r12 and r13 the views read back with ports alike and Liberty timing within 1.7 ps of flat timing, and the GDS 23 nm past the LEF outline on the north and south edges (open) | r12 second run, r13 respin |
 
 ## Status
