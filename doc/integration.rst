@@ -96,19 +96,20 @@ insertion delays of the delivered layouts are in the table below the budgets.
      - ``axil_clk`` early (ps)
      - ``axil_clk`` late (ps)
    * - SS, 0.63 V, 100 C
-     - 398.4
-     - 464.0
-     - 423.5
-     - 478.9
+     - 395.8
+     - 460.3
+     - 398.6
+     - 451.1
    * - FF, 0.77 V, 0 C
-     - 237.4
-     - 273.5
-     - 226.6
-     - 255.5
+     - 237.9
+     - 271.7
+     - 212.5
+     - 240.0
 
 These are the arrivals at the reference registers of the base revision's layout
-(run r12), read from its netlist and SPEF by ``make handoff-check``. The respin
-changes no cell, and its reference arrivals differ from these by at most 0.6 ps.
+(run r14), read from its netlist and SPEF by ``make handoff-check``. The respin
+changes no cell, and its reference arrivals differ from these by at most 1.2 ps
+(``clk`` at FF).
 
 The stream's external delay covers the front end's register and the wire across
 the die. The constraints assume that each input is driven by a BUFx2 cell and
@@ -294,9 +295,9 @@ nothing reads. The worst slack of each interface, in and out, must agree within
 and for hold at the fast corner. The check prints one line for each revision and
 fails unless both pass. Set ``HANDOFF_DIR`` to check another copy of the views.
 
-On the delivered views the ports, the arcs and the timing agree (within 1.7 ps
-on every interface), and the outline does not. The GDS extends up to 23 nm
-beyond the LEF box on the north and south edges: 23 nm where the grid's M5
+On the delivered views of r14 the ports, the arcs and the timing agree
+(within 2.9 ps on every interface), and the outline does not. The GDS extends
+up to 23 nm beyond the LEF box on the north and south edges: 23 nm where the grid's M5
 straps end, and 5 to 22 nm on the device layers, M1 to M4, their vias and M9,
 where the kit's cells in the first and last rows and the grid's edge shapes
 reach past the outline. The west and east edges and the notch are clean. Keep

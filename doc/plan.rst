@@ -1125,17 +1125,14 @@ respin's final netlist with the synthesized netlist of the patched RTL found
 differ, and the gate-level bench of that respin reported wrong reports in the
 workload run. With the loads moved, the comparison passes all six items.
 
-The whole sign-off run of the respin built before the repeaters were added
-(its run record is "Whole sign-off run of the respin, and the sticky bit's slew") passed every check except electrical and the
-items that the base's detection miss keeps open: equiv, rtl, frozen (0 cells
-added, moved or resized, 39 nets routed again, 9 removed cells that are the
-eight lane tie cells and the status tie, which stay in place but lose their
-only connection), lvs, drc, slack, clocks, power and the static drop (2.00% on
-VDD). Its electrical check found the sticky bit's input wire over the slew
-limit. The whole run of the repeated respin (run record "Whole sign-off run of
-the repeated respin, its equivalence proof and hand-off") passes 24 checks,
-electrical among them (worst slew 0.264 ns), and ends with SIGNOFF OPEN on the
-base's listed detection items only.
+The whole sign-off run of the respin on r14 (run record "Whole sign-off run of
+the respin on r14, and the hand-off of both revisions") passes 24 checks,
+among them equiv, rtl, frozen (0 cells added, moved or resized, 43 nets
+routed again, 9 removed cells that are the eight lane tie cells and the status
+tie, which stay in place but lose their only connection), lvs, drc, slack
+(setup +13.9 ps, hold +11.8 ps), electrical, clocks, power and the static drop
+(2.06% on VDD, 2.15% on VSS). It ends with SIGNOFF OPEN on the base's listed
+detection items only.
 
 The project's own equivalence proof of the respin's netlist against the
 patched RTL (``make eco-equivalence``) passes (exit 0) in about two minutes,

@@ -190,9 +190,20 @@ global router's adjusted capacity and DRC by the router's own check.
    * - r14
      - 0ce4d21
      - 2
-     - routed, GDS, whole sign-off run (SIGNOFF OPEN); respin and its checks run alone
+     - routed, GDS, whole sign-off run (SIGNOFF OPEN)
      - 145,221
      - +11.15 routed, +14.8 sign-off (func, SS)
+     - 0 routed
+     - +12.73 (FF); +11.8 sign-off
+     - 0
+     - 0
+     - 56,808 routed
+   * - r14 respin
+     - 0ce4d21
+     - 2
+     - respin, whole sign-off run (SIGNOFF OPEN), hand-off and its read-back
+     - 145,221
+     - +11.15 routed, +13.9 sign-off (func, SS)
      - 0 routed
      - +12.73 (FF); +11.8 sign-off
      - 0
@@ -233,3 +244,6 @@ Records
   AXI4-Lite readies withdrawn ahead of a reset, the memories' check derate, the
   scan shift of the final netlists and the gate-level pending rows, built
   again as r14 after the trial layout r14t.
+- :doc:`r14-respin-run`: the whole sign-off run of the respin on r14 (SIGNOFF
+  OPEN on the listed detection items only), the hand-off of both revisions and
+  its read-back, which fails on the GDS outline alone.

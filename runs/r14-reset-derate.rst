@@ -174,13 +174,13 @@ on the RTL and on both netlists from all four starts.
 Respin checks
 -------------
 
-No whole run of the respin was made on r14. Run alone on it, these sign-off
-checks pass: lock, size, design, structure, equiv, crossings, placement,
+Ahead of the respin's whole run, these sign-off checks were run alone on it
+and passed: lock, size, design, structure, equiv, crossings, placement,
 macros, grid, electrical, parasitics, slack (setup +13.9 ps at SS, hold
-+11.8 ps at FF), corners, frozen, lvs and drc; its bench is open on the same two listed runs as the base (14 of
-16 items), and so is its gatesim (20 of 24 items, the four keyed rows of the
-respin). Not run to their end on the respin: mutants, coverage, rtl,
-routing, power, ir, goals and faults. Its clocks, sdc, constrained and exceptions
-checks had not ended at the time of this record. Two of these subset runs were stopped by the
-machine's memory limit beside the base's whole run, the second after it had
-passed placement, grid and macros.
++11.8 ps at FF), corners, frozen, lvs and drc; its bench was open on the same
+two listed runs as the base (14 of 16 items), and so was its gatesim (20 of 24
+items, the four keyed rows of the respin). Two of these subset runs were
+stopped by the machine's memory limit beside the base's whole run. The whole
+run of the respin on r14, which ends with SIGNOFF OPEN on the listed items
+only, and the hand-off built from both runs are recorded in "Whole sign-off
+run of the respin on r14, and the hand-off of both revisions".

@@ -19,7 +19,9 @@ figures below come from the runs named in the table and recorded in
 ## Targets and results
 
 Layout figures are from run r14 (commit 0ce4d21, the current RTL and flow) and
-its sign-off checks, recorded in [runs/r14-reset-derate.rst](runs/r14-reset-derate.rst).
+its sign-off checks, recorded in [runs/r14-reset-derate.rst](runs/r14-reset-derate.rst)
+for the base and in [runs/r14-respin-run.rst](runs/r14-respin-run.rst) for the
+respin and the hand-off.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -39,8 +41,8 @@ its sign-off checks, recorded in [runs/r14-reset-derate.rst](runs/r14-reset-dera
 | testbench | every run passes | 10 of 12 runs pass; workload and backpressure miss 8 of 24 sources | r14 sign-off |
 | scan | 16 chains, shift through every chain | 16 chains pass the shift simulation of each revision's final netlist | r14 |
 | sign-off | SIGNOFF PASS | not passed; the whole run on r14 gives SIGNOFF OPEN: 24 checks pass (lock, size, design, structure, equiv, crossings, placement, lvs, drc, rtl, power, electrical, parasitics, slack, corners, grid, exceptions, constrained, clocks, sdc, ir, macros, routing, faults), and bench, gatesim, mutants, coverage and goals stay open for the workload's detection miss, all listed | r14 sign-off |
-| respin | signed off with the same limits, metal-only | not passed; no whole run on r14. Alone, lock, size, design, structure, equiv, crossings, placement, macros, grid, electrical, parasitics, slack (setup +13.9 ps, hold +11.8 ps), corners, frozen, lvs and drc pass, and its bench and gatesim are open on the base's two listed runs (gatesim 20 of 24 items, the four keyed rows); mutants, coverage, rtl, routing, power, ir, goals and faults were not run to their end, and clocks, sdc, constrained and exceptions did not end | r14 respin checks |
-| hand-off views | both revisions' GDS, LEF, Liberty, netlist, SPEF, SDC, scan chains | not rebuilt for r14 (the hand-off needs the respin's whole run); on r12 and r13 the views read back with ports alike and Liberty timing within 1.7 ps of flat timing, and the GDS 23 nm past the LEF outline on the north and south edges (open) | r12 second run, r13 respin |
+| respin | signed off with the same limits, metal-only | not passed; the whole run on r14 gives SIGNOFF OPEN: 24 checks pass (frozen with 0 cells added, moved or resized, equiv, rtl, lvs, drc, slack with setup +13.9 ps and hold +11.8 ps, electrical, clocks, ir 2.06%/2.15%, routing among them), and bench, gatesim, mutants, coverage and goals stay open for the base's listed detection miss | r14 respin sign-off |
+| hand-off views | both revisions' GDS, LEF, Liberty, netlist, SPEF, SDC, scan chains | built from both r14 whole runs; read back with 349 ports alike, every port constrained, and each Liberty model within 2.9 ps of flat timing; the GDS reaches 23 nm past the LEF outline on the north and south edges, so the outline item fails (open) | r14 respin sign-off |
 
 ## Status
 
@@ -74,18 +76,19 @@ open, each with its reason in `signoff/pending` or in the run records:
   the base's by `eco/tb.patch`. On r14 it uses 15 spare cells, routes cleanly,
   keeps the base's flow timing (sticky bit setup +178.7 ps), shifts all 16
   chains with the chain list that it writes, and passes its own equivalence
-  proof against the patched RTL. No whole sign-off run of the respin was made
-  on r14. Its checks that were run alone pass, and the rest are listed in the
-  table above and in the run record. The respin is not signed off.
+  proof against the patched RTL. Its whole sign-off run on r14
+  (runs/r14-respin-run.rst, 2 h 46 min) ends with SIGNOFF OPEN on the same
+  listed items as the base, with setup at +13.9 ps and hold at +11.8 ps. The
+  respin is not signed off, for the base's reason only.
 - Hand-off. `make handoff` gathers both revisions' views, their scan chain
   lists, the respin script and its RTL patch, and a summary of each revision's
   timing, static drop and threshold mix from the whole sign-off runs. A summary
-  refuses a run that judged another layout, so the hand-off of r14 waits for
-  the respin's whole run. On r12 and r13, `make handoff-check` found the ports
-  of the RTL, netlist, LEF and Liberty files alike and each Liberty model
-  within 1.7 ps of flat timing, and found the GDS 23 nm past the LEF box on the
-  north and south edges (M5 strap ends and the edge rows' cells), which the
-  integration notes give as a clearance. It has not been run on r14.
+  refuses a run that judged another layout. It was built from the two r14
+  runs. On it, `make handoff-check` finds the ports of the RTL, netlist, LEF
+  and Liberty files alike and each Liberty model within 2.9 ps of flat timing,
+  and fails on the outline of both revisions: the GDS reaches 23 nm past the
+  LEF box on the north and south edges (M5 strap ends and the edge rows'
+  cells), which the integration notes give as a clearance.
 
 The RTL stands at commit 0ce4d21: 145,221 cells after synthesis with
 `NUM_ENGINES` = 2. Later RTL changes need a reason from a report, a review or a
