@@ -784,7 +784,7 @@ counts after the pin rises.
      - 3
      - 3
    * - ports of the domain low after edge
-     - 5 (``s_axis_tready``, ``rpt_valid``)
+     - 5 (``s_axis_tready``), 6 (``rpt_valid``)
      - 4 (readies, ``s_axil_bvalid``, ``s_axil_rvalid``)
    * - logic of the domain in reset from edge
      - 6

@@ -146,7 +146,6 @@ module slsd_reset_tb;
   // ports held in core reset
   task automatic check_core_held(input string phase);
     expect_low(phase, "s_axis_tready", s_axis_tready);
-    expect_low(phase, "rpt_valid", rpt_valid);
     expect_low(phase, "s_axil_awready", s_axil_awready);
     expect_low(phase, "s_axil_wready", s_axil_wready);
     expect_low(phase, "s_axil_arready", s_axil_arready);
@@ -173,6 +172,10 @@ module slsd_reset_tb;
     if (core) check_core_held({phase, " held"});
     if (bus) check_bus_held({phase, " held"});
     @(negedge clk);
+
+    // The core logic clears rpt_valid one edge after s_axis_tready falls, which is the last edge of the shortest
+    // core reset.
+    if (core) expect_low({phase, " held"}, "rpt_valid", rpt_valid);
     rst_n = 1'b1;
     axil_rst_n = 1'b1;
     cycles(SETTLE_CYCLES, {phase, " released"});

@@ -37,6 +37,7 @@ module slsd_tb;
 
   // edges of each domain's own clock from a pin to the ports, the logic following at the next edge
   localparam int CORE_PORT_EDGES = 5;
+  localparam int REPORT_PORT_EDGES = 6;
   localparam int BUS_PORT_EDGES = 4;
 
   // time limits
@@ -229,14 +230,16 @@ module slsd_tb;
   endtask
 
   // reset state at the ports
-  // Each pin is kept as sampled at the last edges of its own clock. The oldest sample gives the reset of the ports
-  // now and of the logic at the coming edge. In simulation the first synchronizer flop never resolves late.
-  logic [CORE_PORT_EDGES-1:0] core_pin_history = '0;
+  // Each pin is kept as sampled at the last edges of its own clock. The sample taken CORE_PORT_EDGES edges ago gives
+  // the reset of s_axis_tready now and of the logic at the coming edge. rpt_valid is the report queue's own valid
+  // flop, which the core logic clears, so it follows one edge later. In simulation the first synchronizer flop never
+  // resolves late.
+  logic [REPORT_PORT_EDGES-1:0] core_pin_history = '0;
   logic [BUS_PORT_EDGES-1:0]  bus_pin_history = '0;
   int                         core_pin_edges = 0;
 
   always @(posedge clk) begin
-    core_pin_history <= {core_pin_history[CORE_PORT_EDGES-2:0], rst_n};
+    core_pin_history <= {core_pin_history[REPORT_PORT_EDGES-2:0], rst_n};
     core_pin_edges <= rst_n != core_pin_history[0] ? 1 : core_pin_edges + 1;
   end
 
@@ -249,6 +252,7 @@ module slsd_tb;
   wire core_judged = !test_mode && cycle >= CORE_PORT_EDGES;
   wire bus_judged = cycle >= 2 * BUS_PORT_EDGES;
   wire core_in_reset = !core_pin_history[CORE_PORT_EDGES-1];
+  wire report_in_reset = !core_pin_history[REPORT_PORT_EDGES-1];
   wire bus_in_reset = !bus_pin_history[BUS_PORT_EDGES-1];
 
   // stream and report port rules
@@ -260,17 +264,17 @@ module slsd_tb;
       fail($sformatf("s_axis_tready is %b after clk edge %0d since rst_n %s", s_axis_tready, core_pin_edges,
                      rst_n ? "rose" : "fell"));
     end
-    if (core_judged && core_in_reset && rpt_valid) begin
+    if (core_judged && report_in_reset && rpt_valid) begin
       fail($sformatf("rpt_valid is high after clk edge %0d since rst_n %s", core_pin_edges, rst_n ? "rose" : "fell"));
     end
-    if (core_judged && !core_in_reset && last_rpt_stalled) begin
+    if (core_judged && !report_in_reset && last_rpt_stalled) begin
       if (!rpt_valid) begin
         fail("rpt_valid fell before the report was taken");
       end else if (rpt_data !== last_rpt_data) begin
         fail("rpt_data changed while the report was stalled");
       end
     end
-    last_rpt_stalled <= core_judged && !core_in_reset && rpt_valid && !rpt_ready;
+    last_rpt_stalled <= core_judged && !report_in_reset && rpt_valid && !rpt_ready;
     last_rpt_data <= rpt_data;
   end
 
@@ -744,7 +748,7 @@ module slsd_tb;
   // A report is taken at the rising edge that follows a falling edge with valid and ready both high. Nothing is
   // judged before the first reset has acted, because a netlist starts from a random state.
   always @(negedge clk) begin
-    if (core_judged && !core_in_reset && rpt_valid && rpt_ready) begin
+    if (core_judged && !report_in_reset && rpt_valid && rpt_ready) begin
       reports.push_back('{data: rpt_data, cycle: cycle + 1});
       case (rpt_data[63:62])
         2'b01, 2'b11: begin
