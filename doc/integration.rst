@@ -165,20 +165,21 @@ inputs, so both clocks must run while a reset is held.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 40
+   :widths: 30 35 35
 
    * - Pin
      - Minimum low
      - In ``clk`` cycles
-     - Ports follow the pin after
    * - ``rst_n``
      - 3 ``axil_clk`` cycles
      - 6
-     - 3 to 4 ``clk`` edges
    * - ``axil_rst_n``
      - 5 ``axil_clk`` cycles
      - 10
-     - 3 to 4 ``axil_clk`` edges
+
+The clock edges after which each port follows its pin are given in the table
+"Reset timing in edges of the domain's own clock" under Resets in
+:doc:`interface`.
 
 Reset the AXI4-Lite master together with the slave, because the bus reset
 drops a transaction in flight without a response. The core reset keeps the
